@@ -1,0 +1,526 @@
+.. ============================================================================
+.. specification.rst : Simpsonite-FDEQ design specification
+.. ============================================================================
+
+=================================
+Simpsonite-FDEQ specification
+=================================
+
+1 Design
+========
+
+Simpsonite-FDEQ is one slice of the training-aided frequency-domain equalizer
+in a 100G coherent PON OLT receiver. The receiver has 16 slices, and each owns
+16 of the 256 overlap-save bins. The upstream is 25 GBd dual-polarization QPSK
+at 1.5 samples a symbol with 25% overlap, sent in bursts from up to 64 ONUs.
+
+The slice takes 4 bins a cycle from the transform partition. It estimates each
+ONU's 2x2 Jones channel from the repeated training header, inverts it, and
+returns 4 equalized bins a cycle with the same tags after a constant latency.
+It never stalls. The data-aided estimation follows the frequency-domain
+equalizer of *A 100-Gb/s Real-time Burst-mode Coherent PDM-DQPSK Receiver*
+(section Improved DSP Architecture), which derives the channel from repeated
+training sequences of constant amplitude.
+
+The block is built in ASAP7 at 1.0625 GHz. The top level ``fdeq_slice`` holds
+four placements of one hardened partition, ``fdeq_lane`` (lanes 0 to 3). Its
+main figures are listed below.
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Core clock                    1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
+Control clock                 100 MHz, asynchronous to the core clock
+Throughput                    4 bins a cycle in and out, no stalls
+Payload latency D             113 cycles, the same for every frame
+Planned cells                 4 x 28,000 (lane) + 19,000 (top)
+SRAM macros                   20 (16 in the lanes, 4 in the top)
+Ports and registers           doc/interface.rst
+============================  ==========================================
+
+2 Operation
+===========
+
+2.1 Bins, slots and blocks
+--------------------------
+
+A block of 16 bins arrives in four valid cycles, slots 0 to 3, and slot s
+carries bins 4s to 4s+3. Lane p takes bin 4s+p in slot s, so each lane owns
+four bins. Every lane memory is addressed by ONU and slot, {onu[5:0],
+slot[1:0]}, which gives 256 entries.
+
+The four slots of a block arrive in four consecutive valid cycles with slots
+0, 1, 2 and 3 in order, and carry one frame type and one ONU. Gaps may lie
+between blocks. A block that breaks this rule still passes to egress, but a
+header that contains it gives no retrain.
+
+2.2 Frame types
+---------------
+
+Every valid cycle carries a frame type. The codes are listed below.
+
+======  ========  =====================================================  ==============
+Code    Name      Meaning                                                Egress data
+======  ========  =====================================================  ==============
+0       OTHER     a block inside a burst that is neither training        zero
+                  nor payload
+1       TRAIN_X   training sequence on the X polarization only           zero
+2       TRAIN_Y   training sequence on the Y polarization only           zero
+3       PAYLOAD   data                                                   equalized
+======  ========  =====================================================  ==============
+
+fdi_valid is high only for blocks that belong to a granted burst. Between
+bursts it is low, so an idle line costs no lane activity.
+
+2.3 Bursts and headers
+----------------------
+
+A burst is a header of N training pairs followed by payload, all with one
+ONU id. A pair is one TRAIN_X block followed directly by one TRAIN_Y block, and
+N is 1, 2, 4 or 8. Each TRAIN_X block gives the first column of the channel
+matrix H for every bin, and each TRAIN_Y block gives the second column.
+
+A header starts with a TRAIN_X block that does not follow a training block of
+the same ONU. Its pairs are summed in the lane accumulators, which the
+header's first pair overwrites. A header is valid when it holds 1, 2, 4 or 8
+complete pairs, every block obeys section 2.1, and all of its blocks carry one
+ONU. The first PAYLOAD block of the same ONU after a valid header triggers a
+retrain (section 2.5). A block of another ONU discards the header.
+
+A header that is not valid gives no retrain and sets STATUS.HDR_ERR when the
+next block of its ONU, or of another ONU, arrives. This covers an incomplete
+pair (TRAIN_X not followed by TRAIN_Y), a pair count of 3, 5, 6, 7 or more than
+8, a broken block, and a header interrupted by another ONU. Training blocks
+that arrive while a retrain is in progress start no header and set
+STATUS.HDR_ERR.
+
+2.4 Upstream timing
+-------------------
+
+The design relies on the upstream timing given below.
+
+==================================  ============================================
+Rule                                Value
+==================================  ============================================
+Shortest burst                      one pair and 16 payload blocks, 72 cycles
+Guard between bursts                at least 128 cycles from the last valid
+                                    cycle of one burst to the first of the next
+Valid cycles inside a burst         may be valid on every cycle
+Header position                     only at the start of a burst
+==================================  ============================================
+
+Three workloads are defined on this timing. They serve throughput, latency and
+power measurement.
+
+==============  ======================================================================
+Workload        Definition
+==============  ======================================================================
+full load       back-to-back shortest bursts at the 128-cycle guard, valid on every
+                cycle inside each burst, one burst every 200 cycles
+one in four     the same bursts, one in every fourth 200-cycle slot (every 800 cycles)
+idle            no bursts, clocks running, fdi_valid low
+==============  ======================================================================
+
+2.5 Retrain
+-----------
+
+A retrain updates the ONU's running estimate E from the header average A for
+all 16 bins, inverts E, and writes the coefficients W = E^-1 into the lanes'
+coefficient banks. It is triggered in the slot 0 cycle of the first PAYLOAD
+block after a valid header, at the ingress port register. Call that cycle t_p.
+
+The sequencer pulls the estimates in bin order, one bin every INV_II cycles (4
+with two inversion multipliers, 3 with three). For bin b it asks lane b mod 4
+to update the estimate of slot b div 4. The lane reads E, computes the new E
+(section 3.2), writes it back and sends it to the inversion. No queue of
+estimates is kept in the top.
+
+The last coefficient write of a retrain reaches its lane's bank by cycle
+t_p + DELAY_L, which is 4 cycles before the payload of cycle t_p reads it
+(section 6). A retrain is in progress from t_p until that last write.
+
+2.6 Trained ONUs
+----------------
+
+Each ONU has a trained flag. The flag is set in the cycle a retrain of that
+ONU is triggered. It is cleared for every ONU by a core reset and on leaving
+memory BIST, and per ONU by a control write (doc/interface.rst).
+
+A PAYLOAD cycle leaves equalized when its ONU's trained flag is set at its
+ingress, counting a retrain triggered by that cycle's own block. Otherwise it
+leaves with zero data. An untrained ONU that is retrained takes E = A.
+
+3 Arithmetic
+============
+
+All values are two's complement integers. A complex product (a + jb)(c + jd)
+is (ac - bd) + j(ad + bc), computed exactly. sat_n clamps to the n-bit range,
+and ``x >>> s`` is an arithmetic shift right, which rounds down. Round(x, s)
+is (x + 2^(s-1)) >>> s.
+
+3.1 Correlation and header average
+----------------------------------
+
+A received bin has rx = x_i + j x_q and ry = y_i + j y_q, with 10-bit parts.
+The training store holds, for each sequence and bin, the 16-bit reference c_x
+for TRAIN_X and c_y for TRAIN_Y. c is the conjugate of the transmitted
+constant-amplitude spectrum divided by its squared amplitude and scaled so that
+unity gain is 2^15.
+
+========================  ======================================  =================
+Block                     Products                                Accumulators
+========================  ======================================  =================
+TRAIN_X                   px = rx * c_x, py = ry * c_x            a11 += px, a21 += py
+TRAIN_Y                   px = rx * c_y, py = ry * c_y            a12 += px, a22 += py
+========================  ======================================  =================
+
+Products have 27-bit parts. The accumulators have 30-bit parts, and the
+header's first pair loads them with the product in place of the sum. The
+header average for element jk of a bin is
+
+    A_jk = sat_16(Round(a_jk, 10 + log2 N))
+
+for each part, so that a received amplitude of 2^8 with unity gain gives
+A = 2^13.
+
+3.2 Estimate update
+-------------------
+
+The running estimate E holds four 16-bit complex elements per bin and ONU. On
+a retrain each element is updated as
+
+    E = A                                (ONU untrained)
+    E = E + ((A - E) >>> k)              (ONU trained)
+
+for each part, with k from the ONU's context (0 to 7). A - E has 17 bits, and
+the result always lies between E and A, so it needs no saturation.
+
+3.3 Inversion
+-------------
+
+The inversion computes W = adj(E) / det(E) with the steps below. Every product
+is exact, and the eight complex products are the pipeline's work per bin.
+
+========  ===============================================================  ====================
+Step      Operation                                                        Result
+========  ===============================================================  ====================
+1         det = e11 * e22 - e12 * e21 (2 products)                         34-bit parts
+2         dq = Round(det, 16)                                              18-bit parts
+3         m = dq_i^2 + dq_q^2 (1 product)                                  34 bits, unsigned
+4         if m < 16, W = 0 and STATUS.SINGULAR is set                      floor
+5         n = floor(log2 m), idx = floor(m * 2^8 / 2^n) - 256              n 4..33, idx 0..255
+6         rt = (floor(2^24 / (256 + idx)) + 1) >>> 1 (table)               16416..32768
+7         q = conj(dq) * rt (1 product), qn = Round(q, sh), sh = (n+1)>>>1  18-bit parts
+8         P_jk = adj_jk * qn (4 products)                                  35-bit parts
+9         W_jk = sat_12(Round(P_jk, 9 + floor(n / 2)))                     12-bit parts
+========  ===============================================================  ====================
+
+Here adj(E) = [[e22, -e12], [-e21, e11]], and -e needs 17 bits when e is
+-32768. Step 5 is the normalizer and step 6 the 256-entry table, so 1/m is
+rt * 2^-(15+n) within 0.2%. With E = 2^13 I the result is W = 2^9 I, so unity
+gain in W is 512. If any part of W is clamped in step 9, STATUS.SATURATED is
+set. A singular W = 0 still counts as a retrain, and the ONU is trained.
+
+3.4 Equalization and egress
+---------------------------
+
+For a PAYLOAD bin that leaves equalized, with W from its ONU's bank entry,
+
+    ox = W11 * rx + W12 * ry
+    oy = W21 * rx + W22 * ry
+
+and each part of the egress bin is sat_12(Round(o, 8)). With unity W the
+egress equals twice the ingress. Every other egress bin carries zero data.
+
+4 Units
+=======
+
+The units and their planned sizes are listed below.
+
+=======  ===========================  ===============================================================  ======
+Level    Unit                         Function                                                         Cells
+=======  ===========================  ===============================================================  ======
+lane     complex multipliers          four, correlating training bins and applying W to payload        12,000
+lane     accumulators                 4 bins x 4 elements, held until the retrain reads them           4,000
+lane     estimate update              read, update, write and send one bin's E on request              2,000
+lane     coefficient bank             written by the inversion, read on every payload cycle            1,000
+lane     delay line                   holds every valid ingress cycle for DELAY_L cycles               1,500
+lane     egress                       sum, round and saturate to 12 bits, output registers             2,500
+lane     BIST collar                  address, pattern and compare for the lane's four macros          1,500
+lane     boundary and root gate       lane ports registered, gate enable ahead of the gate             3,500
+top      distribution and merge       port registers, pipeline to and from the lanes                   3,000
+top      inversion pipeline           determinant, reciprocal, adjugate on INV_MULTS multipliers       9,000
+top      burst sequencer              block tracking, estimate requests, lane gate enables, contexts   3,500
+top      training spectrum store      four 64x64 macros, one per lane                                  500
+top      control port                 handshake in clk_ctl, crossing, register decode                  1,500
+top      memory BIST controller       March C- over all 20 macros                                      1,500
+=======  ===========================  ===============================================================  ======
+
+INV_MULTS sets the inversion's complex multipliers. With 2 a bin takes 4
+cycles and a 16-bin retrain 64 cycles, and with 3 it takes 3 and 48. It is set
+in rtl/fdeq_pkg.sv from the first synthesis, to bring the total nearest
+131,000 cells.
+
+5 Memories
+==========
+
+All 20 macros are kit macros behind wrappers. The kit ships no usable model
+for the two register files, so the project writes both. Their timing views
+are typical only, so sign-off derates them by 10% and every figure that rests
+on them is an estimate. The macros are listed below.
+
+=======================  ========  =====  ========  ==================  ======  ================================
+Use                      Per lane  Total  Size      Kit macro           Ports   Content
+=======================  ========  =====  ========  ==================  ======  ================================
+running estimate         1         4      256x128   fakeram_256x128     1RW     E, 4 complex, 16-bit parts
+coefficient bank, low    1         4      256x64    fakeram_256x64      1RW     W bits 63:0
+coefficient bank, high   1         4      256x32    fakeram7_256x32     1RW     W bits 95:64
+payload delay line       1         4      128x64    fakeregfile_128x64  1R1W    40 data and 11 tag bits
+training spectra         top       4      64x64     fakeregfile_64x64   1R1W    c_x and c_y, 16-bit parts
+=======================  ========  =====  ========  ==================  ======  ================================
+
+The word layouts are given below. Each complex value has its real part in the
+lower half.
+
+================  ==================================================================
+Word              Layout from bit 0
+================  ==================================================================
+estimate          e11, e12, e21, e22, 32 bits each
+coefficient       w11, w12, w21, w22, 24 bits each (bits 95:64 in the high macro)
+delay line        data 39:0, slot 41:40, type 43:42, onu 49:44, equalize 50
+training          c_x 31:0, c_y 63:32, at {seq[3:0], slot[1:0]}
+================  ==================================================================
+
+No SRAM is enabled on an idle cycle. The delay line is written only on valid
+cycles and read only when a valid entry is due, which the lane tracks in
+flip-flops. The coefficient bank is read only for PAYLOAD cycles that leave
+equalized, the estimate only on a request, and the training store only on
+training cycles and control accesses. Read data is used only in the cycle
+after an enabled read, and is registered before any arithmetic, because the
+macros' clock-to-output is 218 ps before derating.
+
+The register files read the old word when one address is read and written in
+the same cycle.
+
+An idle cycle is one that comes at least D + 4 cycles after the last valid
+ingress cycle, with no control access in progress and bist_mode low. No macro
+is enabled on an idle cycle, and the testbench counts every enable.
+
+6 Pipeline and latency
+======================
+
+Payload latency D is the same for every frame. Cycle 0 is the ingress port
+register, and the steps of a bin are listed below.
+
+=================================================================  ================
+Step                                                               Cycle
+=================================================================  ================
+ingress port register, distribution (2), lane input register       0 to 3
+delay line write                                                   4
+delay line read                                                    3 + L
+tags registered, coefficient read issued                           4 + L
+coefficient data registered, three multiplier stages, sum, round   5 + L to 9 + L
+lane output register, merge (2), egress port register              10 + L to 13 + L
+=================================================================  ================
+
+D is L + 13. The retrain sets L. Bin b's request leaves the sequencer at
+t_p + 1 + INV_II b. The lane's read, update and return take 7 cycles, the
+inversion about 24, and the write back to the lane 3. Bin 15 is therefore
+written near t_p + 94 with two multipliers. The coefficient bank is single
+port, so every write must land before the burst's first payload read at
+t_p + 4 + L. L = 100 keeps 10 cycles of margin for the write and gives
+D = 113, within the 120-cycle limit. The guard of 128 cycles exceeds D, so
+the lane multipliers never serve a training cycle and a delayed payload cycle
+at once, and a burst has drained before the next header starts.
+
+Ingress sampled at clock edge k leaves at the egress ports after edge k + D.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, listed below.
+
+==========  ========  ================================================  ==================
+Clock       Period    Domain                                            Uncertainty
+==========  ========  ================================================  ==================
+clk_core    941 ps    everything but the control front end              28 ps setup, 8 hold
+clk_ctl     10 ns     control front end, asynchronous to clk_core       28 ps setup, 8 hold
+==========  ========  ================================================  ==================
+
+7.2 Resets
+----------
+
+Each clock has its own reset, rst_core_n and rst_ctl_n, active low. Both edges
+of each reset pass through a two-flop synchronizer wrapper, so the logic behind
+it sees a fully synchronous reset that is timed as an ordinary path to
+flip-flops, gate enables and SRAM controls. Every flop can then be the kit's
+scan flop, which has no reset pin. The clock must run for a reset to act, and
+reset takes effect two cycles after the pin falls.
+
+While the core is in reset, fdo_valid is low and ingress is ignored. SRAM
+contents survive either reset. A core reset clears every trained flag, the
+status register, the contexts and the header tracker. After a core reset, and
+after memory BIST, ingress is ignored until a valid cycle with fdi_slot = 0,
+so that a block cut by the reset is not taken as part of a header.
+
+The control handshake survives a reset of either side alone, with the rules
+below.
+
+- The core holds a reset flag from its reset until the front end has answered
+  it. The front end sees the flag through a synchronizer, drops its request
+  toward the core, keeps ctl_ack low, and answers. The core clears the flag
+  when it sees the answer and the request low. The front end then issues a
+  request that was not yet acknowledged again. A core reset of any width is
+  seen this way.
+- After its own reset the front end waits for the core's acknowledge to fall
+  before it passes a request.
+- An access that a reset of either side interrupts may or may not have been
+  performed, and a repeated one may be performed twice. The host lowers
+  ctl_req while rst_ctl_n is low. An access that is acknowledged was performed
+  exactly once.
+
+7.3 Modes
+---------
+
+Timing modes are set by case analysis on three test ports, as listed below.
+
+=======  ==========  =======  ==========  ==================================
+Mode     test_mode   scan_en  bist_mode   Clocks
+=======  ==========  =======  ==========  ==================================
+func     0           0        0           clk_core 941 ps, clk_ctl 10 ns
+shift    1           1        0           both at 10 ns
+bist     0           0        1           clk_core 941 ps, clk_ctl 10 ns
+=======  ==========  =======  ==========  ==================================
+
+7.4 Memory BIST
+---------------
+
+bist_mode passes through a synchronizer. While it is 1, ingress is ignored,
+fdo_valid is low, and the delay-line tracking is cleared. The controller runs
+March C- once over all 20 macros, with all-zero and all-one words:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). Each macro
+is tested over its own depth. bist_done rises within 3,000 cycles of
+bist_mode, and bist_fail is valid while bist_done is high. The per-macro
+results stay in the BIST register until the next run or a core reset.
+
+Leaving BIST clears every trained flag. The training store and the
+coefficient banks hold test patterns, so the training store must be reloaded
+before the next burst. Control accesses to the training store during BIST are
+acknowledged, writes are dropped, and reads return zero.
+
+7.5 Clock gating
+----------------
+
+Every lane has an integrated clock gate at its clock root. Its enable register
+sits ahead of the gate on the lane's free clock, and test_mode drives the
+gate's test enable directly, so neither is frozen by the gate. The enable is
+the OR of reset pending, BIST and busy.
+
+The sequencer sets busy from the ingress port register's fdi_valid in one
+cycle, so the gate opens for the edge that loads the lane input register
+(cycle 3). It holds busy for LANE_HOLD = L + 16 cycles after the last valid
+ingress cycle, which covers the retrain and the lane's last output at
+T + 11 + L for a last ingress cycle T. Pipeline registers sit behind gates
+enabled by valid, so that at least 90% of flops are gated. Every gate is open
+in shift mode.
+
+The training store runs on the top's clk_core through its own gates. The
+write gate is opened by a control write, and the read gate by a training cycle
+at the port register or a control read, so that writes land while the lanes
+are idle.
+
+7.6 Scan
+--------
+
+Scan chains are stitched per clock domain after a first placement, four in
+each lane and four in the top. Chains 4p to 4p+3 belong to lane p, and chains
+16 to 19 to the top. Every gate is open in shift mode. No chain ends on the
+first stage of a synchronizer.
+
+8 Floorplan
+===========
+
+The floorplan follows the data flow. Its sizes are derived below and revised
+from the first synthesis, and the layout scripts in flow/ hold the values in
+use.
+
+The top is a rectangle of about 375 x 234 um, near 1.6:1. Four lanes of about
+80 x 170 um stand in a row along the north edge, lane 0 westmost, all in R0.
+The row needs 15 + 4 x 80 + 3 x 12 = 371 um, with a 15 um strip at the west
+edge and 12 um channels. A band about 55 um tall runs along the south edge
+under the lanes. The port registers, distribution and merge sit at its west
+end beside the frequency-domain pins. Each training macro sits under its lane.
+The inversion pipeline and the sequencer sit in the middle of the band under
+lanes 1 and 2, where the four estimate buses meet. The control front end and
+the BIST controller sit at the south edge beside their pins.
+
+A lane holds about 28,000 cells and four macros of 2,740 um2 in all. At 54%
+utilization that fills about 80 x 170 um. Its macros stand in two columns on
+its east side with their pins facing west into the datapath. All of its
+signal pins are on its south edge, facing the band, and its clock pin is in the
+middle of that edge.
+
+Lanes route M1 to M6 and carry their supply pins on M6. Top signals may use
+M7. M8 and M9 carry power only. Bumps at 50 um pitch over the whole block
+alternate VDD and VSS and feed an M9/M8 mesh, and M7 straps join that mesh to
+the lanes' M6 pins.
+
+9 Timing budgets
+================
+
+Port delays at both levels count from the mean clock arrival at the port
+registers, so each level's own insertion delay cancels from its port budgets.
+The frequency-domain ports have 612 ps (65% of the period) outside, because
+the transform partition registers only inside its butterflies. About 300 ps
+are left to fan bins out to the lanes and merge them back, so the port
+registers sit within a few microns of their pins with balanced clock arrival.
+The control ports have 4.5 ns of their 10 ns.
+
+Every path between the band and a lane runs from register to register. The
+lane constraints give 60% of the period to the top side of each lane port. The
+top tree delivers each lane's clock pin early by the lane's own insertion
+delay, so that top and lane leaves align, and the project's flat timing across
+both levels checks that alignment at SS and FF.
+
+10 Power and IR drop
+====================
+
+Static IR drop must stay within 3% per rail at 1.25 times full-load power,
+which is 2.4% at the full-load workload that sign-off simulates. The drops of
+the two levels add, so the budget is shared as 1.8% for the top and 0.6% for
+each lane. Each 256x128 macro counts 2.5 mW and every other macro 1.5 mW.
+
+Standard-cell power is measured on the three workloads of section 2.4 with the
+clock running. Idle must stay within 15% of full load and one in four within
+40%. The lanes' root gates carry most of the idle saving.
+
+11 Targets
+==========
+
+The targets are listed below. signoff/fdeq_lane.limits.toml and
+signoff/fdeq_slice.limits.toml hold those that the sign-off command checks,
+and the project's own scripts measure the rest.
+
+=========================================  =====================================  ==================
+Target                                     Limit                                  Checked by
+=========================================  =====================================  ==================
+core clock                                 941 ps at SS, hold at SS and FF         sign-off
+uncertainty                                28 ps setup, 8 ps hold                  sign-off
+frequency-domain port delays               612 ps input and output                 sign-off
+control port delays                        4.5 ns input and output                 sign-off
+egress bins per cycle                      at least 4.0                            sign-off (bench)
+payload latency                            at most 120 cycles                      sign-off (bench)
+IR drop                                    lane 0.6%, top 1.8% at full load        sign-off
+cells                                      lane 56,000, top 38,000 (ceilings)      sign-off
+SLVT share                                 at most 32% of cells per level          own script
+idle power                                 at most 15% of full load                own script
+one-in-four power                          at most 40% of full load                own script
+gated flops                                at least 90%, a gate at each lane root  own script
+SRAM enables on idle cycles                zero                                    testbench
+top aspect ratio                           near 1.6:1                              own script
+lane utilization                           54%                                     own script
+channels between lanes                     at most 12 um                           own script
+=========================================  =====================================  ==================

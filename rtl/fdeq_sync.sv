@@ -1,0 +1,23 @@
+// =============================================================================
+// fdeq_sync.sv : two-flop synchronizer wrapper
+// =============================================================================
+
+module fdeq_sync #(
+  parameter logic INIT = 1'b0
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
