@@ -1,0 +1,138 @@
+// =============================================================================
+// fdeq_dist.sv : ingress port registers and distribution to the lanes
+// =============================================================================
+
+module fdeq_dist
+  import fdeq_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              bist_active,
+
+  // ingress ports
+  input  logic                              fdi_valid,
+  input  logic [1:0]                        fdi_slot,
+  input  logic [1:0]                        fdi_type,
+  input  logic [5:0]                        fdi_onu,
+  input  logic [LANES*IN_BIN_W-1:0]         fdi_data,
+
+  // port registers, cycle 0
+  output logic                              port_valid,
+  output logic                              port_accept,
+  output logic [1:0]                        port_slot,
+  output logic [1:0]                        port_type,
+  output logic [5:0]                        port_onu,
+
+  // sequencer flags, cycle 1
+  input  logic                              flag_acc,
+  input  logic                              flag_first,
+  input  logic                              flag_equalize,
+
+  // lane inputs, cycle 2
+  output logic [LANES-1:0]                  lane_valid,
+  output logic [LANES-1:0][1:0]             lane_type,
+  output logic [LANES-1:0][5:0]             lane_onu,
+  output logic [LANES-1:0][1:0]             lane_slot,
+  output logic [LANES-1:0][IN_BIN_W-1:0]    lane_data,
+  output logic [LANES-1:0]                  lane_acc,
+  output logic [LANES-1:0]                  lane_first,
+  output logic [LANES-1:0]                  lane_equalize
+);
+
+  // ---------------------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------------------
+  logic [LANES*IN_BIN_W-1:0] port_data;
+  logic                      ingress_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= fdi_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fdi_valid) begin
+      port_slot <= fdi_slot;
+      port_type <= fdi_type;
+      port_onu  <= fdi_onu;
+      port_data <= fdi_data;
+    end
+  end
+
+  // Ingress opens at the first slot 0 after reset or BIST, so that a block
+  // cut by either is never taken as part of a header.
+  assign port_accept = port_valid && !bist_active && (ingress_open || port_slot == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_active)
+      ingress_open <= 1'b0;
+    else if (port_accept)
+      ingress_open <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Distribution stage 1
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]                stage_valid;
+  logic [LANES-1:0][1:0]           stage_type;
+  logic [LANES-1:0][5:0]           stage_onu;
+  logic [LANES-1:0][1:0]           stage_slot;
+  logic [LANES-1:0][IN_BIN_W-1:0]  stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= '0;
+    else
+      stage_valid <= {LANES{port_accept}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LANES; p++) begin
+      if (port_accept) begin
+        stage_type[p] <= port_type;
+        stage_onu[p]  <= port_onu;
+        stage_slot[p] <= port_slot;
+        stage_data[p] <= port_data[p*IN_BIN_W +: IN_BIN_W];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Distribution stage 2, at the lane pins
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_valid <= '0;
+    else
+      lane_valid <= stage_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LANES; p++) begin
+      if (stage_valid[p]) begin
+        lane_type[p] <= stage_type[p];
+        lane_onu[p]  <= stage_onu[p];
+        lane_slot[p] <= stage_slot[p];
+        lane_data[p] <= stage_data[p];
+      end
+    end
+  end
+
+  // flags
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LANES; p++) begin
+      if (!rst_n) begin
+        lane_acc[p]      <= 1'b0;
+        lane_first[p]    <= 1'b0;
+        lane_equalize[p] <= 1'b0;
+      end else if (stage_valid[p]) begin
+        lane_acc[p]      <= flag_acc;
+        lane_first[p]    <= flag_first;
+        lane_equalize[p] <= flag_equalize;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,119 @@
+// =============================================================================
+// fdeq_merge.sv : merge from the lanes and egress port registers
+// =============================================================================
+
+module fdeq_merge
+  import fdeq_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              bist_active,
+
+  // lane outputs, cycle 10 + L
+  input  logic [LANES-1:0]                  out_valid,
+  input  logic [1:0]                        out_type,
+  input  logic [5:0]                        out_onu,
+  input  logic [1:0]                        out_slot,
+  input  logic [LANES-1:0][OUT_BIN_W-1:0]   out_data,
+
+  // egress ports, cycle 13 + L
+  output logic                              fdo_valid,
+  output logic [1:0]                        fdo_slot,
+  output logic [1:0]                        fdo_type,
+  output logic [5:0]                        fdo_onu,
+  output logic [LANES*OUT_BIN_W-1:0]        fdo_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Merge stage 1
+  // ---------------------------------------------------------------------------
+  logic                            first_valid;
+  logic [1:0]                      first_type;
+  logic [5:0]                      first_onu;
+  logic [1:0]                      first_slot;
+  logic [LANES-1:0][OUT_BIN_W-1:0] first_data;
+
+  // every lane carries the same tags, so lane 0's are taken
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_valid <= 1'b0;
+    else
+      first_valid <= out_valid[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid[0]) begin
+      first_type <= out_type;
+      first_onu  <= out_onu;
+      first_slot <= out_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LANES; p++) begin
+      if (out_valid[p])
+        first_data[p] <= out_data[p];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merge stage 2
+  // ---------------------------------------------------------------------------
+  logic                            second_valid;
+  logic [1:0]                      second_type;
+  logic [5:0]                      second_onu;
+  logic [1:0]                      second_slot;
+  logic [LANES*OUT_BIN_W-1:0]      second_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second_valid <= 1'b0;
+    else
+      second_valid <= first_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      second_type <= first_type;
+      second_onu  <= first_onu;
+      second_slot <= first_slot;
+      second_data <= first_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress port registers
+  // ---------------------------------------------------------------------------
+  logic egress_valid;
+
+  assign egress_valid = second_valid && !bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fdo_valid <= 1'b0;
+    else
+      fdo_valid <= egress_valid;
+  end
+
+  // Tags and data are reset and cleared after the last valid cycle, because
+  // the ports must read zero whenever fdo_valid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fdo_type <= '0;
+      fdo_onu  <= '0;
+      fdo_slot <= '0;
+      fdo_data <= '0;
+    end else if (egress_valid) begin
+      fdo_type <= second_type;
+      fdo_onu  <= second_onu;
+      fdo_slot <= second_slot;
+      fdo_data <= second_data;
+    end else if (fdo_valid) begin
+      fdo_type <= '0;
+      fdo_onu  <= '0;
+      fdo_slot <= '0;
+      fdo_data <= '0;
+    end
+  end
+
+endmodule
