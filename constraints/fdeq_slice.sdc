@@ -44,13 +44,22 @@ switch -- $top_mode {
 # =============================================================================
 # Port drivers and loads
 # =============================================================================
-set fd_inputs      [get_ports {fdi_*}]
-set fd_outputs     [get_ports {fdo_*}]
-set control_inputs [get_ports {ctl_req ctl_wr ctl_addr* ctl_wdata*}]
+set fd_inputs       [get_ports {fdi_*}]
+set fd_outputs      [get_ports {fdo_*}]
+set control_inputs  [get_ports {ctl_req ctl_wr ctl_addr* ctl_wdata*}]
 set control_outputs [get_ports {ctl_ack ctl_rdata*}]
-set test_inputs    [get_ports {scan_in*}]
-set test_outputs   [get_ports {scan_out* bist_done bist_fail}]
-set resets         [get_ports {rst_core_n rst_ctl_n}]
+set resets          [get_ports {rst_core_n rst_ctl_n}]
+
+# Chain 19 runs through the control front end on clk_ctl, chains 0 to 18
+# on clk_core.
+set core_scan {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set test_inputs          [get_ports [lsearch -all -inline $core_scan scan_in*]]
+set test_outputs         [get_ports [concat [lsearch -all -inline $core_scan scan_out*] {bist_done bist_fail}]]
+set control_test_inputs  [get_ports {scan_in[19]}]
+set control_test_outputs [get_ports {scan_out[19]}]
 
 # Timing views are written without drivers, because the model would add the
 # clock driver's delay to every arc.
@@ -106,6 +115,16 @@ set_input_delay  {*}$control_outside -max $control_budget $control_inputs
 set_input_delay  {*}$control_outside -min 0               $control_inputs
 set_output_delay {*}$control_outside -max $control_budget $control_outputs
 set_output_delay {*}$control_outside -min 0               $control_outputs
+
+# =============================================================================
+# clk_ctl: test ports of chain 19
+# =============================================================================
+set control_test_budget [expr {0.5 * $control_period}]
+
+set_input_delay  {*}$control_outside -max $control_test_budget $control_test_inputs
+set_input_delay  {*}$control_outside -min 0                    $control_test_inputs
+set_output_delay {*}$control_outside -max $control_test_budget $control_test_outputs
+set_output_delay {*}$control_outside -min 0                    $control_test_outputs
 
 # =============================================================================
 # Asynchronous inputs

@@ -24,11 +24,16 @@ set_case_analysis 0 [get_ports bist_mode]
 # =============================================================================
 # Port drivers and loads
 # =============================================================================
-set core_inputs     [get_ports {fdi_* scan_in*}]
-set core_outputs    [get_ports {fdo_* scan_out* bist_done bist_fail}]
-set control_inputs  [get_ports {ctl_req ctl_wr ctl_addr* ctl_wdata*}]
-set control_outputs [get_ports {ctl_ack ctl_rdata*}]
-set resets          [get_ports {rst_core_n rst_ctl_n}]
+# Chain 19 runs through the control front end on clk_ctl, chains 0 to 18
+# on clk_core.
+set core_scan {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set core_inputs     [get_ports [concat {fdi_*} [lsearch -all -inline $core_scan scan_in*]]]
+set core_outputs    [get_ports [concat {fdo_* bist_done bist_fail} [lsearch -all -inline $core_scan scan_out*]]]
+set control_inputs  [get_ports {ctl_req ctl_wr ctl_addr* ctl_wdata* scan_in[19]}]
+set control_outputs [get_ports {ctl_ack ctl_rdata* scan_out[19]}]
 
 if {![info exists ::env(FDEQ_VIEW_SDC)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ctl}]

@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
 
 set halo_x [dict get $target halo_x]
 set halo_y [dict get $target halo_y]
+set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -99,9 +100,12 @@ foreach inst [$block getInsts] {
     set keep [$macro getBBox]
     if {[um [$box xMax]] > [um [$keep xMin]] - $halo_x + 0.001 && [um [$box xMin]] < [um [$keep xMax]] + $halo_x - 0.001 &&
         [um [$box yMax]] > [um [$keep yMin]] - $halo_y + 0.001 && [um [$box yMin]] < [um [$keep yMax]] + $halo_y - 0.001} {
-      fault "cell [$inst getName] inside the keep-out of [$macro getName]"
+      dict lappend intruders [$macro getName] [$inst getName]
     }
   }
+}
+dict for {macro cells} $intruders {
+  fault "[llength $cells] cells inside the keep-out of $macro, such as [lindex $cells 0]"
 }
 
 if {[dict exists $target channel]} {
