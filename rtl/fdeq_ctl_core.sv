@@ -23,6 +23,7 @@ module fdeq_ctl_core
 
   // sequencer
   output logic                    ctx_write,
+  output logic                    ctx_read,
   output logic [5:0]              ctx_onu,
   output logic [6:0]              ctx_wdata,
   input  logic [6:0]              ctx_read_data,
@@ -107,6 +108,7 @@ module fdeq_ctl_core
   logic is_trained_low;
   logic is_trained_high;
   logic train_wait;
+  logic primed;
   logic finish;
   logic cancel;
   logic read_issued;
@@ -117,9 +119,11 @@ module fdeq_ctl_core
   assign is_trained_low  = cmd_addr == ADDR_TRAINED0;
   assign is_trained_high = cmd_addr == ADDR_TRAINED1;
 
-  // TRAIN reads wait for the store, and return zero during BIST
+  // Every access takes a second cycle, in which the context table's read
+  // register is loaded, so that the table's read multiplexer and the read
+  // data multiplexer fall in separate cycles.
   assign train_wait = busy && is_train && !cmd_wr && !bist_active && !train_read_done;
-  assign finish     = busy && !train_wait;
+  assign finish     = busy && primed && !train_wait;
 
   // A request that falls before its TRAIN read is answered belongs to a front
   // end reset, so the access is dropped and never acknowledged.
@@ -128,6 +132,7 @@ module fdeq_ctl_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy        <= 1'b0;
+      primed      <= 1'b0;
       read_issued <= 1'b0;
       ack         <= 1'b0;
     end else begin
@@ -136,10 +141,12 @@ module fdeq_ctl_core
       else if (finish || cancel)
         busy <= 1'b0;
 
-      if (train_read_grant)
-        read_issued <= 1'b1;
-      else if (finish || cancel)
+      primed <= busy && !finish && !cancel;
+
+      if (finish || cancel)
         read_issued <= 1'b0;
+      else if (train_read_grant)
+        read_issued <= 1'b1;
 
       if (finish)
         ack <= 1'b1;
@@ -156,6 +163,7 @@ module fdeq_ctl_core
   assign perform_write      = finish && cmd_wr;
 
   assign ctx_write          = perform_write && is_ctx;
+  assign ctx_read           = busy && !primed && is_ctx && !cmd_wr;
   assign ctx_onu            = cmd_addr[5:0];
   assign ctx_wdata          = cmd_wdata[6:0];
 

@@ -18,6 +18,7 @@ module fdeq_dist
 
   // port registers, cycle 0
   output logic                              port_valid,
+  output logic                              port_training,
   output logic                              port_accept,
   output logic [1:0]                        port_slot,
   output logic [1:0]                        port_type,
@@ -46,10 +47,13 @@ module fdeq_dist
   logic                      ingress_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      port_valid <= 1'b0;
-    else
-      port_valid <= fdi_valid;
+    if (!rst_n) begin
+      port_valid    <= 1'b0;
+      port_training <= 1'b0;
+    end else begin
+      port_valid    <= fdi_valid;
+      port_training <= fdi_valid && (fdi_type == TYPE_TRAIN_X || fdi_type == TYPE_TRAIN_Y);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -62,11 +66,21 @@ module fdeq_dist
   end
 
   // Ingress opens at the first slot 0 after reset or BIST, so that a block
-  // cut by either is never taken as part of a header.
-  assign port_accept = port_valid && !bist_active && (ingress_open || port_slot == 2'd0);
+  // cut by either is never taken as part of a header. The local copy of the
+  // BIST mode keeps the synchronizer's wide fan-out off this path.
+  logic ingress_blocked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_active)
+    if (!rst_n)
+      ingress_blocked <= 1'b1;
+    else
+      ingress_blocked <= bist_active;
+  end
+
+  assign port_accept = port_valid && !ingress_blocked && (ingress_open || port_slot == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ingress_blocked)
       ingress_open <= 1'b0;
     else if (port_accept)
       ingress_open <= 1'b1;

@@ -11,6 +11,7 @@ module fdeq_seq
 
   // port registers, cycle 0
   input  logic                   port_valid,
+  input  logic                   port_training,
   input  logic                   port_accept,
   input  logic [1:0]             port_slot,
   input  logic [1:0]             port_type,
@@ -44,6 +45,7 @@ module fdeq_seq
 
   // control access
   input  logic                   ctx_write,
+  input  logic                   ctx_read,
   input  logic [5:0]             ctx_onu,
   input  logic [6:0]             ctx_wdata,
   output logic [6:0]             ctx_read_data,
@@ -67,7 +69,11 @@ module fdeq_seq
       onu_context[ctx_onu] <= ctx_wdata;
   end
 
-  assign ctx_read_data = onu_context[ctx_onu];
+  always_ff @(posedge clk) begin
+    if (ctx_read)
+      ctx_read_data <= onu_context[ctx_onu];
+  end
+
   assign port_context  = onu_context[port_onu];
   assign port_trained  = trained[port_onu];
 
@@ -276,9 +282,16 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Training store read
   // ---------------------------------------------------------------------------
-  assign train_read = acc;
-  assign train_pol  = port_type == TYPE_TRAIN_Y;
-  assign train_addr = {(slot_start && start_header) ? port_context[3:0] : header_seq, port_slot};
+  // Every training cycle at the port register reads the store, also one that
+  // is ignored, so that the read does not wait for the header decision. A
+  // header's first block takes its sequence from the context table, and every
+  // later block from the header.
+  logic use_context;
+
+  assign use_context = port_slot == 2'd0 && !continue_header;
+  assign train_read  = port_training;
+  assign train_pol   = port_type == TYPE_TRAIN_Y;
+  assign train_addr  = {use_context ? port_context[3:0] : header_seq, port_slot};
 
   // ---------------------------------------------------------------------------
   // Trained flags

@@ -92,6 +92,7 @@ module fdeq_slice
   // Ingress and distribution
   // ---------------------------------------------------------------------------
   logic                             port_valid;
+  logic                             port_training;
   logic                             port_accept;
   logic [1:0]                       port_slot;
   logic [1:0]                       port_type;
@@ -118,6 +119,7 @@ module fdeq_slice
     .fdi_onu       (fdi_onu),
     .fdi_data      (fdi_data),
     .port_valid    (port_valid),
+    .port_training (port_training),
     .port_accept   (port_accept),
     .port_slot     (port_slot),
     .port_type     (port_type),
@@ -152,6 +154,7 @@ module fdeq_slice
   logic [LANES-1:0]       coef_we;
   logic                   header_error;
   logic                   ctx_write;
+  logic                   ctx_read;
   logic [5:0]             ctx_onu;
   logic [6:0]             ctx_wdata;
   logic [6:0]             ctx_read_data;
@@ -165,6 +168,7 @@ module fdeq_slice
     .rst_n              (core_rst_n),
     .bist_active        (bist_active),
     .port_valid         (port_valid),
+    .port_training      (port_training),
     .port_accept        (port_accept),
     .port_slot          (port_slot),
     .port_type          (port_type),
@@ -186,6 +190,7 @@ module fdeq_slice
     .coef_we            (coef_we),
     .header_error       (header_error),
     .ctx_write          (ctx_write),
+    .ctx_read           (ctx_read),
     .ctx_onu            (ctx_onu),
     .ctx_wdata          (ctx_wdata),
     .ctx_read_data      (ctx_read_data),
@@ -333,6 +338,7 @@ module fdeq_slice
     .reset_flag         (core_reset_flag),
     .rdata              (core_rdata),
     .ctx_write          (ctx_write),
+    .ctx_read           (ctx_read),
     .ctx_onu            (ctx_onu),
     .ctx_wdata          (ctx_wdata),
     .ctx_read_data      (ctx_read_data),

@@ -58,8 +58,13 @@ module fdeq_trn_store
   logic             read_bist;
   logic             read_pattern;
 
-  // a training read takes the port first, and a control read waits for a free cycle
-  assign ctl_read_grant = ctl_read && !train_read && !bist_active;
+  // A training read takes the port first, and a control read waits for a
+  // free cycle. The grant reaches the control core one cycle late, so a
+  // request still standing in the cycle after its grant is not granted again.
+  logic grant;
+
+  assign grant          = ctl_read && !train_read && !read_control && !bist_active;
+  assign ctl_read_grant = read_control;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,13 +72,13 @@ module fdeq_trn_store
       read_control <= 1'b0;
       read_bist    <= 1'b0;
     end else begin
-      read_control <= ctl_read_grant;
+      read_control <= grant;
       read_bist    <= bist_active && bist_rd && bist_in_range;
       for (int p = 0; p < LANES; p++) begin
         if (bist_active)
           read_enable[p] <= bist_rd && bist_in_range;
         else
-          read_enable[p] <= train_read || (ctl_read_grant && ctl_lane == 2'(p));
+          read_enable[p] <= train_read || (ctl_read && !read_control && ctl_lane == 2'(p));
       end
     end
   end
@@ -85,7 +90,7 @@ module fdeq_trn_store
     end else if (train_read) begin
       read_addr    <= train_addr;
       read_pol     <= train_pol;
-    end else if (ctl_read_grant) begin
+    end else if (grant) begin
       read_addr    <= ctl_entry;
       read_pol     <= ctl_pol;
     end
