@@ -199,7 +199,7 @@ module fdeq_inv_tb;
     return {values[$urandom_range(7)], values[$urandom_range(7)]};
   endfunction
 
-  // Returns E as e11, e12, e21, e22 from bit 0.
+  // E as e11, e12, e21, e22 from bit 0
   function automatic logic [127:0] draw(int kind);
     logic [127:0] est;
     longint       scale_re;
@@ -235,7 +235,7 @@ module fdeq_inv_tb;
         end
       end
 
-      // exactly singular, E = [u; w] x [v1 v2] with complex factors
+      // exactly singular, E the outer product of two complex vectors
       3: begin
         range = 1 << $urandom_range(7);
         for (int k = 0; k < 4; k++) begin
