@@ -264,5 +264,19 @@ scan_in             in     4      chain inputs
 scan_out            out    4      chain outputs
 ==================  =====  =====  ======================================================================
 
-The lane's BIST commands take one cycle each, in the order the controller
-issues them. A read's compare result reaches bist_fail within 4 cycles.
+The lane's timing rules beyond the table are listed below.
+
+=============================  ===============================================================
+Rule                           Value
+=============================  ===============================================================
+estimate requests              at least 5 cycles apart
+coefficient write              a write at pin cycle w reaches the bank in cycle w + 1 and
+                               can be read from cycle w + 2
+ingress after reset            in_ is accepted from the second cycle after rst_n rises
+BIST commands                  one cycle each, the first one cycle after bist_mode rises
+                               at the earliest
+BIST compare                   a read's result reaches bist_fail within 4 cycles
+BIST or reset entry            a bin whose out_ would come two or more cycles after the
+                               entry reaches the pin is dropped
+out_ when not valid            tags and data are zero
+=============================  ===============================================================

@@ -325,11 +325,15 @@ lane output register, merge (2), egress port register              10 + L to 13 
 
 D is L + 13. The retrain sets L. Bin b's request leaves the sequencer at
 t_p + 1 + INV_II b. The lane's read, update and return take 7 cycles, the
-inversion about 24, and the write back to the lane 3. Bin 15 is therefore
-written near t_p + 94 with two multipliers. The coefficient bank is single
-port, so every write must land before the burst's first payload read at
-t_p + 4 + L. L = 100 keeps 10 cycles of margin for the write and gives
-D = 113, within the 120-cycle limit. The guard of 128 cycles exceeds D, so
+inversion INV_LAT = 14 cycles (12 with three multipliers), and the write back
+to the lane 3. Bin 15 is therefore written near t_p + 85 with two
+multipliers. The coefficient bank is single port, so every write must land
+before the burst's first payload read at t_p + 4 + L. L = 100 keeps about 19
+cycles of margin for the write and gives D = 113, within the 120-cycle limit.
+
+The inversion shares its multipliers on a fixed schedule, so bins in flight
+must be spaced by a multiple of INV_II cycles. The sequencer's pull meets
+this, and retrains lie further apart than INV_LAT. The guard of 128 cycles exceeds D, so
 the lane multipliers never serve a training cycle and a delayed payload cycle
 at once, and a burst has drained before the next header starts.
 

@@ -1,0 +1,159 @@
+.. ============================================================================
+.. design_review.rst : review findings and their coverage
+.. ============================================================================
+
+=============================
+Simpsonite-FDEQ design review
+=============================
+
+1 Scope
+=======
+
+The plan was read against the requirements before any design work, with
+concrete cases worked through its area, pin counts, timing budgets, clock and
+power plans and hazards. A second reading of the revised plan added findings
+R-13 to R-16. Every finding below changed the specification, except where the
+fix column says otherwise. Bench runs are named by their plusargs (for
+example test=gate).
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With every lane port registered below the root gate, the gate closes
+       after a burst and freezes its own enable, so the second burst is
+       lost. In reset the gate never opens, and in shift the registered
+       test_mode never reaches the gate.
+     - serious
+     - Enable register on the lane's free clock ahead of the gate, test_mode
+       straight to the gate's test enable, enable = reset pending or BIST or
+       busy, busy held until the lane's last output.
+     - test=gate, the four-state check after reset, the scan shift
+       simulation with idle lanes
+   * - DR-2
+     - Training spectra written while the lanes are idle are lost, because
+       the store was on a gated lane clock.
+     - serious
+     - The store runs on the top's clock through its own write and read
+       gates.
+     - test=train_load
+   * - DR-3
+     - A core reset between a write's acknowledge and the host's request
+       falling makes the core perform the write again and acknowledge twice.
+     - serious
+     - The core serves nothing after its reset until the front end has
+       answered with the request low. The front end holds ctl_ack low
+       meanwhile and does not re-issue an acknowledged access.
+     - test=reset_core, test=reset_ctl
+   * - DR-4
+     - BIST entered mid-burst reads March data out as egress, and ONUs stay
+       trained against erased estimates after BIST.
+     - serious
+     - In BIST, ingress is ignored, egress is low and the delay-line
+       tracking is cleared. Leaving BIST clears every trained flag, and the
+       store is reloaded.
+     - test=bist_mid, test=bist
+   * - DR-5
+     - Payload with no header, a header broken by another ONU, or a
+       singular channel leaves W undefined or far outside 12 bits.
+     - serious
+     - Retrain only after a valid header of the same ONU, untrained payload
+       leaves as zero, |det|^2 floored to W = 0, W saturated, sticky
+       SINGULAR and SATURATED bits.
+     - test=headers
+   * - DR-6
+     - Sixteen estimates reach the single inversion input within four
+       cycles with nowhere to wait.
+     - serious
+     - The sequencer pulls estimates at the inversion's rate in bin order,
+       and each lane updates its estimate macro on request.
+     - test=workload, first synthesis count of the top
+   * - DR-7
+     - A header of 3 pairs needs a division by 3 for its average.
+     - serious
+     - N is 1, 2, 4 or 8, so the average is a shift. Any other header gives
+       no retrain and sets HDR_ERR.
+     - test=headers
+   * - DR-8
+     - Lane port budgets from the ideal clock leave no room for the lane's
+       insertion delay and clock-to-output at SS.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers,
+       and the top tree delivers each lane's clock early by the lane's
+       insertion delay.
+     - placed and routed timing of each level at SS and FF, flat timing
+       across both levels
+   * - DR-9
+     - Filler blocks kept the lanes and the delay lines running on an idle
+       line.
+     - serious
+     - fdi_valid is low between bursts. OTHER is only a block inside a
+       burst.
+     - test=idle (SRAM enable count), the idle power ratio
+   * - DR-10
+     - The lane row needed 371 um against a 360 um outline.
+     - minor
+     - Outline of 375 x 234 um.
+     - the floorplan check in CI
+   * - DR-11
+     - The coefficient read was issued before its address left the delay
+       line.
+     - minor
+     - Delay line read at 3 + L, coefficient read at 4 + L from registered
+       tags, D unchanged.
+     - test=workload, lane timing
+   * - DR-12
+     - The shortest burst contradicted the range of N.
+     - minor
+     - Shortest burst of one pair and 16 payload blocks, full load built
+       from it.
+     - test=workload
+   * - R-13
+     - A core reset of about 4 cycles falls between two clk_ctl edges, so
+       the front end never sees it and keeps its request high, while the
+       core waits for the request to fall. The port hangs.
+     - serious
+     - The core holds a reset flag until the front end has answered it
+       through a return handshake with the request low. The front end then
+       issues the unacknowledged request again.
+     - test=reset_core (resets of 1 and 4 core cycles)
+   * - R-14
+     - A core reset that ends inside a TRAIN_X block lets slots 2 and 3
+       through, and the cut header is taken as valid, storing a wrong
+       estimate for half the bins.
+     - serious
+     - After a core reset or BIST, ingress is ignored until a valid cycle
+       with fdi_slot = 0, so the cut header loses its TRAIN_X and gives no
+       retrain.
+     - test=reset_core, test=bist_mid
+   * - R-15
+     - An asynchronous reset edge reaches synchronous-reset logic inside a
+       setup window and can corrupt a training store write, which the
+       store's survival across reset does not allow.
+     - serious
+     - Both edges of each reset are synchronized, and the synchronized
+       reset is timed as an ordinary path to flops, gate enables and SRAM
+       controls.
+     - sign-off timing and crossings of the reset synchronizers
+   * - R-16
+     - An access interrupted by a reset of either side can be performed
+       twice, which the plan ruled out.
+     - minor
+     - No change to the logic, because a reset can destroy the record of a
+       completed access. The specification states that an interrupted
+       access may be performed twice and that the host lowers ctl_req while
+       rst_ctl_n is low.
+     - test=reset_core, test=reset_ctl (acknowledged accesses counted
+       exactly once)
