@@ -87,25 +87,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows are checked at every stage, cells only once they are legalized.
 set halo_x [dict get $target halo_x]
 set halo_y [dict get $target halo_y]
+proc in_keep_out {box keep} {
+  expr {[um [$box xMax]] > [um [$keep xMin]] - $::halo_x + 0.001 && [um [$box xMin]] < [um [$keep xMax]] + $::halo_x - 0.001 &&
+        [um [$box yMax]] > [um [$keep yMin]] - $::halo_y + 0.001 && [um [$box yMin]] < [um [$keep yMax]] + $::halo_y - 0.001}
+}
+
 set intruders {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
+foreach row [$block getRows] {
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[um [$box xMax]] > [um [$keep xMin]] - $halo_x + 0.001 && [um [$box xMin]] < [um [$keep xMax]] + $halo_x - 0.001 &&
-        [um [$box yMax]] > [um [$keep yMin]] - $halo_y + 0.001 && [um [$box yMin]] < [um [$keep yMax]] + $halo_y - 0.001} {
-      dict lappend intruders [$macro getName] [$inst getName]
+    if {[in_keep_out [$row getBBox] [$macro getBBox]]} {
+      dict lappend intruders [$macro getName] [$row getName]
+    }
+  }
+}
+if {$stage eq "place"} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach macro $macros {
+      if {[in_keep_out [$inst getBBox] [$macro getBBox]]} {
+        dict lappend intruders [$macro getName] [$inst getName]
+      }
     }
   }
 }
 dict for {macro cells} $intruders {
-  fault "[llength $cells] cells inside the keep-out of $macro, such as [lindex $cells 0]"
+  fault "[llength $cells] rows or cells inside the keep-out of $macro, such as [lindex $cells 0]"
 }
 
 if {[dict exists $target channel]} {
