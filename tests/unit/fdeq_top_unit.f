@@ -14,3 +14,5 @@ rtl/fdeq_slice.sv
 tests/unit/fdeq_top_lane_model.sv
 tests/unit/fdeq_top_inv_model.sv
 tests/unit/fdeq_top_unit_tb.sv
+tb/models/fakeregfile_64x64.v
+tb/models/ICGx2_ASAP7_75t_R.v

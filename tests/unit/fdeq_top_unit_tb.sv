@@ -141,6 +141,80 @@ module fdeq_top_unit_tb;
       egress_in_bist <= egress_in_bist + 1;
   end
 
+  // egress D cycles after ingress, with zero ports between valid cycles
+  typedef struct packed {
+    int         due;
+    logic [1:0] slot;
+    logic [1:0] frame_type;
+    logic [5:0] onu;
+  } expected_t;
+
+  expected_t egress_queue[$];
+  int        egress_count;
+  int        egress_errors;
+
+  // bins in flight are dropped by a core reset or BIST
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n || dut.bist_active)
+      egress_queue.delete();
+    else if (dut.lane_valid[0])
+      egress_queue.push_back('{cycle + LATENCY_D - 2, dut.lane_slot[0], dut.lane_type[0], dut.lane_onu[0]});
+    if (fdo_valid) begin
+      expected_t expected;
+      egress_count++;
+      if (egress_queue.size() == 0) begin
+        egress_errors++;
+      end else begin
+        expected = egress_queue.pop_front();
+        if (expected.due != cycle || expected.slot != fdo_slot || expected.frame_type != fdo_type ||
+            expected.onu != fdo_onu)
+          egress_errors++;
+      end
+    end else if (|{fdo_slot, fdo_type, fdo_onu, fdo_data}) begin
+      egress_errors++;
+    end
+  end
+
+  // lane gates held LANE_HOLD cycles after the last valid ingress
+  int last_valid_cycle;
+  int gate_errors;
+
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n)
+      last_valid_cycle <= -LANE_HOLD - 1;
+    else if (dut.port_valid)
+      last_valid_cycle <= cycle;
+    if (dut.core_rst_n && dut.gate_en != {LANES{cycle - last_valid_cycle <= LANE_HOLD}}) begin
+      gate_errors++;
+      $display("gate enable %b at cycle %0d, last valid ingress at %0d", dut.gate_en, cycle, last_valid_cycle);
+    end
+  end
+
+  // lane references stand at the pins in cycle 3, from the word of their bin
+  logic [31:0] reference [SEQS][BINS][2];
+  int          reference_checks;
+  int          reference_errors;
+  int          reference_seq;
+  logic [3:0]  reference_due;
+  logic [1:0]  reference_slot [4];
+  logic        reference_pol [4];
+
+  always @(posedge clk_core) begin
+    reference_due <= {reference_due[2:0], dut.port_training && dut.port_accept};
+    for (int i = 3; i > 0; i--) begin
+      reference_slot[i] <= reference_slot[i-1];
+      reference_pol[i]  <= reference_pol[i-1];
+    end
+    reference_slot[0] <= dut.port_slot;
+    reference_pol[0]  <= dut.port_type == TYPE_TRAIN_Y;
+    if (reference_due[2] && reference_seq >= 0) begin
+      reference_checks++;
+      for (int p = 0; p < LANES; p++)
+        if (dut.trn_data[p] != reference[reference_seq][4 * reference_slot[2] + p][reference_pol[2]])
+          reference_errors++;
+    end
+  end
+
   // ctl_ack never rises while either reset pin or the front end's reset is low
   always @(posedge ctl_ack) begin
     acks <= acks + 1;
@@ -467,6 +541,25 @@ module fdeq_top_unit_tb;
         for (int pol = 0; pol < 2; pol++)
           expect_register(train_address(seq, bin, pol), train_word(seq, bin, pol));
 
+    // a header's references reach the lanes from its sequence
+    $display("control: lane references");
+    for (int bin = 0; bin < BINS; bin++)
+      for (int pol = 0; pol < 2; pol++) begin
+        write_register(train_address(11, bin, pol), train_word(11, bin, pol));
+        reference[11][bin][pol] = train_word(11, bin, pol);
+      end
+    write_register(ADDR_CTX + 12'd6, 32'h0b);
+    reference_checks = 0;
+    reference_errors = 0;
+    reference_seq    = 11;
+    header(2, 6'd6);
+    idle(6);
+    reference_seq    = -1;
+    check(reference_checks == 16 && reference_errors == 0,
+          $sformatf("lane references: %0d checked, %0d wrong", reference_checks, reference_errors));
+    payload(1, 6'd6);
+    idle(140);
+
     // a control read waits for the training reads of a header
     $display("control: read during training");
     write_register(ADDR_CTX + 12'd5, 32'h0);
@@ -702,6 +795,14 @@ module fdeq_top_unit_tb;
     egress_in_bist = 0;
     trigger_cycle = 0;
     expected_train_seq = 0;
+    egress_count       = 0;
+    egress_errors      = 0;
+    last_valid_cycle   = -LANE_HOLD - 1;
+    gate_errors        = 0;
+    reference_seq      = -1;
+    reference_checks   = 0;
+    reference_errors   = 0;
+    reference_due      = '0;
     clear_counts();
 
     if (!$value$plusargs("test=%s", test))
@@ -719,6 +820,11 @@ module fdeq_top_unit_tb;
       reset_both();
       test_bist();
     end
+
+    idle(LATENCY_D + 8);
+    check(egress_errors == 0 && egress_queue.size() == 0,
+          $sformatf("egress: %0d wrong of %0d, %0d missing", egress_errors, egress_count, egress_queue.size()));
+    check(gate_errors == 0, $sformatf("lane gate enables: %0d wrong cycles", gate_errors));
 
     if (errors == 0)
       $display("UNIT PASS %s", test);
