@@ -61,18 +61,20 @@ $(LANE)/floorplan.hash: $(LANE)/synth.v $(LANE_SDC) $(FLOW_COMMON) \
 $(LANE)/floorplan.def: $(LANE)/floorplan.hash
 	$(call layout,flow/fdeq_lane/floorplan.tcl,$(LANE),floorplan)
 
-$(LANE)/place.hash: $(LANE)/floorplan.def flow/fdeq_lane/place.tcl FORCE
+$(LANE)/place.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/place.def: $(LANE)/place.hash
 	$(call layout,flow/fdeq_lane/place.tcl,$(LANE),place)
 
-$(LANE)/views.hash: $(LANE)/place.def flow/fdeq_lane/views.tcl FORCE
+$(LANE)/views.hash: $(LANE)/place.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/views.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/views/fdeq_lane.lef: $(LANE)/views.hash
 	@mkdir -p $(@D)
 	$(foreach corner,SS FF TT,FDEQ_CORNER=$(corner) $(call layout,flow/fdeq_lane/views.tcl,$(LANE),views_$(corner)) &&) true
+
+$(LANE)/views/fdeq_lane_ss.lib: $(LANE)/views/fdeq_lane.lef ;
 
 # =============================================================================
 # Top
@@ -96,7 +98,8 @@ $(SLICE)/floorplan.hash: $(SLICE)/synth.v $(LANE)/views/fdeq_lane.lef $(SLICE_SD
 $(SLICE)/floorplan.def: $(SLICE)/floorplan.hash
 	$(call layout,flow/fdeq_slice/floorplan.tcl,$(SLICE),floorplan)
 
-$(SLICE)/place.hash: $(SLICE)/floorplan.def flow/fdeq_slice/place.tcl FORCE
+$(SLICE)/place.hash: $(SLICE)/floorplan.def $(LANE)/views/fdeq_lane_ss.lib $(SLICE_SDC) $(FLOW_COMMON) \
+    flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE)/place.def: $(SLICE)/place.hash
@@ -110,7 +113,7 @@ $(SLICE)/place.def: $(SLICE)/place.hash
 # or an unconnected supply; then the equivalence of that netlist and the RTL.
 ci-flow: $(LANE)/global.def
 
-$(LANE)/global.hash: $(LANE)/floorplan.def flow/fdeq_lane/place.tcl FORCE
+$(LANE)/global.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/global.def: $(LANE)/global.hash
