@@ -70,7 +70,8 @@ net.
 =============
 
 No clock tree, routing or parasitic extraction was run, so the slack holds
-no skew and estimated wires only. Hold is not repaired before the clock
+no skew and estimated wires only. A trial global route outside the flow
+(M2 to M6, 25% less capacity on every layer) found no gcell over capacity. Hold is not repaired before the clock
 tree, and the misses above are input ports against their first registers.
 The SRAM views are typical only, so every figure on a macro path is an
 estimate.

@@ -55,6 +55,10 @@ clk_core and chain 19 with the 89 flip-flops of clk_ctl).
 =============
 
 The lanes are timed by their placed view, without a clock tree, so the top
-holds no lane insertion delay and no flat timing was run. No clock tree,
+holds no lane insertion delay and no flat timing was run. A trial global
+route outside the flow (M2 to M7, 25% less capacity on every layer) found 27
+gcells over capacity by one or two tracks, all in the band just under the
+lanes' pins, where the top's buses turn north. Routing will tell whether they
+need a lower density there. No clock tree,
 routing, power analysis or IR drop was run at the top. The fast and typical
 lane views were written but not used.
