@@ -2,9 +2,9 @@
 // fdeq_top_inv_model.sv : fixed-latency inversion for top-level unit tests
 // =============================================================================
 
-// Stands in for the inversion pipeline in the top's own unit tests only. Its
-// latency defaults to the largest allowed, 24 cycles, so that the coefficient
-// deadline is checked at its limit; +inv_latency=N changes it.
+// Stands in for the inversion in the top's own unit tests only. Its latency
+// is 24 cycles, the largest allowed, unless the plusarg inv_latency gives
+// another, so that the coefficient deadline is checked at its limit.
 module fdeq_inv
   import fdeq_pkg::*;
 (
