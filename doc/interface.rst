@@ -80,7 +80,8 @@ ctl_req with ctl_wr, ctl_addr and ctl_wdata stable. The slice performs the
 access and raises ctl_ack with ctl_rdata valid. The host lowers ctl_req, and
 the slice then lowers ctl_ack. The host holds ctl_wr, ctl_addr and ctl_wdata
 until ctl_ack is high, and raises the next request only after ctl_ack is low.
-An access takes about 10 clk_ctl cycles.
+An access takes about 10 clk_ctl cycles, of which the core side takes two
+clk_core cycles.
 
 ctl_rdata is zero while ctl_ack is low and for writes.
 
@@ -257,7 +258,8 @@ bist_wr             in     1      write all macros at bist_addr with bist_patter
 bist_rd             in     1      read all macros at bist_addr and compare with bist_pattern
 bist_addr           in     8      address, ignored by a macro above its depth
 bist_pattern        in     1      word of all zeros or all ones
-bist_fail           out    4      sticky fail flags while bist_mode is high, cleared while it is low
+bist_fail           out    4      sticky fail flags while bist_mode is high, cleared while it is low,
+                                  bit i for macro 4p + i of the BIST register
 scan_en             in     1      scan shift enable
 test_mode           in     1      drives the root gate's test enable directly
 scan_in             in     4      chain inputs

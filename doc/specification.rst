@@ -87,6 +87,10 @@ complete pairs, every block obeys section 2.1, and all of its blocks carry one
 ONU. The first PAYLOAD block of the same ONU after a valid header triggers a
 retrain (section 2.5). A block of another ONU discards the header.
 
+OTHER blocks of the same ONU between a header and its first PAYLOAD block
+keep the header. A TRAIN_Y block outside a header is ignored and sets no
+status bit.
+
 A header that is not valid gives no retrain and sets STATUS.HDR_ERR when the
 next block of its ONU, or of another ONU, arrives. This covers an incomplete
 pair (TRAIN_X not followed by TRAIN_Y), a pair count of 3, 5, 6, 7 or more than

@@ -7,7 +7,7 @@ package fdeq_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int INV_MULTS   = 2;                       // inversion complex multipliers, 2 or 3
+  localparam int INV_MULTS   = 3;                       // inversion complex multipliers, 2 or 3
   localparam int INV_II      = (INV_MULTS == 3) ? 3 : 4; // cycles between bins in the inversion
   localparam int INV_LAT     = (INV_MULTS == 3) ? 12 : 14; // inversion input to output
 

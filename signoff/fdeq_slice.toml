@@ -1,0 +1,101 @@
+# =============================================================================
+# fdeq_slice.toml : sign-off configuration of the top level
+# =============================================================================
+
+include  = "signoff/fdeq_slice.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/fdeq_slice/synth.v"
+def   = "build/fdeq_slice/final.def"
+gds   = "build/fdeq_slice/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdeq_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdeq_slice_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/fdeq_slice.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fdeq_lane"
+lef   = "build/fdeq_lane/views/fdeq_lane.lef"
+gds   = "build/fdeq_lane/final.gds"
+lib   = { slow = "build/fdeq_lane/views/fdeq_lane_slow.lib", fast = "build/fdeq_lane/views/fdeq_lane_fast.lib", typical = "build/fdeq_lane/views/fdeq_lane_typical.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_ctl_n", "bist_mode"]
+reason = "outside pins, asynchronous to both clocks"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the first placement"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# Scan and BIST result ports share the frequency-domain ports' 50% budget
+# inside the block.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
