@@ -69,6 +69,9 @@ set_input_delay  {*}$control_outside -min 0             $control_inputs
 set_output_delay {*}$control_outside -max $shift_budget $control_outputs
 set_output_delay {*}$control_outside -min 0             $control_outputs
 
-# resets, held inactive by the tester while it shifts
+# resets, asynchronous as in the functional modes, each bounded by one
+# shift period to its synchronizer and given no hold check
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ctl  0 [get_ports rst_ctl_n]
+set_max_delay $shift_budget -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]

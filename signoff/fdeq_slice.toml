@@ -33,7 +33,7 @@ sdc  = ["constraints/fdeq_slice.sdc"]
 name  = "fdeq_lane"
 lef   = "build/fdeq_lane/views/fdeq_lane.lef"
 gds   = "build/fdeq_lane/final.gds"
-lib   = { slow = "build/fdeq_lane/views/fdeq_lane_slow.lib", fast = "build/fdeq_lane/views/fdeq_lane_fast.lib", typical = "build/fdeq_lane/views/fdeq_lane_typical.lib" }
+lib   = { slow = "build/fdeq_lane/views/fdeq_lane_ss.lib", fast = "build/fdeq_lane/views/fdeq_lane_ff.lib", typical = "build/fdeq_lane/views/fdeq_lane_tt.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
