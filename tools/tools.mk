@@ -27,7 +27,12 @@ synthesize = FDEQ_DESIGN=$(1) FDEQ_OUT=$(2) FDEQ_SDC=$(3) FDEQ_BLACKBOXES="$(4)"
 # Layout
 # =============================================================================
 # $(call layout,SCRIPT,FOLDER,LOG)
-layout = FDEQ_BUILD=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(3).log $(1) \
+# Stages from the clock tree on read the settings file once the design is
+# loaded, by FDEQ_TOOL_SETTINGS.
+LAYOUT_SETTINGS := tools/laypnr/settings.tcl
+
+layout = FDEQ_BUILD=$(2) FDEQ_TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
+  laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(3).log $(1) \
   > /dev/null 2>&1 || $(call show_log,$(2)/$(3).log)
 
 # =============================================================================
