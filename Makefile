@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : both levels from synthesis to GDS and sign-off
 # =============================================================================
 
 SHELL := /bin/bash
@@ -9,6 +9,7 @@ include tools/tools.mk
 
 RTL         := rtl/fdeq_pkg.sv $(filter-out rtl/fdeq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := $(addprefix flow/common/,platform.tcl pins.tcl macros.tcl scan.tcl checks.tcl reports.tcl)
+FLOW_LATE   := $(addprefix flow/common/,clock.tcl eco.tcl buffers.tcl modes.tcl) $(LAYOUT_SETTINGS)
 
 LANE        := $(BUILD)/fdeq_lane
 LANE_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
@@ -18,14 +19,20 @@ SLICE        := $(BUILD)/fdeq_slice
 SLICE_MACROS := fakeregfile_64x64
 SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc
 
-.PHONY: all synth floorplan place views ci-flow eqcheck picture check-floorplan clean FORCE
-.PHONY: lane-synth lane-floorplan lane-place lane-views slice-synth slice-floorplan slice-place
+.PHONY: all synth floorplan place clock route eco final views signoff
+.PHONY: ci-flow eqcheck picture check-floorplan clean FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views
+.PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-final
 
-all: place
+all: final
 
 synth:     lane-synth slice-synth
 floorplan: lane-floorplan slice-floorplan
 place:     lane-place slice-place
+clock:     lane-clock slice-clock
+route:     lane-route slice-route
+eco:       lane-eco slice-eco
+final:     lane-final slice-final
 views:     lane-views
 
 # =============================================================================
@@ -67,20 +74,59 @@ $(LANE)/place.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_l
 $(LANE)/place.def: $(LANE)/place.hash
 	$(call layout,flow/fdeq_lane/place.tcl,$(LANE),place)
 
-$(LANE)/views.hash: $(LANE)/place.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/views.tcl FORCE
+# Clock tree, routing, ECO and fill, each stage from the last one's database.
+# LANE_ECO_PARASITICS may name a SPEF file that sign-off extracted from the
+# routed lane, which the ECO then reads in place of the flow's extraction.
+lane-clock: $(LANE)/clock.def
+lane-route: $(LANE)/route.def
+lane-eco:   $(LANE)/eco.def
+lane-final: $(LANE)/final.gds
+
+LANE_LAYOUT := $(LANE_SDC) $(FLOW_COMMON) $(FLOW_LATE) flow/fdeq_lane/setup.tcl
+LANE_ECO_PARASITICS ?=
+
+$(LANE)/clock.hash: $(LANE)/place.def $(LANE_LAYOUT) flow/fdeq_lane/clock.tcl FORCE
+	$(hash_inputs)
+
+$(LANE)/clock.def: $(LANE)/clock.hash
+	$(call layout,flow/fdeq_lane/clock.tcl,$(LANE),clock)
+
+$(LANE)/route.hash: $(LANE)/clock.def $(LANE_LAYOUT) flow/fdeq_lane/route.tcl FORCE
+	$(hash_inputs)
+
+$(LANE)/route.def: $(LANE)/route.hash
+	$(call layout,flow/fdeq_lane/route.tcl,$(LANE),route)
+
+$(LANE)/eco.hash: $(LANE)/route.def $(LANE_LAYOUT) flow/fdeq_lane/eco.tcl $(LANE_ECO_PARASITICS) FORCE
+	$(hash_inputs)
+
+$(LANE)/eco.def: $(LANE)/eco.hash
+	FDEQ_ECO_PARASITICS=$(LANE_ECO_PARASITICS) $(call layout,flow/fdeq_lane/eco.tcl,$(LANE),eco)
+
+$(LANE)/final.hash: $(LANE)/eco.def $(LANE_LAYOUT) flow/fdeq_lane/final.tcl FORCE
+	$(hash_inputs)
+
+$(LANE)/final.def: $(LANE)/final.hash
+	$(call layout,flow/fdeq_lane/final.tcl,$(LANE),final)
+
+$(LANE)/final.gds: $(LANE)/final.def
+	$(call merge_gds,fdeq_lane,$(LANE),$(LANE_MACRO_LEFS),)
+
+# Abstract and timing views of the final lane, one corner a session.
+$(LANE)/views.hash: $(LANE)/final.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/views.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/views/fdeq_lane.lef: $(LANE)/views.hash
 	@mkdir -p $(@D)
 	$(foreach corner,SS FF TT,FDEQ_CORNER=$(corner) $(call layout,flow/fdeq_lane/views.tcl,$(LANE),views_$(corner)) &&) true
 
-$(LANE)/views/fdeq_lane_ss.lib: $(LANE)/views/fdeq_lane.lef ;
+$(LANE)/views/fdeq_lane_ss.lib $(LANE)/views/fdeq_lane_ff.lib $(LANE)/views/fdeq_lane_tt.lib: $(LANE)/views/fdeq_lane.lef ;
 
 # =============================================================================
 # Top
 # =============================================================================
-# The top is synthesized with the lanes as black boxes, and placed with the
-# placed lane's abstract and timing views.
+# The top is synthesized with the lanes as black boxes, and laid out with the
+# final lane's abstract and timing views.
 slice-synth:     $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.def
 slice-place:     $(SLICE)/place.def
@@ -95,15 +141,94 @@ $(SLICE)/floorplan.hash: $(SLICE)/synth.v $(LANE)/views/fdeq_lane.lef $(SLICE_SD
     flow/fdeq_slice/setup.tcl flow/fdeq_slice/floorplan.tcl flow/fdeq_slice/pdn.tcl FORCE
 	$(hash_inputs)
 
+# The bump feed points that the grid script writes must be those that the
+# top's sign-off configuration holds.
 $(SLICE)/floorplan.def: $(SLICE)/floorplan.hash
 	$(call layout,flow/fdeq_slice/floorplan.tcl,$(SLICE),floorplan)
+	@python3 -c 'import sys, tomllib; \
+	  read = lambda name: tomllib.load(open(name, "rb"))["power"]["sources"]; \
+	  sys.exit(0 if read(sys.argv[1]) == read(sys.argv[2]) else \
+	    "bump feed points of " + sys.argv[1] + " differ from " + sys.argv[2] + ": copy them")' \
+	  $(SLICE)/power_sources.toml signoff/fdeq_slice.toml
 
 $(SLICE)/place.hash: $(SLICE)/floorplan.def $(LANE)/views/fdeq_lane_ss.lib $(SLICE_SDC) $(FLOW_COMMON) \
-    flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
+    flow/common/modes.tcl flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE)/place.def: $(SLICE)/place.hash
 	$(call layout,flow/fdeq_slice/place.tcl,$(SLICE),place)
+
+slice-clock: $(SLICE)/clock.def
+slice-route: $(SLICE)/route.def
+slice-eco:   $(SLICE)/eco.def
+slice-final: $(SLICE)/final.gds
+
+SLICE_LAYOUT := $(SLICE_SDC) $(FLOW_COMMON) $(FLOW_LATE) flow/fdeq_slice/setup.tcl \
+                $(LANE)/views/fdeq_lane_ss.lib $(LANE)/views/fdeq_lane_ff.lib
+SLICE_ECO_PARASITICS ?=
+
+$(SLICE)/clock.hash: $(SLICE)/place.def $(SLICE_LAYOUT) flow/fdeq_slice/clock.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE)/clock.def: $(SLICE)/clock.hash
+	$(call layout,flow/fdeq_slice/clock.tcl,$(SLICE),clock)
+
+$(SLICE)/route.hash: $(SLICE)/clock.def $(SLICE_LAYOUT) flow/fdeq_slice/route.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE)/route.def: $(SLICE)/route.hash
+	$(call layout,flow/fdeq_slice/route.tcl,$(SLICE),route)
+
+$(SLICE)/eco.hash: $(SLICE)/route.def $(SLICE_LAYOUT) flow/fdeq_slice/eco.tcl $(SLICE_ECO_PARASITICS) FORCE
+	$(hash_inputs)
+
+$(SLICE)/eco.def: $(SLICE)/eco.hash
+	FDEQ_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) $(call layout,flow/fdeq_slice/eco.tcl,$(SLICE),eco)
+
+$(SLICE)/final.hash: $(SLICE)/eco.def $(SLICE_LAYOUT) flow/fdeq_slice/final.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE)/final.def: $(SLICE)/final.hash
+	$(call layout,flow/fdeq_slice/final.tcl,$(SLICE),final)
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(LANE)/final.gds $(LANE)/views/fdeq_lane.lef
+	$(call merge_gds,fdeq_slice,$(SLICE),$(SLICE_MACRO_LEFS),$(LANE)/final.gds)
+
+# =============================================================================
+# GDS
+# =============================================================================
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cells' layouts, which stay instances. The kit's SRAMs and register files
+# have no layout, so their cells may stay empty. The technology file finds
+# its LEF files from the DEF's folder.
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LANE_MACRO_LEFS  := $(foreach macro,$(LANE_MACROS),$(PLATFORM)/lef/$(macro).lef)
+SLICE_MACRO_LEFS := $(foreach macro,$(SLICE_MACROS),$(PLATFORM)/lef/$(macro).lef) $(LANE)/views/fdeq_lane.lef
+
+# $(call merge_gds,DESIGN,FOLDER,MACRO_LEFS,BLOCK_GDS)
+merge_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+    --output $(2)/klayout.lyt --reference-dir $(2) --lef-files $(CELL_LEFS) $(3) && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+    -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd layer_map= -rd out_file=$(2)/final.gds \
+    -rd tech_file=$(2)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+  || $(call show_log,$(2)/gds.log)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Both levels to GDS, ECOs included, then the sign-off command on the lane and
+# on the top, one at a time, and the project's own checks. Every step runs,
+# and the target fails at the end if one of them failed.
+signoff: final views
+	@failed=0; \
+	signoff run signoff/fdeq_lane.toml  || failed=1; \
+	signoff run signoff/fdeq_slice.toml || failed=1; \
+	$(MAKE) own-checks                  || failed=1; \
+	exit $$failed
 
 # =============================================================================
 # Continuous integration

@@ -2,13 +2,17 @@
 # reports.tcl : stage databases, timing reports and figures
 # =============================================================================
 
-# Database, DEF and netlist of a stage. Taps have no function and stay out of
-# the netlist.
+# Database, DEF and netlist of a stage. Taps and fillers have no function
+# and stay out of the netlist.
 proc write_stage {stage} {
   global build
   write_db  $build/$stage.odb
   write_def $build/$stage.def
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/$stage.v
+  set removed {TAPCELL_ASAP7_75t_R}
+  foreach vt {R L SL} {
+    lappend removed FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  write_verilog -remove_cells $removed $build/$stage.v
 }
 
 # Paths, limits and one line of figures a stage, in build/LEVEL/reports.
@@ -23,13 +27,17 @@ proc report_stage {stage} {
   report_cell_usage -verbose > $reports/${stage}_cells.txt
   check_setup -verbose -unconstrained_endpoints > $reports/${stage}_unconstrained.txt
 
-  # cells and area without taps and macros; utilization with both, over the core
+  # cells and area without taps and macros; utilization with both, over the
+  # core; fillers count nowhere
   set cells  0
   set slvt   0
   set area   0.0
   set placed 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set size   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set placed [expr {$placed + $size}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
@@ -57,4 +65,13 @@ proc report_stage {stage} {
   puts $channel $text
   close $channel
   puts $text
+}
+
+# Parasitics of the routed wires, extracted and read back for the timer as
+# a SPEF file, which serves every scene of the session.
+proc extract_routed {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }

@@ -3,21 +3,23 @@
 # =============================================================================
 
 source flow/fdeq_lane/setup.tcl
+source flow/common/reports.tcl
 
 # Each corner is written in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output.
 set corner $::env(FDEQ_CORNER)
 source flow/common/platform.tcl
 
-read_db $build/place.odb
+read_db $build/final.odb
 
 # The view is written from constraints without drivers, because the model
-# would count the clock driver's delay into every arc.
+# would count the clock driver's delay into every arc. The propagated tree
+# gives the model its insertion delay.
 set ::env(FDEQ_VIEW_SDC) 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+extract_routed $build/views/final_[string tolower $corner].spef
 
-file mkdir $build/views
 write_timing_model -library_name fdeq_lane_[string tolower $corner] $build/views/fdeq_lane_[string tolower $corner].lib
 
 if {$corner eq "SS"} {

@@ -37,7 +37,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # =============================================================================
 # Lanes and training store
 # =============================================================================
-define_pdn_grid -name lanes -macro -cells {fdeq_lane} -voltage_domains CORE
+# The band's M5 and M6 straps stop 2 um short of every lane, so that the
+# lane pins on the south edge can leave on their own layer and turn before
+# they meet a strap. Straps up to the lane edge left 100 routing faults
+# there, the pins above a strap having no way out.
+define_pdn_grid -name lanes -macro -cells {fdeq_lane} -halo 2.0 -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name stores -macro -cells {fakeregfile_64x64} -halo 2.0 -voltage_domains CORE

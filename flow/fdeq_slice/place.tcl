@@ -6,9 +6,13 @@ source flow/fdeq_slice/setup.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/modes.tcl
 
+# Placement times the sign-off modes together. The lanes' views count their
+# insertion delay, so that scan enable at the core clock, which the flow's
+# own mode times, misses by a whole period at every lane.
 read_db $build/floorplan.odb
-read_sdc $sdc_file
+read_modes
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # =============================================================================

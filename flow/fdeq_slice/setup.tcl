@@ -21,5 +21,37 @@ set routing_layers M2-M7
 # =============================================================================
 # Placement
 # =============================================================================
+# From placement on, every stage times the sign-off modes together.
+set mode_constraints {
+  func  constraints/fdeq_slice.sdc
+  bist  constraints/fdeq_slice.sdc
+  shift constraints/fdeq_slice_shift.sdc
+}
 set place_density 0.60
 set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+set port_buffer        BUFx6f_ASAP7_75t_L
+set clock_layers       M4-M6
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_max_skew     25
+set macro_clock_lead   80
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_buffer_delay 20
+set store_gate_delay   60
+set setup_margin       10
+set hold_margin        10
+
+# =============================================================================
+# Routing
+# =============================================================================
+set route_adjustment 0.25
+
+# =============================================================================
+# ECO and fill
+# =============================================================================
+set eco_hold_margin 5
+set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

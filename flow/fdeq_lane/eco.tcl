@@ -1,0 +1,66 @@
+# =============================================================================
+# eco.tcl : lane repairs on the routed database
+# =============================================================================
+
+source flow/fdeq_lane/setup.tcl
+set corners {SS FF}
+source flow/common/platform.tcl
+source flow/common/modes.tcl
+source flow/common/reports.tcl
+source flow/common/eco.tcl
+source flow/common/buffers.tcl
+
+read_db $build/route.odb
+apply_tool_settings
+set ::clock_tree_built 1
+read_modes
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+# Sign-off's own extraction of this route is read when ECO_PARASITICS names
+# its SPEF file, else the flow's. One set of RC rules serves every corner.
+if {[info exists ::env(FDEQ_ECO_PARASITICS)] && $::env(FDEQ_ECO_PARASITICS) ne ""} {
+  read_spef $::env(FDEQ_ECO_PARASITICS)
+} else {
+  extract_routed $build/route.spef
+}
+
+lassign [timing_misses] setup_before hold_before limits_before
+report_stage route
+
+# =============================================================================
+# Repair
+# =============================================================================
+# A clean route is passed on as it stands.
+if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+  puts "eco: nothing to repair"
+  report_stage eco
+  write_stage eco
+  exit
+}
+
+set snapshot [placement_snapshot]
+global_route -start_incremental
+
+repair_design
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold_before < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+buffer_input_ports $port_buffer
+legalize_changes $snapshot
+
+unroute_nets [changed_nets $snapshot]
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+# =============================================================================
+# Reports
+# =============================================================================
+write_stage eco
+extract_routed $build/eco.spef
+report_stage eco
