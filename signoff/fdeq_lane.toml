@@ -44,6 +44,12 @@ model = ["tb/models/fakeram7_256x32.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The lane is tested where it stands, in the top's bench, which also holds
+# the training store.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 # =============================================================================
 # Scan
 # =============================================================================

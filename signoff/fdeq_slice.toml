@@ -56,6 +56,60 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # =============================================================================
+# Power
+# =============================================================================
+# Bump feed points on the M9 straps under each 16 um bump pad, as the top's
+# power grid script computes them into build/fdeq_slice/power_sources.toml
+# at the floorplan. The floorplan stage fails when the two differ.
+[power]
+sources.VDD = [
+  ["M9",   13.580,   27.500],
+  ["M9",   23.580,   27.500],
+  ["M9",   13.580,  127.500],
+  ["M9",   23.580,  127.500],
+  ["M9",   63.580,   77.500],
+  ["M9",   73.580,   77.500],
+  ["M9",   63.580,  177.500],
+  ["M9",   73.580,  177.500],
+  ["M9",  113.580,   27.500],
+  ["M9",  123.580,   27.500],
+  ["M9",  113.580,  127.500],
+  ["M9",  123.580,  127.500],
+  ["M9",  163.580,   77.500],
+  ["M9",  173.580,   77.500],
+  ["M9",  163.580,  177.500],
+  ["M9",  173.580,  177.500],
+  ["M9",  213.580,   27.500],
+  ["M9",  223.580,   27.500],
+  ["M9",  213.580,  127.500],
+  ["M9",  223.580,  127.500],
+  ["M9",  263.580,   77.500],
+  ["M9",  273.580,   77.500],
+  ["M9",  263.580,  177.500],
+  ["M9",  273.580,  177.500],
+  ["M9",  313.580,   27.500],
+  ["M9",  323.580,   27.500],
+  ["M9",  313.580,  127.500],
+  ["M9",  323.580,  127.500]
+]
+sources.VSS = [
+  ["M9",   18.580,   77.500],
+  ["M9",   18.580,  177.500],
+  ["M9",   68.580,   27.500],
+  ["M9",   68.580,  127.500],
+  ["M9",  118.580,   77.500],
+  ["M9",  118.580,  177.500],
+  ["M9",  168.580,   27.500],
+  ["M9",  168.580,  127.500],
+  ["M9",  218.580,   77.500],
+  ["M9",  218.580,  177.500],
+  ["M9",  268.580,   27.500],
+  ["M9",  268.580,  127.500],
+  ["M9",  318.580,   77.500],
+  ["M9",  318.580,  177.500]
+]
+
+# =============================================================================
 # Crossings
 # =============================================================================
 [[crossing]]
