@@ -26,7 +26,7 @@ own_activity = --activity $(1) --activity-scope power_tb.bench.dut \
   --activity-from $$(echo "$(2)" | awk '{ printf "%.0f", $$1 * 1000 }')
 
 # $(call own_unescape,IN,OUT)
-# poppy escapes '.', '[' and '$$' of instance names in its SAIF, which the
+# poppy escapes '.', '[' and '$' of instance names in its SAIF, which the
 # power analysis does not match (80,148 of 353,574 pins were left without
 # activity), so every backslash is taken out of a copy.
 own_unescape = sed 's/\\\(.\)/\1/g' $(1) > $(2)
