@@ -281,3 +281,5 @@ clean:
 	rm -rf $(LANE) $(SLICE)
 
 FORCE:
+
+include scripts/own.mk
