@@ -1,0 +1,152 @@
+.. ============================================================================
+.. own_checks.rst : the project's own checks on the placed netlists
+.. ============================================================================
+
+==========================================
+Run own-1: own checks on placed netlists
+==========================================
+
+1 Run
+=====
+
+``make own-checks`` ran from commit ``67901ef`` on the placed netlists of
+both levels, which the checks copy first. The copies had the sums below.
+Every figure of this record comes from this run and is marked as placed.
+The whole took 9 minutes on three pinned CPUs.
+
+==========  =======================  ==========================================
+Level       Netlist                  sha256, first 16 digits
+==========  =======================  ==========================================
+fdeq_lane   build/fdeq_lane/place.v  aef8229b326b3cb3
+fdeq_slice  build/fdeq_slice/place.v 58e629d96128634e
+==========  =======================  ==========================================
+
+The testbench files were those of the working tree, which were still being
+finished and changed during the run, so the power windows rest on a bench
+that no commit holds yet.
+
+2 Results
+=========
+
+The results are listed below. Power is at TT without parasitics or clock
+trees, and the nets into the SRAMs are loaded by their typical-only views,
+so every power figure is an estimate.
+
+=========================  ===========  ==========================================  ===========  ======
+Check                      Level        Figure                                      Limit        Result
+=========================  ===========  ==========================================  ===========  ======
+scan shift                 fdeq_lane    4 chains of 675, inverting, 2,700 flops    every flop   pass
+scan shift                 fdeq_slice   16 lane chains of 675, top 1,137 x 3 + 89   every flop   pass
+SLVT share                 fdeq_lane    15.1% (2,353 of 15,584 cells)               32%          pass
+SLVT share                 fdeq_slice   25.1% (5,324 of 21,235 cells)               32%          pass
+gated flip-flops           fdeq_lane    2,699 of 2,700, root gate present           90%          pass
+gated flip-flops           fdeq_slice   87.5% of 3,500                              90%          fail
+lane clock pins            fdeq_slice   4 lanes on the free clk_core                free clock   pass
+cell power, full load      both         13.272 mW (macros 22.119 mW apart)          none         pass
+idle power                 both         1.024 mW, 7.7% of full load                 15%          pass
+one-in-four power          both         4.451 mW, 33.5% of full load                40%          pass
+SRAM enables, idle cycles  both         0 on 27,040 idle cycles in 6 runs           0            pass
+flat setup, func SS        both         +89.0 ps                                    0            pass
+flat hold, func SS         both         -9.2 ps                                     0            fail
+flat hold, func FF         both         -12.4 ps                                    0            fail
+floorplan check            both         pass at both levels                         own script   pass
+four states after reset    both         no script to run                            none open    fail
+=========================  ===========  ==========================================  ===========  ======
+
+The bist mode timed as func, and shift met setup by 4.8 ns with the same
+hold misses. The scan runs shifted every chain from an unknown state, and
+each chain's length and polarity came from the shift itself. The chains of
+each level together held exactly the scan flip-flops of its netlist.
+
+3 Misses
+========
+
+Of the top's 3,500 flip-flops, 437 have no clock gate. Most sit in the merge
+(205) and the retrain bus (143), and the rest are spread over the training
+store, sequencer, inversion, distribution, control port and BIST controller::
+
+  clock_gating fdeq_slice: 87.5% of flip-flops gated, limit 90%, ungated such as u_bist.bist_done$_SDFFE_PP0P_
+  clock_gating fdeq_slice: FAIL 87.5% of 3500 flip-flops gated (limit 90%), 0 behind two gates or more, 4 lanes on the free clk_core
+
+Gating the merge's pipeline registers by valid would close the gap. That is
+an RTL change and is left to the top's RTL.
+
+The flat hold misses at SS are 168 endpoints, all reached from input ports
+with no minimum delay: 124 port registers of the distribution, 43 of the
+control front end and one scan input of the inversion. The worst are
+scan_in[18] and fdi_data[85]::
+
+  Startpoint: scan_in[18] (input port clocked by clk_core)
+  Endpoint: u_inv.g_mult[1].u_cmul.p_re[27]$_DFFE_PP_
+           -9.2   slack (VIOLATED)
+
+The placed netlists have had no hold repair and no clock tree, so this is
+expected to change after the tree. No endpoint inside a lane missed setup
+or hold.
+
+The four-state run after reset needs ``tools/xprop_run.sh``, which does not
+exist yet, so that check fails as it should. All three misses stand in
+signoff/pending.
+
+4 Fixes found on the way
+========================
+
+Two faults of the first power runs were mended before this run. The
+simulator escapes dots, brackets and dollar signs in instance names of its
+activity file, which the power analysis did not match, so every backslash
+is now taken out of a copy. A second run then read activity from an earlier
+top netlist, and the check failed on its coverage. The netlists are now
+copied by content, so that a changed netlist makes every result from it
+stale. Both are shown below.
+
+====================================  =================================  ==============================
+Fault                                 Before                             After
+====================================  =================================  ==============================
+escaped names in the activity file    80,148 of 353,574 pins without     0 pins without activity
+                                      activity
+activity from an earlier netlist      99.0% of pins annotated, FAIL      100.0%, rerun on the new copy
+====================================  =================================  ==============================
+
+5 Seen to fail
+==============
+
+Each check was run once on a faulty input from ``tests/cases``, and each
+exited with status 1. The netlist cases are sed scripts, applied to a copy
+of the lane's placed netlist in build/own/cases, as their headers show.
+
+===================================  ================================================================================
+Case                                 Failing lines
+===================================  ================================================================================
+own_scan_enable_low.sed              ``chain 3: the marker never reached scan_out``,
+                                     ``lane 0: chains hold 2025 flip-flops, the netlist 2700``
+own_slvt_heavy.sed                   ``FAIL 66.2% SLVT, 10324 of 15584 cells (limit 32%)``
+own_root_ungated.sed                 ``clk also feeds 1 pins beside the root gate, such as reset_n_q$_DFF_P_/CLK``
+own_power_partial.saif               ``power workload: FAIL, activity on 0.0% of pins (2 of 353311), 99% needed``
+no activity file                     ``power workload: FAIL, no build/own/cases/missing.saif``
+own_power_idle_high.txt              ``power_ratio: FAIL idle 18.8% of full load (2.500 of 13.273 mW, limit 15%)``
+own_sram_idle_enabled.log            ``sram_idle: FAIL 4 SRAM enables on 12666 idle cycles in 2 runs``
+OWN_STAGE=final, no final netlist    ``flat_timing func SS: FAIL, no build/fdeq_slice/final.v``
+OWN_STAGE=final on placed netlists   ``flat_timing func SS: FAIL, no build/signoff/fdeq_slice/parasitics/SS.spef``
+no tools/xprop_run.sh                ``xprop: FAIL, tools/xprop_run.sh is missing``
+===================================  ================================================================================
+
+The gating check also failed on the real top, as section 3 shows. The
+floorplan check's own faults are recorded with the flow checks.
+
+6 Not checked
+=============
+
+The following were not run or rest on stand-ins:
+
+- No parasitics and no clock trees exist yet, so power and flat timing
+  ran on placed netlists with ideal clocks. ``OWN_STAGE=final`` switches
+  both to the final netlists and sign-off's extracted parasitics.
+- The power windows were found by RTL runs with registers starting at
+  zero. In four states the lane's coefficient-bank and multiplier
+  assertions fire at 471 ns and 1,412 ns on unknown values, before the
+  lanes' reset has reached them. The netlist runs themselves start from
+  unknown values and showed no bench error inside the windows.
+- SRAM enables were counted in the three power workloads only. The other
+  bench runs count them too, but under sign-off's bench check.
+- The scan check shifts only. Capture through the functional paths is
+  not simulated.
