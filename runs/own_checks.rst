@@ -14,12 +14,12 @@ both levels, which the checks copy first. The copies had the sums below.
 Every figure of this record comes from this run and is marked as placed.
 The whole took 9 minutes on three pinned CPUs.
 
-==========  =======================  ==========================================
-Level       Netlist                  sha256, first 16 digits
-==========  =======================  ==========================================
-fdeq_lane   build/fdeq_lane/place.v  aef8229b326b3cb3
-fdeq_slice  build/fdeq_slice/place.v 58e629d96128634e
-==========  =======================  ==========================================
+==========  ========================  ========================
+Level       Netlist                   sha256, first 16 digits
+==========  ========================  ========================
+fdeq_lane   build/fdeq_lane/place.v   aef8229b326b3cb3
+fdeq_slice  build/fdeq_slice/place.v  58e629d96128634e
+==========  ========================  ========================
 
 The testbench files were those of the working tree, which were still being
 finished and changed during the run, so the power windows rest on a bench
@@ -35,14 +35,14 @@ so every power figure is an estimate.
 =========================  ===========  ==========================================  ===========  ======
 Check                      Level        Figure                                      Limit        Result
 =========================  ===========  ==========================================  ===========  ======
-scan shift                 fdeq_lane    4 chains of 675, inverting, 2,700 flops    every flop   pass
+scan shift                 fdeq_lane    4 chains of 675, inverting, 2,700 flops     every flop   pass
 scan shift                 fdeq_slice   16 lane chains of 675, top 1,137 x 3 + 89   every flop   pass
 SLVT share                 fdeq_lane    15.1% (2,353 of 15,584 cells)               32%          pass
 SLVT share                 fdeq_slice   25.1% (5,324 of 21,235 cells)               32%          pass
 gated flip-flops           fdeq_lane    2,699 of 2,700, root gate present           90%          pass
 gated flip-flops           fdeq_slice   87.5% of 3,500                              90%          fail
 lane clock pins            fdeq_slice   4 lanes on the free clk_core                free clock   pass
-cell power, full load      both         13.272 mW (macros 22.119 mW apart)          none         pass
+cell power, full load      both         13.272 mW (macros 22.119 mW apart)          none         -
 idle power                 both         1.024 mW, 7.7% of full load                 15%          pass
 one-in-four power          both         4.451 mW, 33.5% of full load                40%          pass
 SRAM enables, idle cycles  both         0 on 27,040 idle cycles in 6 runs           0            pass
@@ -50,7 +50,7 @@ flat setup, func SS        both         +89.0 ps                                
 flat hold, func SS         both         -9.2 ps                                     0            fail
 flat hold, func FF         both         -12.4 ps                                    0            fail
 floorplan check            both         pass at both levels                         own script   pass
-four states after reset    both         no script to run                            none open    fail
+four states after reset    both         no script to run                            run passes   fail
 =========================  ===========  ==========================================  ===========  ======
 
 The bist mode timed as func, and shift met setup by 4.8 ns with the same
