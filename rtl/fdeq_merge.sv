@@ -7,6 +7,7 @@ module fdeq_merge
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              bist_active,
 
   // lane outputs, cycle 10 + L
@@ -33,7 +34,17 @@ module fdeq_merge
   logic [1:0]                      first_slot;
   logic [LANES-1:0][OUT_BIN_W-1:0] first_data;
 
-  // every lane carries the same tags, so lane 0's are taken
+  // Stage 1 has its own gate, because its enable comes straight from the lane
+  // pins, where synthesis sees no timing and would leave a multiplexer.
+  logic first_clock;
+
+  fdeq_clock_gate u_first_gate (
+    .clk     (clk),
+    .en      (out_valid[0]),
+    .test_en (test_mode),
+    .gclk    (first_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       first_valid <= 1'b0;
@@ -41,19 +52,12 @@ module fdeq_merge
       first_valid <= out_valid[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid[0]) begin
-      first_type <= out_type;
-      first_onu  <= out_onu;
-      first_slot <= out_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < LANES; p++) begin
-      if (out_valid[p])
-        first_data[p] <= out_data[p];
-    end
+  // every lane carries the same tags, so lane 0's are taken
+  always_ff @(posedge first_clock) begin
+    first_type <= out_type;
+    first_onu  <= out_onu;
+    first_slot <= out_slot;
+    first_data <= out_data;
   end
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module fdeq_retrain_bus
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              retrain_start,
   input  logic [5:0]                        retrain_onu,
 
@@ -58,9 +59,19 @@ module fdeq_retrain_bus
       inv_valid <= |est_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (|est_valid)
-      inv_est <= est_selected;
+  // The estimate register has its own gate, because its enable comes straight
+  // from the lane pins, where synthesis sees no timing.
+  logic est_clock;
+
+  fdeq_clock_gate u_est_gate (
+    .clk     (clk),
+    .en      (|est_valid),
+    .test_en (test_mode),
+    .gclk    (est_clock)
+  );
+
+  always_ff @(posedge est_clock) begin
+    inv_est <= est_selected;
   end
 
   // estimates return in bin order
@@ -71,9 +82,8 @@ module fdeq_retrain_bus
       est_count <= est_count + 4'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (|est_valid)
-      inv_bin <= est_count;
+  always_ff @(posedge est_clock) begin
+    inv_bin <= est_count;
   end
 
   assign inv_onu = retrain_onu;

@@ -222,6 +222,7 @@ module fdeq_slice
 
   fdeq_retrain_bus u_retrain_bus (
     .clk               (clk_core),
+    .test_mode         (test_mode),
     .rst_n             (core_rst_n),
     .retrain_start     (retrain_start),
     .retrain_onu       (req_onu),
@@ -541,6 +542,7 @@ module fdeq_slice
   // ---------------------------------------------------------------------------
   fdeq_merge u_merge (
     .clk         (clk_core),
+    .test_mode   (test_mode),
     .rst_n       (core_rst_n),
     .bist_active (bist_active),
     .out_valid   (out_valid),
