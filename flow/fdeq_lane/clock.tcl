@@ -46,7 +46,7 @@ foreach inst [list $root_gate {*}$enable] {
 # =============================================================================
 # Port buffers
 # =============================================================================
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 detailed_placement
 
 # =============================================================================
@@ -60,8 +60,10 @@ clock_tree_synthesis \
   -max_skew  $clock_max_skew \
   -apply_ndr root_only
 
-# SRAM clocks on the register tree, ahead of the registers
-hang_clock_pins $macro_clocks clk_core [expr {$macro_clock_lead + $macro_buffer_delay}] $macro_clock_buffer
+# The SRAMs are fed from taps of the register tree 100 ps ahead of the mean
+# register arrival, which their buffers and the wires to them take up, so
+# that they are clocked with the registers around them.
+hang_clock_pins $macro_clocks clk_core $macro_tap_ahead $macro_clock_buffer
 estimate_parasitics -placement
 report_clock_arrivals clk_core $build/reports/clock_arrivals_tree.txt
 
@@ -77,7 +79,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 detailed_placement
 check_placement
 

@@ -6,6 +6,7 @@ source flow/fdeq_lane/setup.tcl
 set corners {SS FF}
 source flow/common/platform.tcl
 source flow/common/modes.tcl
+source flow/common/scan.tcl
 source flow/common/buffers.tcl
 source flow/common/reports.tcl
 
@@ -27,7 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 detailed_placement
 check_placement
 global_route -end_incremental -verbose -congestion_report_file $build/reports/route_congestion_repaired.rpt

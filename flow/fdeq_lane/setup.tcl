@@ -38,9 +38,8 @@ set clock_layers       M4-M6
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     25
-set macro_clock_lead   80
+set macro_tap_ahead    100
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_buffer_delay 20
 set setup_margin       10
 set hold_margin        10
 

@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 # =============================================================================
 # Port buffers
 # =============================================================================
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 detailed_placement
 
 # =============================================================================
@@ -61,7 +61,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 detailed_placement
 check_placement
 

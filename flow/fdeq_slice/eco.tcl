@@ -8,6 +8,7 @@ source flow/common/platform.tcl
 source flow/common/modes.tcl
 source flow/common/reports.tcl
 source flow/common/eco.tcl
+source flow/common/scan.tcl
 source flow/common/buffers.tcl
 
 read_db $build/route.odb
@@ -33,8 +34,9 @@ report_stage route
 # =============================================================================
 # Repair
 # =============================================================================
-# A clean route is passed on as it stands.
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+# A route that meets setup, hold with its margin and every limit is passed
+# on as it stands.
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
   report_stage eco
   write_stage eco
@@ -48,10 +50,10 @@ repair_design
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {$hold_before < 0} {
+if {$hold_before < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
-buffer_input_ports $port_buffer
+buffer_ports $port_buffer
 legalize_changes $snapshot
 
 unroute_nets [changed_nets $snapshot]
