@@ -89,6 +89,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/fdeq_model.sv",
   "macros": [
+    "fdeq_lane",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
