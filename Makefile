@@ -262,16 +262,17 @@ PICTURE_LEFS_fdeq_slice := $(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platform
 PICTURE_WIDTH_fdeq_lane  := 300
 PICTURE_WIDTH_fdeq_slice := 800
 
-picture: $(BUILD)/$(LEVEL)/place.def
+# STAGE names the stage's DEF (place, route, final, ...); STAGE=global checks
+# the placement that continuous integration reaches.
+STAGE ?= place
+
+picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$(LEVEL))" PICTURE_DEF=$< \
-	  PICTURE_PNG=$(BUILD)/$(LEVEL)/place_large.png PICTURE_WIDTH=$$((3 * $(PICTURE_WIDTH_$(LEVEL)))) \
+	  PICTURE_PNG=$(BUILD)/$(LEVEL)/$(STAGE)_large.png PICTURE_WIDTH=$$((3 * $(PICTURE_WIDTH_$(LEVEL)))) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1 \
 	  || $(call show_log,$(BUILD)/$(LEVEL)/picture.log)
-	convert $(BUILD)/$(LEVEL)/place_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/place.png
-	@echo "wrote $(BUILD)/$(LEVEL)/place.png"
-
-# STAGE=global checks the placement that continuous integration reaches.
-STAGE ?= place
+	convert $(BUILD)/$(LEVEL)/$(STAGE)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(STAGE).png
+	@echo "wrote $(BUILD)/$(LEVEL)/$(STAGE).png"
 
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \

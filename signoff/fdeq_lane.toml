@@ -5,6 +5,10 @@
 include = "signoff/fdeq_lane.limits.toml"
 design  = "designs/fdeq_lane.json"
 
+# The power workload's bench builds the lane's final netlist in the top's
+# bench, which took over an hour to compile.
+patience = 3
+
 [files]
 synth = "build/fdeq_lane/synth.v"
 def   = "build/fdeq_lane/final.def"
