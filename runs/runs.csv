@@ -7,3 +7,10 @@ ci-1,2026-12-20,e3fea91,fdeq_lane,global,,,,,,,,flow checks clean; placed netlis
 place-1,2026-12-20,e3fea91,fdeq_slice,place,0,0,-1.5,,,2806,18257,335 x 205 um die with the placed lane's views; setup slack +19.3 ps (flow mode) and +31.4 ps (func); SLVT 19.3%
 synth-2,2026-12-20,2761700,fdeq_slice,synthesis,-2,,,,,2296,15490,top RTL with shorter training reads and two-cycle control accesses; 3315 registers
 place-2,2026-12-20,2761700,fdeq_slice,place,0,0,-3.3,,,2811,18070,same floorplan; setup slack +21.0 ps (flow mode); SLVT 16.5%; lane figures unchanged
+route-1,2026-12-20,5e4f312,fdeq_lane,route,0,0,6.8,0,0,2592.8,16764,flow of the working tree; sign-off setup +40.0 ps; electrical failed on 3 ports driving clock gate enables; power and IR could not build the bench
+route-2,2026-12-20,4dc1fcd,fdeq_lane,route,0,0,6.6,0,0,2559.1,16658,three sign-off modes repaired together; sign-off timing and layout pass; setup +45.7 ps
+route-3,2026-12-20,e2f77fd,fdeq_lane,final,0,0,9.5,0,0,2623.8,17121,buffer at every port; sign-off timing layout drc lvs power and IR pass; setup +35.7 ps; IR 0.159%; clock skew 24.2 ps; port skew 11.9 ps; SLVT 11.5%
+route-1,2026-12-20,5e4f312,fdeq_slice,route,,,,21,125,3489.4,23632,flow of the working tree; grid up to the lanes left 125 router violations under the lane pins
+route-2,2026-12-20,4dc1fcd,fdeq_slice,route,0,0,5.9,21,0,3483.6,23485,grid 2 um short of the lanes; sign-off setup +28.6 ps; electrical failed on 6 ports without a buffer
+route-3,2026-12-20,e2f77fd,fdeq_slice,route,0,0,0.24,27,0,3582.0,24795,buffer at every port before the ECO hold margin; sign-off timing and layout pass; hold +0.24 ps at FF
+route-4,2026-12-20,e2f77fd,fdeq_slice,final,0,0,9.8,27,0,3587.0,24868,ECO hold margin 5 ps; sign-off timing layout drc lvs power and IR pass; setup +19.9 ps; IR 0.805% with the lanes' 7.41 mW each; port skew 12.2 ps; SLVT 24.3%
