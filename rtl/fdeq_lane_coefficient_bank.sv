@@ -77,8 +77,9 @@ module fdeq_lane_coefficient_bank
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // A retrain's writes land before its burst's first payload read.
-  assert property (@(posedge clk) disable iff (!reset_n) !(write_q && read))
+  // A retrain's writes land before its burst's first payload read. The check
+  // waits for a known reset, so that a four-state start does not trip it.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_q && read))
     else $error("coefficient write met a payload read");
 
 endmodule

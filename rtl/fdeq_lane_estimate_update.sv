@@ -150,7 +150,7 @@ module fdeq_lane_estimate_update
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!reset_n) request_q |-> !(read_q || data_q || update_q || est_valid))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_q |-> !(read_q || data_q || update_q || est_valid))
     else $error("estimate requests less than five cycles apart");
 
 endmodule

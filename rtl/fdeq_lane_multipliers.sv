@@ -166,7 +166,7 @@ module fdeq_lane_multipliers
   // Assertions
   // ---------------------------------------------------------------------------
   // The upstream guard keeps training and delayed payload apart.
-  assert property (@(posedge clk) disable iff (!reset_n) !(training && payload))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(training && payload))
     else $error("training and payload met in the multipliers");
 
 endmodule

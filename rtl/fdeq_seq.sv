@@ -347,7 +347,7 @@ module fdeq_seq
   // Every coefficient write of a retrain must land in its bank before the
   // first payload read of the burst at t_p + 4 + DELAY_L.
   property coef_in_time;
-    @(posedge clk) disable iff (!rst_n || bist_active)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bist_active !== 1'b0)
       |coef_we |-> retrain_busy && retrain_age <= 7'(DELAY_L - COEF_LAT);
   endproperty
 
