@@ -368,7 +368,9 @@ flip-flops, gate enables and SRAM controls. Every flop can then be the kit's
 scan flop, which has no reset pin. The clock must run for a reset to act, and
 reset takes effect two cycles after the pin falls.
 
-While the core is in reset, fdo_valid is low and ingress is ignored. SRAM
+While the core is in reset, fdo_valid is low and ingress is ignored. Frames
+in flight when a core reset or BIST takes effect are dropped, and egress may
+still appear for up to 4 cycles after the pin is sampled. SRAM
 contents survive either reset. A core reset clears every trained flag, the
 status register, the contexts and the header tracker. After a core reset, and
 after memory BIST, ingress is ignored until a valid cycle with fdi_slot = 0,
@@ -410,13 +412,14 @@ bist_mode passes through a synchronizer. While it is 1, ingress is ignored,
 fdo_valid is low, and the delay-line tracking is cleared. The controller runs
 March C- once over all 20 macros, with all-zero and all-one words:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). Each macro
-is tested over its own depth. bist_done rises within 3,000 cycles of
-bist_mode, and bist_fail is valid while bist_done is high. The per-macro
+is tested over its own depth. One operation takes one cycle, so bist_done
+rises no sooner than 2,560 cycles and within 3,000 cycles of bist_mode, and
+bist_fail is valid while bist_done is high. The per-macro
 results stay in the BIST register until the next run or a core reset.
 
-Leaving BIST clears every trained flag. The training store and the
-coefficient banks hold test patterns, so the training store must be reloaded
-before the next burst. Control accesses to the training store during BIST are
+Leaving BIST clears every trained flag. March C- ends by writing zeros, so
+the training store reads zero afterwards and must be reloaded before the next
+burst. Control accesses to the training store during BIST are
 acknowledged, writes are dropped, and reads return zero.
 
 7.5 Clock gating
