@@ -58,10 +58,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # Scan
 # =============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the first placement"
+reason = "scan flops are swapped in and stitched after the first placement; test_mode only opens the clock gates for shift, which the scan shift simulation covers"
 
 # =============================================================================
 # Port budgets
