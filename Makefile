@@ -237,15 +237,17 @@ signoff: final views
 # both levels, the lane through global placement with the flow checks, the
 # equivalence of that netlist and the RTL, the floorplan check, and the early
 # sign-off of the lane's placement and of the top's netlist.
+SIGNOFF_JOBS ?= 4
+
 .PHONY: ci
 ci:
-	signoff run signoff/fdeq_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_slice
-	signoff run signoff/fdeq_lane.toml  --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/fdeq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/fdeq_lane.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
 	$(MAKE) ci-flow eqcheck
 	$(MAKE) check-floorplan LEVEL=fdeq_lane STAGE=global
-	signoff run signoff/fdeq_lane.toml --early $(LANE)/global.def --out $(BUILD)/signoff/ci_early_lane
+	signoff run signoff/fdeq_lane.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
 	$(MAKE) slice-synth
-	signoff run signoff/fdeq_slice.toml --early $(SLICE)/synth.v --out $(BUILD)/signoff/ci_early_slice
+	signoff run signoff/fdeq_slice.toml --early $(SLICE)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_slice
 
 # The lane through global placement and scan stitching, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
