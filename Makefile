@@ -222,13 +222,15 @@ merge_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLAT
 # =============================================================================
 # Both levels to GDS, ECOs included, then the sign-off command on the lane and
 # on the top, one at a time, and the project's own checks. Every step runs,
-# and the target fails at the end if one of them failed.
+# and the target fails at the end if one of them failed. The lane's run must
+# stay in its default folder, where the top's finds its power. The own checks
+# stand on a line of their own, since make -n runs a line that calls make.
 signoff: final views
-	@failed=0; \
-	signoff run signoff/fdeq_lane.toml  || failed=1; \
-	signoff run signoff/fdeq_slice.toml || failed=1; \
-	$(MAKE) own-checks                  || failed=1; \
-	exit $$failed
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
+	-signoff run signoff/fdeq_lane.toml  || touch $(BUILD)/signoff/failed
+	-signoff run signoff/fdeq_slice.toml || touch $(BUILD)/signoff/failed
+	-$(MAKE) own-checks                  || touch $(BUILD)/signoff/failed
+	@test ! -e $(BUILD)/signoff/failed
 
 # =============================================================================
 # Continuous integration
