@@ -103,7 +103,27 @@ marker outside the 11 rules that stock blocks break), lvs, power (7.41 mW,
 5.77 mW of it in the SRAMs) and IR drop (0.159% against 0.6%). The ECO
 stage found nothing to repair.
 
-5 Not checked
+5 Whole sign-off run
+====================
+
+``make signoff`` at commit ``d81323d`` ran every check on route-3, RTL of
+``07bbae4``. Every check of timing, layout and the decks passed with the
+figures above. The checks below failed, none of them on the layout.
+
+===========  ====================================================================
+Check        Report line
+===========  ====================================================================
+mutants      83.333 % (at least 85), 25 of 30 caught
+gatesim      fdeq_inv: multiplier 0 issued twice in one cycle (every run, from ones)
+equiv, rtl   2548 of 2701 registers' next states differ, compared with scan_en = 0
+record       runs/signoff.csv has no row for fdeq_lane
+===========  ====================================================================
+
+The 2,548 registers of ``equiv`` and ``rtl`` are the lane's clock-gated
+registers (2,548 in synthesis too), so both checks most likely stop at the
+inferred gates rather than at a change of function.
+
+6 Not checked
 =============
 
 The SRAM views are typical only, so every figure on a macro path, the SRAM

@@ -125,7 +125,25 @@ Global route ends with 27 gcell edges one track over the capacity less its
 every one of them has free tracks. Lifting the derating in that row alone
 made 716, so the derating stays as it is.
 
-5 Not checked
+5 Whole sign-off run
+====================
+
+``make signoff`` at commit ``d81323d`` ran every check on route-4, RTL of
+``07bbae4``. Every check of timing, layout and the decks passed with the
+figures above, and the goals passed. The checks below failed, none of them
+on the layout.
+
+===========  ====================================================================
+Check        Report line
+===========  ====================================================================
+gatesim      fdeq_lane_estimate_update: estimate requests less than five cycles apart
+equiv, rtl   2992 of 3502 registers' next states differ, compared with scan_en = 0
+crossings    81 crossings with no [[crossing]] entry, between clk_core and clk_ctl
+levels       the lane's report says FAIL, and lane RTL changed since
+record       runs/signoff.csv has no row for fdeq_slice
+===========  ====================================================================
+
+6 Not checked
 =============
 
 The lanes are timed by their Liberty views, so paths inside a lane and the
