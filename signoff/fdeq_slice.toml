@@ -112,10 +112,28 @@ sources.VSS = [
 # =============================================================================
 # Crossings
 # =============================================================================
+# bist_mode is asynchronous too, but every mode holds it by case analysis,
+# so it starts no crossing here.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_core_n", "rst_ctl_n", "bist_mode"]
+from   = ["rst_core_n", "rst_ctl_n"]
 reason = "outside pins, asynchronous to both clocks"
+
+# control port handshake between clk_ctl and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctl_front.core_req", "u_ctl_front.core_answer", "u_ctl_core.ack", "u_ctl_core.reset_flag"]
+reason = "four-phase request and acknowledge levels and the core's reset flag with its answer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl_front.core_wr", "u_ctl_front.core_addr", "u_ctl_front.core_wdata"]
+reason = "held from before the request rises until the acknowledge returns, and loaded by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl_core.rdata"]
+reason = "held while the acknowledge is high, and loaded into ctl_rdata only on the synchronized acknowledge"
 
 # =============================================================================
 # Scan
