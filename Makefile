@@ -218,6 +218,38 @@ merge_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLAT
   || $(call show_log,$(2)/gds.log)
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+# The top's abstract and timing views, one corner a session, and the views
+# that chip integration takes, collected in one folder.
+slice-views: $(SLICE)/views/fdeq_slice.lef
+
+$(SLICE)/views.hash: $(SLICE)/final.def $(SLICE_SDC) $(FLOW_COMMON) flow/fdeq_slice/setup.tcl flow/fdeq_slice/views.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE)/views/fdeq_slice.lef: $(SLICE)/views.hash
+	@mkdir -p $(@D)
+	$(foreach corner,SS FF TT,FDEQ_CORNER=$(corner) $(call layout,flow/fdeq_slice/views.tcl,$(SLICE),views_$(corner)) &&) true
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: slice-views handoff
+handoff: final views slice-views
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE)/final.gds $(HANDOFF)/fdeq_slice.gds
+	cp $(LANE)/final.gds $(HANDOFF)/fdeq_lane.gds
+	cp $(SLICE)/views/fdeq_slice.lef $(LANE)/views/fdeq_lane.lef $(HANDOFF)/
+	cp $(SLICE)/views/fdeq_slice_*.lib $(LANE)/views/fdeq_lane_*.lib $(HANDOFF)/
+	cp $(SLICE)/final.v $(HANDOFF)/fdeq_slice.v
+	cp $(LANE)/final.v $(HANDOFF)/fdeq_lane.v
+	for corner in ss ff tt; do \
+	  cp $(SLICE)/views/final_$$corner.spef $(HANDOFF)/fdeq_slice_$$corner.spef; \
+	  cp $(LANE)/views/final_$$corner.spef $(HANDOFF)/fdeq_lane_$$corner.spef; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF)"
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # Both levels to GDS, ECOs included, then the sign-off command on the lane and
