@@ -26,6 +26,21 @@ module fdeq_merge
 );
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // The lanes register the core reset once more before it acts, so the merge
+  // holds its reset one cycle longer. A one-cycle reset then still drops the
+  // bin that sat in a lane's output register when the reset came.
+  logic reset_q;
+  logic merge_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  assign merge_rst_n = rst_n && reset_q;
+
+  // ---------------------------------------------------------------------------
   // Merge stage 1
   // ---------------------------------------------------------------------------
   logic                            first_valid;
@@ -46,7 +61,7 @@ module fdeq_merge
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!merge_rst_n)
       first_valid <= 1'b0;
     else
       first_valid <= out_valid[0];
@@ -70,7 +85,7 @@ module fdeq_merge
   logic [LANES*OUT_BIN_W-1:0]      second_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!merge_rst_n)
       second_valid <= 1'b0;
     else
       second_valid <= first_valid;
@@ -93,7 +108,7 @@ module fdeq_merge
   assign egress_valid = second_valid && !bist_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!merge_rst_n)
       fdo_valid <= 1'b0;
     else
       fdo_valid <= egress_valid;
@@ -102,7 +117,7 @@ module fdeq_merge
   // Tags and data are reset and cleared after the last valid cycle, because
   // the ports must read zero whenever fdo_valid is low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!merge_rst_n) begin
       fdo_type <= '0;
       fdo_onu  <= '0;
       fdo_slot <= '0;
