@@ -417,6 +417,9 @@ rises no sooner than 2,560 cycles and within 3,000 cycles of bist_mode, and
 bist_fail is valid while bist_done is high. The per-macro
 results stay in the BIST register until the next run or a core reset.
 
+bist_mode is held high until bist_done rises. A shorter pulse aborts the run,
+leaves the macros' contents undefined, and counts as leaving BIST.
+
 Leaving BIST clears every trained flag. March C- ends by writing zeros, so
 the training store reads zero afterwards and must be reloaded before the next
 burst. Control accesses to the training store during BIST are
