@@ -60,8 +60,15 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # =============================================================================
 # Bump feed points on the M9 straps under each 16 um bump pad, as the top's
 # power grid script computes them into build/fdeq_slice/power_sources.toml
-# at the floorplan. The floorplan stage fails when the two differ.
+# at the floorplan. The floorplan stage fails when the two differ. Full load
+# is measured over the workload's steady window, and each training macro
+# counts 1.5 mW on top of its Liberty, as the specification asks; the lanes
+# bring their own run's power.
 [power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+macro_mw.fakeregfile_64x64 = 1.5
 sources.VDD = [
   ["M9",   13.580,   27.500],
   ["M9",   23.580,   27.500],
