@@ -33,7 +33,7 @@ Core clock                    1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
 Control clock                 100 MHz, asynchronous to the core clock
 Throughput                    4 bins a cycle in and out, no stalls
 Payload latency D             113 cycles, the same for every frame
-Planned cells                 4 x 28,000 (lane) + 19,000 (top)
+Cells after synthesis         4 x 14,200 (lane) + 17,900 (top)
 SRAM macros                   20 (16 in the lanes, 4 in the top)
 Ports and registers           doc/interface.rst
 ============================  ==========================================
@@ -457,25 +457,27 @@ first stage of a synchronizer.
 8 Floorplan
 ===========
 
-The floorplan follows the data flow. Its sizes are derived below and revised
-from the first synthesis, and the layout scripts in flow/ hold the values in
-use.
+The floorplan follows the data flow. The plan's first outline assumed 28,000
+cells a lane, while synthesis gives about 14,200, so both outlines were
+derived again from the synthesized area. The layout scripts in flow/ hold the
+values in use.
 
-The top is a rectangle of about 375 x 234 um, near 1.6:1. Four lanes of about
-80 x 170 um stand in a row along the north edge, lane 0 westmost, all in R0.
-The row needs 15 + 4 x 80 + 3 x 12 = 371 um, with a 15 um strip at the west
-edge and 12 um channels. A band about 55 um tall runs along the south edge
-under the lanes. The port registers, distribution and merge sit at its west
-end beside the frequency-domain pins. Each training macro sits under its lane.
-The inversion pipeline and the sequencer sit in the middle of the band under
+A lane holds about 2,430 um2 of placed cells, 2,740 um2 of macros and 24 um2
+of taps. At 54% utilization that needs a core of 9,620 um2, and 70 x 145 um
+gives it, with the macro stack of 128 um in the north-east corner. The four
+macros stand in two columns on the lane's east side with their pins facing
+west into the datapath. All of its signal pins are on its south edge, facing
+the band, and its clock pin is in the middle of that edge.
+
+The top is 335 x 205 um, which is 1.63:1. Four lanes stand in a row along the
+north edge, lane 0 westmost, all in R0. The row needs
+15 + 4 x 70 + 3 x 12 = 331 um, with a 15 um strip at the west edge and 12 um
+channels, and the lanes leave a band about 55 um tall along the south edge.
+The port registers, distribution and merge sit at the band's west end beside
+the frequency-domain pins. Each training macro sits under its lane. The
+inversion pipeline and the sequencer sit in the middle of the band under
 lanes 1 and 2, where the four estimate buses meet. The control front end and
 the BIST controller sit at the south edge beside their pins.
-
-A lane holds about 28,000 cells and four macros of 2,740 um2 in all. At 54%
-utilization that fills about 80 x 170 um. Its macros stand in two columns on
-its east side with their pins facing west into the datapath. All of its
-signal pins are on its south edge, facing the band, and its clock pin is in the
-middle of that edge.
 
 Lanes route M1 to M6 and carry their supply pins on M6. Top signals may use
 M7. M8 and M9 carry power only. Bumps at 50 um pitch over the whole block

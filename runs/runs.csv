@@ -14,3 +14,4 @@ route-1,2026-12-20,5e4f312,fdeq_slice,route,,,,21,125,3489.4,23632,flow of the w
 route-2,2026-12-20,4dc1fcd,fdeq_slice,route,0,0,5.9,21,0,3483.6,23485,grid 2 um short of the lanes; sign-off setup +28.6 ps; electrical failed on 6 ports without a buffer
 route-3,2026-12-20,e2f77fd,fdeq_slice,route,0,0,0.24,27,0,3582.0,24795,buffer at every port before the ECO hold margin; sign-off timing and layout pass; hold +0.24 ps at FF
 route-4,2026-12-20,e2f77fd,fdeq_slice,final,0,0,9.8,27,0,3587.0,24868,ECO hold margin 5 ps; sign-off timing layout drc lvs power and IR pass; setup +19.9 ps; IR 0.805% with the lanes' 7.41 mW each; port skew 12.2 ps; SLVT 24.3%
+synth-3,2026-12-20,f65b079,fdeq_slice,synthesis,-47,-2249,,,,3553,17931,INV_MULTS = 3 and the merge's stretched reset; 3501 registers; slack is synthesis's own estimate before repair; total with four lanes 74739 cells

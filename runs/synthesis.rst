@@ -63,3 +63,24 @@ lane's (record ``checks``). The inferred gates hold 2,548 of the lane's 2,700
 register bits (94%) and 2,868 of the top's 3,305 (87%), with no enable left
 as a multiplexer. Whether the top reaches the specification's 90% with its
 instantiated gates counted is left to the project's gating script.
+
+5 INV_MULTS
+===========
+
+INV_MULTS was set to 3 after this run, since the total lay far under the
+planned 131,000 cells with either value and three multipliers bring it
+nearest. Synthesis of the top at commit ``f65b079`` (run synth-3, with the
+merge's stretched reset and the gated merge and estimate registers) gives
+the counts below. The lane is unchanged from synth-1.
+
+==================  ======  =========  ===============================
+Level               Cells   Registers  Worst slack (synthesis estimate)
+==================  ======  =========  ===============================
+fdeq_lane           14,202  2,700      -37 ps before repair
+fdeq_slice (own)    17,931  3,501      -47 ps before repair
+4 x lane + top      74,739  14,301
+==================  ======  =========  ===============================
+
+Both estimates are before any repair and with wires by fan-out alone. Both
+levels met timing after placement and routing (records ``lane_route`` and
+``slice_route``).
