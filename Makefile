@@ -261,7 +261,7 @@ signoff: final views
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
 	-signoff run signoff/fdeq_lane.toml  || touch $(BUILD)/signoff/failed
 	-signoff run signoff/fdeq_slice.toml || touch $(BUILD)/signoff/failed
-	-$(MAKE) own-checks                  || touch $(BUILD)/signoff/failed
+	-$(MAKE) own-checks OWN_STAGE=final  || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
 # =============================================================================
