@@ -34,9 +34,13 @@ report_stage route
 # =============================================================================
 # Repair
 # =============================================================================
-# A route that meets setup, hold with its margin and every limit is passed
-# on as it stands.
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $limits_before == 0} {
+# Hold buffers and the reroute after them took 9 ps of setup at the ports,
+# and sign-off's extraction reads 2 ps worse than the flow's, so setup is
+# repaired to a margin ahead of hold. A route that meets both margins and
+# every limit is passed on as it stands.
+set eco_setup_margin 15
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
   report_stage eco
   write_stage eco
@@ -47,8 +51,8 @@ set snapshot [placement_snapshot]
 global_route -start_incremental
 
 repair_design
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup_before < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_before < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
