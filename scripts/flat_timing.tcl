@@ -54,7 +54,7 @@ foreach macro $macros {
 
 read_verilog $::env(OWN_LANE_NETLIST)
 read_verilog $::env(OWN_SLICE_NETLIST)
-link_design fdeq_slice
+link_design -hier fdeq_slice
 
 # =============================================================================
 # Parasitics and constraints
