@@ -3,6 +3,9 @@
 # =============================================================================
 
 SHELL := /bin/bash
+
+# A stage that fails leaves no output behind, so that make redoes it.
+.DELETE_ON_ERROR:
 BUILD := build
 
 include tools/tools.mk

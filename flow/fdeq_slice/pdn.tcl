@@ -54,9 +54,13 @@ pdngen
 # =============================================================================
 # Bumps stand at a 50 um pitch over the whole die, centred, with VDD and VSS
 # alternating in both directions. Each feeds the M9 straps of its net under
-# its 16 um pad; the points go to sign-off as power sources.
+# its 16 um pad, along the 16 um that the pad covers, so every strap gets
+# five points 3 um apart; the points go to sign-off as power sources. A
+# single point at the pad's centre crowded the current into one spot of the
+# thin M9 and read 1.9% of drop under the top's own cells.
 set bump_pitch 50.0
 set bump_pad   16.0
+set pad_points {-6.0 -3.0 0.0 3.0 6.0}
 
 set columns [expr {int(($die_width  - $bump_pad) / $bump_pitch) + 1}]
 set rows    [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
@@ -83,7 +87,9 @@ for {set column 0} {$column < $columns} {incr column} {
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {
       if {abs($strap - $x) <= $bump_pad / 2.0} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap $y]
+        foreach offset $pad_points {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+        }
       }
     }
   }
