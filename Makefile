@@ -250,6 +250,8 @@ handoff: final views slice-views
 	  cp $(LANE)/views/final_$$corner.spef $(HANDOFF)/fdeq_lane_$$corner.spef; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/
+	for run in workload quarter idle; do cp $(BUILD)/own/power/$${run}_power.txt $(HANDOFF)/power_$$run.txt; done
+	for net in VDD VSS; do cp $(BUILD)/signoff/fdeq_slice/ir/$$net.voltage.csv $(HANDOFF)/ir_$$net.csv; done
 	@echo "hand-off views in $(HANDOFF)"
 
 # =============================================================================

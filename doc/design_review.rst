@@ -70,7 +70,7 @@ below.
        singular channel leaves W undefined or far outside 12 bits.
      - serious
      - Retrain only after a valid header of the same ONU, untrained payload
-       leaves as zero, |det|^2 floored to W = 0, W saturated, sticky
+       leaves as zero, \|det\|^2 floored to W = 0, W saturated, sticky
        SINGULAR and SATURATED bits.
      - test=headers
    * - DR-6

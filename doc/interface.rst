@@ -109,7 +109,7 @@ The STATUS bits are listed below. Writing 1 to a bit clears it.
 Bit    Name        Set when
 =====  ==========  ============================================================
 0      HDR_ERR     a header gave no retrain (specification section 2.3)
-1      SINGULAR    the inversion floored |det|^2 and wrote W = 0
+1      SINGULAR    the inversion floored \|det\|^2 and wrote W = 0
 2      SATURATED   a part of W was clamped to 12 bits
 =====  ==========  ============================================================
 
@@ -143,7 +143,7 @@ control read of TRAIN during a training cycle         the training read goes fir
 CTX[onu] written during that ONU's burst              a header uses the sequence read at its first TRAIN_X block
                                                       and k read at the retrain trigger, so a write takes effect
                                                       at the next header or retrain
-TRAINED bit cleared in the cycle its ONU is retrained the retrain wins and the flag stays set
+TRAINED bit cleared as its ONU is retrained           the retrain wins and the flag stays set
 STATUS bit cleared in the cycle it is set again       the new event wins and the bit stays set
 any access during BIST                                performed as usual, but TRAIN writes are dropped and TRAIN
                                                       reads return zero
@@ -234,9 +234,9 @@ in_slot             in     2      slot, cycle 2
 in_data             in     40     bin 4 slot + lane, cycle 2
 trn_data            in     32     reference c_x or c_y for that bin, cycle 3
 seq_gate_en         in     1      busy, opens the root gate for the edge two cycles later
-seq_acc             in     1      with in_: accumulate this training bin
-seq_first           in     1      with in_: first pair of the header, load the accumulator
-seq_equalize        in     1      with in_: this PAYLOAD bin leaves equalized
+seq_acc             in     1      with ``in_``: accumulate this training bin
+seq_first           in     1      with ``in_``: first pair of the header, load the accumulator
+seq_equalize        in     1      with ``in_``: this PAYLOAD bin leaves equalized
 seq_req             in     1      estimate request
 seq_req_onu         in     6      with seq_req: ONU
 seq_req_slot        in     2      with seq_req: slot
@@ -274,11 +274,11 @@ Rule                           Value
 estimate requests              at least 5 cycles apart
 coefficient write              a write at pin cycle w reaches the bank in cycle w + 1 and
                                can be read from cycle w + 2
-ingress after reset            in_ is accepted from the second cycle after rst_n rises
+ingress after reset            ``in_`` is accepted from the second cycle after rst_n rises
 BIST commands                  one cycle each, the first one cycle after bist_mode rises
                                at the earliest
 BIST compare                   a read's result reaches bist_fail within 4 cycles
-BIST or reset entry            a bin whose out_ would come two or more cycles after the
+BIST or reset entry            a bin whose ``out_`` would come two or more cycles after the
                                entry reaches the pin is dropped
-out_ when not valid            tags and data are zero
+``out_`` when not valid            tags and data are zero
 =============================  ===============================================================

@@ -214,7 +214,7 @@ Step      Operation                                                        Resul
 4         if m < 16, W = 0 and STATUS.SINGULAR is set                      floor
 5         n = floor(log2 m), idx = floor(m * 2^8 / 2^n) - 256              n 4..33, idx 0..255
 6         rt = (floor(2^24 / (256 + idx)) + 1) >>> 1 (table)               16416..32768
-7         q = conj(dq) * rt (1 product), qn = Round(q, sh), sh = (n+1)>>>1  18-bit parts
+7         q = conj(dq) * rt (1 product), qn = Round(q, (n + 1) >>> 1)      18-bit parts
 8         P_jk = adj_jk * qn (4 products)                                  35-bit parts
 9         W_jk = sat_12(Round(P_jk, 9 + floor(n / 2)))                     12-bit parts
 ========  ===============================================================  ====================
@@ -534,7 +534,7 @@ cells                                      lane 56,000, top 38,000 (ceilings)   
 SLVT share                                 at most 32% of cells per level          own script
 idle power                                 at most 15% of full load                own script
 one-in-four power                          at most 40% of full load                own script
-gated flops                                at least 90%, a gate at each lane root  own script
+gated flops                                90%, a gate at each lane root           own script
 SRAM enables on idle cycles                zero                                    testbench
 top aspect ratio                           near 1.6:1                              own script
 lane utilization                           54%                                     own script

@@ -150,3 +150,36 @@ The following were not run or rest on stand-ins:
   bench runs count them too, but under sign-off's bench check.
 - The scan check shifts only. Capture through the functional paths is
   not simulated.
+
+Run own-2: own checks on the final netlists
+===========================================
+
+``make own-checks OWN_STAGE=final`` ran on the final netlists of commit
+``746bd48`` (the layouts that signoff-lane-2 and signoff-slice-2 judge),
+with sign-off's extracted parasitics of both levels. Power and flat timing
+were run again after two script faults that the first pass showed (the
+power wrapper named the bench's error count where the bench no longer keeps
+it, and the flat link needed the hierarchy to read a lane's parasitics by
+instance). The results are listed below. Every power figure rests on the
+SRAMs' typical-only views and is an estimate.
+
+=========================  ===========  ==================================================  ===========  ======
+Check                      Level        Figure                                              Limit        Result
+=========================  ===========  ==================================================  ===========  ======
+scan shift                 fdeq_lane    4 chains of 675                                     every flop   pass
+scan shift                 fdeq_slice   16 lane chains of 675, top 1,139, 1,137, 1,136, 89  every flop   pass
+SLVT share                 fdeq_lane    11.5% (1,976 of 17,121 cells)                       32%          pass
+SLVT share                 fdeq_slice   21.8% (5,216 of 23,886 cells)                       32%          pass
+clock gating               fdeq_lane    100.0% of 2,700 flops, root gate present            90%          pass
+clock gating               fdeq_slice   97.0% of 3,501 flops                                90%          pass
+idle power                 slice        2.06 of 22.59 mW, 9.1%                              15%          pass
+one slot in four           slice        7.14 of 22.59 mW, 31.6%                             40%          pass
+SRAM enables, idle cycles  slice        0 on 27,040 idle cycles in 6 runs                   0            pass
+flat timing, SS            slice        setup +12.0 ps, hold +25.7 ps                       0            pass
+flat timing, FF            slice        setup +149.0 ps, hold +8.4 ps                       0            pass
+floorplan                  both         lane and top targets                                             pass
+four-state after reset     slice        no unknown on 600 core and 60 control edges                      pass
+=========================  ===========  ==================================================  ===========  ======
+
+The top's gating rose from 87.5% to 97.0% with the own gates of the merge's
+first stage and the estimate register (commit ``07bbae4``).

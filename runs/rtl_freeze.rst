@@ -19,17 +19,17 @@ configurations keep coverage in continuous integration.
 Each change after the first routed layouts was asked for by a report or a
 test, as listed below.
 
-==========  ==============================================  ================================================
-Commit      Change                                          Asked for by
-==========  ==============================================  ================================================
-``342da47`` INV_MULTS from 2 to 3                           first synthesis, 72,300 cells against 131,000
-``07bbae4`` own clock gates on the merge's first stage and  own clock-gating check, 87.5% of the top's flops
-            on the estimate register                        gated against 90%
-``d7b2da7`` RTL assertions wait for a known reset           four-state run, assertions fired on an unknown
-                                                            reset at the first edges
-``f65b079`` the merge's reset held one cycle longer         test=reset_core, a one-cycle core reset let a
-                                                            bin out 5 cycles after the pin was sampled
-==========  ==============================================  ================================================
+===========  ==============================================  ================================================
+Commit       Change                                          Asked for by
+===========  ==============================================  ================================================
+``342da47``  INV_MULTS from 2 to 3                           first synthesis, 72,300 cells against 131,000
+``07bbae4``  own clock gates on the merge's first stage and  own clock-gating check, 87.5% of the top's flops
+             on the estimate register                        gated against 90%
+``d7b2da7``  RTL assertions wait for a known reset           four-state run, assertions fired on an unknown
+                                                             reset at the first edges
+``f65b079``  the merge's reset held one cycle longer         test=reset_core, a one-cycle core reset let a
+                                                             bin out 5 cycles after the pin was sampled
+===========  ==============================================  ================================================
 
 3 State at the freeze
 =====================

@@ -15,3 +15,8 @@ route-2,2026-12-20,4dc1fcd,fdeq_slice,route,0,0,5.9,21,0,3483.6,23485,grid 2 um 
 route-3,2026-12-20,e2f77fd,fdeq_slice,route,0,0,0.24,27,0,3582.0,24795,buffer at every port before the ECO hold margin; sign-off timing and layout pass; hold +0.24 ps at FF
 route-4,2026-12-20,e2f77fd,fdeq_slice,final,0,0,9.8,27,0,3587.0,24868,ECO hold margin 5 ps; sign-off timing layout drc lvs power and IR pass; setup +19.9 ps; IR 0.805% with the lanes' 7.41 mW each; port skew 12.2 ps; SLVT 24.3%
 synth-3,2026-12-20,f65b079,fdeq_slice,synthesis,-47,-2249,,,,3553,17931,INV_MULTS = 3 and the merge's stretched reset; 3501 registers; slack is synthesis's own estimate before repair; total with four lanes 74739 cells
+signoff-lane-1,2026-12-20,8d6bdc4,fdeq_lane,signoff,35.7,0,9.5,0,0,10150,14198,SIGNOFF PASS; IR 0.407% with the specification's macro power added to Liberty's (25.04 mW)
+signoff-slice-1,2026-12-20,f65b079,fdeq_slice,signoff,-7.1,-16.4,,0,0,68675,17923,setup missed on 3 fdi inputs after the ECO's hold buffers; IR 2.69% with one feed point a pad and doubled macro power; run stopped
+eco-1,2026-12-20,746bd48,fdeq_slice,eco,8.9,0,8.5,0,0,68675,,ECO repairs setup to a 15 ps margin before hold (flow's extraction)
+signoff-lane-2,2026-12-20,8ff03a8,fdeq_lane,signoff,35.7,0,9.5,0,0,10150,14198,SIGNOFF PASS; IR 0.407%; power 18.04 mW; mutants 28/30 and 18/20; coverage 100%
+signoff-slice-2,2026-12-20,8ff03a8,fdeq_slice,signoff,3.1,0,8.4,0,0,68675,17923,SIGNOFF PASS; IR 1.32%; power 79.2 mW; five feed points a pad; mutants 29/30 and 18/20

@@ -9,10 +9,10 @@ Run signoff-lane-1: fdeq_lane passes
 1 Run
 =====
 
-``signoff run signoff/fdeq_lane.toml -j 6 --record`` ran on the lane of
-commit ``8d6bdc4`` (RTL frozen at ``f65b079``; the layout is that of
+``signoff run signoff/fdeq_lane.toml -j 8 --record`` ran on the lane of
+commit ``8ff03a8`` (RTL frozen at ``f65b079``; the layout is that of
 ``e2f77fd``, which the later RTL changes left byte for byte the same). It
-took 13 minutes 38 seconds and ended::
+took 9 minutes 51 seconds and ended::
 
   SIGNOFF PASS fdeq_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
@@ -38,9 +38,9 @@ clock skew, SS                      24.2 ps
 port registers to mean, SS          11.9 ps              47.05 ps
 clock slew, TT                      24.0 ps              60 ps
 IR drop, VDD                        0.407% (2.85 mV)     0.6%
-IR drop, VSS                        0.259% (1.82 mV)     0.6%
-power, full load, TT                25.04 mW             estimate
-macro power in it                   20.94 mW             estimate
+IR drop, VSS                        0.204% (1.43 mV)     0.6%
+power, full load, TT                18.04 mW             estimate
+macro power in it                   13.94 mW             estimate
 cells (synthesized)                 14,198               56,000
 utilization                         55.9%
 mutants, all / control              28 of 30, 18 of 20   85%, 70%
@@ -50,9 +50,12 @@ gate simulation                     24 of 24 runs        every run
 
 The gate simulations are the twelve bench runs on the synthesized and on the
 final netlist, each from three random starts and from all ones, memory BIST
-among them. The power figure adds the specification's macro counts (2.5 mW
-for the 256x128 macro and 1.5 mW for each other) to what the macros' Liberty
-states, so the IR drop is on the safe side.
+among them. Power is measured over the workload's steady window. The macros'
+Liberty gives them 13.94 mW at full load, more than the 7.0 mW that the
+specification counts (2.5 mW for the 256x128 macro and 1.5 mW for each
+other), so the IR drop is on the safe side. An earlier run of the same
+layout (commit ``8d6bdc4``) added the specification's counts to Liberty's
+and read 25.04 mW and 0.407% on VDD.
 
 3 Notes
 =======

@@ -35,7 +35,7 @@ hold slack (before repair)  -1.5 ps         -1.5 ps
 cells (own)                 18,257
 cell area (um2)             2,806
 SLVT share                  19.3%
-utilization (lanes counted) 65.9%
+utilization with lanes      65.9%
 ==========================  ==============  ==============
 
 In the flow's constraints the worst paths run from ``scan_en`` to the lanes'

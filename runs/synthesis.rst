@@ -25,14 +25,14 @@ seconds.
 The counts are given below. Cells include the SRAM macros, and the top's
 count leaves out the four lanes. Standard-cell area excludes the macros.
 
-==================  ======  =========  =========  ===========  ==========  ============
-Level               Cells   Registers  Gates      Area (um2)   SLVT share  Worst slack
-==================  ======  =========  =========  ===========  ==========  ============
-fdeq_lane           14,202  2,700      222        2,110        22.3%       +1 ps
-fdeq_slice (own)    15,540  3,305      294        2,296        17.7%       -2 ps
-4 x lane + top      72,348  14,105     1,182      10,736
+==================  =======  =========  =========  ===========  ==========  ============
+Level               Cells    Registers  Gates      Area (um2)   SLVT share  Worst slack
+==================  =======  =========  =========  ===========  ==========  ============
+fdeq_lane           14,202   2,700      222        2,110        22.3%       +1 ps
+fdeq_slice (own)    15,540   3,305      294        2,296        17.7%       -2 ps
+4 x lane + top      72,348   14,105     1,182      10,736
 plan                131,000
-==================  ======  =========  =========  ===========  ==========  ============
+==================  =======  =========  =========  ===========  ==========  ============
 
 Gates are the integrated clock gates, instantiated ones included. The worst
 slack is synthesis's own estimate of the layout. The top's 2 ps miss runs

@@ -20,7 +20,7 @@ module power_tb;
     end
     #(to_ns);
     $display("power_tb: window ends at %0.1f ns, bench errors %0d, idle cycles %0d, SRAM enables on them %0d",
-             $realtime, fdeq_report::error_count, bench.idle_cycles, bench.idle_enables);
+             $realtime, fdeq_tb_pkg::fdeq_report::error_count, bench.idle_cycles, bench.idle_enables);
     $finish;
   end
 
