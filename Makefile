@@ -23,7 +23,7 @@ SLICE_MACROS := fakeregfile_64x64
 SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc
 
 .PHONY: all synth floorplan place clock route eco final views signoff
-.PHONY: ci-flow eqcheck picture check-floorplan clean FORCE
+.PHONY: ci-flow equivalence picture check-floorplan clean FORCE
 .PHONY: lane-synth lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views
 .PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-final
 
@@ -282,7 +282,7 @@ SIGNOFF_JOBS ?= 4
 ci:
 	signoff run signoff/fdeq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
 	signoff run signoff/fdeq_lane.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
-	$(MAKE) ci-flow eqcheck
+	$(MAKE) ci-flow equivalence
 	$(MAKE) check-floorplan LEVEL=fdeq_lane STAGE=global
 	signoff run signoff/fdeq_lane.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
 	$(MAKE) slice-synth
@@ -299,7 +299,7 @@ $(LANE)/global.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_
 $(LANE)/global.def: $(LANE)/global.hash
 	FDEQ_STOP_AFTER=global $(call layout,flow/fdeq_lane/place.tcl,$(LANE),global)
 
-eqcheck: $(LANE)/global.def
+equivalence: $(LANE)/global.def
 	$(call prove,fdeq_lane,$(LANE),$(LANE)/global.v,$(LANE_MACROS))
 	@tail -n 1 $(call prove_folder,fdeq_lane)/run.out
 

@@ -9,7 +9,7 @@ Run ci-1: flow checks and equivalence
 1 Run
 =====
 
-From a clean checkout of ``e3fea91``, ``make ci-flow eqcheck`` took the lane
+From a clean checkout of ``e3fea91``, ``make ci-flow`` and the equivalence target took the lane
 through synthesis, floorplan, scan swap, global placement and scan
 stitching, ran the flow checks on the result and proved its netlist equal to
 the RTL. The whole took about 50 seconds at 8 threads.
