@@ -32,12 +32,15 @@ both levels; constraints by mode; synthesis, scan, floorplan, power grid,
 placement, clock trees, routing, ECO and GDS at both levels; the hand-off
 views; CI.
 
-Open: `make signoff` has rebuilt both levels from a clean checkout to GDS,
-but the whole chain with both sign-off runs and the own checks has not yet
-run in one go from a clean checkout; the whole runs above were made level by
-level from the working tree. The design holds 74,686 cells against the
-131,000 of the plan, because the units came out smaller than planned, with
-INV_MULTS at its upper bound of 3.
+`make signoff` from a clean checkout of commit `5ccc6dc` rebuilt both
+levels to GDS and passed sign-off at both levels and every own check, in
+42 minutes ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
+
+Open: nothing in [signoff/pending](signoff/pending). The design holds
+74,686 cells against the 131,000 of the plan, because the units came out
+smaller than planned, with INV_MULTS at its upper bound of 3. The bench does
+not send broken blocks (slots out of order inside a block), so that rule of
+the specification is untested.
 
 ## Targets and results
 
