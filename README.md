@@ -26,15 +26,15 @@ project's own (`make own-checks`) passes on the final netlists. The list of
 open items, [signoff/pending](signoff/pending), is empty. All runs are
 listed in [runs/runs.csv](runs/runs.csv).
 
+`make signoff` from a clean checkout of commit `5ccc6dc` rebuilt both
+levels to GDS and passed sign-off at both levels and every own check, in
+42 minutes ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
+
 Closed: the specification, interface and review table; the bit-exact
 reference model and the self-checking testbench with twelve runs; RTL of
 both levels; constraints by mode; synthesis, scan, floorplan, power grid,
 placement, clock trees, routing, ECO and GDS at both levels; the hand-off
 views; CI.
-
-`make signoff` from a clean checkout of commit `5ccc6dc` rebuilt both
-levels to GDS and passed sign-off at both levels and every own check, in
-42 minutes ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
 
 Open: nothing in [signoff/pending](signoff/pending). The design holds
 74,686 cells against the 131,000 of the plan, because the units came out
