@@ -21,3 +21,12 @@ eco-1,2026-12-20,746bd48,fdeq_slice,eco,8.9,0,8.5,0,0,68675,,ECO repairs setup t
 signoff-lane-2,2026-12-20,8ff03a8,fdeq_lane,signoff,35.7,0,9.5,0,0,10150,14198,SIGNOFF PASS; IR 0.407%; power 18.04 mW; mutants 28/30 and 18/20; coverage 100%
 signoff-slice-2,2026-12-20,8ff03a8,fdeq_slice,signoff,3.1,0,8.4,0,0,68675,17923,SIGNOFF PASS; IR 1.32%; power 79.2 mW; five feed points a pad; mutants 29/30 and 18/20
 signoff-clean-1,2026-12-20,5ccc6dc,both,signoff,3.1,0,8.4,0,0,68675,74686,make signoff from a clean clone: both levels SIGNOFF PASS with the record check, every own check passes; 42 min 32 s
+verif-1,2026-12-20,54777e8,fdeq_slice,verification,,,,,,,,bench mutants and coverage before the closure; mutants 29/30 and 18/20; lines 885 of 888 and branches 356 of 357 (fdeq_seq.sv 236 to 238 unreached)
+verif-2,2026-12-20,54777e8,fdeq_lane,verification,,,,,,,,bench mutants and coverage before the closure; mutants 28/30 and 18/20; lines and branches 100%
+verif-3,2026-12-20,6f1d589,fdeq_slice,verification,,,,,,,,design check fails: a monitor bound into the clock gate cell reaches inside the design
+verif-4,2026-12-20,7a4038e,fdeq_slice,verification,,,,,,,,design and bench pass with the root-gate edges counted at the lanes' estimate macros
+verif-5,2026-12-20,e246df1,fdeq_slice,verification,,,,,,,,bench mutants and coverage with broken blocks 0 to 7 and the W22 case; mutants 29/30 and 19/20; lines and branches 100%
+verif-6,2026-12-20,e246df1,fdeq_lane,verification,,,,,,,,bench mutants and coverage; mutants 29/30 and 18/20 with the root gate held open caught; lines and branches 100%
+verif-7,2026-12-20,919084e,fdeq_slice,verification,,,,,,,,gate simulation 22 of 24; test=headers fails on both netlists at broken block case 8 as on the RTL
+verif-8,2026-12-20,919084e,fdeq_lane,verification,,,,,,,,gate simulation 22 of 24; test=headers fails on both netlists at broken block case 8 as on the RTL
+verif-9,2026-12-20,55d586c,fdeq_slice,verification,,,,,,,,design passes; bench fails in test=headers from edge 38422: the RTL retrains on a block split by two idle cycles
