@@ -234,25 +234,67 @@ $(SLICE)/views/fdeq_slice.lef: $(SLICE)/views.hash
 	@mkdir -p $(@D)
 	$(foreach corner,SS FF TT,FDEQ_CORNER=$(corner) $(call layout,flow/fdeq_slice/views.tcl,$(SLICE),views_$(corner)) &&) true
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 
-.PHONY: slice-views handoff
+# The package is built from the sign-off runs of both levels and from the
+# own checks' activity on the final netlists, which make signoff leaves in
+# these folders. Each may name another run.
+HANDOFF_LANE_RUN  ?= $(BUILD)/signoff/fdeq_lane
+HANDOFF_SLICE_RUN ?= $(BUILD)/signoff/fdeq_slice
+HANDOFF_OWN       ?= $(BUILD)/own
+
+handoff_folders = --build $(BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
+  --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN)
+
+handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(run).txt) \
+                  $(foreach corner,SS FF,$(HANDOFF_WORK)/clock/$(corner).txt)
+
+.PHONY: slice-views handoff handoff-results handoff-doc
+
+# Views first, then power, clock and IR from the runs, then the manifest.
+# Every step fails on a missing input, so no view is left empty. The steps
+# after the first read the netlists, views and parasitics from the package,
+# so that a layout rebuilt meanwhile cannot mix into it.
 handoff: final views slice-views
-	@mkdir -p $(HANDOFF)
-	cp $(SLICE)/final.gds $(HANDOFF)/fdeq_slice.gds
-	cp $(LANE)/final.gds $(HANDOFF)/fdeq_lane.gds
-	cp $(SLICE)/views/fdeq_slice.lef $(LANE)/views/fdeq_lane.lef $(HANDOFF)/
-	cp $(SLICE)/views/fdeq_slice_*.lib $(LANE)/views/fdeq_lane_*.lib $(HANDOFF)/
-	cp $(SLICE)/final.v $(HANDOFF)/fdeq_slice.v
-	cp $(LANE)/final.v $(HANDOFF)/fdeq_lane.v
-	for corner in ss ff tt; do \
-	  cp $(SLICE)/views/final_$$corner.spef $(HANDOFF)/fdeq_slice_$$corner.spef; \
-	  cp $(LANE)/views/final_$$corner.spef $(HANDOFF)/fdeq_lane_$$corner.spef; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
-	for run in workload quarter idle; do cp $(BUILD)/own/power/$${run}_power.txt $(HANDOFF)/power_$$run.txt; done
-	for net in VDD VSS; do cp $(BUILD)/signoff/fdeq_slice/ir/$$net.voltage.csv $(HANDOFF)/ir_$$net.csv; done
-	@echo "hand-off views in $(HANDOFF)"
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_package.py collect $(handoff_folders)
+	@$(MAKE) --no-print-directory -j 3 handoff-results
+	python3 scripts/handoff_package.py power $(handoff_folders)
+	python3 scripts/handoff_package.py clock $(handoff_folders)
+	$(PYTHON_EXE) scripts/handoff_ir.py --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
+	  --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def \
+	  --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
+	python3 scripts/handoff_pins.py --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def \
+	  --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
+	python3 scripts/handoff_package.py manifest $(handoff_folders)
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+handoff-results: $(handoff_results)
+
+# Workload power split by lane and top, and by cells, clock and macros, at
+# TT on the sign-off runs' extraction. Each run takes about two minutes.
+$(HANDOFF_WORK)/power/%.txt: FORCE
+	@mkdir -p $(@D)
+	@export HANDOFF_RUN=$* HANDOFF_ACTIVITY=$(HANDOFF_OWN)/power/$*.saif HANDOFF_RESULT=$@ \
+	  HANDOFF_SCOPE=power_tb/bench/dut HANDOFF_LANE_NETLIST=$(HANDOFF)/fdeq_lane.v HANDOFF_SLICE_NETLIST=$(HANDOFF)/fdeq_slice.v \
+	  HANDOFF_LANE_SPEF=$(HANDOFF)/fdeq_lane_tt.spef HANDOFF_SLICE_SPEF=$(HANDOFF)/fdeq_slice_tt.spef; \
+	$(call own_power_tcl,scripts/handoff_power.tcl) > $(@D)/$*.log 2>&1 || { rm -f $@; tail -n 3 $(@D)/$*.log; exit 1; }
+	@tail -n 1 $(@D)/$*.log
+
+# Insertion to the top's port registers, with the lanes by their views.
+$(HANDOFF_WORK)/clock/%.txt: FORCE
+	@mkdir -p $(@D)
+	@corner=$$(echo $* | tr A-Z a-z); \
+	export HANDOFF_CORNER=$* HANDOFF_RESULT=$@ HANDOFF_SLICE_NETLIST=$(HANDOFF)/fdeq_slice.v \
+	  HANDOFF_SLICE_SPEF=$(HANDOFF)/fdeq_slice_$$corner.spef HANDOFF_LANE_VIEWS=$(HANDOFF)/fdeq_lane_$$corner.lib; \
+	$(call own_power_tcl,scripts/handoff_clock.tcl) > $(@D)/$*.log 2>&1 || { rm -f $@; tail -n 3 $(@D)/$*.log; exit 1; }
+	@tail -n 1 $(@D)/$*.log
+
+# The tables of doc/integration.rst that come from the package, each between
+# its markers, from the last make handoff.
+handoff-doc:
+	python3 scripts/handoff_package.py doc $(handoff_folders)
 
 # =============================================================================
 # Sign-off

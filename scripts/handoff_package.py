@@ -1,0 +1,371 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_package.py : hand-off views, power tables and manifest
+# =============================================================================
+
+import argparse
+import hashlib
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ("fdeq_lane", "fdeq_slice")
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift", "bist")
+RUNS = ("workload", "quarter", "idle")
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+
+# the specification's ratios of standard-cell power to full load
+RATIO_LIMITS = {"quarter": 40.0, "idle": 15.0}
+
+# the specification's macro count: 2.5 mW for each 256x128 macro, 1.5 mW
+# for every other
+SPEC_MACRO_MW = {"lane": 2.5 + 3 * 1.5, "top": 4 * 1.5}
+
+
+def fail(text):
+    sys.exit(f"handoff: FAIL, {text}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def commit_text():
+    head = git("rev-parse", "--short", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=no", "--", "rtl", "constraints", "flow", "tools",
+                  "scripts", "signoff", "tb", "tests", "Makefile", "design.json", "designs")
+    return head if not changed else f"{head} with {len(changed.splitlines())} modified files"
+
+
+# =============================================================================
+# Views
+# =============================================================================
+# Each view is (name in the package, source, command, run). A view whose
+# source is missing stops the package, so that nothing is handed off empty.
+def views(args):
+    lane, top = args.build / "fdeq_lane", args.build / "fdeq_slice"
+    runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
+    layout = {"fdeq_lane": "make final views", "fdeq_slice": "make final slice-views"}
+    found = [
+        ("fdeq_slice.gds", top / "final.gds", "make final (KLayout merge of the final DEF, lane GDS inside)", top),
+        ("fdeq_lane.gds", lane / "final.gds", "make final (KLayout merge of the final DEF)", lane),
+    ]
+    for level, folder in (("fdeq_lane", lane), ("fdeq_slice", top)):
+        found.append((f"{level}.lef", folder / "views" / f"{level}.lef", layout[level], folder))
+        for corner in CORNERS:
+            name = f"{level}_{corner.lower()}.lib"
+            found.append((name, folder / "views" / name, f"{layout[level]}, corner {corner} in a session of its own", folder))
+        found.append((f"{level}.v", folder / "final.v", "make final", folder))
+        for corner in CORNERS:
+            found.append((f"{level}_{corner.lower()}.spef", runs[level] / "parasitics" / f"{corner}.spef",
+                          f"signoff run signoff/{level}.toml (parasitics)", runs[level]))
+        for mode in MODES:
+            for corner in CORNERS:
+                found.append((f"{level}_{mode}_{corner.lower()}.sdc",
+                              runs[level] / "timing" / mode / corner / "effective.sdc",
+                              f"signoff run signoff/{level}.toml (timing), SIGNOFF_MODE={mode}", runs[level]))
+    return found
+
+
+def check_run(run, level, layout):
+    """The sign-off run must have judged this layout."""
+    report = run / "report.json"
+    if not report.exists():
+        fail(f"no sign-off report {report}: run signoff on {level}, or name a run in HANDOFF_{'LANE' if level == 'fdeq_lane' else 'SLICE'}_RUN")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    judged = [digest for name, digest in inputs.items() if name.endswith(f"{level}/final.def")]
+    if len(judged) != 1:
+        fail(f"{report} names no final DEF of {level}")
+    if judged[0] != sha256(layout):
+        fail(f"sign-off run {run} judged another layout than {layout}: rerun sign-off on it")
+
+
+def check_activity(own, build):
+    """The activity must come from the final netlists."""
+    for level in LEVELS:
+        copy = own / "netlists" / f"{level}.v"
+        final = build / level / "final.v"
+        if not copy.exists():
+            fail(f"no {copy}: run make own-checks OWN_STAGE=final, which simulates the final netlists")
+        if sha256(copy) != sha256(final):
+            fail(f"{copy} is not {final}, so the activity in {own} is from another netlist: run make own-checks OWN_STAGE=final")
+    for run in RUNS:
+        for name in (f"{run}.saif", f"{run}_rtl.log"):
+            if not (own / "power" / name).exists():
+                fail(f"no {own / 'power' / name}: run make own-checks OWN_STAGE=final")
+
+
+def collect(args):
+    runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
+    for level in LEVELS:
+        check_run(runs[level], level, args.build / level / "final.def")
+    check_activity(args.own, args.build)
+
+    missing = [str(source) for _, source, _, _ in views(args) if not source.exists() or source.stat().st_size == 0]
+    if missing:
+        fail("missing or empty: " + ", ".join(missing))
+
+    if args.out.exists():
+        shutil.rmtree(args.out)
+    args.out.mkdir(parents=True)
+    for name, source, _, run in views(args):
+        target = args.out / name
+        if name.endswith(".sdc"):
+            mode, corner = source.parent.parent.name, source.parent.name
+            header = (f"# {name}: the constraints that sign-off read in mode {mode} at {corner},\n"
+                      f"# written by it as {source}. Port delays count from the\n"
+                      f"# reference pin, whose clock arrival is nearest the mean at this corner.\n")
+            target.write_text(header + source.read_text())
+        else:
+            shutil.copyfile(source, target)
+
+    # The later steps read the layout from this copy, which must still be
+    # the one that sign-off judged, since the layout may be rebuilt meanwhile.
+    (args.work / "def").mkdir(parents=True, exist_ok=True)
+    for level in LEVELS:
+        copy = args.work / "def" / f"{level}.def"
+        shutil.copyfile(args.build / level / "final.def", copy)
+        check_run(runs[level], level, copy)
+        if sha256(args.out / f"{level}.v") != sha256(args.own / "netlists" / f"{level}.v"):
+            fail(f"{args.build / level / 'final.v'} changed while it was copied")
+    print(f"handoff: {len(views(args))} views copied to {args.out}")
+
+
+# =============================================================================
+# Power
+# =============================================================================
+def read_power(path):
+    if not path.exists():
+        fail(f"no power result {path}")
+    parts = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and (words[0] in LANES or words[0] == "top"):
+            parts[words[0]] = dict(zip(("sequential", "combinational", "clock", "macro"), map(float, words[1:])))
+    if set(parts) != set(LANES) | {"top"}:
+        fail(f"{path} does not hold every lane and the top")
+    return parts
+
+
+def window(log):
+    text = log.read_text()
+    found = {}
+    for name in ("from", "to"):
+        match = re.search(rf"^FIGURE power_{name}_ns\s+(\S+)", text, re.M)
+        if not match:
+            fail(f"no power window in {log}")
+        found[name] = float(match.group(1))
+    return found["from"], found["to"]
+
+
+def rows(parts):
+    """Per part: standard cells (clock included), of which clock, macros."""
+    def sums(names):
+        values = {key: sum(parts[name][key] for name in names) for key in ("sequential", "combinational", "clock", "macro")}
+        return values["sequential"] + values["combinational"] + values["clock"], values["clock"], values["macro"]
+    table = [(lane, *sums([lane])) for lane in LANES]
+    table.append(("all lanes", *sums(LANES)))
+    table.append(("top's own", *sums(["top"])))
+    table.append(("fdeq_slice", *sums([*LANES, "top"])))
+    return table
+
+
+def power(args):
+    results = {run: read_power(args.work / "power" / f"{run}.txt") for run in RUNS}
+    windows = {run: window(args.own / "power" / f"{run}_rtl.log") for run in RUNS}
+    tables = {run: rows(results[run]) for run in RUNS}
+
+    lines = ["# workload power at TT, mW: standard cells with the clock tree and gates, the clock part of that,",
+             "# and the macros by their Liberty power",
+             f"# activity {args.own}/power, parasitics {args.slice_run}/parasitics and {args.lane_run}/parasitics", ""]
+    for run in RUNS:
+        start, end = windows[run]
+        lines.append(f"test={run}, window {start:.1f} to {end:.1f} ns ({(end - start) / 0.941:.0f} cycles)")
+        lines.append(f"  {'part':<11} {'cells_mw':>9} {'clock_mw':>9} {'macro_mw':>9}")
+        for part, cells, clock, macro in tables[run]:
+            lines.append(f"  {part:<11} {cells:9.3f} {clock:9.3f} {macro:9.3f}")
+        lines.append("")
+
+    full = tables["workload"][-1][1]
+    failed = False
+    for run, limit in RATIO_LIMITS.items():
+        value = tables[run][-1][1]
+        ratio = 100.0 * value / full
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= ratio > limit
+        lines.append(f"ratio {run:<8} {ratio:5.1f}% of full load ({value:.3f} of {full:.3f} mW), limit {limit:.0f}%, {verdict}")
+    spec = 4 * SPEC_MACRO_MW["lane"] + SPEC_MACRO_MW["top"]
+    lines.append(f"macros at full load {tables['workload'][-1][3]:.3f} mW by Liberty, {spec:.1f} mW by the specification's count")
+
+    (args.out / "power.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    args.work.joinpath("doc").mkdir(parents=True, exist_ok=True)
+    (args.work / "doc" / "power.rst").write_text(power_rst(tables, windows, args))
+    if failed:
+        fail("a workload's ratio to full load is over the specification's limit")
+
+
+def rst_table(header, body):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([rule, line(header), rule, *[line(row) for row in body], rule])
+
+
+def power_rst(tables, windows, args):
+    header = ["Part"]
+    for run in RUNS:
+        header += [f"{run} cells", f"{run} clock", f"{run} macros"]
+    body = []
+    for index, row in enumerate(tables["workload"]):
+        cells = [row[0]]
+        for run in RUNS:
+            _, total, clock, macro = tables[run][index]
+            cells += [f"{total:.2f}", f"{clock:.2f}", f"{macro:.2f}"]
+        body.append(cells)
+
+    full = tables["workload"][-1][1]
+    ratios = []
+    for run, limit in RATIO_LIMITS.items():
+        value = tables[run][-1][1]
+        ratios.append([f"test={run}", f"{value:.2f}", f"{full:.2f}", f"{100.0 * value / full:.1f}", f"{limit:.0f}"])
+    windows_text = ", ".join(f"{run} {windows[run][0]:.1f} to {windows[run][1]:.1f} ns" for run in RUNS)
+    return (rst_table(header, body) + f"\n\nThe windows are {windows_text}. "
+            "The slice's standard cells against full load are listed below.\n\n" +
+            rst_table(["Workload", "Cells mW", "Full load mW", "Ratio %", "Limit %"], ratios) + "\n")
+
+
+# =============================================================================
+# Clock
+# =============================================================================
+def clock(args):
+    rows = []
+    text = []
+    for corner in ("SS", "FF"):
+        path = args.work / "clock" / f"{corner}.txt"
+        if not path.exists():
+            fail(f"no clock result {path}")
+        lines = path.read_text().splitlines()
+        text += lines if not text else lines[1:]
+        for line in lines[1:]:
+            rows.append(line.split())
+
+    body = []
+    for clock_name in ("clk_core", "clk_ctl"):
+        for corner in ("SS", "FF"):
+            found = {row[2]: row for row in rows if row[0] == clock_name and row[1] == corner}
+            if set(found) != {"all", "port"}:
+                fail(f"no {clock_name} figures at {corner}")
+            every, port = found["all"], found["port"]
+            mean = float(every[4])
+            body.append([clock_name, corner, every[3], f"{mean:.1f}", port[3], port[4], port[5], port[6], port[7],
+                         f"{float(port[5]) - mean:+.1f} / {float(port[6]) - mean:+.1f}"])
+    (args.out / "clock.txt").write_text("\n".join(text) + "\n")
+    args.work.joinpath("doc").mkdir(parents=True, exist_ok=True)
+    header = ["Clock", "Corner", "Registers", "Mean ps", "Port registers", "Mean ps", "Min ps", "Max ps",
+              "Spread ps", "Against mean ps"]
+    (args.work / "doc" / "clock.rst").write_text(rst_table(header, body) + "\n")
+    print("\n".join(text))
+
+
+# =============================================================================
+# Document
+# =============================================================================
+# Each generated table of the datasheet stands between two comment lines,
+# ".. generated NAME" and ".. end of generated NAME", and is replaced here by
+# the last package's text, with a line that names its runs.
+def doc(args):
+    target = Path("doc/integration.rst")
+    text = target.read_text()
+    source = f"Source: sign-off runs {args.lane_run} and {args.slice_run}, activity {args.own}, commit {commit_text()}."
+    for name in ("pins", "clock", "power", "ir"):
+        snippet = args.work / "doc" / f"{name}.rst"
+        if not snippet.exists():
+            fail(f"no {snippet}: run make handoff first")
+        pattern = re.compile(rf"(\.\. generated {name}\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
+        if not pattern.search(text):
+            fail(f"{target} has no markers for {name}")
+        body = "\n" + snippet.read_text().rstrip() + "\n\n" + (source if name != "pins" else f"Source: the final DEF of both levels, commit {commit_text()}.") + "\n"
+        text = pattern.sub(lambda match: match.group(1) + body + match.group(3), text)
+    target.write_text(text)
+    print(f"handoff: tables of {target} written from {args.work / 'doc'}")
+
+
+# =============================================================================
+# Manifest
+# =============================================================================
+def manifest(args):
+    commit = commit_text()
+    reports = {level: json.loads((run / "report.json").read_text())
+               for level, run in (("fdeq_lane", args.lane_run), ("fdeq_slice", args.slice_run))}
+    entries = [(name, source, command, run) for name, source, command, run in views(args)]
+    derived = [
+        ("power.txt", "scripts/handoff_power.tcl on three workloads",
+         "make handoff", f"activity {args.own}/power (make own-checks OWN_STAGE=final), parasitics of both sign-off runs"),
+        ("ir_summary.txt", "scripts/handoff_ir.py", "make handoff", f"ir/ of {args.lane_run} and {args.slice_run}"),
+        ("clock.txt", "scripts/handoff_clock.tcl at SS and FF", "make handoff", f"parasitics of {args.slice_run}"),
+    ]
+    for level in LEVELS:
+        for rail in ("VDD", "VSS"):
+            derived.append((f"ir_{level}_{rail}.csv", f"{args.lane_run if level == 'fdeq_lane' else args.slice_run}/ir/{rail}.voltage.csv",
+                            f"signoff run signoff/{level}.toml (ir)", "copied"))
+            derived.append((f"ir_{level}_{rail}.png", "scripts/handoff_ir.py", "make handoff", "picture of the CSV above"))
+        derived.append((f"pins_{level}.csv", "scripts/handoff_pins.py", "make handoff", f"build/{level}/final.def"))
+
+    lines = ["Simpsonite-FDEQ hand-off views", "",
+             f"commit      {commit}",
+             f"lane run    {args.lane_run}, verdict {reports['fdeq_lane']['verdict']}",
+             f"top run     {args.slice_run}, verdict {reports['fdeq_slice']['verdict']}",
+             f"activity    {args.own}/power", ""]
+    for name, source, command, run in entries:
+        target = args.out / name
+        if not target.exists():
+            fail(f"{target} was not written")
+        lines += [name,
+                  f"  source   {source}",
+                  f"  command  {command}",
+                  f"  commit   {commit}",
+                  f"  run      {run}",
+                  f"  sha256   {sha256(target)}", ""]
+    for name, source, command, run in derived:
+        target = args.out / name
+        if not target.exists() or target.stat().st_size == 0:
+            fail(f"{target} was not written")
+        lines += [name,
+                  f"  source   {source}",
+                  f"  command  {command}",
+                  f"  commit   {commit}",
+                  f"  run      {run}",
+                  f"  sha256   {sha256(target)}", ""]
+    (args.out / "MANIFEST").write_text("\n".join(lines))
+    print(f"handoff: MANIFEST lists {len(entries) + len(derived)} files, commit {commit}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=("collect", "power", "clock", "manifest", "doc"))
+    parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--lane-run", type=Path, required=True)
+    parser.add_argument("--slice-run", type=Path, required=True)
+    parser.add_argument("--own", type=Path, required=True)
+    args = parser.parse_args()
+    {"collect": collect, "power": power, "clock": clock, "manifest": manifest, "doc": doc}[args.step](args)
+
+
+if __name__ == "__main__":
+    main()
