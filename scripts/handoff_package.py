@@ -108,6 +108,10 @@ def check_activity(own, build):
 
 
 def collect(args):
+    # a failed package leaves nothing behind that could pass for a whole one
+    if args.out.exists():
+        shutil.rmtree(args.out)
+
     runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
     for level in LEVELS:
         check_run(runs[level], level, args.build / level / "final.def")
@@ -117,8 +121,6 @@ def collect(args):
     if missing:
         fail("missing or empty: " + ", ".join(missing))
 
-    if args.out.exists():
-        shutil.rmtree(args.out)
     args.out.mkdir(parents=True)
     for name, source, _, run in views(args):
         target = args.out / name
