@@ -233,7 +233,8 @@ module fdeq_seq
     end else if (block_continues) begin
       block_open      <= port_slot != 2'd3;
       block_full      <= port_slot == 2'd3;
-    end else if (port_accept) begin
+    end else if (port_accept || block_open) begin
+      // a slot out of order or a cycle without a slot breaks the block
       block_open      <= 1'b0;
       block_ok        <= 1'b0;
     end
