@@ -64,14 +64,23 @@ def limit_pct(level):
 
 
 def read_die(def_file):
+    """Die size and the origins of the lanes placed in it."""
+    die = None
+    lanes = []
     with open(def_file) as lines:
         for line in lines:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                return numbers[2] / units, numbers[3] / units
-    fail(f"no die area in {def_file}")
+                die = (numbers[2] / units, numbers[3] / units)
+            else:
+                lane = re.match(r"\s*-\s+u_lane\d\s+fdeq_lane\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if lane:
+                    lanes.append((int(lane.group(1)) / units, int(lane.group(2)) / units))
+    if die is None:
+        fail(f"no die area in {def_file}")
+    return die, lanes
 
 
 # =============================================================================
@@ -83,7 +92,7 @@ def read_die(def_file):
 COLORS = [0x30307f, 0x2050c0, 0x1890d0, 0x20b0a0, 0x70c040, 0xd0c020, 0xf08020, 0xe02020]
 
 
-def picture(points, die, title, worst, png):
+def picture(points, die, blocks, title, worst, png):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -104,8 +113,10 @@ def picture(points, die, title, worst, png):
     marker = layout.layer(101, 0)
     bins = [layout.layer(index, 0) for index in range(len(COLORS))]
 
-    top.shapes(outline).insert(db.DPath([db.DPoint(0, 0), db.DPoint(width, 0), db.DPoint(width, height),
-                                         db.DPoint(0, height), db.DPoint(0, 0)], step * 0.3))
+    extent = layout.layer(102, 0)
+    for west, south, east, north in [(0, 0, width, height), *blocks]:
+        top.shapes(outline).insert(db.DPath([db.DPoint(west, south), db.DPoint(east, south), db.DPoint(east, north),
+                                             db.DPoint(west, north), db.DPoint(west, south)], step * 0.3))
     for (column, row), drop in cells.items():
         index = min(len(COLORS) - 1, int((drop - low) / span * len(COLORS)))
         top.shapes(bins[index]).insert(db.DBox(column * step, row * step, (column + 1) * step, (row + 1) * step))
@@ -130,11 +141,17 @@ def picture(points, die, title, worst, png):
         top.shapes(outline).insert(db.DText(f"{value:.2f} mV", db.DTrans(db.DVector(legend_x + swatch, bottom + swatch * 0.2))))
     top.shapes(outline).insert(db.DText(title, db.DTrans(db.DVector(0, height + step * 3))))
 
+    # Texts take no room in the cell's box, so an undrawn box holds the
+    # title and the legend's labels inside the picture.
+    full = db.DBox(-step * 2, -step * 2, legend_x + swatch + 14 * text_size, height + step * 3 + 2 * text_size)
+    top.shapes(extent).insert(full)
+
     view = lay.LayoutView()
     for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-font", "0"),
                        ("default-text-size", f"{text_size / 2.5:.3f}"), ("text-color", "#000000")):
         view.set_config(key, value)
     view.show_layout(layout, False)
+    view.clear_layers()
     view.max_hier()
     for index, color in enumerate(COLORS):
         properties = lay.LayerProperties()
@@ -152,7 +169,7 @@ def picture(points, die, title, worst, png):
         properties.width = 2
         view.insert_layer(view.end_layers(), properties)
     view.zoom_fit()
-    view.save_image(str(png), 720, int(720 * (height + step * 8) / (width + height / 2.5)))
+    view.save_image(str(png), 800, int(800 * full.height() / full.width()))
 
 
 def rst_table(header, body):
@@ -176,7 +193,11 @@ def main():
     args = parser.parse_args()
 
     runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
-    dies = {"fdeq_lane": read_die(args.lane_def), "fdeq_slice": read_die(args.slice_def)}
+    shapes = {"fdeq_lane": read_die(args.lane_def), "fdeq_slice": read_die(args.slice_def)}
+    dies = {level: shapes[level][0] for level in LEVELS}
+    lane_width, lane_height = dies["fdeq_lane"]
+    blocks = {"fdeq_lane": [],
+              "fdeq_slice": [(x, y, x + lane_width, y + lane_height) for x, y in shapes["fdeq_slice"][1]]}
     levels = {level: read_run(runs[level], level) for level in LEVELS}
     limits = {level: limit_pct(level) for level in LEVELS}
     shared_pct = sum(limits.values())
@@ -199,7 +220,7 @@ def main():
                                f"{point[0]} ({point[1]:.1f}, {point[2]:.1f})"])
             lines.append(f"{level:<11} {rail:<4} {supply_mv:9.1f} {point[3]:8.3f} {pct:8.3f} {limits[level]:9.2f}  "
                          f"{point[0]} at ({point[1]:.2f}, {point[2]:.2f}) um")
-            picture(rails[rail], dies[level], f"{level} {rail}, drop at full load", point,
+            picture(rails[rail], dies[level], blocks[level], f"{level} {rail}, drop at full load", point,
                     args.out / f"ir_{level}_{rail}.png")
 
     # a lane's cells see the top's drop at that lane's pins plus the lane's own
