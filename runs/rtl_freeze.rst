@@ -17,7 +17,7 @@ configurations keep coverage in continuous integration.
 ===================================
 
 Each change after the first routed layouts was asked for by a report or a
-test, as listed below.
+test, as listed below. The last one came after the freeze.
 
 ===========  ==============================================  ================================================
 Commit       Change                                          Asked for by
@@ -29,6 +29,9 @@ Commit       Change                                          Asked for by
                                                              reset at the first edges
 ``f65b079``  the merge's reset held one cycle longer         test=reset_core, a one-cycle core reset let a
                                                              bin out 5 cycles after the pin was sampled
+``7bea392``  a cycle without a slot inside a block breaks    test=headers, broken block case 8: a TRAIN_X
+             the block, as a slot out of order does          block split by two idle cycles retrained
+                                                             (egress data check at edge 38422)
 ===========  ==============================================  ================================================
 
 3 State at the freeze
