@@ -292,9 +292,12 @@ $(HANDOFF_WORK)/clock/%.txt: FORCE
 	@tail -n 1 $(@D)/$*.log
 
 # The tables of doc/integration.rst that come from the package, each between
-# its markers, from the last make handoff.
+# its markers, from the last make handoff. HANDOFF_NAME names the run in the
+# datasheet.
+HANDOFF_NAME ?=
+
 handoff-doc:
-	python3 scripts/handoff_package.py doc $(handoff_folders)
+	python3 scripts/handoff_package.py doc $(handoff_folders) --name "$(HANDOFF_NAME)"
 
 # =============================================================================
 # Sign-off

@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 LEVELS = ("fdeq_lane", "fdeq_slice")
@@ -228,26 +229,22 @@ def rst_table(header, body):
 
 
 def power_rst(tables, windows, args):
-    header = ["Part"]
-    for run in RUNS:
-        header += [f"{run} cells", f"{run} clock", f"{run} macros"]
     body = []
-    for index, row in enumerate(tables["workload"]):
-        cells = [row[0]]
-        for run in RUNS:
-            _, total, clock, macro = tables[run][index]
-            cells += [f"{total:.2f}", f"{clock:.2f}", f"{macro:.2f}"]
-        body.append(cells)
+    for run in RUNS:
+        for part, total, clock, macro in tables[run]:
+            body.append([part, f"test={run}", f"{total:.2f}", f"{clock:.2f}", f"{macro:.2f}"])
+    parts = rst_table(["Part", "Workload", "Cells mW", "Clock mW", "Macros mW"], body)
 
     full = tables["workload"][-1][1]
     ratios = []
-    for run, limit in RATIO_LIMITS.items():
+    for run in RUNS:
+        start, end = windows[run]
         value = tables[run][-1][1]
-        ratios.append([f"test={run}", f"{value:.2f}", f"{full:.2f}", f"{100.0 * value / full:.1f}", f"{limit:.0f}"])
-    windows_text = ", ".join(f"{run} {windows[run][0]:.1f} to {windows[run][1]:.1f} ns" for run in RUNS)
-    return (rst_table(header, body) + f"\n\nThe windows are {windows_text}. "
-            "The slice's standard cells against full load are listed below.\n\n" +
-            rst_table(["Workload", "Cells mW", "Full load mW", "Ratio %", "Limit %"], ratios) + "\n")
+        limit = f"{RATIO_LIMITS[run]:.0f}" if run in RATIO_LIMITS else "-"
+        ratios.append([f"test={run}", f"{start:.1f} to {end:.1f}", f"{(end - start) / 0.941:.0f}", f"{value:.2f}",
+                       f"{100.0 * value / full:.1f}", limit])
+    return (parts + "\n\nThe runs' windows and the slice's standard cells against full load are\nlisted below.\n\n" +
+            rst_table(["Workload", "Window ns", "Cycles", "Cells mW", "Of full load %", "Limit %"], ratios) + "\n")
 
 
 # =============================================================================
@@ -292,7 +289,8 @@ def clock(args):
 def doc(args):
     target = Path("doc/integration.rst")
     text = target.read_text()
-    source = f"Source: sign-off runs {args.lane_run} and {args.slice_run}, activity {args.own}, commit {commit_text()}."
+    named = f"run {args.name}, from " if args.name else ""
+    source = f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} and activity {args.own}."
     for name in ("pins", "clock", "power", "ir"):
         snippet = args.work / "doc" / f"{name}.rst"
         if not snippet.exists():
@@ -300,7 +298,8 @@ def doc(args):
         pattern = re.compile(rf"(\.\. generated {name}\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
         if not pattern.search(text):
             fail(f"{target} has no markers for {name}")
-        body = "\n" + snippet.read_text().rstrip() + "\n\n" + (source if name != "pins" else f"Source: the final DEF of both levels, commit {commit_text()}.") + "\n"
+        line = source if name != "pins" else f"Source: {named}the final DEF of both levels."
+        body = "\n" + snippet.read_text().rstrip() + "\n\n" + textwrap.fill(line, 76) + "\n"
         text = pattern.sub(lambda match: match.group(1) + body + match.group(3), text)
     target.write_text(text)
     print(f"handoff: tables of {target} written from {args.work / 'doc'}")
@@ -365,6 +364,7 @@ def main():
     parser.add_argument("--lane-run", type=Path, required=True)
     parser.add_argument("--slice-run", type=Path, required=True)
     parser.add_argument("--own", type=Path, required=True)
+    parser.add_argument("--name", default="")
     args = parser.parse_args()
     {"collect": collect, "power": power, "clock": clock, "manifest": manifest, "doc": doc}[args.step](args)
 

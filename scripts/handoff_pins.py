@@ -7,6 +7,7 @@ import argparse
 import csv
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$")
@@ -154,7 +155,7 @@ def main():
     if len(lanes) != 4:
         fail(f"{args.slice_def} places {len(lanes)} lanes, 4 expected")
 
-    header = ["Edge", "Pins", "Dir", "Count", "Layers", "First um", "Last um", "Pitch um"]
+    header = ["Edge", "Pins", "Dir", "Count", "Layers", "First um", "Last um", "Mean pitch um"]
     slice_rows = run_rows(groups(slice_pins, slice_die))
     lane_rows = run_rows(groups(lane_pins, lane_die))
     lane_places = [[name, f"{x:.3f}", f"{y:.3f}", orient] for name, x, y, orient in lanes]
@@ -163,19 +164,20 @@ def main():
     write_csv(args.out / "pins_fdeq_slice.csv", slice_pins)
     write_csv(args.out / "pins_fdeq_lane.csv", lane_pins)
 
+    wrap = lambda sentence: textwrap.fill(sentence, 76)
     text = [
-        f"fdeq_slice is {slice_die[0]:g} x {slice_die[1]:g} um. Positions are along the edge, "
-        "y on the west edge and x on the south edge, from the die's south-west corner.",
+        wrap(f"fdeq_slice is {slice_die[0]:g} x {slice_die[1]:g} um. Positions are along the edge, "
+        "y on the west edge and x on the south edge, from the die's south-west corner."),
         "",
         rst_table(header, slice_rows),
         "",
-        f"fdeq_lane is {lane_die[0]:g} x {lane_die[1]:g} um, with every signal pin on its south edge. "
-        "Positions are x from the lane's south-west corner.",
+        wrap(f"fdeq_lane is {lane_die[0]:g} x {lane_die[1]:g} um, with every signal pin on its south edge. "
+             "Positions are x from the lane's south-west corner."),
         "",
         rst_table(header, lane_rows),
         "",
-        "The four lanes are placed in the top as follows. A lane pin lies at the lane's origin plus its "
-        "position above, since every lane stands in R0 (N in DEF).",
+        wrap("The four lanes are placed in the top as follows. A lane pin lies at the lane's origin plus its "
+             "position above, since every lane stands in R0 (N in DEF)."),
         "",
         rst_table(["Instance", "Origin x um", "Origin y um", "Orientation"], lane_places),
         "",
