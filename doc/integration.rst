@@ -1,73 +1,492 @@
 .. ============================================================================
-.. integration.rst : notes for chip integration
+.. integration.rst : datasheet for chip integration
 .. ============================================================================
 
-====================================
-Simpsonite-FDEQ integration notes
-====================================
+=====================================
+Simpsonite-FDEQ integration datasheet
+=====================================
 
-1 Hand-off views
-================
+1 Design
+========
 
-``make`` builds every level from the RTL, and ``make handoff`` collects the
-views of both levels in build/handoff/ once ``make signoff`` has run, since
-the power and IR results come from its runs. The views are listed below.
+``fdeq_slice`` is one slice of the frequency-domain equalizer, 335 x 205 um
+in ASAP7. It holds four placements of the hardened partition ``fdeq_lane``
+(70 x 145 um each) along its north edge and four training-store register
+files in the band below them. The lanes hold the other 16 SRAMs. The slice
+takes clk_core at 941 ps and clk_ctl at 10 ns. Its ports and registers are
+given in doc/interface.rst and its behaviour in doc/specification.rst.
 
-===============================  ======================================================
-View                             Content
-===============================  ======================================================
-fdeq_slice.gds                   layout, lanes and SRAMs as instances
-fdeq_lane.gds                    layout of the partition
-fdeq_slice.lef, fdeq_lane.lef    abstracts with pins on their edges  
-fdeq_slice_{ss,tt,ff}.lib        timing views of the top, one per corner
-fdeq_lane_{ss,tt,ff}.lib         timing views of the partition
-fdeq_slice.v, fdeq_lane.v        final netlists, lanes as instances in the top
-fdeq_*_{ss,tt,ff}.spef           parasitics of each level at each corner
-\*.sdc                           constraints by level and mode
-power_{workload,quarter,idle}    standard-cell and macro power of the three workloads  
-ir_{VDD,VSS}.csv                 static IR drop map of the top, one voltage per pin
-===============================  ======================================================
+``make handoff``, run after ``make signoff``, collects the views below in
+build/handoff/, together with build/handoff/MANIFEST, which gives each
+file's source, command, commit, run and checksum. The target fails when an
+input is missing, when a sign-off run judged another layout than the one
+built, or when the activity came from another netlist. The folders of the
+sign-off runs and of the activity are the make variables
+``HANDOFF_LANE_RUN``, ``HANDOFF_SLICE_RUN`` and ``HANDOFF_OWN``.
 
-The SRAM timing views are typical only, so every timing figure that crosses
-a macro is an estimate, and sign-off derates the macros by 10%.
+==================================  ===========================================================
+File                                Content
+==================================  ===========================================================
+fdeq_slice.gds                      top layout, the lanes' GDS merged in as cells
+fdeq_lane.gds                       lane layout
+fdeq_slice.lef, fdeq_lane.lef       abstracts
+fdeq_{slice,lane}_{ss,tt,ff}.lib    timing views, each corner written in a session of its own
+fdeq_slice.v, fdeq_lane.v           final netlists, the lanes as instances of fdeq_lane
+fdeq_{slice,lane}_{ss,tt,ff}.spef   sign-off's extraction of each level
+fdeq_{slice,lane}_MODE_CORNER.sdc   constraints as sign-off read them, for func, shift and bist
+power.txt                           workload power by lane and top at TT
+clock.txt                           clock arrival at the registers and port registers, SS and FF
+ir_summary.txt                      static drop of each level and rail, and their sum
+ir_LEVEL_RAIL.csv, .png             voltage at every supply pin, and its picture
+pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
+==================================  ===========================================================
 
-2 Placement in the chip
-=======================
+The tables marked by a source line under them are written from the
+package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
+Those of run handoff-1 (runs/handoff.rst) come from restricted sign-off runs
+on a layout of the top that was still being improved, and are provisional
+until they are written again from a whole sign-off of the final layout.
+
+The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
+reads the functional file with bist_mode held at 1. Sign-off writes the
+constraints as it read them in each mode and corner, with every port delay
+against a reference pin whose clock arrival is nearest the mean. The
+corners differ only in that pin. The kit's SRAMs and register files have no
+layout, so their cells in both GDS files are empty, and the chip must place
+the macros' own layout there once it has one.
+
+2 Floorplan and pins
+====================
+
+2.1 Outline and layers
+----------------------
+
+The lanes stand in a row in R0, lane 0 westmost, with 12 um channels
+between them. Signals route on M2 to M7 in the top and on M2 to M6 in the
+lanes. M8 and M9 carry only the supply mesh, in 1.6 um straps at 10 um
+pitch, VDD and VSS 5 um apart. The lanes' supply pins are M6 straps, which
+M7 straps of the top join every 10 um. The slice uses every layer up to M9,
+so the chip routes nothing over it.
+
+2.2 Top pins
+------------
 
 The frequency-domain pins are on the west edge in the transform
-partition's pin order (doc/interface.rst section 6.1), so the slice abuts the
-transform partition across the spine. Control and test pins are on the south
-edge. Top signals use M1 to M7. M8 and M9 carry only the supply mesh, which
-the chip's bumps feed at 50 um pitch, alternating VDD and VSS. The bump
-positions that sign-off assumes are written by the flow with the layout.
+partition's order, each bus least significant bit northmost. Control and
+test pins are on the south edge. Neighbouring pins on the west edge
+alternate between M4 and M6, so that pins on one layer stand two places
+apart, and the south edge uses M5 alone. The runs of pins on each edge, as
+the final layout places them, are listed below.
 
-3 Clocks and timing
-===================
+.. generated pins
 
-clk_core runs at 941 ps and clk_ctl at 10 ns, asynchronous to each other.
-The frequency-domain ports use 612 ps of the period outside the slice, and
-the control ports 4.5 ns, both counted from the mean clock arrival at the
-port registers. The chip's clock tree must deliver clk_core to the slice's
-pin so that the slice's port registers and the transform partition's
-registers see the same arrival within the chip's own skew budget. The
-insertion delay from the clk_core pin to the port registers is recorded in
-the latest run record of the top.
+fdeq_slice is 335 x 205 um. Positions are along the edge, y on the west edge
+and x on the south edge, from the die's south-west corner.
 
-The two resets are asynchronous inputs. Each passes through a two-flop
-synchronizer for both edges, so the clock must run for a reset to act.
+=====  =================  ======  =====  ======  ========  =======  =============
+Edge   Pins               Dir     Count  Layers  First um  Last um  Mean pitch um
+=====  =================  ======  =====  ======  ========  =======  =============
+west   fdo_valid          output  1      M4      203.004   203.004  -
+west   fdo_type[0:1]      output  2      M4/M6   202.448   201.948  0.500
+west   fdo_slot[0:1]      output  2      M4/M6   201.360   200.844  0.516
+west   fdo_onu[0:5]       output  6      M4/M6   200.336   197.628  0.542
+west   fdi_data[0:39]     input   40     M4/M6   197.072   176.124  0.537
+west   fdo_data[0:47]     output  48     M4/M6   175.568   150.348  0.537
+west   fdi_data[40:79]    input   40     M4/M6   149.776   128.844  0.537
+west   fdo_data[48:95]    output  48     M4/M6   128.272   103.020  0.537
+west   fdi_data[80:119]   input   40     M4/M6   102.480   81.564   0.536
+west   fdo_data[96:143]   output  48     M4/M6   80.976    55.740   0.537
+west   fdi_data[120:159]  input   40     M4/M6   55.184    34.236   0.537
+west   fdo_data[144:191]  output  48     M4/M6   33.680    8.460    0.537
+west   clk_core           input   1      M6      7.888     7.888    -
+west   fdi_valid          input   1      M4      7.356     7.356    -
+west   fdi_type[0:1]      input   2      M4/M6   6.864     6.300    0.564
+west   fdi_slot[0:1]      input   2      M4/M6   5.776     5.244    0.532
+west   fdi_onu[0:5]       input   6      M4/M6   4.688     1.980    0.542
+south  clk_ctl            input   1      M5      1.980     1.980    -
+south  rst_ctl_n          input   1      M5      4.620     4.620    -
+south  rst_core_n         input   1      M5      7.260     7.260    -
+south  ctl_req            input   1      M5      9.900     9.900    -
+south  ctl_wr             input   1      M5      12.492    12.492   -
+south  ctl_addr[0:11]     input   12     M5      15.132    44.028   2.627
+south  ctl_wdata[0:31]    input   32     M5      46.668    128.076  2.626
+south  ctl_ack            output  1      M5      130.716   130.716  -
+south  ctl_rdata[0:31]    output  32     M5      133.356   214.764  2.626
+south  test_mode          input   1      M5      217.404   217.404  -
+south  scan_en            input   1      M5      220.044   220.044  -
+south  bist_mode          input   1      M5      222.684   222.684  -
+south  bist_done          output  1      M5      225.276   225.276  -
+south  bist_fail          output  1      M5      227.916   227.916  -
+south  scan_in[0:19]      input   20     M5      230.556   280.476  2.627
+south  scan_out[0:19]     output  20     M5      283.068   332.988  2.627
+=====  =================  ======  =====  ======  ========  =======  =============
 
-4 Power
-=======
+fdeq_lane is 70 x 145 um, with every signal pin on its south edge. Positions
+are x from the lane's south-west corner.
 
-Static IR drop is budgeted as 1.8% for the top and 0.6% for each lane at the
-full-load workload, which is 3% per rail at 1.25 times full-load power. The
-chip's grid above M9 must add no more than its own share. Each 256x128 macro
-is counted as 2.5 mW and every other macro as 1.5 mW.
+=====  ==================  ======  =====  ======  ========  =======  =============
+Edge   Pins                Dir     Count  Layers  First um  Last um  Mean pitch um
+=====  ==================  ======  =====  ======  ========  =======  =============
+south  in_valid            input   1      M5      1.980     1.980    -
+south  in_type[0:1]        input   2      M3/M5   2.169     2.316    0.147
+south  in_onu[0:5]         input   6      M3/M5   2.457     3.228    0.154
+south  in_slot[0:1]        input   2      M3/M5   3.393     3.564    0.171
+south  in_data[0:39]       input   40     M3/M5   3.717     9.756    0.155
+south  trn_data[0:31]      input   32     M3/M5   9.909     14.748   0.156
+south  seq_gate_en         input   1      M3      14.877    14.877   -
+south  seq_acc             input   1      M5      15.036    15.036   -
+south  seq_first           input   1      M3      15.201    15.201   -
+south  seq_equalize        input   1      M5      15.372    15.372   -
+south  seq_req             input   1      M3      15.525    15.525   -
+south  seq_req_onu[0:5]    input   6      M3/M5   15.660    16.461   0.160
+south  seq_req_slot[0:1]   input   2      M3/M5   16.620    16.749   0.129
+south  seq_req_nlog2[0:1]  input   2      M3/M5   16.908    17.073   0.165
+south  seq_req_k[0:2]      input   3      M3/M5   17.244    17.532   0.144
+south  seq_req_untrained   input   1      M3      17.685    17.685   -
+south  coef_we             input   1      M5      17.868    17.868   -
+south  coef_addr[0:7]      input   8      M3/M5   18.009    19.068   0.151
+south  coef_data[0:95]     input   96     M3/M5   19.233    33.996   0.155
+south  clk                 input   1      M5      35.004    35.004   -
+south  rst_n               input   1      M5      36.012    36.012   -
+south  est_valid           output  1      M3      36.153    36.153   -
+south  est_data[0:127]     output  128    M3/M5   36.300    55.305   0.150
+south  out_valid           output  1      M5      55.452    55.452   -
+south  out_type[0:1]       output  2      M3/M5   55.593    55.740   0.147
+south  out_onu[0:5]        output  6      M3/M5   55.881    56.652   0.154
+south  out_slot[0:1]       output  2      M3/M5   56.781    56.940   0.159
+south  out_data[0:47]      output  48     M3/M5   57.069    64.092   0.149
+south  bist_mode           input   1      M3      64.269    64.269   -
+south  bist_wr             input   1      M5      64.428    64.428   -
+south  bist_rd             input   1      M3      64.557    64.557   -
+south  bist_addr[0:7]      input   8      M3/M5   64.716    65.745   0.147
+south  bist_pattern        input   1      M5      65.916    65.916   -
+south  bist_fail[0:3]      output  4      M3/M5   66.069    66.492   0.141
+south  scan_en             input   1      M3      66.645    66.645   -
+south  test_mode           input   1      M5      66.828    66.828   -
+south  scan_in[0:3]        input   4      M3/M5   66.969    67.404   0.145
+south  scan_out[0:3]       output  4      M3/M5   67.545    67.980   0.145
+=====  ==================  ======  =====  ======  ========  =======  =============
 
-5 Software
+The four lanes are placed in the top as follows. A lane pin lies at the
+lane's origin plus its position above, since every lane stands in R0 (N in
+DEF).
+
+========  ===========  ===========  ===========
+Instance  Origin x um  Origin y um  Orientation
+========  ===========  ===========  ===========
+u_lane0   14.976       58.580       N
+u_lane1   96.912       58.580       N
+u_lane2   178.848      58.580       N
+u_lane3   260.784      58.580       N
+========  ===========  ===========  ===========
+
+Source: run handoff-1, from the final DEF of both levels.
+
+.. end of generated pins
+
+The per-pin positions are in build/handoff/pins_fdeq_slice.csv and
+pins_fdeq_lane.csv. The lane pins stand on M3 and M5 at about 0.15 um, so a
+reader of the top's GDS finds each lane pin at the lane's origin plus its
+offset.
+
+3 Clocks
+========
+
+3.1 clk_core
+------------
+
+Both levels count their port budgets from the mean clock arrival at their
+own registers. Outside the slice, the frequency-domain ports have 612 ps of
+input and output delay, 65% of the 941 ps period, and a minimum delay of
+0 ps. The scan and BIST ports on clk_core have half the period. The
+arrival of clk_core at the top's registers, and at the registers that take
+or drive a port, is listed below for the slow and fast corners.
+
+.. generated clock
+
+========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
+Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
+========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
+clk_core  SS      3416       429.0    375             421.3    417.9   428.4   10.6       -11.1 / -0.6
+clk_core  FF      3416       264.1    375             262.9    260.2   271.0   10.7       -3.9 / +6.9
+clk_ctl   SS      89         178.1    79              178.1    176.7   179.7   3.1        -1.4 / +1.6
+clk_ctl   FF      89         101.2    79              100.9    99.7    104.3   4.6        -1.5 / +3.1
+========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
+
+Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
+build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+
+.. end of generated clock
+
+The chip's tree must therefore deliver clk_core to the slice's pin ahead of
+the transform partition's registers by the slice's mean insertion at each
+corner, which is the first mean column of the table. Any error in that
+alignment is skew outside the slice and must be counted by the chip: at SS
+inside the 612 ps of each path, and at FF against the minimum delay of 0 ps,
+which means data from the transform partition must not change before the
+slice's mean arrival. The spread of the port registers around the mean is
+inside the slice's own sign-off. The lanes' clock pins are driven by the
+top's tree and need nothing from the chip.
+
+3.2 clk_ctl
+-----------
+
+clk_ctl is asynchronous to clk_core. The control ports have 4.5 ns of their
+10 ns outside, with a minimum delay of 0 ps, counted from the mean arrival
+at the control front end's registers, which the table above also gives.
+The chip's tree must deliver clk_ctl so that the host's registers
+and that mean arrival line up within the margin that the host's own paths
+leave in the 4.5 ns. Chain 19 of scan runs on clk_ctl.
+
+4 Resets
+========
+
+rst_core_n and rst_ctl_n are asynchronous, active low, one for each clock
+domain, and either may be asserted alone. Each passes a two-flop
+synchronizer for both edges, so its clock must run for it to act. A reset
+takes effect two cycles of its own clock after the pin falls and stays in
+force for two cycles after the pin rises. The ports behave as listed below.
+
+==============  ===================================================  ===================================================
+Reset           During the reset                                     After the reset
+==============  ===================================================  ===================================================
+rst_core_n      fdo_valid is low and the other egress ports are      Ingress is taken from the first valid cycle with
+                zero, once the frames in flight have left, up to     fdi_slot = 0. TRAINED, STATUS, BIST and CTX read
+                4 cycles after the pin is sampled. Ingress is        zero. SRAM contents and the training store are
+                ignored. A control access is held and not            kept. A held access is performed and acknowledged.
+                acknowledged.
+rst_ctl_n       ctl_ack is low, ctl_rdata is zero and ctl_req is     A request raised in the first clk_ctl cycle is
+                not seen. The core keeps all its state.              performed once the front end has seen the core's
+                                                                     acknowledge low.
+==============  ===================================================  ===================================================
+
+The host must lower ctl_req while rst_ctl_n is low, and raise a request
+only while ctl_ack is low. An access that a reset of either side interrupts
+may have been performed, and one repeated after the reset may be performed
+twice. An acknowledged access was performed exactly once.
+
+5 Start-up
 ==========
 
-After power-up, software loads the training spectra of the sequences in use
-(doc/interface.rst section 3.2), writes the ONU contexts, and may then grant
-bursts. After memory BIST the training spectra must be loaded again, because
-BIST overwrites them, and every ONU is untrained until its next header.
+After both resets, software loads the training spectra of the sequences in
+use (TRAIN, interface section 3.2) and the ONU contexts, and may then grant
+bursts. The training store has no reset and keeps its content through both
+resets. Every ONU is untrained until its first valid header.
+
+6 Test
+======
+
+6.1 Scan chains
+---------------
+
+The slice has 20 chains, stitched by position after the first placement.
+The kit's scan flip-flop has only an inverting output, so a chain of odd
+length inverts its data. The chains are listed below, with the lengths
+that the scan shift simulation found on the final netlists of run
+handoff-1.
+
+========  ================  ========  ======  ==========
+Chains    Level             Clock     Length  Polarity
+========  ================  ========  ======  ==========
+0 to 3    lane 0            clk_core  675     inverting
+4 to 7    lane 1            clk_core  675     inverting
+8 to 11   lane 2            clk_core  675     inverting
+12 to 15  lane 3            clk_core  675     inverting
+16        top               clk_core  1,139   inverting
+17        top               clk_core  1,137   inverting
+18        top               clk_core  1,136   true
+19        top               clk_ctl   89      inverting
+========  ================  ========  ======  ==========
+
+Chain k of lane p enters at scan_in[4p + k] and leaves at scan_out[4p + k]
+through the top without a flip-flop of the top. No chain ends on the first
+stage of a synchronizer.
+
+6.2 Shift
+---------
+
+Shift runs both clocks at 100 MHz, with test_mode and scan_en at 1,
+bist_mode at 0 and both resets high. test_mode opens every clock gate and
+must be held static throughout a test. Each chain shifts on the rising edge
+of its clock, and the tester has 5 ns of the 10 ns period outside the slice
+for scan_in and scan_out, counted from the mean arrival as in functional
+mode. The two clocks may come from one source.
+
+The scan check shifts through every chain of the final netlists. Capture
+through the functional logic is neither timed nor simulated, and no test
+patterns have been generated.
+
+6.3 Memory BIST
+---------------
+
+Memory BIST runs March C- over all 20 macros at clk_core, each over its own
+depth, with all-zero and all-one words. The procedure is:
+
+#. Hold rst_core_n high and clk_core running, with test_mode and scan_en at
+   0.
+#. Raise bist_mode and hold it until bist_done rises. bist_done rose 2,578
+   cycles after bist_mode in the testbench's BIST runs, and the
+   specification bounds it between 2,560 and 3,000 cycles.
+#. Read bist_fail, which is valid while bist_done is high, or read the BIST
+   register over the control port.
+#. Lower bist_mode. bist_done and bist_fail then fall.
+
+The BIST register at 0x002 holds the result of the last run until the next
+run or a core reset. Its bits are listed below.
+
+========  ===========  ==========================================================
+Bits      Name         Content
+========  ===========  ==========================================================
+0         done         the run has finished
+1         fail         a macro failed
+2 to 21   macro fails  macro 4p is lane p's estimate, 4p+1 its coefficient bank
+                       low, 4p+2 its bank high, 4p+3 its delay line, 16 to 19 the
+                       training store of lanes 0 to 3
+========  ===========  ==========================================================
+
+A pulse of bist_mode shorter than the run aborts it and leaves the macros'
+contents undefined. Leaving BIST clears every trained flag, and March C-
+ends by writing zeros, so software must reload the training spectra (TRAIN)
+before the next burst. Each ONU's estimate and coefficients are rebuilt by
+its next header. Control writes to TRAIN during BIST are dropped and reads
+return zero.
+
+7 Power and IR drop
+===================
+
+7.1 Workload power
+------------------
+
+Power is computed at TT on three testbench workloads: full load
+(test=workload), one slot in four (test=quarter) and idle clocks
+(test=idle). The activity comes from simulations of the final netlists over
+each run's steady window, and the parasitics are sign-off's extraction of
+each level. Standard cells include the clock tree and clock gates, of which
+the clock part is also given on its own. Macros are counted by their
+Liberty power. Every figure rests on the SRAMs' typical-only views and is an
+estimate. The figures in mW are listed below.
+
+.. generated power
+
+==========  =============  ========  ========  =========
+Part        Workload       Cells mW  Clock mW  Macros mW
+==========  =============  ========  ========  =========
+u_lane0     test=workload  4.10      1.30      13.88
+u_lane1     test=workload  4.12      1.30      13.88
+u_lane2     test=workload  4.12      1.30      13.88
+u_lane3     test=workload  4.13      1.30      13.88
+all lanes   test=workload  16.47     5.21      55.54
+top's own   test=workload  6.15      2.13      0.97
+fdeq_slice  test=workload  22.62     7.34      56.51
+u_lane0     test=quarter   1.07      0.35      3.86
+u_lane1     test=quarter   1.08      0.35      3.86
+u_lane2     test=quarter   1.07      0.35      3.86
+u_lane3     test=quarter   1.08      0.35      3.86
+all lanes   test=quarter   4.30      1.40      15.43
+top's own   test=quarter   2.79      1.62      0.63
+fdeq_slice  test=quarter   7.09      3.02      16.06
+u_lane0     test=idle      0.07      0.03      0.52
+u_lane1     test=idle      0.07      0.03      0.52
+u_lane2     test=idle      0.07      0.03      0.52
+u_lane3     test=idle      0.07      0.03      0.52
+all lanes   test=idle      0.29      0.13      2.06
+top's own   test=idle      1.69      1.45      0.52
+fdeq_slice  test=idle      1.98      1.58      2.58
+==========  =============  ========  ========  =========
+
+The runs' windows and the slice's standard cells against full load are
+listed below.
+
+=============  =================  ======  ========  ==============  =======
+Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
+=============  =================  ======  ========  ==============  =======
+test=workload  9146.5 to 15168.9  6400    22.62     100.0           -
+test=quarter   6266.1 to 13794.1  8000    7.09      31.3            40
+test=idle      4247.7 to 9893.7   6000    1.98      8.7             15
+=============  =================  ======  ========  ==============  =======
+
+Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
+build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+
+.. end of generated power
+
+The specification holds standard-cell power with the clock running to at
+most 15% of full load when idle and to at most 40% with one slot in four.
+build/handoff/power.txt gives both ratios with their verdict.
+
+7.2 Macro power
+---------------
+
+Sign-off's power and IR checks, and the table above, take each macro's
+power from its Liberty view. At full load that gives 13.9 mW in each lane's
+four macros, against the 7.0 mW that the specification counts (2.5 mW for
+the 256x128 macro and 1.5 mW for each other). The Liberty figure is the
+larger, so the drop below is on the safe side. The specification's count is
+34.0 mW for the slice, and the Liberty figures are in power.txt.
+
+7.3 IR drop
+-----------
+
+Each rail's drop is sign-off's static analysis at the full-load workload,
+at TT, with each level's Liberty macro power. The top's analysis counts each
+lane by the power of the lane's own run. The drops of the two levels add, so
+the specification's 3% per rail at 1.25 times full load (2.4% at full
+load) is shared as 1.8% for the top and 0.6% for each lane. The figures of
+each level and their sum are listed below.
+
+.. generated ir
+
+==========  ====  =======  ======  =======  =================================
+Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
+==========  ====  =======  ======  =======  =================================
+fdeq_lane   VDD   2.85     0.407   0.6      FILLER_520_572 (32.0, 141.8)
+fdeq_lane   VSS   1.43     0.204   0.6      u_delay_ram.u_macro (41.7, 126.6)
+fdeq_slice  VDD   7.14     1.021   1.8      u_lane3 (295.8, 130.2)
+fdeq_slice  VSS   9.24     1.321   1.8      u_lane3 (295.8, 129.9)
+==========  ====  =======  ======  =======  =================================
+
+====  ======  =======  =====  =======  ==============  ================
+Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
+====  ======  =======  =====  =======  ==============  ================
+VDD   7.14    2.85     1.427  2.4      1.784           3.0
+VSS   9.24    1.43     1.525  2.4      1.906           3.0
+====  ======  =======  =====  =======  ==============  ================
+
+Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
+build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+
+.. end of generated ir
+
+The top's analysis holds each lane as one supply node, where the lane's
+current enters the top's grid, and the sum adds the lane's own worst drop
+to the top's worst. build/handoff/ir_summary.txt gives the sum for each
+lane, and the pictures of each rail are ir_LEVEL_RAIL.png.
+
+7.4 Supply
+----------
+
+The bumps stand at 50 um pitch over the whole slice, 7 columns of 4
+centred on the die, with VDD and VSS alternating in both directions. Each
+16 um pad lands on the one or two M9 straps of its own net under it. There
+is no metal above M9 in this stack, so the slice's budget ends at the M9
+straps under the pads. Sign-off feeds each strap at five points along the
+16 um of the pad, as ideal sources at the corner's supply. Any drop in the
+bump, the package or the board comes on top of the figures above and is the
+chip's to budget.
+
+8 Known limits
+==============
+
+The following limits apply to every figure above:
+
+- The SRAM and register file views are typical only. Sign-off derates them
+  by 10%, and every timing or power figure across a macro is an estimate.
+- The kit's SRAMs and register files have no layout, so their cells in the
+  GDS are empty.
+- ASAP7 has no antenna rules, so the antenna check finds nothing to judge.
+- ASAP7's LVS traces metal and vias to the cells' pins without device
+  extraction.
+- Glitch power is left out, because the activity comes from simulations
+  without cell delays.
+- Scan capture is neither timed nor simulated, and no test patterns exist.
+- signoff/pending lists no open item.
