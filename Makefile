@@ -262,7 +262,7 @@ handoff: final views slice-views
 	@$(MAKE) --no-print-directory -j 3 handoff-results
 	python3 scripts/handoff_package.py power $(handoff_folders)
 	python3 scripts/handoff_package.py clock $(handoff_folders)
-	$(PYTHON_EXE) scripts/handoff_ir.py --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) scripts/handoff_ir.py --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def \
 	  --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
 	python3 scripts/handoff_pins.py --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def \

@@ -78,7 +78,7 @@ alternate between M4 and M6, so that pins on one layer stand two places
 apart, and the south edge uses M5 alone. The runs of pins on each edge, as
 the final layout places them, are listed below.
 
-.. generated pins
+.. generated pins by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
 fdeq_slice is 335 x 205 um. Positions are along the edge, y on the west edge
 and x on the south edge, from the die's south-west corner.
@@ -202,7 +202,7 @@ input and output delay, 65% of the 941 ps period, and a minimum delay of
 arrival of clk_core at the top's registers, and at the registers that take
 or drive a port, is listed below for the slow and fast corners.
 
-.. generated clock
+.. generated clock by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
@@ -366,7 +366,7 @@ the clock part is also given on its own. Macros are counted by their
 Liberty power. Every figure rests on the SRAMs' typical-only views and is an
 estimate. The figures in mW are listed below.
 
-.. generated power
+.. generated power by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
 ==========  =============  ========  ========  =========
 Part        Workload       Cells mW  Clock mW  Macros mW
@@ -434,7 +434,7 @@ the specification's 3% per rail at 1.25 times full load (2.4% at full
 load) is shared as 1.8% for the top and 0.6% for each lane. The figures of
 each level and their sum are listed below.
 
-.. generated ir
+.. generated ir by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
 ==========  ====  =======  ======  =======  =================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)

@@ -284,8 +284,8 @@ def clock(args):
 # Document
 # =============================================================================
 # Each generated table of the datasheet stands between two comment lines,
-# ".. generated NAME" and ".. end of generated NAME", and is replaced here by
-# the last package's text, with a line that names its runs.
+# ".. generated NAME ..." and ".. end of generated NAME", and is replaced
+# here by the last package's text, with a line that names its runs.
 def doc(args):
     target = Path("doc/integration.rst")
     text = target.read_text()
@@ -295,7 +295,7 @@ def doc(args):
         snippet = args.work / "doc" / f"{name}.rst"
         if not snippet.exists():
             fail(f"no {snippet}: run make handoff first")
-        pattern = re.compile(rf"(\.\. generated {name}\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
+        pattern = re.compile(rf"(\.\. generated {name}\b[^\n]*\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
         if not pattern.search(text):
             fail(f"{target} has no markers for {name}")
         line = source if name != "pins" else f"Source: {named}the final DEF of both levels."
