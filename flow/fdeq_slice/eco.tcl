@@ -32,15 +32,70 @@ lassign [timing_misses] setup_before hold_before limits_before
 report_stage route
 
 # =============================================================================
+# Hold buffers on late paths
+# =============================================================================
+# Hold repair before routing worked on estimated clock arrivals. On the
+# routed tree the port paths meet hold with 30 to 40 ps to spare at the fast
+# corner, and the same buffers cost up to 60 ps of setup at the slow one. On
+# every path under the setup target, the hold buffers next to its endpoint
+# are taken out one at a time while its hold slack stays above the floor.
+# Returns the nets that now join the endpoints to their drivers.
+proc trim_hold_buffers {setup_target hold_floor} {
+  set joined {}
+  set count  0
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
+    set pin   [get_property $end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    while {[get_property $pin slack_max] < $setup_target} {
+      set net    [$iterm getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        break
+      }
+      set name [[$driver getInst] getName]
+      if {![string match hold* $name]} {
+        break
+      }
+      set delay 0.0
+      foreach edge {rise fall} {
+        set through [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
+        set delay [expr {max($delay, $through)}]
+      }
+      if {[get_property $pin slack_min] - $delay < $hold_floor} {
+        break
+      }
+      remove_buffers $name
+      incr count
+      dict set joined [[$iterm getNet] getName] 1
+    }
+  }
+  puts "eco: $count hold buffers taken out"
+
+  # A later removal on the same path can merge a joined net away.
+  set nets {}
+  foreach name [dict keys $joined] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
-# Hold buffers and the reroute after them took 9 ps of setup at the ports,
-# and sign-off's extraction reads 2 ps worse than the flow's, so setup is
-# repaired to a margin ahead of hold. A route that meets both margins and
-# every limit is passed on as it stands.
+# The ECO's hold buffers and the reroute after them took 9 ps of setup at
+# the ports, and sign-off's extraction reads 2 ps worse than the flow's, so
+# setup is repaired to a margin ahead of hold. A route that meets the setup
+# target, the hold margin and every limit is passed on as it stands.
 set eco_setup_margin 15
-
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $limits_before == 0} {
+set eco_setup_target 30
+set eco_hold_floor   [expr {$eco_hold_margin + 5}]
+if {$setup_before >= $eco_setup_target && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
   report_stage eco
   write_stage eco
@@ -49,7 +104,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $l
 
 set snapshot [placement_snapshot]
 global_route -start_incremental
-
+set joined [trim_hold_buffers $eco_setup_target $eco_hold_floor]
 repair_design
 if {$setup_before < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -60,7 +115,7 @@ if {$hold_before < $eco_hold_margin} {
 buffer_ports $port_buffer
 legalize_changes $snapshot
 
-unroute_nets [changed_nets $snapshot]
+unroute_nets [concat [changed_nets $snapshot] $joined]
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 

@@ -7,6 +7,8 @@ source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/modes.tcl
+source flow/common/macros.tcl
+source flow/common/clock.tcl
 
 # Placement times the sign-off modes together. The lanes' views count their
 # insertion delay, so that scan enable at the core clock, which the flow's
@@ -21,6 +23,77 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 swap_scan_flops
 
 # =============================================================================
+# Port register fences
+# =============================================================================
+# Left free, global placement drew the frequency-domain port registers up to
+# 90 um east of their pins, toward the lanes, and the port budget leaves only
+# 329 ps inside the slice for that wire. Each run of west pins therefore
+# fences its own registers into the rows of the strip beside it during global
+# placement. The fences are removed before legalization, so that buffers that
+# repairs add later may stand beside the registers.
+set block       [ord::get_db_block]
+set core_box    [$block getCoreArea]
+set lane_south  [lindex [macro_box [lindex [macros_of fdeq_lane] 0]] 1]
+set strip_east  [$core_box xMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core_box xMin] && [ord::dbu_to_microns [$box yMin]] > $lane_south} {
+    set strip_east [expr {max($strip_east, [$box xMax])}]
+  }
+}
+
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match fd* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend west_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $bterm]
+  }
+}
+set west_pins [lsort -integer -index 0 $west_pins]
+
+# Scan flip-flops give QN alone, so an output register reaches its pin
+# through an inverter, which joins the register's fence.
+proc port_registers {bterm} {
+  set found {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {[$iterm isOutputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      set driver [driver_of [[lindex [input_iterms $inst] 0] getNet]]
+      if {$driver ne "" && [is_register [$driver getInst]]} {
+        lappend found $inst [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set fence_pins 24
+set fences     {}
+set pin_count  [llength $west_pins]
+for {set first 0} {$first < $pin_count} {incr first $fence_pins} {
+  set last [expr {min($first + $fence_pins, $pin_count) - 1}]
+  set south [expr {$first == 0 ? [$core_box yMin] :
+    ([lindex $west_pins $first 0] + [lindex $west_pins [expr {$first - 1}] 0]) / 2}]
+  set north [expr {$last == $pin_count - 1 ? [$core_box yMax] :
+    ([lindex $west_pins $last 0] + [lindex $west_pins [expr {$last + 1}] 0]) / 2}]
+
+  set name   port_fence_$first
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$core_box xMin] $south $strip_east $north
+  set group  [odb::dbGroup_create $region $name]
+  foreach pin [lrange $west_pins $first $last] {
+    foreach inst [port_registers [lindex $pin 1]] {
+      $group addInst $inst
+    }
+  }
+  lappend fences $region
+}
+puts "place: [llength $fences] port register fences west of [ord::dbu_to_microns $strip_east] um"
+
+# =============================================================================
 # Global placement and scan chains
 # =============================================================================
 # The top's own chains are 16 to 19: three on clk_core and one of its own
@@ -31,6 +104,13 @@ dict for {root chains} $scan_roots {
 }
 check_scan_domains [dict keys $scan_roots]
 global_placement -incremental -timing_driven -density $place_density
+
+foreach region $fences {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 write_stage global

@@ -33,6 +33,10 @@ detailed_placement
 check_placement
 global_route -end_incremental -verbose -congestion_report_file $build/reports/route_congestion_repaired.rpt
 
+# The incremental route moves only the nets that the repairs touched. A whole
+# route after it lets every net give way again.
+global_route -verbose -congestion_report_file $build/reports/route_congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_stage global_route
 write_stage global_route

@@ -35,7 +35,9 @@ set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
 # =============================================================================
 set port_buffer        BUFx6f_ASAP7_75t_L
 set clock_layers       M4-M6
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A BUFx4 on the trunk to the lanes took 58 ps, and the whole tree waits for
+# the lanes, so the tree has no BUFx4.
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     25
 set macro_clock_lead   80
