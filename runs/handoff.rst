@@ -101,9 +101,11 @@ and 1.53% on VSS, and 1.78% and 1.91% at 1.25 times full load, against 3%.
 The top's map holds each lane as one node at its centre, so the pictures
 show no drop inside a lane.
 
-The split agrees with the lane's own run: lane 0 draws 4.10 mW in cells
-and 13.88 mW in macros at full load, 17.98 mW in all, where run
-handoff_lane gives 18.04 mW for the same lane. The clock script's mean
+The split agrees with the lane's own run. Lane 0 draws 4.098 mW in cells at
+full load, where run handoff_lane gives 4.098 mW (sequential, combinational
+and clock), and 13.88 mW in macros against 13.94 mW. With the clocks
+propagated through the trees the cells read 4.074 mW, so the split keeps
+the constraints' ideal clocks, as the own checks do, and matches sign-off. The clock script's mean
 arrivals equal sign-off's clock figures of run handoff_slice2 on the same
 snapshot (429.2 ps at SS, 264.2 ps at FF). The scan shift simulation of the
 snapshot's netlists found the chains of own-2: 16 of 675 in the lanes and
