@@ -46,9 +46,9 @@ It took 2 minutes 42 seconds on three pinned CPUs and ended::
 ===============
 
 The top's restricted run counted the lanes at 0 mW. The top finds a lane's
-power in that lane's run in build/signoff/fdeq_lane, which a restricted run
-may not write, and the lane's report named in ``[[macro]] report`` was not
-taken for power either. The top then read 0.26% on VDD, its own cells
+power in that lane's run in build/signoff/fdeq_lane, the folder of the whole
+runs, while the restricted lane run stands in a folder of its own, and the
+lane's report named in ``[[macro]] report`` was not taken for power either. The top then read 0.26% on VDD, its own cells
 alone. The copy of the configuration in build/handoff_work therefore gives
 each lane the 18.039 mW of run handoff_lane by ``power.macro_mw``, points
 its files at the snapshot, and changes nothing else. A whole sign-off needs
