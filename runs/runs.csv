@@ -20,7 +20,7 @@ signoff-slice-1,2026-12-20,f65b079,fdeq_slice,signoff,-7.1,-16.4,,0,0,68675,1792
 eco-1,2026-12-20,746bd48,fdeq_slice,eco,8.9,0,8.5,0,0,68675,,ECO repairs setup to a 15 ps margin before hold (flow's extraction)
 signoff-lane-2,2026-12-20,8ff03a8,fdeq_lane,signoff,35.7,0,9.5,0,0,10150,14198,SIGNOFF PASS; IR 0.407%; power 18.04 mW; mutants 28/30 and 18/20; coverage 100%
 signoff-slice-2,2026-12-20,8ff03a8,fdeq_slice,signoff,3.1,0,8.4,0,0,68675,17923,SIGNOFF PASS; IR 1.32%; power 79.2 mW; five feed points a pad; mutants 29/30 and 18/20
-signoff-clean-1,2026-12-20,5ccc6dc,both,signoff,3.1,0,8.4,0,0,68675,74686,make signoff from a clean clone: both levels SIGNOFF PASS with the record check, every own check passes; 42 min 32 s
+signoff-clean-1,2026-12-20,5ccc6dc,both,signoff,3.1,0,8.4,0,0,68675,74686,make signoff from a clean clone: both levels SIGNOFF PASS with the record check; every own check passes; 42 min 32 s
 verif-1,2026-12-20,54777e8,fdeq_slice,verification,,,,,,,,bench mutants and coverage before the closure; mutants 29/30 and 18/20; lines 885 of 888 and branches 356 of 357 (fdeq_seq.sv 236 to 238 unreached)
 verif-2,2026-12-20,54777e8,fdeq_lane,verification,,,,,,,,bench mutants and coverage before the closure; mutants 28/30 and 18/20; lines and branches 100%
 verif-3,2026-12-20,6f1d589,fdeq_slice,verification,,,,,,,,design check fails: a monitor bound into the clock gate cell reaches inside the design
