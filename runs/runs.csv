@@ -30,3 +30,11 @@ verif-6,2026-12-20,e246df1,fdeq_lane,verification,,,,,,,,bench mutants and cover
 verif-7,2026-12-20,919084e,fdeq_slice,verification,,,,,,,,gate simulation 22 of 24; test=headers fails on both netlists at broken block case 8 as on the RTL
 verif-8,2026-12-20,919084e,fdeq_lane,verification,,,,,,,,gate simulation 22 of 24; test=headers fails on both netlists at broken block case 8 as on the RTL
 verif-9,2026-12-20,55d586c,fdeq_slice,verification,,,,,,,,design passes; bench fails in test=headers from edge 38422: the RTL retrains on a block split by two idle cycles
+closure-1,2026-12-20,54777e8,fdeq_slice,signoff timing,3.1,0,8.4,145,0,68675,23886,rebuild with the outline goals; port inputs worst; clock latency 459.8 ps
+closure-2,2026-12-20,54777e8,fdeq_slice,final,5.0,0,10.7,38,0,68675,25249,flow figures; port registers fenced beside their pins
+closure-3,2026-12-20,54777e8,fdeq_slice,signoff timing,22.9,0,10.0,43,0,68675,24344,fences; no BUFx4 in the tree; ECO trims 152 hold buffers on late paths
+closure-4,2026-12-20,54777e8,fdeq_slice,global route,,,,9,,68675,,tries on the route overflow: keep-outs; density; derating; M5 pitch; none reached zero
+closure-5,2026-12-20,2c2dfb0,fdeq_slice,final,15.3,0,9.1,19,0,68675,25218,flow figures with the block tracker change and a whole route after repairs
+rtlfix-1,2026-12-20,7bea392,fdeq_slice,verification,,,,,,,,bench passes all twelve runs with broken block case 8; mutants and coverage pass at both levels
+signoff-lane-3,2026-12-20,2c2dfb0,fdeq_lane,signoff,35.7,0,9.5,3,0,10150,14198,SIGNOFF PASS; IR 0.407%; power 18.04 mW; mutants 29/30 and 18/20; coverage 100%
+signoff-slice-3,2026-12-20,2c2dfb0,fdeq_slice,signoff,21.6,0,9.9,19,0,68675,18065,SIGNOFF PASS; IR 1.32%; power 79.7 mW; clock latency 422.8 ps; mutants 29/30 and 19/20; coverage 100%

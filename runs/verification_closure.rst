@@ -209,28 +209,44 @@ bench_root_clock_unseen.sed      workload      ``lane 0 has 0 estimate macros co
 The model's gap rule and the coefficient count fail on the RTL itself, in
 case 8.
 
-6 Open
-======
+6 Block tracker change
+======================
 
-Case 8 fails. The block tracker of the sequencer (``fdeq_seq``) sees only
-valid cycles, so a TRAIN_X block whose slots 2 and 3 come after two idle
-cycles is taken as whole, and the header retrains ONU 32. The headers run
-fails at both levels, on the RTL and on both netlists, and the first error
-is the egress check of the first payload bin after that header (verif-9 on
-the RTL, verif-7 and verif-8 on the netlists)::
+Case 8 failed on the frozen RTL. The block tracker of the sequencer
+(``fdeq_seq``) saw only valid cycles, so a TRAIN_X block whose slots 2 and 3
+came after two idle cycles was taken as whole, and the header retrained ONU
+32. The first errors, on the RTL (verif-9) and on both netlists at both
+levels (verif-7 and verif-8), were::
 
   ERROR at 36155.102 ns: edge 38422: onu 32 slot 0 type 3 data 171e8f169e9b16b168e95e97166e98168e8f167e9816116a, expected 000000000000000000000000000000000000000000000000 (ingress edge 38309)
   ERROR at 36172.981 ns: broken block case 8: a header with a broken block wrote 16 coefficients
   ERROR at 36248.217 ns: read 0x001 gave 0x00000000, expected 0x00000001
   ERROR at 36408.217 ns: read 0x005 gave 0x00000101, expected 0x00000100
 
-The failing case stays in. Until the block tracker or section 2.1 changes,
-sign-off's bench and gate simulation fail in test=headers at both levels.
-Its mutants check needs every run to pass with no mutant, so it cannot pass
-either (it was not run on these commits), and the mutant figures above come
-from ``e246df1``.
+Commit ``7bea392`` closes an open block on any cycle without an accepted
+slot, as a slot out of order already did (record ``rtl_freeze``). The bench
+then passed all twelve runs on the RTL (run rtlfix-1, folder
+``build/signoff/rtlfix_bench``), and the mutants and coverage checks passed
+at both levels (``rtlfix_mut_slice``, ``rtlfix_mut_lane``) with the
+survivors of section 4. The whole sign-off runs signoff-lane-3 and
+signoff-slice-3 on commit ``2c2dfb0`` then gave the figures below.
 
-Not run: the whole sign-off of either level, and the project's own checks,
-whose power runs use the same bench. The idle, quarter and headers runs
-were repeated in the four-state simulator on the RTL with the models in
-``tb/models``: idle and quarter pass and headers fails as above.
+=======  ==========================  ==============================
+Level    Figure                      signoff-lane-3, signoff-slice-3
+=======  ==========================  ==============================
+top      bench                       16 of 16 items
+top      gate simulation             24 of 24 runs, four starts each
+top      mutants, all / control      29 of 30, 19 of 20
+top      lines / branches            888 of 888, 357 of 357
+lane     bench                       15 of 15 items
+lane     gate simulation             24 of 24 runs, four starts each
+lane     mutants, all / control      29 of 30, 18 of 20
+lane     lines / branches            261 of 261, 84 of 84
+=======  ==========================  ==============================
+
+7 Open
+======
+
+The five survivors of section 4 stand, each argued and none shown by a
+test. The lane is tested only where it stands in the top, so the lane 104
+argument rests on the top's behaviour.
