@@ -307,10 +307,13 @@ handoff-doc:
 # and the target fails at the end if one of them failed. The lane's run must
 # stay in its default folder, where the top's finds its power. The own checks
 # stand on a line of their own, since make -n runs a line that calls make.
+# SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
-	-signoff run signoff/fdeq_lane.toml  || touch $(BUILD)/signoff/failed
-	-signoff run signoff/fdeq_slice.toml || touch $(BUILD)/signoff/failed
+	-signoff run signoff/fdeq_lane.toml  $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
+	-signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
 	-$(MAKE) own-checks OWN_STAGE=final  || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
