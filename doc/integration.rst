@@ -43,9 +43,9 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-Those of run handoff-1 (runs/handoff.rst) come from restricted sign-off runs
-on a layout of the top that was still being improved, and are provisional
-until they are written again from a whole sign-off of the final layout.
+They come from run handoff-2 (runs/handoff.rst), which packed the whole
+sign-off runs signoff-lane-3 and signoff-slice-3 of commit ``2c2dfb0`` and
+the own checks of the same layouts.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
 reads the functional file with bist_mode held at 1. Sign-off writes the
@@ -180,7 +180,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-1, from the final DEF of both levels.
+Source: run handoff-2, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -207,14 +207,14 @@ or drive a port, is listed below for the slow and fast corners.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3416       429.0    375             421.3    417.9   428.4   10.6       -11.1 / -0.6
-clk_core  FF      3416       264.1    375             262.9    260.2   271.0   10.7       -3.9 / +6.9
-clk_ctl   SS      89         178.1    79              178.1    176.7   179.7   3.1        -1.4 / +1.6
-clk_ctl   FF      89         101.2    79              100.9    99.7    104.3   4.6        -1.5 / +3.1
+clk_core  SS      3416       422.7    375             410.6    406.7   428.4   21.8       -16.0 / +5.7
+clk_core  FF      3416       254.5    375             249.3    247.0   259.6   12.6       -7.5 / +5.1
+clk_ctl   SS      89         145.6    79              145.6    143.5   147.2   3.7        -2.1 / +1.6
+clk_ctl   FF      89         83.3     79              83.0     82.0    86.3    4.2        -1.3 / +3.0
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
-build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated clock
 
@@ -282,8 +282,8 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of run
-handoff-1.
+that the scan shift simulation found on the final netlists of commit
+``2c2dfb0`` (own checks run own-3).
 
 ========  ================  ========  ======  ==========
 Chains    Level             Clock     Length  Polarity
@@ -292,9 +292,9 @@ Chains    Level             Clock     Length  Polarity
 4 to 7    lane 1            clk_core  675     inverting
 8 to 11   lane 2            clk_core  675     inverting
 12 to 15  lane 3            clk_core  675     inverting
-16        top               clk_core  1,139   inverting
-17        top               clk_core  1,137   inverting
-18        top               clk_core  1,136   true
+16        top               clk_core  1,137   inverting
+17        top               clk_core  1,138   true
+18        top               clk_core  1,137   inverting
 19        top               clk_ctl   89      inverting
 ========  ================  ========  ======  ==========
 
@@ -372,26 +372,26 @@ estimate. The figures in mW are listed below.
 Part        Workload       Cells mW  Clock mW  Macros mW
 ==========  =============  ========  ========  =========
 u_lane0     test=workload  4.10      1.30      13.88
-u_lane1     test=workload  4.12      1.30      13.88
+u_lane1     test=workload  4.11      1.30      13.88
 u_lane2     test=workload  4.12      1.30      13.88
 u_lane3     test=workload  4.13      1.30      13.88
-all lanes   test=workload  16.47     5.21      55.54
-top's own   test=workload  6.15      2.13      0.97
-fdeq_slice  test=workload  22.62     7.34      56.51
+all lanes   test=workload  16.46     5.21      55.54
+top's own   test=workload  6.65      2.47      0.97
+fdeq_slice  test=workload  23.10     7.68      56.51
 u_lane0     test=quarter   1.07      0.35      3.86
-u_lane1     test=quarter   1.08      0.35      3.86
+u_lane1     test=quarter   1.07      0.35      3.86
 u_lane2     test=quarter   1.07      0.35      3.86
 u_lane3     test=quarter   1.08      0.35      3.86
 all lanes   test=quarter   4.30      1.40      15.43
-top's own   test=quarter   2.79      1.62      0.63
-fdeq_slice  test=quarter   7.09      3.02      16.06
+top's own   test=quarter   3.17      1.96      0.63
+fdeq_slice  test=quarter   7.47      3.36      16.06
 u_lane0     test=idle      0.07      0.03      0.52
 u_lane1     test=idle      0.07      0.03      0.52
 u_lane2     test=idle      0.07      0.03      0.52
 u_lane3     test=idle      0.07      0.03      0.52
 all lanes   test=idle      0.29      0.13      2.06
-top's own   test=idle      1.69      1.45      0.52
-fdeq_slice  test=idle      1.98      1.58      2.58
+top's own   test=idle      2.04      1.79      0.52
+fdeq_slice  test=idle      2.33      1.92      2.58
 ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -400,13 +400,13 @@ listed below.
 =============  =================  ======  ========  ==============  =======
 Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =============  =================  ======  ========  ==============  =======
-test=workload  9146.5 to 15168.9  6400    22.62     100.0           -
-test=quarter   6266.1 to 13794.1  8000    7.09      31.3            40
-test=idle      4247.7 to 9893.7   6000    1.98      8.7             15
+test=workload  9146.5 to 15168.9  6400    23.10     100.0           -
+test=quarter   6266.1 to 13794.1  8000    7.47      32.3            40
+test=idle      4247.7 to 9893.7   6000    2.33      10.1            15
 =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
-build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated power
 
@@ -442,18 +442,18 @@ Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 fdeq_lane   VDD   2.85     0.407   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.43     0.204   0.6      u_delay_ram.u_macro (41.7, 126.6)
 fdeq_slice  VDD   7.14     1.021   1.8      u_lane3 (295.8, 130.2)
-fdeq_slice  VSS   9.24     1.321   1.8      u_lane3 (295.8, 129.9)
+fdeq_slice  VSS   9.25     1.321   1.8      u_lane3 (295.8, 129.9)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
 VDD   7.14    2.85     1.427  2.4      1.784           3.0
-VSS   9.24    1.43     1.525  2.4      1.906           3.0
+VSS   9.25    1.43     1.525  2.4      1.907           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-1, from sign-off runs build/signoff/handoff_lane and
-build/signoff/handoff_slice3 and activity build/handoff_work/own2.
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated ir
 

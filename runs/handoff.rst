@@ -1,10 +1,10 @@
 .. ============================================================================
-.. handoff.rst : first hand-off package on restricted sign-off runs
+.. handoff.rst : hand-off packages of both levels
 .. ============================================================================
 
-=================================================
-Run handoff-1: hand-off package, provisional
-=================================================
+========================================================
+Runs handoff-1 and handoff-2: hand-off package
+========================================================
 
 1 Run
 =====
@@ -158,3 +158,43 @@ The following were not run or rest on stand-ins:
   seen to fail.
 - The kit's SRAMs and register files have no layout, so their cells in
   both GDS files are empty.
+
+6 Run handoff-2
+===============
+
+``make handoff`` then ``make handoff-doc HANDOFF_NAME=handoff-2`` ran on
+commit ``b3bbd79``, after the whole sign-off runs signoff-lane-3 and
+signoff-slice-3 of commit ``2c2dfb0`` and the own checks of the same
+layouts (own-3), all in their default folders. The package took 2 minutes
+48 seconds, its MANIFEST lists 49 files, and the datasheet's marked tables
+were written again from it. No restricted run or configuration copy was
+needed, since the top's whole run finds the lane's power in the lane's
+default folder.
+
+==========================================  ==================  ==================
+Figure                                      handoff-1           handoff-2
+==========================================  ==================  ==================
+clk_core mean arrival, SS / FF              429.0 / 264.1 ps    422.7 / 254.5 ps
+port registers against the mean, SS         -11.1 to -0.6 ps    -16.0 to +5.7 ps
+IR drop of the top, VDD / VSS               1.02% / 1.32%       1.02% / 1.32%
+worst sum of both levels, VSS               1.525%              1.525%
+worst sum at 1.25 times full load, VSS      1.906%              1.907%
+cells, full load / quarter / idle           22.62 / 7.09 /      23.10 / 7.47 /
+                                            1.98 mW             2.33 mW
+ratios quarter / idle                       31.3% / 8.7%        32.3% / 10.1%
+macros at full load, Liberty                56.51 mW            56.51 mW
+==========================================  ==================  ==================
+
+The top's own cells take 0.5 mW more at full load and 0.35 mW more idle
+than on the snapshot of handoff-1, mostly in the clock (2.47 against
+2.13 mW).
+Power and drop rest on the SRAMs' typical-only views and are estimates.
+The pictures of this run are below, the top's VSS map and the lane's VDD
+map, with the worst point marked.
+
+.. image:: handoff_2_ir_slice_VSS.png
+
+.. image:: handoff_2_ir_lane_VDD.png
+
+The other two pictures are handoff_2_ir_slice_VDD.png and
+handoff_2_ir_lane_VSS.png.

@@ -183,3 +183,44 @@ four-state after reset     slice        no unknown on 600 core and 60 control ed
 
 The top's gating rose from 87.5% to 97.0% with the own gates of the merge's
 first stage and the estimate register (commit ``07bbae4``).
+
+Run own-3: own checks on the final netlists of commit 2c2dfb0
+==============================================================
+
+``make own-checks OWN_STAGE=final`` ran on the final netlists of commit
+``2c2dfb0``, which signoff-lane-3 and signoff-slice-3 judge, with sign-off's
+extracted parasitics of both levels. The lane's netlist is that of own-2
+(``c5734b65``) and the top's is new (``f9904900``). Every check passed, with
+the figures below. Every power figure rests on the SRAMs' typical-only views
+and is an estimate.
+
+=========================  ===========  ==================================================  ===========  ======
+Check                      Level        Figure                                              Limit        Result
+=========================  ===========  ==================================================  ===========  ======
+scan shift                 fdeq_slice   16 lane chains of 675, top 1,137, 1,138, 1,137, 89  every flop   pass
+SLVT share                 fdeq_lane    11.5% (1,976 of 17,121 cells)                       32%          pass
+SLVT share                 fdeq_slice   23.3% (5,876 of 25,218 cells)                       32%          pass
+clock gating               fdeq_lane    100.0% of 2,700 flops, root gate present            90%          pass
+clock gating               fdeq_slice   97.0% of 3,501 flops                                90%          pass
+idle power                 slice        2.33 of 23.10 mW, 10.1%                             15%          pass
+one slot in four           slice        7.47 of 23.10 mW, 32.3%                             40%          pass
+SRAM enables, idle cycles  slice        0 on 27,040 idle cycles in 6 runs                   0            pass
+flat timing, SS            slice        setup +3.1 ps, hold +25.9 ps                        0            pass
+flat timing, FF            slice        setup +150.6 ps, hold +7.6 ps                       0            pass
+floorplan                  both         lane and top targets                                             pass
+four-state after reset     slice        xprop passes                                                     pass
+=========================  ===========  ==================================================  ===========  ======
+
+Flat setup fell from +12.0 to +3.1 ps, on the output ports::
+
+  3.1 u_merge.fdo_data[75]$_SDFFE_PP0P_ -> fdo_data[75]
+  3.6 u_merge.fdo_data[68]$_SDFFE_PP0P_ -> fdo_data[68]
+
+The fences put the output registers beside their pins, and hold repair
+then padded the short paths with up to three buffers (about 110 ps at SS).
+Flat timing counts the port budget from the mean over every register, the
+lanes' included, which lies about 20 ps before the output registers, where
+the top's own sign-off counts it from the top's registers and reads these
+paths with more than 22 ps to spare. The ECO's trim of hold buffers judged
+the top's view alone and left them. Flat hold at FF fell from +8.4 to
++7.6 ps.

@@ -38,3 +38,5 @@ closure-5,2026-12-20,2c2dfb0,fdeq_slice,final,15.3,0,9.1,19,0,68675,25218,flow f
 rtlfix-1,2026-12-20,7bea392,fdeq_slice,verification,,,,,,,,bench passes all twelve runs with broken block case 8; mutants and coverage pass at both levels
 signoff-lane-3,2026-12-20,2c2dfb0,fdeq_lane,signoff,35.7,0,9.5,3,0,10150,14198,SIGNOFF PASS; IR 0.407%; power 18.04 mW; mutants 29/30 and 18/20; coverage 100%
 signoff-slice-3,2026-12-20,2c2dfb0,fdeq_slice,signoff,21.6,0,9.9,19,0,68675,18065,SIGNOFF PASS; IR 1.32%; power 79.7 mW; clock latency 422.8 ps; mutants 29/30 and 19/20; coverage 100%
+own-3,2026-12-20,2c2dfb0,both,own checks,3.1,0,7.6,,,,,every own check passes; flat setup on fdo_data outputs; idle 10.1% and quarter 32.3% of full load
+handoff-2,2026-12-20,b3bbd79,both,hand-off,,,,,,,,make handoff from signoff-lane-3 and signoff-slice-3 and own-3; 49 files; IR sum 1.525% on VSS

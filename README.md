@@ -17,66 +17,87 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at commit `f65b079` (record
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels are routed to GDS
-from `make`. Both levels give SIGNOFF PASS on commit `8ff03a8`
-(runs signoff-lane-2 and signoff-slice-2), memory BIST passes on the final
+Release 1.0. Both levels give SIGNOFF PASS on commit `2c2dfb0` (runs
+signoff-lane-3 and signoff-slice-3), and every figure below comes from that
+commit unless its row names another. Memory BIST passes on the final
 netlists in the sign-off's gate simulations, and every check of the
-project's own (`make own-checks`) passes on the final netlists. The list of
-open items, [signoff/pending](signoff/pending), is empty. All runs are
-listed in [runs/runs.csv](runs/runs.csv).
+project's own (`make own-checks`, run own-3) passes on the same layouts. The
+list of open items, [signoff/pending](signoff/pending), is empty. All runs
+are listed in [runs/runs.csv](runs/runs.csv), and the release runs are in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
-`make signoff` from a clean checkout of commit `5ccc6dc` rebuilt both
-levels to GDS and passed sign-off at both levels and every own check, in
-42 minutes ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
+The RTL was frozen at commit `f65b079`, and one change followed it, at
+`7bea392`, which a new testbench case asked for: a block split by idle
+cycles now counts as broken (record [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Closed: the specification, interface and review table; the bit-exact
-reference model and the self-checking testbench with twelve runs; RTL of
-both levels; constraints by mode; synthesis, scan, floorplan, power grid,
-placement, clock trees, routing, ECO and GDS at both levels; the hand-off
-views; CI.
+reference model and the self-checking testbench with twelve runs, broken
+blocks and the lanes' root-gate edges included; RTL of both levels;
+constraints by mode; synthesis, scan, floorplan, power grid, placement,
+clock trees, routing, ECO and GDS at both levels; the top's port paths at
++21.6 ps (record [runs/slice_closure.rst](runs/slice_closure.rst)); the
+hand-off package with power, clock and IR tables and the integration
+datasheet (record [runs/handoff.rst](runs/handoff.rst)); CI.
 
-Open: nothing in [signoff/pending](signoff/pending). The design holds
-74,686 cells against the 131,000 of the plan, because the units came out
-smaller than planned, with INV_MULTS at its upper bound of 3. The bench does
-not send broken blocks (slots out of order inside a block), so that rule of
-the specification is untested.
+Open, none of them in signoff/pending:
+
+- The design holds 74,857 cells against the 131,000 of the plan, because
+  the units came out smaller than planned, with INV_MULTS at its upper bound
+  of 3. No logic was added to reach a size.
+- Global routing ends with gcell edges one track over the derated
+  capacity, 19 at the top (on M4 beside the M5 straps' via stacks, under the
+  lanes' pins) and 3 in the lane, so detailed routing starts with that
+  overflow, and ends clean.
+- Five mutants survive, each argued unreachable by a legal input in
+  [runs/verification_closure.rst](runs/verification_closure.rst).
+- Flat timing across both levels meets setup by only 3.1 ps, on the output
+  ports, where hold buffers remain (record
+  [runs/own_checks.rst](runs/own_checks.rst)).
+- The SRAM views are typical only, so every figure that crosses a macro is
+  an estimate. ASAP7 has no antenna rules, and its LVS traces metal to the
+  cells' pins without device extraction.
 
 ## Targets and results
 
-The targets are those of the specification, section 11. Lane figures come
-from run signoff-lane-2 and top figures from run signoff-slice-2, both on
-commit `8ff03a8` (records [runs/signoff_lane.rst](runs/signoff_lane.rst) and
-[runs/signoff_slice.rst](runs/signoff_slice.rst)). The own checks ran as own-2
-on the same layouts (record [runs/own_checks.rst](runs/own_checks.rst)), and
-the floorplan figures come from the floorplan check and records
+The targets are those of the specification, section 11, and the die areas
+are the outline goals of the limits. Lane figures come from run
+signoff-lane-3 and top figures from run signoff-slice-3, both on commit
+`2c2dfb0` (records [runs/signoff_lane.rst](runs/signoff_lane.rst),
+[runs/slice_closure.rst](runs/slice_closure.rst) and
+[runs/verification_closure.rst](runs/verification_closure.rst)). The own
+checks ran as own-3 on the same layouts, and the floorplan figures come from
+the floorplan check of the same run and records
 [runs/lane_place.rst](runs/lane_place.rst) and
 [runs/slice_place.rst](runs/slice_place.rst). Figures that cross an SRAM rest
-on its typical-only timing view and are estimates.
+on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +3.1 ps | signoff |
-| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +8.4 ps | signoff |
-| flat timing across both levels | 0 ps or more | | setup +12.0 ps at SS, hold +8.4 ps at FF | own-2 |
-| frequency-domain ports | 612 ps outside | | constrained, met | signoff |
-| control ports | 4.5 ns outside | | constrained, met | signoff |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff |
-| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 17,918 (74,686 with the lanes) | signoff |
-| SLVT share | at most 32% | 11.5% | 21.8% | own-2 |
-| idle power, standard cells | at most 15% of full load | | 9.1% (2.06 of 22.59 mW) | own-2 |
-| one slot in four busy | at most 40% of full load | | 31.6% (7.14 of 22.59 mW) | own-2 |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 97.0% | own-2 |
-| SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-2 |
-| memory BIST on the final netlist | passes | passes | passes | signoff (gatesim) |
-| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | floorplan check |
-| lane utilization | 54% | 53.9% placed, 55.9% final | | floorplan check, signoff |
-| channels between lanes | at most 12 um | | 11.94 um | floorplan check |
-| DRC and LVS | clean | clean | clean | signoff |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 96.7% / 90% | signoff |
-| coverage, lines / branches | 90% | 100% / 100% | 99.7% / 99.7% | signoff |
+| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.6 ps | signoff-*-3 |
+| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +9.9 ps | signoff-*-3 |
+| flat timing across both levels | 0 ps or more | | setup +3.1 ps at SS, hold +7.6 ps at FF | own-3 |
+| frequency-domain ports | 612 ps outside | | constrained, met | signoff-slice-3 |
+| control ports | 4.5 ns outside | | constrained, met | signoff-slice-3 |
+| clock insertion and skew at SS | | | 422.8 ps, skew 28.5 ps | signoff-slice-3 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-*-3 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | signoff-*-3 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-*-3 |
+| IR drop of both levels summed | 2.4% (3% at 1.25 times) | | 1.525% (1.907%) | handoff-2 |
+| power at full load, TT | | 18.04 mW | 79.7 mW (macros by Liberty) | signoff-*-3 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-*-3 |
+| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,065 (74,857 with the lanes) | signoff-*-3 |
+| SLVT share | at most 32% | 11.5% | 23.3% | own-3 |
+| idle power, standard cells | at most 15% of full load | | 10.1% (2.33 of 23.10 mW) | own-3 |
+| one slot in four busy | at most 40% of full load | | 32.3% (7.47 of 23.10 mW) | own-3 |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 97.0% | own-3 |
+| SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-3 |
+| memory BIST on the final netlist | passes | passes | passes | signoff-*-3 (gatesim) |
+| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-3 (floorplan) |
+| lane utilization | 54% | 53.9% placed, 55.9% final | | own-3 (floorplan), signoff-lane-3 |
+| channels between lanes | at most 12 um | | 11.94 um | own-3 (floorplan) |
+| DRC and LVS | clean | clean | clean | signoff-*-3 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-*-3 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-*-3 |
 
 ## Building
 
@@ -90,8 +111,8 @@ output and is not committed.
 |---|---|
 | `make ci` | the test command: design, testbench and mutants at both levels, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels |
 | `make final views` | both levels from RTL to GDS, with the lane's views |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
-| `make signoff` | every level to GDS, then `signoff run` at the lane and the top, then `make own-checks` |
+| `make handoff` | after `make signoff`: the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC), power, clock and IR tables with a MANIFEST in `build/handoff/` |
+| `make signoff` | every level to GDS, then `signoff run` at the lane and the top, then `make own-checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks` | the project's checks of targets that the sign-off command does not measure |
 | `make picture LEVEL=fdeq_slice STAGE=final` | a picture of a level |
 
