@@ -12,7 +12,8 @@ Simpsonite-FDEQ design review
 The plan was read against the requirements before any design work, with
 concrete cases worked through its area, pin counts, timing budgets, clock and
 power plans and hazards. A second reading of the revised plan added findings
-R-13 to R-16. Every finding below changed the specification, except where the
+R-13 to R-16, and a reading of the landed layout and bench added L-17 to
+L-22. Every finding below changed the specification, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
 
@@ -157,3 +158,43 @@ below.
        rst_ctl_n is low.
      - test=reset_core, test=reset_ctl (acknowledged accesses counted
        exactly once)
+   * - L-17
+     - No bench run sent a broken block, and a TRAIN_X block split by idle
+       cycles retrained where section 2.1 gives no retrain.
+     - serious
+     - A cycle without a slot inside a block breaks the block, as a slot out
+       of order does (RTL change after the freeze).
+     - test=headers (broken block cases 0 to 8)
+   * - L-18
+     - A lane's root gate held open changed no test result.
+     - minor
+     - No change to the logic. The bench counts the root-gated clock of each
+       lane and fails on an edge outside the windows of section 7.5.
+     - every bench run, test=idle and test=quarter above all
+   * - L-19
+     - The header tracker's broken-slot branch was never reached.
+     - minor
+     - No change to the logic. Reached by the broken-block cases.
+     - sign-off coverage of the top
+   * - L-20
+     - The top met setup by 3.1 ps on the frequency-domain inputs, with
+       their port registers up to 90 um from the pins and hold buffers sized
+       on estimated clock arrivals.
+     - serious
+     - Port registers are fenced beside their pins during placement, and
+       the ECO takes out hold buffers of late paths that hold does not
+       need.
+     - sign-off timing of the top (+21.6 ps), record slice_closure
+   * - L-21
+     - Detailed routing of the top started with global route overflow.
+     - minor
+     - Reduced but not removed. The remaining edges are one track over on
+       M4 beside the grid's via stacks under the lanes' pins.
+     - global route report of the top, record slice_closure
+   * - L-22
+     - clk_core reached the top's registers at 469 ps at SS, and OCV takes
+       5% of it on every port path.
+     - minor
+     - The top's tree lost its BUFx4, which took 58 ps on the trunk to the
+       lanes. The lanes' own 254 ps stays.
+     - sign-off clock figures of the top (422.8 ps), record slice_closure
