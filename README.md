@@ -17,14 +17,18 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0. Both levels give SIGNOFF PASS on commit `2c2dfb0` (runs
-signoff-lane-3 and signoff-slice-3), and every figure below comes from that
-commit unless its row names another. Memory BIST passes on the final
+Release 1.0 is commit `010898e`. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, passed the
+release bars of the sign-off command at both levels with nothing open, and
+passed every own check, in 37 minutes, with the figures of the recorded runs
+(run release-1, record [runs/release_1_0.rst](runs/release_1_0.rst)). Both
+levels give SIGNOFF PASS on commit `2c2dfb0`, whose layouts the release
+rebuilds unchanged (runs signoff-lane-3 and signoff-slice-3), and every
+figure below comes from that commit unless its row names another. Memory BIST passes on the final
 netlists in the sign-off's gate simulations, and every check of the
 project's own (`make own-checks`, run own-3) passes on the same layouts. The
 list of open items, [signoff/pending](signoff/pending), is empty. All runs
-are listed in [runs/runs.csv](runs/runs.csv), and the release runs are in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+are listed in [runs/runs.csv](runs/runs.csv).
 
 The RTL was frozen at commit `f65b079`, and one change followed it, at
 `7bea392`, which a new testbench case asked for: a block split by idle
@@ -37,7 +41,7 @@ constraints by mode; synthesis, scan, floorplan, power grid, placement,
 clock trees, routing, ECO and GDS at both levels; the top's port paths at
 +21.6 ps (record [runs/slice_closure.rst](runs/slice_closure.rst)); the
 hand-off package with power, clock and IR tables and the integration
-datasheet (record [runs/handoff.rst](runs/handoff.rst)); CI.
+datasheet (record [runs/handoff.rst](runs/handoff.rst)); CI, which passed from a clean clone in 17 minutes (run ci-1).
 
 Open, none of them in signoff/pending:
 
@@ -73,31 +77,31 @@ on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.6 ps | signoff-*-3 |
-| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +9.9 ps | signoff-*-3 |
+| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.6 ps | signoff-lane-3, -slice-3 |
+| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +9.9 ps | signoff-lane-3, -slice-3 |
 | flat timing across both levels | 0 ps or more | | setup +3.1 ps at SS, hold +7.6 ps at FF | own-3 |
 | frequency-domain ports | 612 ps outside | | constrained, met | signoff-slice-3 |
 | control ports | 4.5 ns outside | | constrained, met | signoff-slice-3 |
 | clock insertion and skew at SS | | | 422.8 ps, skew 28.5 ps | signoff-slice-3 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-*-3 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff-*-3 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-*-3 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-lane-3, -slice-3 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | signoff-lane-3, -slice-3 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-lane-3, -slice-3 |
 | IR drop of both levels summed | 2.4% (3% at 1.25 times) | | 1.525% (1.907%) | handoff-2 |
-| power at full load, TT | | 18.04 mW | 79.7 mW (macros by Liberty) | signoff-*-3 |
-| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-*-3 |
-| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,065 (74,857 with the lanes) | signoff-*-3 |
+| power at full load, TT | | 18.04 mW | 79.7 mW (macros by Liberty) | signoff-lane-3, -slice-3 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-lane-3, -slice-3 |
+| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,065 (74,857 with the lanes) | signoff-lane-3, -slice-3 |
 | SLVT share | at most 32% | 11.5% | 23.3% | own-3 |
 | idle power, standard cells | at most 15% of full load | | 10.1% (2.33 of 23.10 mW) | own-3 |
 | one slot in four busy | at most 40% of full load | | 32.3% (7.47 of 23.10 mW) | own-3 |
 | flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 97.0% | own-3 |
 | SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-3 |
-| memory BIST on the final netlist | passes | passes | passes | signoff-*-3 (gatesim) |
+| memory BIST on the final netlist | passes | passes | passes | signoff-lane-3, -slice-3 (gatesim) |
 | top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-3 (floorplan) |
 | lane utilization | 54% | 53.9% placed, 55.9% final | | own-3 (floorplan), signoff-lane-3 |
 | channels between lanes | at most 12 um | | 11.94 um | own-3 (floorplan) |
-| DRC and LVS | clean | clean | clean | signoff-*-3 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-*-3 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-*-3 |
+| DRC and LVS | clean | clean | clean | signoff-lane-3, -slice-3 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-lane-3, -slice-3 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-lane-3, -slice-3 |
 
 ## Building
 
