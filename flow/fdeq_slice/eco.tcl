@@ -35,30 +35,55 @@ report_stage route
 # Hold buffers on late paths
 # =============================================================================
 # Hold repair before routing worked on estimated clock arrivals. On the
-# routed tree the port paths meet hold with 30 to 40 ps to spare at the fast
+# routed tree the port paths meet hold with 30 to 50 ps to spare at the fast
 # corner, and the same buffers cost up to 60 ps of setup at the slow one. On
-# every path under the setup target, the hold buffers next to its endpoint
-# are taken out one at a time while its hold slack stays above the floor.
-# Returns the nets that now join the endpoints to their drivers.
+# every path under the setup target, the hold buffer nearest its endpoint,
+# across other buffers such as the port's own, is taken out while the path's
+# hold slack stays above the floor, and so on up the path. Returns the nets
+# that now join the buffers' neighbours.
+proc sink_net {sink} {
+  if {[lindex $sink 0] eq "port"} {
+    return [[[ord::get_db_block] findBTerm [lindex $sink 1]] getNet]
+  }
+  [[[ord::get_db_block] findInst [lindex $sink 0]] findITerm [lindex $sink 1]] getNet
+}
+
+proc nearest_hold_buffer {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    if {[string match hold* [$inst getName]]} {
+      return $inst
+    }
+    set net [[lindex [input_iterms $inst] 0] getNet]
+  }
+  return ""
+}
+
 proc trim_hold_buffers {setup_target hold_floor} {
+  set block  [ord::get_db_block]
   set joined {}
   set count  0
   foreach end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
-    set pin   [get_property $end endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port]} {
+      set sink [list port [get_full_name $pin]]
+    } else {
+      set iterm [sta::sta_to_db_pin $pin]
+      set sink  [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
     while {[get_property $pin slack_max] < $setup_target} {
-      set net    [$iterm getNet]
-      set driver [driver_of $net]
-      if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      set buffer [nearest_hold_buffer [sink_net $sink]]
+      if {$buffer eq ""} {
         break
       }
-      set name [[$driver getInst] getName]
-      if {![string match hold* $name]} {
-        break
-      }
+      set name [$buffer getName]
       set delay 0.0
       foreach edge {rise fall} {
         set through [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
@@ -67,9 +92,20 @@ proc trim_hold_buffers {setup_target hold_floor} {
       if {[get_property $pin slack_min] - $delay < $hold_floor} {
         break
       }
+
+      # the buffer's own load names the net that survives it
+      set load {}
+      foreach other [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$other getInst] ne $buffer} {
+          set load [list [[$other getInst] getName] [[$other getMTerm] getName]]
+        }
+      }
+      if {$load eq ""} {
+        set load [list port [[lindex [[[$buffer findITerm Y] getNet] getBTerms] 0] getName]]
+      }
       remove_buffers $name
       incr count
-      dict set joined [[$iterm getNet] getName] 1
+      dict set joined [[sink_net $load] getName] 1
     }
   }
   puts "eco: $count hold buffers taken out"
@@ -77,7 +113,7 @@ proc trim_hold_buffers {setup_target hold_floor} {
   # A later removal on the same path can merge a joined net away.
   set nets {}
   foreach name [dict keys $joined] {
-    set net [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
     if {$net ne "NULL"} {
       lappend nets $net
     }
