@@ -19,16 +19,16 @@ fdeq_slice,bench_egress_bins_per_cycle,4
 fdeq_slice,bench_payload_latency_cycles,113
 fdeq_slice,bench_power_from_ns,9146.5
 fdeq_slice,bench_power_to_ns,15168.9
-fdeq_slice,cell_area_um2,3620.59
+fdeq_slice,cell_area_um2,3612.44
 fdeq_slice,core_area_um2,67482.3
 fdeq_slice,die_area_um2,68675
 fdeq_slice,excepted_endpoints,336
 fdeq_slice,exceptions,16
-fdeq_slice,hold_slack_ns,0.009905
+fdeq_slice,hold_slack_ns,0.011192
 fdeq_slice,max_delays_ns,5.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,79.7446
-fdeq_slice,setup_slack_ns,0.021631
+fdeq_slice,power_mw,79.7323
+fdeq_slice,setup_slack_ns,0.021633
 fdeq_slice,synth_cells,18065
 fdeq_slice,timed_endpoints,27111
-fdeq_slice,wire_length_um,339850
+fdeq_slice,wire_length_um,339802
