@@ -43,8 +43,8 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-They come from run handoff-2 (runs/handoff.rst), which packed the whole
-sign-off runs signoff-lane-3 and signoff-slice-3 of commit ``2c2dfb0`` and
+They come from run handoff-4 (runs/handoff.rst), which packed the whole
+sign-off runs signoff-lane-4 and signoff-slice-4 of commit ``827e6a7`` and
 the own checks of the same layouts.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
@@ -180,7 +180,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-2, from the final DEF of both levels.
+Source: run handoff-4, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -207,13 +207,13 @@ or drive a port, is listed below for the slow and fast corners.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3416       422.7    375             410.6    406.7   428.4   21.8       -16.0 / +5.7
+clk_core  SS      3416       422.7    375             410.5    406.6   428.4   21.8       -16.1 / +5.7
 clk_core  FF      3416       254.5    375             249.3    247.0   259.6   12.6       -7.5 / +5.1
 clk_ctl   SS      89         145.6    79              145.6    143.5   147.2   3.7        -2.1 / +1.6
 clk_ctl   FF      89         83.3     79              83.0     82.0    86.3    4.2        -1.3 / +3.0
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
 build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated clock
@@ -283,7 +283,7 @@ The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
 that the scan shift simulation found on the final netlists of commit
-``2c2dfb0`` (own checks run own-3).
+``827e6a7`` (own checks run own-4).
 
 ========  ================  ========  ======  ==========
 Chains    Level             Clock     Length  Polarity
@@ -376,8 +376,8 @@ u_lane1     test=workload  4.11      1.30      13.88
 u_lane2     test=workload  4.12      1.30      13.88
 u_lane3     test=workload  4.13      1.30      13.88
 all lanes   test=workload  16.46     5.21      55.54
-top's own   test=workload  6.65      2.47      0.97
-fdeq_slice  test=workload  23.10     7.68      56.51
+top's own   test=workload  6.63      2.47      0.97
+fdeq_slice  test=workload  23.09     7.68      56.51
 u_lane0     test=quarter   1.07      0.35      3.86
 u_lane1     test=quarter   1.07      0.35      3.86
 u_lane2     test=quarter   1.07      0.35      3.86
@@ -400,12 +400,12 @@ listed below.
 =============  =================  ======  ========  ==============  =======
 Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =============  =================  ======  ========  ==============  =======
-test=workload  9146.5 to 15168.9  6400    23.10     100.0           -
+test=workload  9146.5 to 15168.9  6400    23.09     100.0           -
 test=quarter   6266.1 to 13794.1  8000    7.47      32.3            40
 test=idle      4247.7 to 9893.7   6000    2.33      10.1            15
 =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
 build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated power
@@ -452,7 +452,7 @@ VDD   7.14    2.85     1.427  2.4      1.784           3.0
 VSS   9.25    1.43     1.525  2.4      1.907           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
 build/signoff/fdeq_slice and activity build/own.
 
 .. end of generated ir

@@ -224,3 +224,30 @@ the top's own sign-off counts it from the top's registers and reads these
 paths with more than 22 ps to spare. The ECO's trim of hold buffers judged
 the top's view alone and left them. Flat hold at FF fell from +8.4 to
 +7.6 ps.
+
+Run own-4: own checks on the final netlists of commit 827e6a7
+==============================================================
+
+``make own-checks OWN_STAGE=final`` ran on the final netlists of commit
+``827e6a7``, which signoff-lane-4 and signoff-slice-4 judge. The lane's
+netlist is that of own-2 and own-3, and the top's is new (``3c182d67``),
+with 160 hold buffers fewer. Every check passed. The figures that differ
+from own-3 are listed below, and the others are those of own-3.
+
+=========================  ===========  ==================================================  ===========  ======
+Check                      Level        Figure                                              Limit        Result
+=========================  ===========  ==================================================  ===========  ======
+SLVT share                 fdeq_slice   23.4% (5,876 of 25,105 cells)                       32%          pass
+idle power                 slice        2.33 of 23.09 mW, 10.1%                             15%          pass
+one slot in four           slice        7.47 of 23.09 mW, 32.3%                             40%          pass
+flat timing, SS            slice        setup +13.8 ps, hold +25.9 ps                       0            pass
+flat timing, FF            slice        setup +150.6 ps, hold +7.5 ps                       0            pass
+=========================  ===========  ==================================================  ===========  ======
+
+The worst flat setup paths are still the output ports, now with margin::
+
+  13.8 u_merge.fdo_data[7]$_SDFFE_PP0P_ -> fdo_data[7]
+  14.5 u_merge.fdo_data[188]$_SDFFE_PP0P_ -> fdo_data[188]
+
+The worst flat hold path at FF is fdi_type[0] into the port register of
+``port_training`` (+7.5 ps).

@@ -43,3 +43,8 @@ handoff-2,2026-12-20,b3bbd79,both,hand-off,,,,,,,,make handoff from signoff-lane
 release-1,2026-12-20,010898e,both,signoff,21.6,0,9.9,19,0,68675,74857,make signoff SIGNOFF_FLAGS=--release from a clean clone: both levels pass the release bars with the record check; every own check passes; 36 min 44 s
 handoff-3,2026-12-20,010898e,both,hand-off,,,,,,,,make handoff in the release clone; 49 files; tables equal those of handoff-2; 3 min 21 s
 ci-1,2026-12-20,02a6616,both,ci,,,,,,,,make ci from a clean clone with an empty home on four pinned CPUs: exit 0 after 1044 s
+closure-6,2026-12-20,827e6a7,fdeq_slice,final,15.4,0,11.5,19,0,68675,25105,flow figures; the ECO's trim reaches past other buffers and onto output ports; 160 hold buffers taken out
+signoff-lane-4,2026-12-20,827e6a7,fdeq_lane,signoff,35.7,0,9.5,3,0,10150,14198,SIGNOFF PASS; same layout as signoff-lane-3
+signoff-slice-4,2026-12-20,827e6a7,fdeq_slice,signoff,21.6,0,11.2,19,0,68675,18065,SIGNOFF PASS; IR 1.32%; power 79.7 mW; clock latency 422.8 ps; mutants 29/30 and 19/20; coverage 100%
+own-4,2026-12-20,827e6a7,both,own checks,13.8,0,7.5,,,,,every own check passes; flat setup on fdo outputs +13.8 ps; idle 10.1% and quarter 32.3% of full load
+handoff-4,2026-12-20,827e6a7,both,hand-off,,,,,,,,make handoff from signoff-lane-4 and signoff-slice-4 and own-4; 49 files; IR sum 1.525% on VSS

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================================
-Runs closure-1 to closure-5: top port margin, tree and route overflow
+Runs closure-1 to closure-6: top port margin, tree and route overflow
 =====================================================================
 
 1 Runs
@@ -17,10 +17,13 @@ Closure-2 added the port register fences of section 2 (the flow's final
 setup +5.0 ps), and closure-3 the tree and the ECO's trim of sections 2 and
 3, which sign-off's timing read at +22.9 ps of setup and +10.0 ps of hold.
 Closure-4 is the set of tries on the route overflow in section 4, each
-judged at global route. Run
+judged at global route. Closure-6, commit ``827e6a7``, lets the ECO's trim
+reach past other buffers and onto output ports, and the whole sign-off runs
+signoff-lane-4 and signoff-slice-4 ran on it. Run
 closure-5 is the layout of commit ``2c2dfb0``, which also holds the block
 tracker change of ``7bea392``, and the whole sign-off runs signoff-lane-3
-and signoff-slice-3 ran on it. The lane's layout did not change.
+and signoff-slice-3 ran on it. The lane's layout did not change in any of
+these runs.
 
 .. image:: slice_final_2c2dfb0.png
 
@@ -58,9 +61,21 @@ section 3. The worst paths of signoff-slice-3 are now::
 The clock gates of the port registers are clocked about 150 ps ahead of the
 mean, since the tree runs on behind them, and their enable check asks
 63 ps, so the enable from fdi_valid is now the first path to miss if the
-tree moves. The ECO's trim stops at the first cell on a path that is not a
-hold buffer, so hold buffers that repair put ahead of a port buffer stay,
-as on fdi_data[120].
+tree moves.
+
+In closure-5 the trim stopped at the first cell on a path that was not a
+hold buffer, and it skipped output ports. The outputs kept up to three
+hold buffers behind their port buffer with 45 ps of hold to spare, and
+flat timing across both levels, which counts the port budget from the mean
+over every register, the lanes' included, met setup on them by only
+3.1 ps (run own-3)::
+
+  3.1 u_merge.fdo_data[75]$_SDFFE_PP0P_ -> fdo_data[75]
+
+In closure-6 the trim walks back through any chain of single-load buffers
+to the nearest hold buffer, on register and port endpoints alike. It took
+out 160 buffers, the outputs' worst setup in the flow's view rose from
++17.5 to +29.9 ps, and flat setup from +3.1 to +13.8 ps (run own-4).
 
 3 Clock insertion
 =================
@@ -129,33 +144,36 @@ since no sign-off check reads global routing).
 =========
 
 The figures before and after are given below. Sign-off figures come from
-signoff-slice-2 (commit ``8ff03a8``) and signoff-slice-3 (commit
-``2c2dfb0``), and from signoff-lane-2 and signoff-lane-3 for the lane,
-whose layout is the same.
+signoff-slice-2 (commit ``8ff03a8``), signoff-slice-3 (commit ``2c2dfb0``)
+and signoff-slice-4 (commit ``827e6a7``), and from the lane's runs of the
+same commits, whose layout is the same.
 
-===================================  ================  ================  ==========
-Figure                               before            after             Aim
-===================================  ================  ================  ==========
-top setup slack, SS                  +3.1 ps           +21.6 ps          +15 ps
-top hold slack, FF                   +8.4 ps           +9.9 ps           +8.4 ps
-lane setup slack, SS                 +35.7 ps          +35.7 ps          +30 ps
-lane hold slack, FF                  +9.5 ps           +9.5 ps           +9.5 ps
-top cells, synthesized               17,918            18,065
-top cells, final (flow's count)      23,886            25,218
-top IR drop, VSS / VDD               1.32% / 1.02%     1.32% / 1.02%     1.8%
-top power, full load, TT             79.2 mW           79.7 mW           estimate
-global route edges over, last        145               19                0
-detailed route violations            0                 0                 0
-===================================  ================  ================  ==========
+===================================  ================  ================  ================  ==========
+Figure                               before            closure-5         closure-6         Aim
+===================================  ================  ================  ================  ==========
+top setup slack, SS                  +3.1 ps           +21.6 ps          +21.6 ps          +15 ps
+top hold slack, FF                   +8.4 ps           +9.9 ps           +11.2 ps          +8.4 ps
+lane setup slack, SS                 +35.7 ps          +35.7 ps          +35.7 ps          +30 ps
+lane hold slack, FF                  +9.5 ps           +9.5 ps           +9.5 ps           +9.5 ps
+flat setup SS / hold FF (own)        +12.0 / +8.4 ps   +3.1 / +7.6 ps    +13.8 / +7.5 ps
+top cells, synthesized               17,918            18,065            18,065
+top cells, final (flow's count)      23,886            25,218            25,105
+top IR drop, VSS / VDD               1.32% / 1.02%     1.32% / 1.02%     1.32% / 1.02%     1.8%
+top power, full load, TT             79.2 mW           79.7 mW           79.7 mW           estimate
+global route edges over, last        145               19                19                0
+detailed route violations            0                 0                 0                 0
+===================================  ================  ================  ================  ==========
 
-The top's synthesized count rose by 147 cells with the block tracker
-change. The final count rose by 1,332, mostly hold buffers on the port
-paths, which the fences made short.
+Before is signoff-slice-2 and own-2, closure-5 is signoff-slice-3 and
+own-3, and closure-6 is signoff-slice-4 and own-4. The top's synthesized
+count rose by 147 cells with the block tracker change. The final count rose
+by about 1,300, mostly hold buffers on the port paths, which the fences
+made short.
 
 6 Not checked
 =============
 
 The global route overflow was not removed. The clock tree to the lanes was
 not rebuilt as a hand-made trunk, and the lane's own tree was not changed.
-The ECO's trim was judged on the flow's extraction, and sign-off read the
-same layout 6 ps better in setup.
+The ECO's trim was judged on the flow's extraction and on the top's view
+alone, and sign-off read the same layout 6 ps better in setup.

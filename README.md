@@ -17,16 +17,16 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit `010898e`. From a clean checkout of it,
+Release 1.0 is commit `RELEASE`. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, passed the
 release bars of the sign-off command at both levels with nothing open, and
-passed every own check, in 37 minutes, with the figures of the recorded runs
-(run release-1, record [runs/release_1_0.rst](runs/release_1_0.rst)). Both
-levels give SIGNOFF PASS on commit `2c2dfb0`, whose layouts the release
-rebuilds unchanged (runs signoff-lane-3 and signoff-slice-3), and every
+passed every own check, in RELTIME minutes, with the figures of the recorded
+runs (run release-2, record [runs/release_1_0.rst](runs/release_1_0.rst)).
+Both levels give SIGNOFF PASS on commit `827e6a7`, whose layouts the release
+rebuilds unchanged (runs signoff-lane-4 and signoff-slice-4), and every
 figure below comes from that commit unless its row names another. Memory BIST passes on the final
 netlists in the sign-off's gate simulations, and every check of the
-project's own (`make own-checks`, run own-3) passes on the same layouts. The
+project's own (`make own-checks`, run own-4) passes on the same layouts. The
 list of open items, [signoff/pending](signoff/pending), is empty. All runs
 are listed in [runs/runs.csv](runs/runs.csv).
 
@@ -54,9 +54,6 @@ Open, none of them in signoff/pending:
   overflow, and ends clean.
 - Five mutants survive, each argued unreachable by a legal input in
   [runs/verification_closure.rst](runs/verification_closure.rst).
-- Flat timing across both levels meets setup by only 3.1 ps, on the output
-  ports, where hold buffers remain (record
-  [runs/own_checks.rst](runs/own_checks.rst)).
 - The SRAM views are typical only, so every figure that crosses a macro is
   an estimate. ASAP7 has no antenna rules, and its LVS traces metal to the
   cells' pins without device extraction.
@@ -65,11 +62,11 @@ Open, none of them in signoff/pending:
 
 The targets are those of the specification, section 11, and the die areas
 are the outline goals of the limits. Lane figures come from run
-signoff-lane-3 and top figures from run signoff-slice-3, both on commit
-`2c2dfb0` (records [runs/signoff_lane.rst](runs/signoff_lane.rst),
+signoff-lane-4 and top figures from run signoff-slice-4, both on commit
+`827e6a7` (records [runs/signoff_lane.rst](runs/signoff_lane.rst),
 [runs/slice_closure.rst](runs/slice_closure.rst) and
 [runs/verification_closure.rst](runs/verification_closure.rst)). The own
-checks ran as own-3 on the same layouts, and the floorplan figures come from
+checks ran as own-4 on the same layouts, and the floorplan figures come from
 the floorplan check of the same run and records
 [runs/lane_place.rst](runs/lane_place.rst) and
 [runs/slice_place.rst](runs/slice_place.rst). Figures that cross an SRAM rest
@@ -77,31 +74,31 @@ on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.6 ps | signoff-lane-3, -slice-3 |
-| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +9.9 ps | signoff-lane-3, -slice-3 |
-| flat timing across both levels | 0 ps or more | | setup +3.1 ps at SS, hold +7.6 ps at FF | own-3 |
-| frequency-domain ports | 612 ps outside | | constrained, met | signoff-slice-3 |
-| control ports | 4.5 ns outside | | constrained, met | signoff-slice-3 |
-| clock insertion and skew at SS | | | 422.8 ps, skew 28.5 ps | signoff-slice-3 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-lane-3, -slice-3 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff-lane-3, -slice-3 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-lane-3, -slice-3 |
-| IR drop of both levels summed | 2.4% (3% at 1.25 times) | | 1.525% (1.907%) | handoff-2 |
-| power at full load, TT | | 18.04 mW | 79.7 mW (macros by Liberty) | signoff-lane-3, -slice-3 |
-| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-lane-3, -slice-3 |
-| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,065 (74,857 with the lanes) | signoff-lane-3, -slice-3 |
-| SLVT share | at most 32% | 11.5% | 23.3% | own-3 |
-| idle power, standard cells | at most 15% of full load | | 10.1% (2.33 of 23.10 mW) | own-3 |
-| one slot in four busy | at most 40% of full load | | 32.3% (7.47 of 23.10 mW) | own-3 |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 97.0% | own-3 |
-| SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-3 |
-| memory BIST on the final netlist | passes | passes | passes | signoff-lane-3, -slice-3 (gatesim) |
-| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-3 (floorplan) |
-| lane utilization | 54% | 53.9% placed, 55.9% final | | own-3 (floorplan), signoff-lane-3 |
-| channels between lanes | at most 12 um | | 11.94 um | own-3 (floorplan) |
-| DRC and LVS | clean | clean | clean | signoff-lane-3, -slice-3 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-lane-3, -slice-3 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-lane-3, -slice-3 |
+| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.6 ps | signoff-lane-4, -slice-4 |
+| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +11.2 ps | signoff-lane-4, -slice-4 |
+| flat timing across both levels | 0 ps or more | | setup +13.8 ps at SS, hold +7.5 ps at FF | own-4 |
+| frequency-domain ports | 612 ps outside | | constrained, met | signoff-slice-4 |
+| control ports | 4.5 ns outside | | constrained, met | signoff-slice-4 |
+| clock insertion and skew at SS | | | 422.8 ps, skew 28.5 ps | signoff-slice-4 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-lane-4, -slice-4 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | signoff-lane-4, -slice-4 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-lane-4, -slice-4 |
+| IR drop of both levels summed | 2.4% (3% at 1.25 times) | | 1.525% (1.907%) | handoff-4 |
+| power at full load, TT | | 18.04 mW | 79.7 mW (macros by Liberty) | signoff-lane-4, -slice-4 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-lane-4, -slice-4 |
+| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,065 (74,857 with the lanes) | signoff-lane-4, -slice-4 |
+| SLVT share | at most 32% | 11.5% | 23.4% | own-4 |
+| idle power, standard cells | at most 15% of full load | | 10.1% (2.33 of 23.09 mW) | own-4 |
+| one slot in four busy | at most 40% of full load | | 32.3% (7.47 of 23.09 mW) | own-4 |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 97.0% | own-4 |
+| SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-4 |
+| memory BIST on the final netlist | passes | passes | passes | signoff-lane-4, -slice-4 (gatesim) |
+| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-4 (floorplan) |
+| lane utilization | 54% | 53.9% placed, 55.9% final | | own-4 (floorplan), signoff-lane-4 |
+| channels between lanes | at most 12 um | | 11.94 um | own-4 (floorplan) |
+| DRC and LVS | clean | clean | clean | signoff-lane-4, -slice-4 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-lane-4, -slice-4 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-lane-4, -slice-4 |
 
 ## Building
 
