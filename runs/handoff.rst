@@ -205,8 +205,10 @@ handoff_2_ir_lane_VSS.png.
 ``make handoff`` and ``make handoff-doc HANDOFF_NAME=handoff-4`` ran again
 after the whole sign-off runs signoff-lane-4 and signoff-slice-4 of commit
 ``827e6a7``, whose ECO took out 160 more hold buffers, and the own checks
-own-4. The drops of both levels and their sums are those of handoff-2, and
-so are its pictures. The top's own cells take 6.63 mW at full load
+own-4. The drops of both levels and their sums are those of handoff-2. Its
+pictures of the lane equal those of handoff-2, and those of the top differ
+from them in 125 pixels (VSS) and 16 pixels (VDD) of 800 x 383, so the
+committed pictures stand. The top's own cells take 6.63 mW at full load
 (6.65 mW in handoff-2), the slice 23.09 mW, and the ratios stay at 32.3%
 and 10.1%. The port registers lie from -16.1 to +5.7 ps around the mean at
 SS. The datasheet's tables were written again from this run.
