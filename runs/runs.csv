@@ -48,3 +48,7 @@ signoff-lane-4,2026-12-20,827e6a7,fdeq_lane,signoff,35.7,0,9.5,3,0,10150,14198,S
 signoff-slice-4,2026-12-20,827e6a7,fdeq_slice,signoff,21.6,0,11.2,19,0,68675,18065,SIGNOFF PASS; IR 1.32%; power 79.7 mW; clock latency 422.8 ps; mutants 29/30 and 19/20; coverage 100%
 own-4,2026-12-20,827e6a7,both,own checks,13.8,0,7.5,,,,,every own check passes; flat setup on fdo outputs +13.8 ps; idle 10.1% and quarter 32.3% of full load
 handoff-4,2026-12-20,827e6a7,both,hand-off,,,,,,,,make handoff from signoff-lane-4 and signoff-slice-4 and own-4; 49 files; IR sum 1.525% on VSS
+release-2,2026-12-20,50b2051,both,signoff,21.6,0,11.2,19,0,68675,74857,make signoff SIGNOFF_FLAGS=--release from a clean clone: both levels pass the release bars with the record check; every own check passes; 47 min 54 s beside ci-2
+handoff-5,2026-12-20,50b2051,both,hand-off,,,,,,,,make handoff in the release clone; 49 files; tables equal those of handoff-4; 4 min 36 s
+ci-2,2026-12-20,50b2051,both,ci,,,,,,,,make ci from a clean clone on four pinned CPUs beside release-2: exit 0 after 1228 s
+ci-3,2026-12-20,50b2051,both,ci,,,,,,,,make ci from a clean clone with an empty home alone on the machine: exit 0 after 880 s

@@ -17,10 +17,10 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit `RELEASE`. From a clean checkout of it,
+Release 1.0 is commit `50b2051`. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels, passed the
 release bars of the sign-off command at both levels with nothing open, and
-passed every own check, in RELTIME minutes, with the figures of the recorded
+passed every own check, in 48 minutes, with the figures of the recorded
 runs (run release-2, record [runs/release_1_0.rst](runs/release_1_0.rst)).
 Both levels give SIGNOFF PASS on commit `827e6a7`, whose layouts the release
 rebuilds unchanged (runs signoff-lane-4 and signoff-slice-4), and every
@@ -41,7 +41,7 @@ constraints by mode; synthesis, scan, floorplan, power grid, placement,
 clock trees, routing, ECO and GDS at both levels; the top's port paths at
 +21.6 ps (record [runs/slice_closure.rst](runs/slice_closure.rst)); the
 hand-off package with power, clock and IR tables and the integration
-datasheet (record [runs/handoff.rst](runs/handoff.rst)); CI, which passed from a clean clone in 17 minutes (run ci-1).
+datasheet (record [runs/handoff.rst](runs/handoff.rst)); CI, which passed from a clean clone of the release in 15 minutes (run ci-3).
 
 Open, none of them in signoff/pending:
 
