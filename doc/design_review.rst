@@ -13,7 +13,9 @@ The plan was read against the requirements before any design work, with
 concrete cases worked through its area, pin counts, timing budgets, clock and
 power plans and hazards. A second reading of the revised plan added findings
 R-13 to R-16, and a reading of the landed layout and bench added L-17 to
-L-22. Every finding below changed the specification, except where the
+L-22. The change of release 1.1, the register HDR_ERR_INFO, was read as it
+stood in the interface before its patch was written, which added E-23 to
+E-29. Every finding below changed the specification, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
 
@@ -198,3 +200,63 @@ below.
      - The top's tree lost its BUFx4, which took 58 ps on the trunk to the
        lanes. The lanes' own 254 ps stays.
      - sign-off clock figures of the top (422.8 ps), record slice_closure
+   * - E-23
+     - The change asked for a clear of HDR_ERR_INFO on leaving memory BIST,
+       exactly as STATUS, but STATUS is not cleared by BIST. A capture held
+       through a BIST run reads either zero or 0x8000_0107.
+     - moderate
+     - The register follows STATUS.HDR_ERR, which is its valid bit, so BIST
+       clears neither. The interface says so.
+     - test=bist_mid (capture read during and after BIST)
+   * - E-24
+     - A training block near the end of a retrain counts as an error or
+       starts a header, and the documents gave no cycle for that end.
+     - moderate
+     - The interface gives the window, slot 0 at the port register in
+       cycles t_p + 1 to t_p + 100, as the sequencer implements it.
+     - test=headers (TRAIN_X during a retrain). The window's last cycles
+       are not tested.
+   * - E-25
+     - A valid header replaced by a new TRAIN_X of its own ONU, or
+       discarded by another ONU, counted in the sequencer but not in the
+       specification's list, so COUNT could read 0 or 1.
+     - moderate
+     - The interface lists every block decision that counts and the ONU it
+       captures.
+     - test=headers for the invalid headers and retrain cases. The model
+       still leaves the two cases of valid headers open, so the bench does
+       not check them.
+   * - E-26
+     - A header left open when BIST starts could count an error at the next
+       block, with no entry latency given.
+     - moderate
+     - The interface states that BIST entry discards an open header with no
+       error, and that none is counted while BIST is active in the core.
+     - test=bist_mid (a header error sent during BIST is not counted). A
+       header cut by BIST is left open in the model.
+   * - E-27
+     - No row said what HDR_ERR_INFO reads after either reset, or what a
+       clear replayed after a core reset does to a capture made since.
+     - moderate
+     - Rows for both resets and for the replayed clear are added to the
+       requests that meet.
+     - test=reset_core, test=reset_ctl (read in the first cycle after each
+       reset ends)
+   * - E-28
+     - The rows on a clear or a read in the cycle of a capture named no
+       cycle, so a bench could not aim at them, and a read could mix two
+       cycles.
+     - moderate
+     - The capture is given at edge k + 2 of its slot 0, and a read returns
+       the register of one core cycle. The order within that cycle can't be
+       seen at the ports, so the bench checks that each read and clear
+       agrees with one of its possible cycles.
+     - test=collide (clears, writes of 0x6 and reads swept over nine cycles
+       around a capture or a count)
+   * - E-29
+     - At full load a header error between the host's read of
+       HDR_ERR_INFO and its clear is cleared unseen.
+     - minor
+     - No change, since the register clears with HDR_ERR as asked. The
+       interface states the limit.
+     - none

@@ -97,6 +97,7 @@ Address            Name              Access  Reset       Content
 0x000              ID                RO      0x46445131  identification
 0x001              STATUS            W1C     0           sticky events, below
 0x002              BIST              RO      0           BIST result, below
+0x003              HDR_ERR_INFO      RO      0           first header error since HDR_ERR was clear, below
 0x004              TRAINED0          W1C     0           trained flags of ONUs 0 to 31, bit n is ONU n
 0x005              TRAINED1          W1C     0           trained flags of ONUs 32 to 63
 0x100 to 0x13F     CTX[onu]          RW      0           ONU context, below
@@ -118,6 +119,56 @@ is fail. Bits 2 to 21 are the fail flags of macros 0 to 19. Macro 4p is lane
 p's estimate, 4p+1 its coefficient bank low, 4p+2 its coefficient bank high
 and 4p+3 its delay line, and macros 16 to 19 are the training store of lanes
 0 to 3.
+
+HDR_ERR_INFO tells the host which ONU's header gave no retrain, so that the
+ONU can be granted a burst with a longer header. It was added in release 1.1,
+and reads zero in release 1.0. Its fields are listed below.
+
+=====  ==========  ===================================================================
+Bits   Name        Content
+=====  ==========  ===================================================================
+5:0    ONU         ONU of the first header error since HDR_ERR was last clear
+15:8   COUNT       header errors since HDR_ERR was last clear, the first included,
+                   saturating at 255
+31     VALID       a capture is held, always equal to STATUS.HDR_ERR
+=====  ==========  ===================================================================
+
+The other bits read zero, and the whole register reads zero while VALID is
+low. A header error is counted at each block decision listed below, which are
+the events that set STATUS.HDR_ERR.
+
+==================================================  ==========================================
+Block decision at a slot 0 cycle                    ONU captured
+==================================================  ==========================================
+an open header is closed without a retrain, by a    the header's ONU
+block of any ONU and type that does not continue
+it (incomplete pair, pair count other than 1, 2,
+4 or 8, broken block, another ONU, or a valid
+header that a new TRAIN_X of its own ONU replaces)
+a TRAIN_X or TRAIN_Y block arrives while a          that block's ONU
+retrain is in progress
+==================================================  ==========================================
+
+A retrain counts as in progress for the DELAY_L = 100 cycles that follow its
+trigger cycle t_p, so a slot 0 at the ingress port register in cycles t_p + 1
+to t_p + 100 falls in it. A header can't be open during a retrain, and the
+sequencer decides once per slot 0 cycle, so at most one header error is
+counted in a core cycle. For a slot 0 block sampled at edge k, the capture,
+the count and STATUS.HDR_ERR change together at edge k + 2. A read returns
+the whole register as it stood in one core cycle of the access, never a mix of
+two cycles.
+
+The register is cleared with STATUS.HDR_ERR and at no other time: by a write
+of 1 to STATUS bit 0 and by a core reset. Memory BIST clears neither of them,
+which keeps the register equal to STATUS. BIST entry discards an open header
+without a header error, and none is counted while BIST is active in the core.
+A write of 1 to STATUS bit 0 in the core cycle of a new header error starts a
+new capture, as listed in section 3.3.
+
+A header error that arrives after the host has read HDR_ERR_INFO and before
+its write of 1 to STATUS bit 0 takes effect is cleared with the others and is
+not reported. The host sees it only as a COUNT higher than the one it read, if
+it reads the register again before the clear.
 
 CTX[onu] holds the ONU's training sequence in bits 3:0 and its averaging
 shift k in bits 6:4. The other bits read zero.
@@ -145,6 +196,19 @@ CTX[onu] written during that ONU's burst              a header uses the sequence
                                                       at the next header or retrain
 TRAINED bit cleared as its ONU is retrained           the retrain wins and the flag stays set
 STATUS bit cleared in the cycle it is set again       the new event wins and the bit stays set
+STATUS.HDR_ERR cleared in the core cycle of a new      HDR_ERR stays set, and HDR_ERR_INFO holds the new error's
+header error                                          ONU with COUNT = 1
+STATUS written with bit 0 low in the core cycle of    the error is counted as usual
+a header error
+HDR_ERR_INFO read in the core cycle of a capture      the read returns the value before the capture, as a STATUS
+or of a count                                         read returns STATUS before an event of its cycle
+header error with COUNT at 255                        COUNT stays 255, ONU is kept
+HDR_ERR_INFO read in the first access after a core    zero, unless a header error was counted after the core
+reset                                                 left reset
+write of 1 to STATUS bit 0 held across a core reset   may be performed after the reset (section 4), and then
+                                                      clears a capture made since the core left reset
+HDR_ERR_INFO read in the first access after a         the register as the core holds it, since a control reset
+control reset                                         leaves the core's state alone
 any access during BIST                                performed as usual, but TRAIN writes are dropped and TRAIN
                                                       reads return zero
 any access while rst_core_n is low                    not performed and not acknowledged until the core is out
@@ -162,7 +226,7 @@ rises.
 ==============  ==================================================================================
 Reset           Effect
 ==============  ==================================================================================
-rst_core_n      fdo_valid low, ingress ignored, STATUS, BIST, TRAINED and CTX cleared, SRAM
+rst_core_n      fdo_valid low, ingress ignored, STATUS, HDR_ERR_INFO, BIST, TRAINED and CTX cleared, SRAM
                 contents kept. An access in progress is held and performed once the core has
                 left reset and answered the front end. It may have been performed before the
                 reset too.
