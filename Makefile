@@ -302,26 +302,29 @@ handoff-doc:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Both levels to GDS, ECOs included, then the sign-off command on the lane and
-# on the top, one at a time, and the project's own checks. Every step runs,
-# and the target fails at the end if one of them failed. The lane's run must
-# stay in its default folder, where the top's finds its power. The own checks
-# stand on a line of their own, since make -n runs a line that calls make.
+# Both levels to GDS, ECOs included, then the sign-off command on the lane,
+# on the released top and on the ECO's top, one at a time, and the project's
+# own checks on both top layouts. Every step runs, and the target fails at
+# the end if one of them failed. The lane's run must stay in its default
+# folder, where the tops' runs find its power. The own checks stand on lines
+# of their own, since make -n runs a line that calls make.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views eco-final
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
 	-signoff run signoff/fdeq_lane.toml  $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
 	-signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
+	-signoff run signoff/fdeq_slice_$(ECO).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
 	-$(MAKE) own-checks OWN_STAGE=final  || touch $(BUILD)/signoff/failed
+	-$(MAKE) eco-own-checks || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 # Every landing: the design description, the testbench and its mutants at
-# both levels, the lane through global placement with the flow checks, the
+# both levels, the ECO's description and bench on its patched copy, the lane through global placement with the flow checks, the
 # equivalence of that netlist and the RTL, the floorplan check, and the early
 # sign-off of the lane's placement and of the top's netlist.
 SIGNOFF_JOBS ?= 4
@@ -330,6 +333,8 @@ SIGNOFF_JOBS ?= 4
 ci:
 	signoff run signoff/fdeq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
 	signoff run signoff/fdeq_lane.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
+	$(MAKE) eco-source
+	signoff run signoff/fdeq_slice_$(ECO).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow equivalence
 	$(MAKE) check-floorplan LEVEL=fdeq_lane STAGE=global
 	signoff run signoff/fdeq_lane.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
@@ -387,3 +392,4 @@ clean:
 FORCE:
 
 include scripts/own.mk
+include eco/eco.mk

@@ -4,7 +4,7 @@
 
 include tools/own_checks.mk
 
-OWN := build/own
+OWN ?= build/own
 
 # =============================================================================
 # Inputs
@@ -21,11 +21,15 @@ SPEF_ROOT ?= build/signoff
 endif
 own_spef = $(if $(SPEF_ROOT),$(SPEF_ROOT)/$(1)/parasitics/$(2).spef)
 
+# The sign-off run whose parasitics stand for the top. An ECO names its own.
+OWN_SLICE_RUN ?= fdeq_slice
+
 own_netlist_fdeq_lane  = $(LANE_NETLIST)
 own_netlist_fdeq_slice = $(SLICE_NETLIST)
 
-OWN_BENCH  := tb/fdeq_tb_pkg.sv tb/fdeq_model.sv tb/fdeq_tb.sv
-OWN_MODELS := $(sort $(wildcard tb/models/*.v))
+OWN_TB     ?= tb
+OWN_BENCH  := $(OWN_TB)/fdeq_tb_pkg.sv $(OWN_TB)/fdeq_model.sv $(OWN_TB)/fdeq_tb.sv
+OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
@@ -147,7 +151,7 @@ $(OWN)/power/%.saif: $(RTL) $(OWN_BENCH) $(OWN_MODELS) $(LANE_NETLIST) $(SLICE_N
 $(OWN)/power/%_power.txt: $(OWN)/power/%.saif scripts/cell_power.tcl
 	@export OWN_RUN=$* OWN_ACTIVITY=$< OWN_RESULT=$@ OWN_SCOPE=power_tb/bench/dut \
 	  OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  OWN_SLICE_SPEF=$(call own_spef,fdeq_slice,TT) OWN_LANE_SPEF=$(call own_spef,fdeq_lane,TT); \
+	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),TT) OWN_LANE_SPEF=$(call own_spef,fdeq_lane,TT); \
 	$(call own_run,$(call own_power_tcl,scripts/cell_power.tcl),$(@D)/$*_power.log,power)
 
 own_power_results = $(foreach run,$(OWN_RUNS),$(OWN)/power/$(run)_power.txt)
@@ -166,7 +170,7 @@ own-flat-timing: $(addprefix own-flat-timing-,$(OWN_TIMING))
 own-flat-timing-%:
 	@export OWN_MODE=$(word 1,$(subst -, ,$*)) OWN_CORNER=$(word 2,$(subst -, ,$*)) OWN_STAGE=$(OWN_STAGE) \
 	  OWN_REPORTS=$(OWN)/timing OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  OWN_SLICE_SPEF=$(call own_spef,fdeq_slice,$(word 2,$(subst -, ,$*))) \
+	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),$(word 2,$(subst -, ,$*))) \
 	  OWN_LANE_SPEF=$(call own_spef,fdeq_lane,$(word 2,$(subst -, ,$*))); \
 	$(call own_run,$(call own_layout_tcl,scripts/flat_timing.tcl),$(OWN)/timing/$*.log,flat_timing)
 
@@ -175,12 +179,16 @@ own-flat-timing-%:
 # =============================================================================
 # The floorplan check reads each level's DEF as it stands, so that no layout
 # stage is rebuilt from here.
+# An ECO's top has no placed stage of its own, so its final layout is read,
+# in which the cells are checked through their rows.
 OWN_FLOORPLAN_STAGE ?= place
+OWN_FLOORPLAN_fdeq_lane  ?= $(BUILD)/fdeq_lane:$(OWN_FLOORPLAN_STAGE)
+OWN_FLOORPLAN_fdeq_slice ?= $(BUILD)/fdeq_slice:$(OWN_FLOORPLAN_STAGE)
 
 own-floorplan: $(addprefix own-floorplan-,$(OWN_LEVELS))
 
 own-floorplan-%:
-	@export FDEQ_LEVEL=$* FDEQ_STAGE=$(OWN_FLOORPLAN_STAGE) FDEQ_BUILD=$(BUILD)/$*; \
+	@layout=$(OWN_FLOORPLAN_$*); export FDEQ_LEVEL=$* FDEQ_STAGE=$${layout#*:} FDEQ_BUILD=$${layout%%:*}; \
 	$(call own_run,$(own_pinned) openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/check_floorplan.tcl,$(OWN)/floorplan/$*.log,check_floorplan\|FAIL)
 
 # =============================================================================
@@ -194,11 +202,12 @@ own-sram-idle:
 	@$(MAKE) --no-print-directory -j 3 $(foreach run,$(OWN_RUNS),$(OWN)/power/$(run).saif $(OWN)/power/$(run)_rtl.log)
 	@$(call own_run,tclsh scripts/sram_idle.tcl $(own_idle_logs),$(OWN)/power/sram_idle.log,sram_idle)
 
-OWN_XPROP := tools/xprop_run.sh
+OWN_XPROP     := tools/xprop_run.sh
+OWN_XPROP_RTL ?= rtl
 
 own-xprop:
 	@if [ ! -x $(OWN_XPROP) ]; then echo "xprop: FAIL, $(OWN_XPROP) is missing, so no four-state run after reset was made"; exit 1; fi
 	@mkdir -p $(OWN)/xprop
-	@$(OWN_XPROP) > $(OWN)/xprop/xprop.log 2>&1; status=$$?; tail -n 3 $(OWN)/xprop/xprop.log; \
+	@$(OWN_XPROP) $(OWN_XPROP_RTL) > $(OWN)/xprop/xprop.log 2>&1; status=$$?; tail -n 3 $(OWN)/xprop/xprop.log; \
 	  if [ $$status -eq 0 ]; then echo "xprop: PASS, see $(OWN)/xprop/xprop.log"; else echo "xprop: FAIL, status $$status"; fi; \
 	  exit $$status
