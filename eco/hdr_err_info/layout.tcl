@@ -121,7 +121,6 @@ foreach entry $patch_registers {
   [$inst findITerm D] connect [patch_net $data]
   [$inst findITerm QN] connect [patch_net $output]
   [$inst findITerm CLK] connect $leaf
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   lappend added $inst
   lappend new_registers $inst
 }
@@ -267,6 +266,29 @@ proc nearest_flop {inst flops} {
     }
   }
   return $nearest
+}
+
+# Scan enable comes from the nearest flip-flop of the release whose enable
+# net has taken fewer than four new loads. All on the neighbour's net, the
+# enable's slew read 322 ps at sign-off, over the 320 ps limit.
+set release_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $snapshot [$inst getName]]} {
+    lappend release_flops $inst
+  }
+}
+set enable_loads {}
+foreach inst $new_registers {
+  set candidates {}
+  foreach flop $release_flops {
+    set net [[$flop findITerm SE] getNet]
+    if {![dict exists $enable_loads [$net getName]] || [dict get $enable_loads [$net getName]] < 4} {
+      lappend candidates $flop
+    }
+  }
+  set net [[[nearest_flop $inst $candidates] findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  dict incr enable_loads [$net getName]
 }
 
 set chain_flops {}
