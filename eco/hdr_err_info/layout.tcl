@@ -75,52 +75,14 @@ foreach cell $patch_cells {
 # =============================================================================
 # New registers
 # =============================================================================
-# Each register joins the clock leaf and scan enable of the register that it
-# follows, which runs on the free clock. Where synthesis gated the new
-# register, the patch holds its value by a multiplexer instead.
-set clock_neighbours {
-  u_ctl_core.hdr_err_*      {u_ctl_core.status[0]$_SDFF_PP0_}
-  u_seq.header_error_onu*   {u_seq.header_error$_SDFF_PP0_}
-}
-
-proc gated_leaf {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 1
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return 1
-    }
-    set net [[lindex [input_iterms $cell] 0] getNet]
-  }
-  return 1
-}
-
+# Synthesis gated some of the new registers, which the patch holds by a
+# multiplexer instead, so that every new register can run on the free clock.
 set new_registers {}
 foreach entry $patch_registers {
   lassign $entry name master data output
-  set neighbour ""
-  foreach {pattern other} $clock_neighbours {
-    if {[string match $pattern $name]} {
-      set neighbour [$block findInst $other]
-    }
-  }
-  if {$neighbour eq "" || $neighbour eq "NULL"} {
-    error "eco: no clock neighbour for $name"
-  }
-  set leaf [[$neighbour findITerm CLK] getNet]
-  if {[gated_leaf $leaf] || [clock_root $neighbour] ne "clk_core"} {
-    error "eco: [$neighbour getName] is not on a free clk_core leaf"
-  }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   [$inst findITerm D] connect [patch_net $data]
   [$inst findITerm QN] connect [patch_net $output]
-  [$inst findITerm CLK] connect $leaf
   lappend added $inst
   lappend new_registers $inst
 }
@@ -268,15 +230,65 @@ proc nearest_flop {inst flops} {
   return $nearest
 }
 
-# Scan enable comes from the nearest flip-flop of the release whose enable
-# net has taken fewer than four new loads. All on the neighbour's net, the
-# enable's slew read 322 ps at sign-off, over the 320 ps limit.
+# Each new register joins the nearest free clk_core leaf of the release,
+# by the place of its buffer, and no leaf takes more than four new sinks.
+# All 14 capture registers on the leaf of STATUS raised the top's clock
+# skew at sign-off from 28.5 to 38.9 ps.
+proc gated_leaf {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 1
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set net [[lindex [input_iterms $cell] 0] getNet]
+  }
+  return 1
+}
+
 set release_flops {}
+set free_leaves {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $snapshot [$inst getName]]} {
-    lappend release_flops $inst
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $snapshot [$inst getName]]} {
+    continue
+  }
+  lappend release_flops $inst
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $free_leaves [$leaf getName]] && [clock_root $inst] eq "clk_core" && ![gated_leaf $leaf]} {
+    dict set free_leaves [$leaf getName] [driver_of $leaf]
   }
 }
+
+set clock_loads {}
+foreach inst $new_registers {
+  lassign [$inst getLocation] x y
+  set leaf ""
+  set best 1e18
+  dict for {name driver} $free_leaves {
+    if {[dict exists $clock_loads $name] && [dict get $clock_loads $name] >= 4} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set leaf $name
+    }
+  }
+  [$inst findITerm CLK] connect [$block findNet $leaf]
+  dict incr clock_loads $leaf
+}
+puts "eco: new registers on clock leaves $clock_loads"
+
+# Scan enable comes from the nearest flip-flop of the release whose enable
+# net has taken fewer than four new loads. All on one net, the enable's slew
+# read 322 ps at sign-off, over the 320 ps limit.
 set enable_loads {}
 foreach inst $new_registers {
   set candidates {}
