@@ -230,8 +230,8 @@ proc nearest_flop {inst flops} {
   return $nearest
 }
 
-# Each new register joins the nearest free clk_core leaf of the release,
-# by the place of its buffer, and no leaf takes more than four new sinks.
+# Each new register joins the free clk_core leaf of the release that has a
+# sink nearest to it, and no leaf takes more than four new sinks.
 # All 14 capture registers on the leaf of STATUS raised the top's clock
 # skew at sign-off from 28.5 to 38.9 ps.
 proc gated_leaf {net} {
@@ -260,8 +260,8 @@ foreach inst [$block getInsts] {
   }
   lappend release_flops $inst
   set leaf [[$inst findITerm CLK] getNet]
-  if {![dict exists $free_leaves [$leaf getName]] && [clock_root $inst] eq "clk_core" && ![gated_leaf $leaf]} {
-    dict set free_leaves [$leaf getName] [driver_of $leaf]
+  if {[dict exists $free_leaves [$leaf getName]] || ([clock_root $inst] eq "clk_core" && ![gated_leaf $leaf])} {
+    dict lappend free_leaves [$leaf getName] $inst
   }
 }
 
@@ -270,12 +270,12 @@ foreach inst $new_registers {
   lassign [$inst getLocation] x y
   set leaf ""
   set best 1e18
-  dict for {name driver} $free_leaves {
+  dict for {name sinks} $free_leaves {
     if {[dict exists $clock_loads $name] && [dict get $clock_loads $name] >= 4} {
       continue
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    lassign [[nearest_flop $inst $sinks] getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$distance < $best} {
       set best $distance
       set leaf $name
