@@ -237,15 +237,20 @@ $(SLICE)/views/fdeq_slice.lef: $(SLICE)/views.hash
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
-# The package is built from the sign-off runs of both levels and from the
-# own checks' activity on the final netlists, which make signoff leaves in
-# these folders. Each may name another run.
-HANDOFF_LANE_RUN  ?= $(BUILD)/signoff/fdeq_lane
-HANDOFF_SLICE_RUN ?= $(BUILD)/signoff/fdeq_slice
-HANDOFF_OWN       ?= $(BUILD)/own
+# Release 1.1 hands off the ECO's top with release 1.0's lane. The package
+# is built from the sign-off runs of both levels and from the own checks'
+# activity on the final netlists, which make signoff leaves in these
+# folders. Each may name another run. Release 1.0's package takes
+# HANDOFF_SLICE_BUILD=build/fdeq_slice HANDOFF_SLICE_RUN=build/signoff/fdeq_slice
+# HANDOFF_OWN=build/own HANDOFF_RELEASE=1.0.
+HANDOFF_RELEASE     ?= 1.1 (ECO 1, $(ECO))
+HANDOFF_SLICE_BUILD ?= $(ECO_SLICE)
+HANDOFF_LANE_RUN    ?= $(BUILD)/signoff/fdeq_lane
+HANDOFF_SLICE_RUN   ?= $(BUILD)/signoff/fdeq_slice_$(ECO)
+HANDOFF_OWN         ?= $(BUILD)/own_$(ECO)
 
-handoff_folders = --build $(BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
-  --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN)
+handoff_folders = --build $(BUILD) --slice-build $(HANDOFF_SLICE_BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
+  --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN) --release "$(HANDOFF_RELEASE)"
 
 handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(run).txt) \
                   $(foreach corner,SS FF,$(HANDOFF_WORK)/clock/$(corner).txt)
@@ -255,8 +260,11 @@ handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(ru
 # Views first, then power, clock and IR from the runs, then the manifest.
 # Every step fails on a missing input, so no view is left empty. The steps
 # after the first read the netlists, views and parasitics from the package,
-# so that a layout rebuilt meanwhile cannot mix into it.
-handoff: final views slice-views
+# so that a layout rebuilt meanwhile cannot mix into it. The ECO's folder is
+# named in eco.mk, which is read last, so the top's prerequisites are
+# expanded a second time.
+.SECONDEXPANSION:
+handoff: final views $$(HANDOFF_SLICE_BUILD)/final.gds $$(HANDOFF_SLICE_BUILD)/views/fdeq_slice.lef
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/handoff_package.py collect $(handoff_folders)
 	@$(MAKE) --no-print-directory -j 3 handoff-results
@@ -268,7 +276,7 @@ handoff: final views slice-views
 	python3 scripts/handoff_pins.py --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def \
 	  --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
 	python3 scripts/handoff_package.py manifest $(handoff_folders)
-	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+	@echo "handoff: views of release $(HANDOFF_RELEASE) in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
 handoff-results: $(handoff_results)
 
@@ -370,6 +378,10 @@ PICTURE_LEFS_fdeq_slice := $(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platform
 PICTURE_WIDTH_fdeq_lane  := 300
 PICTURE_WIDTH_fdeq_slice := 800
 
+# The ECO's top, in its own folder
+PICTURE_LEFS_fdeq_slice_hdr_err_info  := $(PICTURE_LEFS_fdeq_slice)
+PICTURE_WIDTH_fdeq_slice_hdr_err_info := $(PICTURE_WIDTH_fdeq_slice)
+
 # STAGE names the stage's DEF (place, route, final, ...); STAGE=global checks
 # the placement that continuous integration reaches.
 STAGE ?= place
@@ -381,6 +393,18 @@ picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	  || $(call show_log,$(BUILD)/$(LEVEL)/picture.log)
 	convert $(BUILD)/$(LEVEL)/$(STAGE)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(STAGE).png
 	@echo "wrote $(BUILD)/$(LEVEL)/$(STAGE).png"
+
+# The ECO's new cells, highlighted over the part of its final top that holds
+# them.
+ECO_PICTURE_AREA ?= 60 10 135 40
+
+.PHONY: eco-picture
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_fdeq_slice)" PICTURE_DEF=$(ECO_SLICE)/final.def \
+	  PICTURE_PNG=$(ECO_SLICE)/eco_cells.png PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1000 \
+	  openroad -gui -no_splash eco/$(ECO)/picture.tcl > $(ECO_SLICE)/picture.log 2>&1 \
+	  || $(call show_log,$(ECO_SLICE)/picture.log)
+	@echo "wrote $(ECO_SLICE)/eco_cells.png"
 
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \

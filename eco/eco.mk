@@ -69,7 +69,8 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def $(LANE)/final.gds $(LANE)/views/f
 # Own checks
 # =============================================================================
 # The project's own checks on the ECO's top, with the patched RTL and bench,
-# the ECO's sign-off parasitics and its final layout for the floorplan.
+# the ECO's sign-off parasitics and its final layout for the floorplan. The
+# lane and the start of the ECO are first held to release 1.0's checksums.
 ECO_OWN_SETTINGS := OWN=$(BUILD)/own_$(ECO) OWN_STAGE=final SLICE_NETLIST=$(ECO_SLICE)/final.v \
   OWN_SLICE_RUN=fdeq_slice_$(ECO) RTL="$(ECO_RTL)" OWN_TB=$(ECO_SRC)/tb OWN_XPROP_RTL=$(ECO_SRC)/rtl \
   OWN_FLOORPLAN_fdeq_slice=$(ECO_SLICE):final
@@ -77,4 +78,23 @@ ECO_OWN_SETTINGS := OWN=$(BUILD)/own_$(ECO) OWN_STAGE=final SLICE_NETLIST=$(ECO_
 .PHONY: eco-own-checks
 
 eco-own-checks: eco-source
-	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
+	@status=0; \
+	python3 scripts/layout_sums.py --check eco/$(ECO)/release.sha256 || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_SETTINGS) || status=1; \
+	exit $$status
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# Abstract and timing views of the ECO's top, one corner a session, by the
+# released top's script on the ECO's final database.
+.PHONY: eco-views
+
+eco-views: $(ECO_SLICE)/views/fdeq_slice.lef
+
+$(ECO_SLICE)/views.hash: $(ECO_SLICE)/final.def $(SLICE_SDC) $(FLOW_COMMON) flow/fdeq_slice/setup.tcl flow/fdeq_slice/views.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_SLICE)/views/fdeq_slice.lef: $(ECO_SLICE)/views.hash
+	@mkdir -p $(@D)
+	$(foreach corner,SS FF TT,FDEQ_CORNER=$(corner) $(call layout,flow/fdeq_slice/views.tcl,$(ECO_SLICE),views_$(corner)) &&) true

@@ -46,66 +46,87 @@ def git(*words):
 def commit_text():
     head = git("rev-parse", "--short", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no", "--", "rtl", "constraints", "flow", "tools",
-                  "scripts", "signoff", "tb", "tests", "Makefile", "design.json", "designs")
+                  "scripts", "signoff", "tb", "tests", "eco", "Makefile", "design.json", "designs")
     return head if not changed else f"{head} with {len(changed.splitlines())} modified files"
 
 
 # =============================================================================
 # Views
 # =============================================================================
+# The lane comes from the build folder, the top from its own folder, which
+# is the ECO's in a release after 1.0.
+def folders(args):
+    return {"fdeq_lane": args.build / "fdeq_lane", "fdeq_slice": args.slice_build}
+
+
+def sign_off_runs(args):
+    return {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
+
+
+def configuration(run):
+    """The sign-off configuration that the run read, by its report's name."""
+    report = run / "report.json"
+    if not report.exists():
+        fail(f"no sign-off report {report}")
+    return f"signoff/{json.loads(report.read_text())['name']}.toml"
+
+
 # Each view is (name in the package, source, command, run). A view whose
 # source is missing stops the package, so that nothing is handed off empty.
 def views(args):
-    lane, top = args.build / "fdeq_lane", args.build / "fdeq_slice"
-    runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
-    layout = {"fdeq_lane": "make final views", "fdeq_slice": "make final slice-views"}
+    lane, top = folders(args)["fdeq_lane"], folders(args)["fdeq_slice"]
+    runs = sign_off_runs(args)
+    layout = {"fdeq_lane": "make final views", "fdeq_slice": f"make {top / 'views' / 'fdeq_slice.lef'}"}
+    final = {"fdeq_lane": "make final", "fdeq_slice": f"make {top / 'final.gds'}"}
     found = [
-        ("fdeq_slice.gds", top / "final.gds", "make final (KLayout merge of the final DEF, lane GDS inside)", top),
+        ("fdeq_slice.gds", top / "final.gds", f"{final['fdeq_slice']} (KLayout merge of the final DEF, lane GDS inside)", top),
         ("fdeq_lane.gds", lane / "final.gds", "make final (KLayout merge of the final DEF)", lane),
     ]
     for level, folder in (("fdeq_lane", lane), ("fdeq_slice", top)):
+        config = configuration(runs[level])
         found.append((f"{level}.lef", folder / "views" / f"{level}.lef", layout[level], folder))
         for corner in CORNERS:
             name = f"{level}_{corner.lower()}.lib"
             found.append((name, folder / "views" / name, f"{layout[level]}, corner {corner} in a session of its own", folder))
-        found.append((f"{level}.v", folder / "final.v", "make final", folder))
+        found.append((f"{level}.v", folder / "final.v", final[level], folder))
         for corner in CORNERS:
             found.append((f"{level}_{corner.lower()}.spef", runs[level] / "parasitics" / f"{corner}.spef",
-                          f"signoff run signoff/{level}.toml (parasitics)", runs[level]))
+                          f"signoff run {config} (parasitics)", runs[level]))
         for mode in MODES:
             for corner in CORNERS:
                 found.append((f"{level}_{mode}_{corner.lower()}.sdc",
                               runs[level] / "timing" / mode / corner / "effective.sdc",
-                              f"signoff run signoff/{level}.toml (timing), SIGNOFF_MODE={mode}", runs[level]))
+                              f"signoff run {config} (timing), SIGNOFF_MODE={mode}", runs[level]))
     return found
 
 
-def check_run(run, level, layout):
-    """The sign-off run must have judged this layout."""
+def check_run(run, level, layout, judged=None):
+    """The sign-off run must have judged this layout, or the file it copies."""
+    judged = judged or layout
     report = run / "report.json"
     if not report.exists():
         fail(f"no sign-off report {report}: run signoff on {level}, or name a run in HANDOFF_{'LANE' if level == 'fdeq_lane' else 'SLICE'}_RUN")
     inputs = json.loads(report.read_text()).get("inputs", {})
-    judged = [digest for name, digest in inputs.items() if name.endswith(f"{level}/final.def")]
-    if len(judged) != 1:
-        fail(f"{report} names no final DEF of {level}")
-    if judged[0] != sha256(layout):
+    digests = [digest for name, digest in inputs.items() if Path(name).resolve() == judged.resolve()]
+    if len(digests) != 1:
+        fail(f"{report} names no {judged}, so its run judged another layout of {level}")
+    if digests[0] != sha256(layout):
         fail(f"sign-off run {run} judged another layout than {layout}: rerun sign-off on it")
 
 
-def check_activity(own, build):
+def check_activity(own, builds):
     """The activity must come from the final netlists."""
     for level in LEVELS:
         copy = own / "netlists" / f"{level}.v"
-        final = build / level / "final.v"
+        final = builds[level] / "final.v"
         if not copy.exists():
-            fail(f"no {copy}: run make own-checks OWN_STAGE=final, which simulates the final netlists")
+            fail(f"no {copy}: the own checks of the final netlists have not run in {own}")
         if sha256(copy) != sha256(final):
-            fail(f"{copy} is not {final}, so the activity in {own} is from another netlist: run make own-checks OWN_STAGE=final")
+            fail(f"{copy} is not {final}, so the activity in {own} is from another netlist: run the own checks on the final netlists")
     for run in RUNS:
         for name in (f"{run}.saif", f"{run}_rtl.log"):
             if not (own / "power" / name).exists():
-                fail(f"no {own / 'power' / name}: run make own-checks OWN_STAGE=final")
+                fail(f"no {own / 'power' / name}: run the own checks on the final netlists")
 
 
 def collect(args):
@@ -113,10 +134,11 @@ def collect(args):
     if args.out.exists():
         shutil.rmtree(args.out)
 
-    runs = {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
+    runs = sign_off_runs(args)
+    builds = folders(args)
     for level in LEVELS:
-        check_run(runs[level], level, args.build / level / "final.def")
-    check_activity(args.own, args.build)
+        check_run(runs[level], level, builds[level] / "final.def")
+    check_activity(args.own, builds)
 
     missing = [str(source) for _, source, _, _ in views(args) if not source.exists() or source.stat().st_size == 0]
     if missing:
@@ -139,10 +161,10 @@ def collect(args):
     (args.work / "def").mkdir(parents=True, exist_ok=True)
     for level in LEVELS:
         copy = args.work / "def" / f"{level}.def"
-        shutil.copyfile(args.build / level / "final.def", copy)
-        check_run(runs[level], level, copy)
+        shutil.copyfile(builds[level] / "final.def", copy)
+        check_run(runs[level], level, copy, builds[level] / "final.def")
         if sha256(args.out / f"{level}.v") != sha256(args.own / "netlists" / f"{level}.v"):
-            fail(f"{args.build / level / 'final.v'} changed while it was copied")
+            fail(f"{builds[level] / 'final.v'} changed while it was copied")
     print(f"handoff: {len(views(args))} views copied to {args.out}")
 
 
@@ -290,7 +312,8 @@ def doc(args):
     target = Path("doc/integration.rst")
     text = target.read_text()
     named = f"run {args.name}, from " if args.name else ""
-    source = f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} and activity {args.own}."
+    source = (f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} and activity {args.own}, "
+              f"release {args.release}.")
     for name in ("pins", "clock", "power", "ir"):
         snippet = args.work / "doc" / f"{name}.rst"
         if not snippet.exists():
@@ -310,26 +333,29 @@ def doc(args):
 # =============================================================================
 def manifest(args):
     commit = commit_text()
-    reports = {level: json.loads((run / "report.json").read_text())
-               for level, run in (("fdeq_lane", args.lane_run), ("fdeq_slice", args.slice_run))}
+    runs = sign_off_runs(args)
+    reports = {level: json.loads((runs[level] / "report.json").read_text()) for level in LEVELS}
     entries = [(name, source, command, run) for name, source, command, run in views(args)]
     derived = [
         ("power.txt", "scripts/handoff_power.tcl on three workloads",
-         "make handoff", f"activity {args.own}/power (make own-checks OWN_STAGE=final), parasitics of both sign-off runs"),
+         "make handoff", f"activity {args.own}/power (own checks on the final netlists), parasitics of both sign-off runs"),
         ("ir_summary.txt", "scripts/handoff_ir.py", "make handoff", f"ir/ of {args.lane_run} and {args.slice_run}"),
         ("clock.txt", "scripts/handoff_clock.tcl at SS and FF", "make handoff", f"parasitics of {args.slice_run}"),
     ]
     for level in LEVELS:
         for rail in ("VDD", "VSS"):
-            derived.append((f"ir_{level}_{rail}.csv", f"{args.lane_run if level == 'fdeq_lane' else args.slice_run}/ir/{rail}.voltage.csv",
-                            f"signoff run signoff/{level}.toml (ir)", "copied"))
+            derived.append((f"ir_{level}_{rail}.csv", f"{runs[level]}/ir/{rail}.voltage.csv",
+                            f"signoff run {configuration(runs[level])} (ir)", "copied"))
             derived.append((f"ir_{level}_{rail}.png", "scripts/handoff_ir.py", "make handoff", "picture of the CSV above"))
-        derived.append((f"pins_{level}.csv", "scripts/handoff_pins.py", "make handoff", f"build/{level}/final.def"))
+        derived.append((f"pins_{level}.csv", "scripts/handoff_pins.py", "make handoff", str(folders(args)[level] / "final.def")))
 
     lines = ["Simpsonite-FDEQ hand-off views", "",
+             f"release     {args.release}",
              f"commit      {commit}",
-             f"lane run    {args.lane_run}, verdict {reports['fdeq_lane']['verdict']}",
-             f"top run     {args.slice_run}, verdict {reports['fdeq_slice']['verdict']}",
+             f"lane        {folders(args)['fdeq_lane']}",
+             f"top         {folders(args)['fdeq_slice']}",
+             f"lane run    {args.lane_run} ({configuration(args.lane_run)}), verdict {reports['fdeq_lane']['verdict']}",
+             f"top run     {args.slice_run} ({configuration(args.slice_run)}), verdict {reports['fdeq_slice']['verdict']}",
              f"activity    {args.own}/power", ""]
     for name, source, command, run in entries:
         target = args.out / name
@@ -352,13 +378,15 @@ def manifest(args):
                   f"  run      {run}",
                   f"  sha256   {sha256(target)}", ""]
     (args.out / "MANIFEST").write_text("\n".join(lines))
-    print(f"handoff: MANIFEST lists {len(entries) + len(derived)} files, commit {commit}")
+    print(f"handoff: MANIFEST of release {args.release} lists {len(entries) + len(derived)} files, commit {commit}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("step", choices=("collect", "power", "clock", "manifest", "doc"))
     parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--slice-build", type=Path, required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--lane-run", type=Path, required=True)
