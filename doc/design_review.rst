@@ -13,9 +13,9 @@ The plan was read against the requirements before any design work, with
 concrete cases worked through its area, pin counts, timing budgets, clock and
 power plans and hazards. A second reading of the revised plan added findings
 R-13 to R-16, and a reading of the landed layout and bench added L-17 to
-L-22. The change of release 1.1, the register HDR_ERR_INFO, was read as it
-stood in the interface before its patch was written, which added E-23 to
-E-29. Every finding below changed the specification, except where the
+L-22. The change of release 1.1, the register HDR_ERR_INFO, was read as the
+interface specified it, without its patch, which added E-23 to E-29. Every
+finding below changed the specification or the interface, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
 

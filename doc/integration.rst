@@ -16,8 +16,8 @@ files in the band below them. The lanes hold the other 16 SRAMs. The slice
 takes clk_core at 941 ps and clk_ctl at 10 ns. Its ports and registers are
 given in doc/interface.rst and its behaviour in doc/specification.rst.
 
-``make handoff``, run after ``make signoff``, collects the views below in
-build/handoff/, together with build/handoff/MANIFEST, which gives each
+``make handoff``, run after ``make signoff``, collects the views of release
+1.1 below in build/handoff/, together with build/handoff/MANIFEST, which gives each
 file's source, command, commit, run and checksum. The target fails when an
 input is missing, when a sign-off run judged another layout than the one
 built, or when the activity came from another netlist. The folders of the
@@ -43,9 +43,13 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-They come from run handoff-4 (runs/handoff.rst), which packed the whole
-sign-off runs signoff-lane-4 and signoff-slice-4 of commit ``827e6a7`` and
-the own checks of the same layouts.
+They come from run handoff-eco-1 (runs/eco_hdr_err_info.rst), which packed
+release 1.1: the whole sign-off run eco-4 of the ECO's top on commit
+``eef6026``, the lane's run signoff-lane-4 of commit ``827e6a7``, and the
+own checks of the same layouts. ``make handoff`` packs release 1.1 by
+default, and release 1.0 with ``HANDOFF_SLICE_BUILD=build/fdeq_slice
+HANDOFF_SLICE_RUN=build/signoff/fdeq_slice HANDOFF_OWN=build/own
+HANDOFF_RELEASE=1.0``.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
 reads the functional file with bist_mode held at 1. Sign-off writes the
@@ -180,7 +184,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-4, from the final DEF of both levels.
+Source: run handoff-eco-1, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -207,14 +211,15 @@ or drive a port, is listed below for the slow and fast corners.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3416       422.7    375             410.5    406.6   428.4   21.8       -16.1 / +5.7
-clk_core  FF      3416       254.5    375             249.3    247.0   259.6   12.6       -7.5 / +5.1
-clk_ctl   SS      89         145.6    79              145.6    143.5   147.2   3.7        -2.1 / +1.6
-clk_ctl   FF      89         83.3     79              83.0     82.0    86.3    4.2        -1.3 / +3.0
+clk_core  SS      3436       423.9    375             411.6    407.7   429.6   21.9       -16.2 / +5.7
+clk_core  FF      3436       255.4    375             250.1    247.8   260.4   12.6       -7.6 / +5.0
+clk_ctl   SS      89         145.7    79              145.6    143.6   147.2   3.5        -2.1 / +1.5
+clk_ctl   FF      89         83.4     79              83.0     82.0    86.3    4.2        -1.4 / +2.9
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice and activity build/own.
+Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
+release 1.1 (ECO 1, hdr_err_info).
 
 .. end of generated clock
 
@@ -282,8 +287,9 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of commit
-``827e6a7`` (own checks run own-4).
+that the scan shift simulation found on the final netlists of release 1.1
+(own checks run own-eco-2). Release 1.0 had chains 16 and 17 of 1,137 and
+1,138 flip-flops, with the opposite polarities.
 
 ========  ================  ========  ======  ==========
 Chains    Level             Clock     Length  Polarity
@@ -292,8 +298,8 @@ Chains    Level             Clock     Length  Polarity
 4 to 7    lane 1            clk_core  675     inverting
 8 to 11   lane 2            clk_core  675     inverting
 12 to 15  lane 3            clk_core  675     inverting
-16        top               clk_core  1,137   inverting
-17        top               clk_core  1,138   true
+16        top               clk_core  1,142   true
+17        top               clk_core  1,153   inverting
 18        top               clk_core  1,137   inverting
 19        top               clk_ctl   89      inverting
 ========  ================  ========  ======  ==========
@@ -376,22 +382,22 @@ u_lane1     test=workload  4.11      1.30      13.88
 u_lane2     test=workload  4.12      1.30      13.88
 u_lane3     test=workload  4.13      1.30      13.88
 all lanes   test=workload  16.46     5.21      55.54
-top's own   test=workload  6.63      2.47      0.97
-fdeq_slice  test=workload  23.09     7.68      56.51
+top's own   test=workload  6.67      2.48      0.97
+fdeq_slice  test=workload  23.13     7.69      56.51
 u_lane0     test=quarter   1.07      0.35      3.86
 u_lane1     test=quarter   1.07      0.35      3.86
 u_lane2     test=quarter   1.07      0.35      3.86
 u_lane3     test=quarter   1.08      0.35      3.86
 all lanes   test=quarter   4.30      1.40      15.43
-top's own   test=quarter   3.17      1.96      0.63
-fdeq_slice  test=quarter   7.47      3.36      16.06
+top's own   test=quarter   3.21      1.97      0.63
+fdeq_slice  test=quarter   7.51      3.38      16.06
 u_lane0     test=idle      0.07      0.03      0.52
 u_lane1     test=idle      0.07      0.03      0.52
 u_lane2     test=idle      0.07      0.03      0.52
 u_lane3     test=idle      0.07      0.03      0.52
 all lanes   test=idle      0.29      0.13      2.06
-top's own   test=idle      2.04      1.79      0.52
-fdeq_slice  test=idle      2.33      1.92      2.58
+top's own   test=idle      2.09      1.80      0.52
+fdeq_slice  test=idle      2.37      1.93      2.58
 ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -400,13 +406,14 @@ listed below.
 =============  =================  ======  ========  ==============  =======
 Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =============  =================  ======  ========  ==============  =======
-test=workload  9146.5 to 15168.9  6400    23.09     100.0           -
-test=quarter   6266.1 to 13794.1  8000    7.47      32.3            40
-test=idle      4247.7 to 9893.7   6000    2.33      10.1            15
+test=workload  9146.5 to 15168.9  6400    23.13     100.0           -
+test=quarter   6266.1 to 13794.1  8000    7.51      32.5            40
+test=idle      4247.7 to 9893.7   6000    2.37      10.3            15
 =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice and activity build/own.
+Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
+release 1.1 (ECO 1, hdr_err_info).
 
 .. end of generated power
 
@@ -452,8 +459,9 @@ VDD   7.14    2.85     1.427  2.4      1.784           3.0
 VSS   9.25    1.43     1.525  2.4      1.907           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice and activity build/own.
+Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
+build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
+release 1.1 (ECO 1, hdr_err_info).
 
 .. end of generated ir
 
@@ -490,3 +498,35 @@ The following limits apply to every figure above:
   without cell delays.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - signoff/pending lists no open item.
+
+9 Changes in release 1.1
+========================
+
+Release 1.1 adds the read-only register HDR_ERR_INFO at control address
+0x003 (doc/interface.rst, section 3.2), which names the ONU of the first
+header error since STATUS.HDR_ERR was cleared and counts the errors. It was
+made as a functional ECO on release 1.0's routed top, and the lanes are
+release 1.0's, file for file. What the chip sees of the change is listed
+below.
+
+====================  ===========================================================================
+Item                  Release 1.1 against release 1.0
+====================  ===========================================================================
+pins and outline      unchanged: ports, pin shapes, pin order, die and core, checked by sign-off
+registers             HDR_ERR_INFO at 0x003, which read zero in release 1.0
+scan chains           chain 16 has 5 more flip-flops and chain 17 has 15 more (section 6.1),
+                      and both change polarity
+timing views          the top's Liberty and LEF are written again from the ECO's layout, and
+                      only two arcs moved by more than 2 ps in any corner: the clk_core
+                      insertion (maximum 6.6 ps later at SS) and the setup of scan_en
+                      (16.0 ps more at SS), whose enable nets took the new loads, as
+                      scripts/liberty_changes.py found (run views-eco-1)
+lane views            unchanged, release 1.0's files
+power and IR          20 flip-flops and 132 other cells more in the top, 23.13 mW of
+                      standard-cell power at full load against 23.09, IR drop unchanged
+                      (section 7)
+====================  ===========================================================================
+
+Software that reads 0x003 must treat a read of zero as no capture, which is
+also what release 1.0 returns. Test programs must use the new chain lengths
+of section 6.1.

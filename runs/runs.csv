@@ -52,3 +52,14 @@ release-2,2026-12-20,50b2051,both,signoff,21.6,0,11.2,19,0,68675,74857,make sign
 handoff-5,2026-12-20,50b2051,both,hand-off,,,,,,,,make handoff in the release clone; 49 files; tables equal those of handoff-4; 4 min 36 s
 ci-2,2026-12-20,50b2051,both,ci,,,,,,,,make ci from a clean clone on four pinned CPUs beside release-2: exit 0 after 1228 s
 ci-3,2026-12-20,50b2051,both,ci,,,,,,,,make ci from a clean clone with an empty home alone on the machine: exit 0 after 880 s
+eco-synth-1,2026-12-20,fee1e3b,fdeq_slice_hdr_err_info,synthesis,,,,,,,18334,patched RTL by the released synthesis script: 3521 registers against 3501; equivalence reference and source of the new logic
+eco-try1,2026-12-20,551dcf0,fdeq_slice_hdr_err_info,signoff partial,,,,,,68675,25258,new registers named with plain brackets: parasitics found 46 nets with partial parasitics; frozen except matched nothing; the rest passed
+eco-1,2026-12-20,551dcf0,fdeq_slice_hdr_err_info,signoff,21.0,0,11.2,,0,68675,18334,SIGNOFF FAIL: electrical; scan enable of STATUS took 14 loads and read 321.8 ps of slew; skew 38.9 ps; 153 cells added
+eco-2,2026-12-20,65c7531,fdeq_slice_hdr_err_info,signoff,21.1,0,11.2,,0,68675,18334,SIGNOFF PASS; new registers on the leaves of STATUS and header_error; skew 38.7 ps
+own-eco-1,2026-12-20,65c7531,both,own checks,13.8,0,7.1,,,,,every own check passes on the layout of eco-2; chains 16 and 17 of 1143 and 1152
+eco-3,2026-12-20,abb3643,fdeq_slice_hdr_err_info,signoff,,,,,,68675,18334,stopped after electrical failed: a test_mode net of the release read 320.2 ps of slew beside the new leaf wires; leaves chosen by their buffers
+eco-try2,2026-12-20,eef6026,fdeq_slice_hdr_err_info,signoff partial,,,,,,68675,18334,parasitics electrical and clocks pass with leaves chosen by their nearest sink; skew 35.5 ps; same DEF as eco-4
+eco-4,2026-12-20,eef6026,fdeq_slice_hdr_err_info,signoff,21.1,0,11.2,,0,68675,18334,SIGNOFF PASS with the frozen table and goals: 152 cells added; 0 moved; 0 removed; 0 resized; 223 nets routed again; skew 35.5 ps; power 79.77 mW; IR 1.32%; mutants 29/30 and 19/20
+own-eco-2,2026-12-20,eef6026,both,own checks,14.8,0,7.1,,,,,every own check passes on the layout of eco-4; release 1.0 checksums equal; chains 16 and 17 of 1142 and 1153; idle 10.3% and quarter 32.5% of full load
+views-eco-1,2026-12-20,eef6026,fdeq_slice_hdr_err_info,views,,,,,,,,liberty_changes against release 1.0's top views: only the clk_core insertion (up to 7.4 ps) and the scan_en setup (up to 16.0 ps) moved over 2 ps
+handoff-eco-1,2026-12-20,eef6026,both,hand-off,,,,,,,,make handoff of release 1.1 from signoff-lane-4 and eco-4 and own-eco-2; 49 files; IR sum 1.525% on VSS; standard cells 23.13 mW at full load

@@ -32,3 +32,20 @@ fdeq_slice,setup_slack_ns,0.021633
 fdeq_slice,synth_cells,18065
 fdeq_slice,timed_endpoints,27111
 fdeq_slice,wire_length_um,339802
+fdeq_slice_hdr_err_info,bench_egress_bins_per_cycle,4
+fdeq_slice_hdr_err_info,bench_payload_latency_cycles,113
+fdeq_slice_hdr_err_info,bench_power_from_ns,9146.5
+fdeq_slice_hdr_err_info,bench_power_to_ns,15168.9
+fdeq_slice_hdr_err_info,cell_area_um2,3630.84
+fdeq_slice_hdr_err_info,core_area_um2,67482.3
+fdeq_slice_hdr_err_info,die_area_um2,68675
+fdeq_slice_hdr_err_info,excepted_endpoints,336
+fdeq_slice_hdr_err_info,exceptions,16
+fdeq_slice_hdr_err_info,hold_slack_ns,0.011192
+fdeq_slice_hdr_err_info,max_delays_ns,5.941
+fdeq_slice_hdr_err_info,period_ns,0.941
+fdeq_slice_hdr_err_info,power_mw,79.7717
+fdeq_slice_hdr_err_info,setup_slack_ns,0.021099
+fdeq_slice_hdr_err_info,synth_cells,18334
+fdeq_slice_hdr_err_info,timed_endpoints,27231
+fdeq_slice_hdr_err_info,wire_length_um,342124
