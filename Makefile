@@ -145,14 +145,14 @@ $(SLICE)/floorplan.hash: $(SLICE)/synth.v $(LANE)/views/fdeq_lane.lef $(SLICE_SD
 	$(hash_inputs)
 
 # The bump feed points that the grid script writes must be those that the
-# top's sign-off configuration holds.
+# top's shared sign-off settings hold.
 $(SLICE)/floorplan.def: $(SLICE)/floorplan.hash
 	$(call layout,flow/fdeq_slice/floorplan.tcl,$(SLICE),floorplan)
 	@python3 -c 'import sys, tomllib; \
 	  read = lambda name: tomllib.load(open(name, "rb"))["power"]["sources"]; \
 	  sys.exit(0 if read(sys.argv[1]) == read(sys.argv[2]) else \
 	    "bump feed points of " + sys.argv[1] + " differ from " + sys.argv[2] + ": copy them")' \
-	  $(SLICE)/power_sources.toml signoff/fdeq_slice.toml
+	  $(SLICE)/power_sources.toml signoff/fdeq_slice_common.toml
 
 $(SLICE)/place.hash: $(SLICE)/floorplan.def $(LANE)/views/fdeq_lane_ss.lib $(SLICE_SDC) $(FLOW_COMMON) \
     flow/common/modes.tcl flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
