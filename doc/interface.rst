@@ -141,10 +141,11 @@ the events that set STATUS.HDR_ERR.
 Block decision at a slot 0 cycle                    ONU captured
 ==================================================  ==========================================
 an open header is closed without a retrain, by a    the header's ONU
-block of any ONU and type that does not continue
-it (incomplete pair, pair count other than 1, 2,
-4 or 8, broken block, another ONU, or a valid
-header that a new TRAIN_X of its own ONU replaces)
+block of any ONU and type that neither continues
+it nor triggers its retrain (incomplete pair, pair
+count other than 1, 2, 4 or 8, broken block,
+another ONU, or a valid header that a new TRAIN_X
+of its own ONU replaces)
 a TRAIN_X or TRAIN_Y block arrives while a          that block's ONU
 retrain is in progress
 ==================================================  ==========================================

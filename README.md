@@ -63,11 +63,11 @@ with the ECO's bench.
 
 Open, none of them in signoff/pending:
 
-- The top's clock skew at sign-off rose from 28.5 to 35.5 ps, because the new
-  registers hang on new stubs of existing leaves of the tree, and the ECO
-  adds no clock buffer. Setup and hold stay
-  within 1 ps of release 1.0's.
-- The model leaves four outcomes that the interface now states as unknown
+- The top's clock skew at sign-off rose from 28.5 to 35.5 ps, because the
+  new registers hang on new stubs of existing leaves of the tree, and the
+  ECO adds no clock buffer. Setup and hold stay within 1 ps of release
+  1.0's.
+- The model leaves as unknown four outcomes that the interface now states
   (a valid header discarded by another ONU or by a new header of its own
   ONU, a header cut by BIST, and a second training block of one run during
   a retrain), so the bench does not check HDR_ERR_INFO there. The same-cycle
