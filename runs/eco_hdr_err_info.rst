@@ -23,23 +23,23 @@ is the equivalence reference of the ECO and the source of its new logic.
 =======
 
 The stage, eco/hdr_err_info/layout.tcl, reads release 1.0's final top
-database, which make rebuilds unchanged from the released sources (section
-5), and makes the following changes.
+database, which make rebuilds unchanged from the released sources (the
+checksums of section 3), and makes the following changes.
 
 - Logic. eco/cone_patch.py compares the patched synthesis with the start
   netlist. Its 20 registers that the start lacks are new, and their fan-in
   cones are copied down to the start's registers, which keep their names
   (97 cells). Synthesis had put the 14 capture registers behind two new
-  clock gates, so each gets a hold multiplexer (AO22 with two inverters) in
-  place of the gate.
+  clock gates, so each gets a hold multiplexer in place of the gate (an AO22
+  and an inverter a register, and an inverter a gate).
 - Read data. Address 0x003 read zero in release 1.0, so each read data bit
   that the register fills becomes its old D input ORed with the field while
   the command address is 0x003 (a decode of four cells and two cells a bit,
   34 cells). No cell of the release is removed. The equivalence proof
   against the patched synthesis covers this hand-made part.
 - Clock and scan. Every new register runs on the free clock, so each
-  joins the nearest free clk_core leaf of the release, by the place of the
-  leaf's buffer, four new sinks a leaf at most, and the tree gains no cell.
+  joins the free clk_core leaf of the release whose sink stands nearest to
+  it, four new sinks a leaf at most, and the tree gains no cell.
   The 20 registers went to leaves 60, 62, 63, 64 and 65. Each takes the scan
   enable of the nearest release flip-flop whose enable net has taken fewer
   than four new loads, and goes into a clk_core chain after the nearest

@@ -63,3 +63,7 @@ eco-4,2026-12-20,eef6026,fdeq_slice_hdr_err_info,signoff,21.1,0,11.2,,0,68675,18
 own-eco-2,2026-12-20,eef6026,both,own checks,14.8,0,7.1,,,,,every own check passes on the layout of eco-4; release 1.0 checksums equal; chains 16 and 17 of 1142 and 1153; idle 10.3% and quarter 32.5% of full load
 views-eco-1,2026-12-20,eef6026,fdeq_slice_hdr_err_info,views,,,,,,,,liberty_changes against release 1.0's top views: only the clk_core insertion (up to 7.4 ps) and the scan_en setup (up to 16.0 ps) moved over 2 ps
 handoff-eco-1,2026-12-20,eef6026,both,hand-off,,,,,,,,make handoff of release 1.1 from signoff-lane-4 and eco-4 and own-eco-2; 49 files; IR sum 1.525% on VSS; standard cells 23.13 mW at full load
+ci-4,2026-12-20,cbe0ced,both,ci,,,,,,,,make ci from a clean clone on four pinned CPUs beside release-3 with the ECO's design and bench: exit 0 after 1186 s
+ci-5,2026-12-20,181af3d,both,ci,,,,,,,,.ci/run from a clean clone with an empty home on four pinned CPUs beside release-3: exit 0 after 930 s
+release-3,2026-12-20,181af3d,both,signoff,21.1,0,11.2,,0,68675,75097,make signoff SIGNOFF_FLAGS=--release from a clean clone: lane and released top and ECO's top pass the release bars with the record check; every own check passes on both tops; 81 min 48 s
+handoff-eco-2,2026-12-20,181af3d,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 1.1 with 49 files; 3 min 39 s

@@ -19,14 +19,19 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 is the ECO's top, built by the stage in `eco/` on release 1.0's
-final top with the lanes of release 1.0. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
-Release 1.0 is commit
+Release 1.1 is commit `181af3d`. It is the ECO's top, built by the stage in
+`eco/` on release 1.0's final top, with the lanes of release 1.0. From a
+clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt release
+1.0's lane and top and the ECO, passed the release bars of the sign-off
+command at the lane, the released top and the ECO's top with nothing open
+and every figure within 2% of the record, and passed every own check on both
+top layouts, in 82 minutes (run release-3, record
+[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit
 `50b2051` (record [runs/release_1_0.rst](runs/release_1_0.rst)), and `make`
 still rebuilds its databases unchanged: the lane's netlist, DEF, GDS and LEF
 and the released top's netlist, DEF and GDS have release 1.0's checksums
-(`eco/hdr_err_info/release.sha256`, checked by `make eco-own-checks`).
+(`eco/hdr_err_info/release.sha256`, checked by `make eco-own-checks`), and
+its two sign-off configurations still pass in release-3.
 
 The ECO's top gives SIGNOFF PASS with its own configuration,
 `signoff/fdeq_slice_hdr_err_info.toml`, which includes the same locked limits
@@ -43,8 +48,10 @@ Changes from release 1.0:
 - HDR_ERR_INFO at control address 0x003 (doc/interface.rst, section 3.2):
   ONU of the first header error since STATUS.HDR_ERR was cleared, the error
   count saturating at 255, and a valid bit equal to STATUS.HDR_ERR. It
-  clears with STATUS.HDR_ERR. Review findings E-23 to E-29, from a reading
-  of the change as specified, without its patch, settled its corner cases.
+  clears with STATUS.HDR_ERR, by a write of 1 or a core reset, and memory
+  BIST clears neither, as in release 1.0's STATUS. Review findings E-23 to
+  E-29, from a reading of the change as specified, without its patch,
+  settled its corner cases.
 - The RTL and bench changes are patches in `eco/hdr_err_info/`, which make
   applies to a copy in `build/eco_hdr_err_info/src`. The bench checks the
   register in the runs headers, collide, reset_core, reset_ctl and
@@ -58,8 +65,10 @@ Changes from release 1.0:
 
 Closed: the register's specification and review, patches and bench cases,
 the ECO stage with its sign-off configuration and goals, the own checks on
-the ECO's top, the hand-off package of release 1.1 (`make handoff`) and CI
-with the ECO's bench.
+the ECO's top, the hand-off package of release 1.1 (`make handoff`, run
+handoff-eco-1) and CI with the ECO's bench, which passed from a clean clone
+of the release in 15.5 minutes on four CPUs shared with release-3 (run
+ci-5).
 
 Open, none of them in signoff/pending:
 
@@ -84,7 +93,8 @@ Open, none of them in signoff/pending:
 
 The targets are those of the specification, section 11, and the die areas
 are the outline goals of the limits. Top figures come from run eco-4 of the
-ECO's top on commit `eef6026` and its own checks own-eco-2, and lane figures
+ECO's top on commit `eef6026` and its own checks own-eco-2, which release-3
+gave again from a clean checkout, and lane figures
 from run signoff-lane-4 on commit `827e6a7` with own-4 (records
 [runs/eco_hdr_err_info.rst](runs/eco_hdr_err_info.rst),
 [runs/signoff_lane.rst](runs/signoff_lane.rst) and
