@@ -16,11 +16,11 @@ FLOW_LATE   := $(addprefix flow/common/,clock.tcl eco.tcl buffers.tcl modes.tcl)
 
 LANE        := $(BUILD)/fdeq_lane
 LANE_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
-LANE_SDC    := constraints/fdeq_lane.sdc constraints/fdeq_lane_shift.sdc constraints/fdeq_margins.sdc
+LANE_SDC    := constraints/fdeq_lane.sdc constraints/fdeq_lane_shift.sdc constraints/fdeq_margins.sdc constraints/fdeq_grade.sdc
 
 SLICE        := $(BUILD)/fdeq_slice
 SLICE_MACROS := fakeregfile_64x64
-SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc
+SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc constraints/fdeq_grade.sdc
 
 .PHONY: all synth floorplan place clock route eco final views signoff
 .PHONY: ci-flow equivalence picture check-floorplan clean FORCE
@@ -237,17 +237,14 @@ $(SLICE)/views/fdeq_slice.lef: $(SLICE)/views.hash
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
-# Release 1.1 hands off the ECO's top with release 1.0's lane. The package
-# is built from the sign-off runs of both levels and from the own checks'
-# activity on the final netlists, which make signoff leaves in these
-# folders. Each may name another run. Release 1.0's package takes
-# HANDOFF_SLICE_BUILD=build/fdeq_slice HANDOFF_SLICE_RUN=build/signoff/fdeq_slice
-# HANDOFF_OWN=build/own HANDOFF_RELEASE=1.0.
-HANDOFF_RELEASE     ?= 1.1 (ECO 1, $(ECO))
-HANDOFF_SLICE_BUILD ?= $(ECO_SLICE)
-HANDOFF_LANE_RUN    ?= $(BUILD)/signoff/fdeq_lane
-HANDOFF_SLICE_RUN   ?= $(BUILD)/signoff/fdeq_slice_$(ECO)
-HANDOFF_OWN         ?= $(BUILD)/own_$(ECO)
+# The package is built from the sign-off runs of both levels at 1.25 GHz
+# and from the own checks' activity on the final netlists, which make
+# signoff leaves in these folders. Each may name another run.
+HANDOFF_RELEASE     ?= 2.0
+HANDOFF_SLICE_BUILD ?= $(SLICE)
+HANDOFF_LANE_RUN    ?= $(BUILD)/signoff/fdeq_lane_1250
+HANDOFF_SLICE_RUN   ?= $(BUILD)/signoff/fdeq_slice_1250
+HANDOFF_OWN         ?= $(BUILD)/own
 
 handoff_folders = --build $(BUILD) --slice-build $(HANDOFF_SLICE_BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
   --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN) --release "$(HANDOFF_RELEASE)"
@@ -260,11 +257,8 @@ handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(ru
 # Views first, then power, clock and IR from the runs, then the manifest.
 # Every step fails on a missing input, so no view is left empty. The steps
 # after the first read the netlists, views and parasitics from the package,
-# so that a layout rebuilt meanwhile cannot mix into it. The ECO's folder is
-# named in eco.mk, which is read last, so the top's prerequisites are
-# expanded a second time.
-.SECONDEXPANSION:
-handoff: final views $$(HANDOFF_SLICE_BUILD)/final.gds $$(HANDOFF_SLICE_BUILD)/views/fdeq_slice.lef
+# so that a layout rebuilt meanwhile cannot mix into it.
+handoff: final views $(HANDOFF_SLICE_BUILD)/final.gds $(HANDOFF_SLICE_BUILD)/views/fdeq_slice.lef
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/handoff_package.py collect $(handoff_folders)
 	@$(MAKE) --no-print-directory -j 3 handoff-results
@@ -310,44 +304,41 @@ handoff-doc:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Both levels to GDS, ECOs included, then the sign-off command on the lane,
-# on the released top and on the ECO's top, one at a time, and the project's
-# own checks on both top layouts. Every step runs, and the target fails at
-# the end if one of them failed. The lane's run must stay in its default
-# folder, where the tops' runs find its power. The own checks stand on lines
-# of their own, since make -n runs a line that calls make.
+# Both levels to GDS, then the sign-off command at both grades on the same
+# layouts, one run at a time, each lane before its top, and the project's
+# own checks at 1.25 GHz. Every step runs, and the target fails at the end
+# if one of them failed. The lanes' runs stay in their default folders,
+# where the tops' runs find their power. The own checks stand on a line of
+# their own, since make -n runs a line that calls make.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS  := fdeq_lane_1250 fdeq_slice_1250 fdeq_lane fdeq_slice
 
-signoff: final views eco-final
+signoff: final views
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
-	-signoff run signoff/fdeq_lane.toml  $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
-	-signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
-	-signoff run signoff/fdeq_slice_$(ECO).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed
-	-$(MAKE) own-checks OWN_STAGE=final  || touch $(BUILD)/signoff/failed
-	-$(MAKE) eco-own-checks || touch $(BUILD)/signoff/failed
+	-$(foreach run,$(SIGNOFF_RUNS),signoff run signoff/$(run).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/failed;)
+	-$(MAKE) own-checks OWN_STAGE=final || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Every landing: the design description, the testbench and its mutants at
-# both levels, the ECO's description and bench on its patched copy, the lane through global placement with the flow checks, the
-# equivalence of that netlist and the RTL, the floorplan check, and the early
-# sign-off of the lane's placement and of the top's netlist.
+# Every landing, at 1.25 GHz: the lock, the design description, the
+# testbench and its mutants at both levels, the lane through global
+# placement with the flow checks, the equivalence of that netlist and the
+# RTL, the floorplan check, and the early sign-off of the lane's placement
+# and of the top's netlist.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: ci
 ci:
-	signoff run signoff/fdeq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
-	signoff run signoff/fdeq_lane.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
-	$(MAKE) eco-source
-	signoff run signoff/fdeq_slice_$(ECO).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/fdeq_slice_1250.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/fdeq_lane_1250.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
 	$(MAKE) ci-flow equivalence
 	$(MAKE) check-floorplan LEVEL=fdeq_lane STAGE=global
-	signoff run signoff/fdeq_lane.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
+	signoff run signoff/fdeq_lane_1250.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
 	$(MAKE) slice-synth
-	signoff run signoff/fdeq_slice.toml --early $(SLICE)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_slice
+	signoff run signoff/fdeq_slice_1250.toml --early $(SLICE)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_slice
 
 # The lane through global placement and scan stitching, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -378,10 +369,6 @@ PICTURE_LEFS_fdeq_slice := $(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platform
 PICTURE_WIDTH_fdeq_lane  := 300
 PICTURE_WIDTH_fdeq_slice := 800
 
-# The ECO's top, in its own folder
-PICTURE_LEFS_fdeq_slice_hdr_err_info  := $(PICTURE_LEFS_fdeq_slice)
-PICTURE_WIDTH_fdeq_slice_hdr_err_info := $(PICTURE_WIDTH_fdeq_slice)
-
 # STAGE names the stage's DEF (place, route, final, ...); STAGE=global checks
 # the placement that continuous integration reaches.
 STAGE ?= place
@@ -394,18 +381,6 @@ picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	convert $(BUILD)/$(LEVEL)/$(STAGE)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(STAGE).png
 	@echo "wrote $(BUILD)/$(LEVEL)/$(STAGE).png"
 
-# The ECO's new cells, highlighted over the part of its final top that holds
-# them.
-ECO_PICTURE_AREA ?= 60 10 135 40
-
-.PHONY: eco-picture
-eco-picture: eco-layout
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_fdeq_slice)" PICTURE_DEF=$(ECO_SLICE)/final.def \
-	  PICTURE_PNG=$(ECO_SLICE)/eco_cells.png PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1000 \
-	  openroad -gui -no_splash eco/$(ECO)/picture.tcl > $(ECO_SLICE)/picture.log 2>&1 \
-	  || $(call show_log,$(ECO_SLICE)/picture.log)
-	@echo "wrote $(ECO_SLICE)/eco_cells.png"
-
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
@@ -416,4 +391,3 @@ clean:
 FORCE:
 
 include scripts/own.mk
-include eco/eco.mk

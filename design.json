@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_ctl",

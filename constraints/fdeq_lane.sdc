@@ -14,7 +14,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # =============================================================================
 # Clock
 # =============================================================================
-set core_period 941
+source constraints/fdeq_grade.sdc
 
 create_clock -name clk_core -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]

@@ -14,7 +14,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # =============================================================================
 # Clocks
 # =============================================================================
-set core_period    941
+source constraints/fdeq_grade.sdc
 set control_period 10000
 
 create_clock -name clk_core -period $core_period    [get_ports clk_core]
@@ -81,9 +81,8 @@ source /opt/signoff/sdc.tcl
 # clk_core: frequency-domain ports
 # =============================================================================
 # The transform partition registers only inside its butterflies, so 65% of
-# the period lies outside (specification section 9).
+# the period lies outside (specification section 9). The grade sets it.
 set core_outside [at_mean_arrival clk_core]
-set fd_budget    612
 
 set_input_delay  {*}$core_outside -max $fd_budget $fd_inputs
 set_input_delay  {*}$core_outside -min 0          $fd_inputs

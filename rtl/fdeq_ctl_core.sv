@@ -34,6 +34,7 @@ module fdeq_ctl_core
 
   // status events
   input  logic                    header_error,
+  input  logic [5:0]              header_error_onu,
   input  logic                    singular,
   input  logic                    saturated,
 
@@ -201,6 +202,35 @@ module fdeq_ctl_core
   end
 
   // ---------------------------------------------------------------------------
+  // Header error capture
+  // ---------------------------------------------------------------------------
+  // The register follows STATUS.HDR_ERR, which is its valid bit. An error in
+  // the cycle of a clear starts a new capture, as it keeps HDR_ERR set.
+  logic       hdr_err_clear;
+  logic       hdr_err_first;
+  logic [5:0] hdr_err_onu;
+  logic [7:0] hdr_err_count;
+
+  assign hdr_err_clear = status_clear[STATUS_HDR_ERR];
+  assign hdr_err_first = hdr_err_clear || !status[STATUS_HDR_ERR];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_err_onu   <= '0;
+      hdr_err_count <= '0;
+    end else if (header_error && hdr_err_first) begin
+      hdr_err_onu   <= header_error_onu;
+      hdr_err_count <= 8'd1;
+    end else if (header_error) begin
+      if (hdr_err_count != 8'hff)
+        hdr_err_count <= hdr_err_count + 8'd1;
+    end else if (hdr_err_clear) begin
+      hdr_err_onu   <= '0;
+      hdr_err_count <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
   logic [31:0] read_value;
@@ -213,12 +243,13 @@ module fdeq_ctl_core
       read_value = {25'd0, ctx_read_data};
     else begin
       case (cmd_addr)
-        ADDR_ID:       read_value = ID_VALUE;
-        ADDR_STATUS:   read_value = {29'd0, status};
-        ADDR_BIST:     read_value = {{(32 - BIST_MACROS - 2){1'b0}}, bist_result};
-        ADDR_TRAINED0: read_value = trained[31:0];
-        ADDR_TRAINED1: read_value = trained[63:32];
-        default:       read_value = '0;
+        ADDR_ID:           read_value = ID_VALUE;
+        ADDR_STATUS:       read_value = {29'd0, status};
+        ADDR_BIST:         read_value = {{(32 - BIST_MACROS - 2){1'b0}}, bist_result};
+        ADDR_HDR_ERR_INFO: read_value = {status[STATUS_HDR_ERR], 15'd0, hdr_err_count, 2'd0, hdr_err_onu};
+        ADDR_TRAINED0:     read_value = trained[31:0];
+        ADDR_TRAINED1:     read_value = trained[63:32];
+        default:           read_value = '0;
       endcase
     end
   end

@@ -61,15 +61,16 @@ package fdeq_pkg;
   // ---------------------------------------------------------------------------
   // Control registers (word addresses)
   // ---------------------------------------------------------------------------
-  localparam logic [11:0] ADDR_ID       = 12'h000;
-  localparam logic [11:0] ADDR_STATUS   = 12'h001;
-  localparam logic [11:0] ADDR_BIST     = 12'h002;
-  localparam logic [11:0] ADDR_TRAINED0 = 12'h004;
-  localparam logic [11:0] ADDR_TRAINED1 = 12'h005;
-  localparam logic [11:0] ADDR_CTX      = 12'h100;      // 0x100 to 0x13F
-  localparam logic [11:0] ADDR_TRAIN    = 12'h400;      // 0x400 to 0x5FF
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_STATUS       = 12'h001;
+  localparam logic [11:0] ADDR_BIST         = 12'h002;
+  localparam logic [11:0] ADDR_HDR_ERR_INFO = 12'h003;
+  localparam logic [11:0] ADDR_TRAINED0     = 12'h004;
+  localparam logic [11:0] ADDR_TRAINED1     = 12'h005;
+  localparam logic [11:0] ADDR_CTX          = 12'h100;      // 0x100 to 0x13F
+  localparam logic [11:0] ADDR_TRAIN        = 12'h400;      // 0x400 to 0x5FF
 
-  localparam logic [31:0] ID_VALUE      = 32'h4644_5131;
+  localparam logic [31:0] ID_VALUE          = 32'h4644_5131;
 
   localparam int STATUS_HDR_ERR   = 0;
   localparam int STATUS_SINGULAR  = 1;

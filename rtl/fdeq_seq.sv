@@ -42,6 +42,7 @@ module fdeq_seq
 
   // status event
   output logic                   header_error,
+  output logic [5:0]             header_error_onu,
 
   // control access
   input  logic                   ctx_write,
@@ -437,6 +438,12 @@ module fdeq_seq
       header_error <= 1'b0;
     else
       header_error <= slot_start && error;
+  end
+
+  // An open header is the one that failed. Otherwise the error is a training
+  // block during a retrain, which names its own ONU.
+  always_ff @(posedge clk) begin
+    header_error_onu <= header_active ? header_onu : port_onu;
   end
 
 endmodule

@@ -153,6 +153,7 @@ module fdeq_slice
   logic                   retrain_start;
   logic [LANES-1:0]       coef_we;
   logic                   header_error;
+  logic [5:0]             header_error_onu;
   logic                   ctx_write;
   logic                   ctx_read;
   logic [5:0]             ctx_onu;
@@ -189,6 +190,7 @@ module fdeq_slice
     .retrain_start      (retrain_start),
     .coef_we            (coef_we),
     .header_error       (header_error),
+    .header_error_onu   (header_error_onu),
     .ctx_write          (ctx_write),
     .ctx_read           (ctx_read),
     .ctx_onu            (ctx_onu),
@@ -348,6 +350,7 @@ module fdeq_slice
     .trained_clear_mask (trained_clear_mask),
     .trained            (trained),
     .header_error       (header_error),
+    .header_error_onu   (header_error_onu),
     .singular           (singular),
     .saturated          (saturated),
     .bist_result        (bist_result),

@@ -1,18 +1,9 @@
 # =============================================================================
-# fdeq_lane.toml : sign-off configuration of the lane partition
+# fdeq_lane.toml : lane sign-off at 1.0625 GHz, on the 1.25 GHz layout
 # =============================================================================
 
-include = "signoff/fdeq_lane.limits.toml"
-design  = "designs/fdeq_lane.json"
-
-# The power workload's bench builds the lane's final netlist in the top's
-# bench, which took over an hour to compile.
-patience = 3
-
-[files]
-synth = "build/fdeq_lane/synth.v"
-def   = "build/fdeq_lane/final.def"
-gds   = "build/fdeq_lane/final.gds"
+include = ["signoff/fdeq_lane.limits.toml", "signoff/fdeq_lane_common.toml"]
+design  = "designs/fdeq_lane_1062.json"
 
 # =============================================================================
 # Modes
@@ -20,6 +11,7 @@ gds   = "build/fdeq_lane/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/fdeq_lane.sdc"]
+vars = { FDEQ_GRADE = "1062" }
 
 [[mode]]
 name = "shift"
@@ -28,40 +20,7 @@ sdc  = ["constraints/fdeq_lane_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/fdeq_lane.sdc"]
-
-# =============================================================================
-# Macros
-# =============================================================================
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-# The lane is tested where it stands, in the top's bench, which also holds
-# the training store.
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
-
-# =============================================================================
-# Scan
-# =============================================================================
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after the first placement; test_mode only opens the clock gates for shift, which the scan shift simulation covers"
+vars = { FDEQ_GRADE = "1062" }
 
 # =============================================================================
 # Port budgets
@@ -83,15 +42,3 @@ input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
-
-# =============================================================================
-# Power
-# =============================================================================
-# Full load is measured over the workload's steady window. The macros'
-# Liberty gives them 13.9 mW a lane at full load, more than the 7.0 mW that
-# the specification counts (2.5 mW for the 256x128 macro, 1.5 mW for each
-# other), so the Liberty figure stands and the drop is on the safe side.
-[power]
-workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"

@@ -1,33 +1,10 @@
 # =============================================================================
-# fdeq_slice_common.toml : top-level settings shared by its configurations
+# fdeq_slice_common.toml : top settings shared by both grades
 # =============================================================================
-
-include = "signoff/fdeq_slice.limits.toml"
-
-# =============================================================================
-# Modes
-# =============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/fdeq_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fdeq_slice_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/fdeq_slice.sdc"]
 
 # =============================================================================
 # Macros
 # =============================================================================
-[[macro]]
-name  = "fdeq_lane"
-lef   = "build/fdeq_lane/views/fdeq_lane.lef"
-gds   = "build/fdeq_lane/final.gds"
-lib   = { slow = "build/fdeq_lane/views/fdeq_lane_ss.lib", fast = "build/fdeq_lane/views/fdeq_lane_ff.lib", typical = "build/fdeq_lane/views/fdeq_lane_tt.lib" }
-
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -313,20 +290,6 @@ reason = "scan flops are swapped in and stitched after the first placement; test
 # =============================================================================
 # Port budgets
 # =============================================================================
-# Scan and BIST result ports share the frequency-domain ports' 50% budget
-# inside the block.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
-
-[[timing.port]]
-name      = "bist_*"
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
-
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
