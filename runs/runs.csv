@@ -67,3 +67,4 @@ ci-4,2026-12-20,cbe0ced,both,ci,,,,,,,,make ci from a clean clone on four pinned
 ci-5,2026-12-20,181af3d,both,ci,,,,,,,,.ci/run from a clean clone with an empty home on four pinned CPUs beside release-3: exit 0 after 930 s
 release-3,2026-12-20,181af3d,both,signoff,21.1,0,11.2,,0,68675,75097,make signoff SIGNOFF_FLAGS=--release from a clean clone: lane and released top and ECO's top pass the release bars with the record check; every own check passes on both tops; 81 min 48 s
 handoff-eco-2,2026-12-20,181af3d,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 1.1 with 49 files; 3 min 39 s
+grade-1,2026-12-20,181af3d,both,timing at 800 ps,-117.2,,,,,,,release 1.1's final layouts at 800 ps by the flow's timing on release-3's extraction: lane alone 597 endpoints (worst -105.5 ps); flat 2917 endpoints in 13 classes; no SRAM or BIST or lane-boundary path misses
