@@ -14,7 +14,12 @@ concrete cases worked through its area, pin counts, timing budgets, clock and
 power plans and hazards. A second reading of the revised plan added findings
 R-13 to R-16, and a reading of the landed layout and bench added L-17 to
 L-22. The change of release 1.1, the register HDR_ERR_INFO, was read as the
-interface specified it, without its patch, which added E-23 to E-29. Every
+interface specified it, without its patch, which added E-23 to E-29. The
+1.25 GHz grade of release 2.0 changes the architecture's clock, so its plan
+(specification, section 12) was read with the requirements and the
+specification before the RTL changed, which added G-33 to G-37. G-30 to G-32
+are the two path classes that release 1.1's figures showed at 800 ps and the
+budget of the 1.0625 GHz grade. Every
 finding below changed the specification or the interface, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
@@ -260,3 +265,85 @@ below.
      - No change, since the register clears with HDR_ERR as asked. The
        interface states the limit.
      - none
+   * - G-30
+     - fdi_valid drives the enable of the clock gates of the ingress port
+       registers. At 800 ps only 280 ps lie inside the period, the gate is
+       clocked about 150 ps ahead of the mean and its enable check takes
+       63 ps, so the path misses by about 27 ps, and placement and sizing
+       reach only the pin buffer and the wire.
+     - serious
+     - The ingress port registers load on every cycle without a gate
+       (specification, section 12.2). Their content is read only with
+       port_valid. The top's gated share falls to about 91%.
+     - run grade-1 (the miss, -19.2 ps on release 1.1); the clock gating own
+       check and test=idle power on release 2.0; the twelve bench runs at
+       800 ps
+   * - G-31
+     - The retrain reads a bin's header sums one cycle after the last
+       training block's products reach them. A register stage between the
+       port registers and the accumulators that does not also delay the
+       sequencer's first request loses the last TRAIN_Y block of bin 0 on
+       every retrain.
+     - serious
+     - No stage is added. The specification states the rule and the
+       request delay of each fallback, with its last coefficient write.
+     - test=headers and test=workload at 800 ps, which check every egress
+       bin of a retrained ONU
+   * - G-32
+     - 65% of 941 ps is 611.65 ps. A constraint that computes the
+       frequency-domain budget from the period gives less than the 612 ps
+       that the limits hold, and the 1.0625 GHz sign-off fails its port
+       check.
+     - moderate
+     - One grade setting gives both values of each grade, 941 and 612 ps,
+       800 and 520 ps.
+     - the sdc check of signoff/fdeq_slice.toml on release 2.0's layout
+   * - G-33
+     - The plan kept the frequency-domain ports on fenced port registers,
+       which release 1.1's layout already had, so nothing acted on the 296
+       endpoints of that class.
+     - serious
+     - The outputs meet once resynthesized. The inputs are bound by hold,
+       since the 5% derates on about 250 ps of insertion at the fast
+       corner ask 60 ps of the input path, which its hold buffers spend
+       about 2.5 times over at the slow corner. SLVT clock buffers cut the
+       insertion, the ECO trims hold buffers to 2 ps above the hold margin,
+       and the hold buffers that must stay become SLVT twins.
+     - runs grade-5 and grade-6; the setup and hold of
+       signoff/fdeq_slice_1250.toml
+   * - G-34
+     - The RTL ties the retrain window to DELAY_L, and the specification's
+       section 2.5 ended it at the last coefficient write. A fallback with
+       L = 99 would move the window that HDR_ERR shows at the ports, so a
+       TRAIN_X at t_p + 100 would open a header in place of an error.
+     - moderate
+     - Section 2.5 now gives the window of the interface, t_p + 1 to
+       t_p + 100. A fallback that moves L must keep that window by a
+       constant of its own.
+     - none at 2.0, where L stays 100
+   * - G-35
+     - The fallback stage in the inversion was given as INV_LAT = 13, but
+       the product that misses sits inside the shared multiplier, whose
+       four dependent product levels each gain a cycle. A stage in the
+       lane's multiply covers two of the four lane classes only.
+     - minor
+     - The specification lists one fallback a class, with its L, EST_LAT,
+       INV_LAT = 16 for the inversion, and its last write.
+     - none, since no fallback is taken
+   * - G-36
+     - The scan ports were timed at the core clock in func and bist against
+       half the period, although they carry data only in shift. The
+       distant lanes' scan ports then drew repairs and SLVT cells.
+     - moderate
+     - Their setup checks are cut in func and bist and their hold checks
+       kept. The interface states that scan_out is not sampled outside
+       shift.
+     - the flat timing own check, which fails if a path from scan_in ends
+       anywhere but a scan input whose scan enable is held at 0; the
+       exceptions check of both top configurations
+   * - G-37
+     - The interface gave clk_core only as 941 ps, so a bench written from
+       it would run the old grade alone.
+     - minor
+     - The port table gives both grades.
+     - none (document)

@@ -15,7 +15,7 @@ synchronous to the clock named in its row. A bus is little-endian.
 ==============  =====  =====  ========  ============================================================
 Port            Dir    Bits   Clock     Function
 ==============  =====  =====  ========  ============================================================
-clk_core        in     1      -         core clock, 941 ps
+clk_core        in     1      -         core clock, 800 ps (941 ps grade)
 clk_ctl         in     1      -         control clock, 10 ns, asynchronous to clk_core
 rst_core_n      in     1      async     core reset, active low
 rst_ctl_n       in     1      async     control reset, active low
@@ -248,6 +248,11 @@ test_mode opens every clock gate and is held static in each mode. scan_en
 selects shift. Chains 4p to 4p+3 run through lane p and chains 16 to 19
 through the top. bist_mode starts memory BIST (specification section 7.4).
 bist_done and bist_fail are low while bist_mode is low.
+
+scan_in and scan_out carry chain data only in shift, with test_mode and
+scan_en high, and are timed against clk_core at 10 ns there. In the func and
+bist modes scan_in is not read, and scan_out follows the last flip-flop of
+its chain and must not be sampled.
 
 6 Pin order
 ===========

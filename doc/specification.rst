@@ -22,14 +22,16 @@ equalizer of *A 100-Gb/s Real-time Burst-mode Coherent PDM-DQPSK Receiver*
 (section Improved DSP Architecture), which derives the channel from repeated
 training sequences of constant amplitude.
 
-The block is built in ASAP7 at 1.0625 GHz. The top level ``fdeq_slice`` holds
-four placements of one hardened partition, ``fdeq_lane`` (lanes 0 to 3). Its
-main figures are listed below.
+The block is built in ASAP7 for a core clock of 1.25 GHz, and the same
+layout also serves the 1.0625 GHz grade of release 1.x (section 12). The top
+level ``fdeq_slice`` holds four placements of one hardened partition,
+``fdeq_lane`` (lanes 0 to 3). Its main figures are listed below.
 
 ============================  ==========================================
 Item                          Value
 ============================  ==========================================
-Core clock                    1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
+Core clock                    1.25 GHz (800 ps) at SS, 0.63 V, 100 C;
+                              also 1.0625 GHz (941 ps)
 Control clock                 100 MHz, asynchronous to the core clock
 Throughput                    4 bins a cycle in and out, no stalls
 Payload latency D             113 cycles, the same for every frame
@@ -141,7 +143,9 @@ estimates is kept in the top.
 
 The last coefficient write of a retrain reaches its lane's bank by cycle
 t_p + DELAY_L, which is 4 cycles before the payload of cycle t_p reads it
-(section 6). A retrain is in progress from t_p until that last write.
+(section 6). A retrain counts as in progress for the DELAY_L = 100 cycles
+after t_p, from t_p + 1 to t_p + 100, which covers the last write
+(doc/interface.rst, section 3.3).
 
 2.6 Trained ONUs
 ----------------
@@ -332,8 +336,18 @@ t_p + 1 + INV_II b. The lane's read, update and return take 7 cycles, the
 inversion INV_LAT = 14 cycles (12 with three multipliers), and the write back
 to the lane 3. Bin 15 is therefore written near t_p + 85 with two
 multipliers. The coefficient bank is single port, so every write must land
-before the burst's first payload read at t_p + 4 + L. L = 100 keeps about 19
-cycles of margin for the write and gives D = 113, within the 120-cycle limit.
+before the burst's first payload read at t_p + 4 + L. L = 100 gives D = 113,
+within the 120-cycle limit. With three inversion multipliers bin 15 is written
+near t_p + 1 + 45 + 7 + 12 + 3 = t_p + 68, which leaves 32 cycles of margin
+for the write, 25.6 ns at 800 ps and 30.1 ns at 941 ps.
+
+The retrain reads a bin's header sums one cycle after the last training
+block's products reach them. Bin 0's request leaves the sequencer at t_p + 1,
+and its sums settle at t_p + 3. A register stage added between the port
+registers and the accumulators must delay that request by one cycle as well,
+or bin 0's coefficients miss the last TRAIN_Y block. A stage added on
+the payload path must shorten L by one, so that D stays 113, and the window
+for the last write then ends one cycle earlier.
 
 The inversion shares its multipliers on a fixed schedule, so bins in flight
 must be spaced by a multiple of INV_II cycles. The sequencer's pull meets
@@ -354,9 +368,11 @@ The block has two clocks, listed below.
 ==========  ========  ================================================  ==================
 Clock       Period    Domain                                            Uncertainty
 ==========  ========  ================================================  ==================
-clk_core    941 ps    everything but the control front end              28 ps setup, 8 hold
+clk_core    800 ps    everything but the control front end              28 ps setup, 8 hold
 clk_ctl     10 ns     control front end, asynchronous to clk_core       28 ps setup, 8 hold
 ==========  ========  ================================================  ==================
+
+The 1.0625 GHz grade runs clk_core at 941 ps with the same uncertainty.
 
 7.2 Resets
 ----------
@@ -400,9 +416,9 @@ Timing modes are set by case analysis on three test ports, as listed below.
 =======  ==========  =======  ==========  ==================================
 Mode     test_mode   scan_en  bist_mode   Clocks
 =======  ==========  =======  ==========  ==================================
-func     0           0        0           clk_core 941 ps, clk_ctl 10 ns
+func     0           0        0           clk_core 800 ps, clk_ctl 10 ns
 shift    1           1        0           both at 10 ns
-bist     0           0        1           clk_core 941 ps, clk_ctl 10 ns
+bist     0           0        1           clk_core 800 ps, clk_ctl 10 ns
 =======  ==========  =======  ==========  ==================================
 
 7.4 Memory BIST
@@ -489,11 +505,26 @@ the lanes' M6 pins.
 
 Port delays at both levels count from the mean clock arrival at the port
 registers, so each level's own insertion delay cancels from its port budgets.
-The frequency-domain ports have 612 ps (65% of the period) outside, because
-the transform partition registers only inside its butterflies. About 300 ps
-are left to fan bins out to the lanes and merge them back, so the port
-registers sit within a few microns of their pins with balanced clock arrival.
-The control ports have 4.5 ns of their 10 ns.
+The frequency-domain ports have 65% of the period outside, because the
+transform partition registers only inside its butterflies. The port registers
+therefore sit within a few microns of their pins with balanced clock arrival.
+The control ports have 4.5 ns of their 10 ns. The budgets of each grade are
+listed below. The constraints take the period and the frequency-domain budget
+from one grade setting, and the other budgets follow the period.
+
+===============================  ==============  ==============
+Budget                           1.25 GHz        1.0625 GHz
+===============================  ==============  ==============
+clk_core period                  800 ps          941 ps
+frequency-domain ports, outside  520 ps          612 ps
+frequency-domain ports, inside   280 ps          329 ps
+lane ports, top side (60%)       480 ps          564.6 ps
+test ports (50%)                 400 ps          470.5 ps
+control ports, outside           4.5 ns          4.5 ns
+===============================  ==============  ==============
+
+65% of 941 ps is 611.65 ps, and the 1.0625 GHz grade keeps the 612 ps of the
+specification's limits.
 
 Every path between the band and a lane runs from register to register. The
 lane constraints give 60% of the period to the top side of each lane port. The
@@ -516,16 +547,18 @@ clock running. Idle must stay within 15% of full load and one in four within
 11 Targets
 ==========
 
-The targets are listed below. signoff/fdeq_lane.limits.toml and
-signoff/fdeq_slice.limits.toml hold those that the sign-off command checks,
-and the project's own scripts measure the rest.
+The targets of the 1.25 GHz grade are listed below.
+signoff/fdeq_lane_1250.limits.toml and signoff/fdeq_slice_1250.limits.toml
+hold those that the sign-off command checks, and the project's own scripts
+measure the rest. The 1.0625 GHz grade's files, without the suffix, differ
+only in the period (941 ps) and the frequency-domain budgets (612 ps).
 
 =========================================  =====================================  ==================
 Target                                     Limit                                  Checked by
 =========================================  =====================================  ==================
-core clock                                 941 ps at SS, hold at SS and FF         sign-off
+core clock                                 800 ps at SS, hold at SS and FF         sign-off
 uncertainty                                28 ps setup, 8 ps hold                  sign-off
-frequency-domain port delays               612 ps input and output                 sign-off
+frequency-domain port delays               520 ps input and output                 sign-off
 control port delays                        4.5 ns input and output                 sign-off
 egress bins per cycle                      at least 4.0                            sign-off (bench)
 payload latency                            at most 120 cycles                      sign-off (bench)
@@ -540,3 +573,112 @@ top aspect ratio                           near 1.6:1                           
 lane utilization                           54%                                     own script
 channels between lanes                     at most 12 um                           own script
 =========================================  =====================================  ==================
+
+12 Speed grades
+===============
+
+Release 2.0 runs clk_core at 1.25 GHz. It is a drop-in for release 1.1 with
+the same pins, pin order, outline and function, cycle for cycle at the ports.
+One layout serves both grades, so it is signed off at 800 ps and at 941 ps.
+The grade's own sign-off margins are +15 ps of setup at SS and +5 ps of hold
+at FF at both levels.
+
+12.1 Paths at 800 ps
+--------------------
+
+Release 1.1's final layouts of both levels, timed at 800 ps with the 520 ps
+port budgets, miss in the classes below. The figures are the flow's timing at
+SS on the sign-off extraction, flat across both levels (run grade-1). SRAM
+paths, BIST paths and paths across the lane boundary do not miss, and hold is
+unchanged, since no hold check depends on the period.
+
+==================================  =========  ==========  ===================================
+Class                               Endpoints  Worst       Cause
+==================================  =========  ==========  ===================================
+lane multipliers                    948        -96.3 ps    16x10 products built for 941 ps
+lane egress sums                    64         -105.5 ps   24-bit sum built as a ripple chain
+lane estimate update                560        -103.4 ps   difference, shift and sum in one cycle
+lane accumulators                   816        -61.2 ps    30-bit sums built for 941 ps
+inversion pipeline                  173        -117.2 ps   17x17 complex product in one cycle
+frequency-domain ports              296        -34.2 ps    280 ps inside the period
+port register clock-gate enables    12         -19.2 ps    gate clocked ahead of the mean
+clock-gate enables elsewhere        7          -6.4 ps     header state to the lanes' gates
+control-port crossings              25         -28.3 ps    bound of one core period
+control-port register reads         9          -26.4 ps    read multiplexer built for 941 ps
+test ports                          2          -34.5 ps    400 ps inside, lane scan outputs
+sequencer and training store        5          -10.3 ps    built for 941 ps
+==================================  =========  ==========  ===================================
+
+12.2 Plan by class
+------------------
+
+Every class but one is a path that synthesis built for 941 ps. Synthesis at
+800 ps chooses wider adder and product forms, and placement, the tree and
+sizing close the rest, so the RTL changes only where no synthesis can help.
+The fixes are listed below.
+
+==================================  ===============================================================
+Class                               Fix
+==================================  ===============================================================
+lane datapath, all four classes     synthesis at 800 ps; sizing after the tree and at global route
+inversion pipeline                  synthesis at 800 ps and sizing after the tree
+frequency-domain outputs            synthesis at 800 ps; port registers fenced beside their pins
+frequency-domain inputs             SLVT clock buffers at both levels; hold buffers trimmed to
+                                    2 ps above the hold margin; SLVT twins for those that stay
+port register clock-gate enables    RTL: the ingress port registers load on every cycle, ungated
+clock-gate enables elsewhere        synthesis and sizing
+control-port crossings              placement and sizing; the bound stays one core period
+register reads, sequencer, store    synthesis at 800 ps
+test ports                          scan ports timed in shift only (below); bist_done, bist_fail
+                                    and scan_en keep half the period
+SLVT share                          after the repairs, SLVT cells with 25 ps of setup slack become
+                                    LVT twins until the share is 24%
+==================================  ===============================================================
+
+The frequency-domain inputs are bound by hold. The port budgets count from
+the mean clock arrival, and the 5% derates act on the whole insertion of the
+reference and of the port register, so an input path needs about 60 ps at FF
+(46 ps of derate and skew, 8 ps of uncertainty, 7 ps of hold time) and has
+about 180 ps at SS for it. An RVT hold buffer is about 2.5 times slower at
+SS than at FF, so hold buffers alone would take almost all of it. SLVT clock
+buffers cut the top's insertion at SS from 416 to 368 ps, and an SLVT hold
+buffer gives 3 ps less hold at FF for 10 ps more setup at SS.
+
+The ingress port registers carry fdi_slot, fdi_type, fdi_onu and fdi_data,
+which are read only while port_valid is high, so loading them on every cycle
+changes nothing at the ports. Their enable from fdi_valid had 280 ps inside
+the period to reach a gate that the tree clocks about 150 ps ahead of the
+mean and whose enable check takes 63 ps, and placement and sizing reach only
+the pin buffer and the wire. The 170 registers then run ungated, and the
+top's gated share falls from 96.4% to about 91%, above the 90% target.
+
+The scan ports carry no data in the func and bist modes, where scan_en and
+test_mode are held at 0 (doc/interface.rst, section 5). The top still timed
+them at the core clock, because the lanes' timing views keep the arcs of the
+scan inputs and outputs, and the lanes' scan ports lie on the north edge of
+the band, 150 um from their pins. The top's constraints therefore cut the
+setup checks of scan_in and scan_out in those two modes, keep their hold
+checks, and time them in shift at half the 10 ns period. The flat timing
+across both levels, where case analysis reaches the scan flip-flops, shows
+that no scan input reaches a register's data in func or bist.
+
+No register stage is added, so D stays 113 cycles with L = 100 and the retrain
+window of section 6 is unchanged. Should a class still miss, each fallback
+keeps D at 113 as listed below. A stage on the payload path shortens L by one,
+and the retrain window at the ports must then stay 100 cycles by a constant of
+its own, since HDR_ERR shows it. A stage inside the shared inversion
+multiplier delays each of the four dependent product levels (det, m, q and P).
+
+==================================  ====  =======  =======  ===================
+Fallback stage                      L     EST_LAT  INV_LAT  Last write
+==================================  ====  =======  =======  ===================
+lane multiply                       99    5        12       t_p + 69
+lane egress sum                     99    5        12       t_p + 68
+lane estimate update                100   6        12       t_p + 69
+inversion multiplier                100   5        16       t_p + 72
+all four together                   98    6        16       t_p + 74
+==================================  ====  =======  =======  ===================
+
+The lane multiply fallback delays bin 0's request by one cycle, so that its
+sums still settle one cycle before they are read. Every last write lies
+inside its window, which ends at t_p + L.
