@@ -56,13 +56,15 @@ module fdeq_dist
     end
   end
 
+  // These registers load on every cycle and take no clock gate. An enable
+  // from fdi_valid would reach a gate clocked ahead of the mean, which leaves
+  // too little of the 800 ps period behind the port budget. Their content is
+  // read only while port_valid is high.
   always_ff @(posedge clk) begin
-    if (fdi_valid) begin
-      port_slot <= fdi_slot;
-      port_type <= fdi_type;
-      port_onu  <= fdi_onu;
-      port_data <= fdi_data;
-    end
+    port_slot <= fdi_slot;
+    port_type <= fdi_type;
+    port_onu  <= fdi_onu;
+    port_data <= fdi_data;
   end
 
   // Ingress opens at the first slot 0 after reset or BIST, so that a block
