@@ -104,6 +104,19 @@ if {$top_mode eq "flow"} {
   set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
 }
 
+# The scan ports carry chain data only in shift, where their own
+# constraints time them. scan_in selects nothing while scan_en is 0, but the
+# lanes' timing views keep its arcs to their first scan flip-flops, 150 um
+# north of the pins, and flat timing of both levels, where case analysis
+# reaches the flip-flops, finds no path from it in func or bist. scan_out
+# follows the last flip-flop of its chain and is not read outside shift
+# (doc/interface.rst). Their setup checks are cut in func and bist, and
+# their hold checks stay.
+if {$top_mode ne "flow"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to   [get_ports scan_out*]
+}
+
 # =============================================================================
 # clk_ctl: control port
 # =============================================================================

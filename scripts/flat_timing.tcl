@@ -93,6 +93,25 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.txt
 
+# The top's constraints cut the setup check of scan_in outside shift. Every
+# path from it must end on a scan input whose flip-flop has its scan enable
+# held at 0 in this mode, so that nothing it carries is loaded.
+if {$mode ne "shift"} {
+  set scan_ends 0
+  foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+    set end  [get_full_name [$path pin]]
+    set flop [file dirname $end]
+    if {[file tail $end] ne "SI" || [sta::pin_sim_logic_value [get_pins $flop/SE]] ne "0"} {
+      give_up "scan_in reaches $end in $mode, which is not a scan input held by scan_en at 0"
+    }
+    incr scan_ends
+  }
+  if {$scan_ends == 0} {
+    give_up "no path from scan_in was found in $mode"
+  }
+  puts "$check $label: scan_in reaches $scan_ends scan inputs, each with its scan enable at 0"
+}
+
 set setup_ps [worst_slack -max]
 set hold_ps  [worst_slack -min]
 set tns_ps   [total_negative_slack -max]
