@@ -78,3 +78,106 @@ proc legalize_changes {snapshot} {
   }
   check_placement
 }
+
+# =============================================================================
+# Thresholds given back
+# =============================================================================
+# Repairs reach for SLVT cells on paths that do not need them. From the most
+# slack down, each SLVT cell off the clock network becomes its LVT twin if
+# the worst path through it keeps the floor and its loads' slew stays under
+# the ceiling, until the level's SLVT share is down to the target. Cells on
+# nets that case analysis holds, such as scan_en, keep their threshold,
+# since the flow's timing gives those nets no slew while sign-off reads it
+# near the limit. Twins share footprint and pins, so no wire changes.
+proc slvt_count {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $cells $slvt
+}
+
+proc output_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+# the slowest edge at any load of the instance
+proc load_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc recover_thresholds {floor target slew} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} {
+      continue
+    }
+    set skip 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [sta::pin_sim_logic_value $pin] in {0 1}} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend candidates [list [output_slack [$inst getName]] [$inst getName] $master]
+    }
+  }
+
+  lassign [slvt_count] cells slvt
+  set before [expr {100.0 * $slvt / $cells}]
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack name master
+    if {$slack < $floor || 100.0 * $slvt / $cells <= $target} {
+      break
+    }
+    replace_cell $name [regsub {_SL$} $master _L]
+    if {[output_slack $name] < $floor || [load_slew $name] > $slew} {
+      replace_cell $name $master
+    } else {
+      incr swapped
+      incr slvt -1
+    }
+  }
+  puts [format "eco: %d SLVT cells to LVT, SLVT share %.1f%% to %.1f%%" $swapped $before [expr {100.0 * $slvt / $cells}]]
+}
+
+# =============================================================================
+# Static test nets
+# =============================================================================
+# The flow's timing gives nets that case analysis holds almost no slew,
+# where sign-off reads up to 400 ps on the scan_en and test_mode trees. Their
+# design rules are repaired with those ports free in every mode, and the
+# constraints and parasitics are then read again.
+proc repair_static_nets {ports spef} {
+  foreach mode [dict keys $::mode_constraints] {
+    set_mode $mode
+    unset_case_analysis [get_ports $ports]
+  }
+  repair_design
+  read_modes
+  read_spef $spef
+}

@@ -34,35 +34,37 @@ report_stage route
 # =============================================================================
 # Repair
 # =============================================================================
-# A route that meets setup, hold with its margin and every limit is passed
-# on as it stands.
+# A route that meets setup, hold with its margin and every limit keeps its
+# cells and wires.
 if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
-  report_stage eco
-  write_stage eco
-  exit
+} else {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+
+  repair_design
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_before < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  buffer_ports $port_buffer
+  legalize_changes $snapshot
+
+  unroute_nets [changed_nets $snapshot]
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  extract_routed $build/eco.spef
 }
 
-set snapshot [placement_snapshot]
-global_route -start_incremental
-
-repair_design
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0
-}
-if {$hold_before < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-buffer_ports $port_buffer
-legalize_changes $snapshot
-
-unroute_nets [changed_nets $snapshot]
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# =============================================================================
+# Thresholds
+# =============================================================================
+recover_thresholds $recover_margin $slvt_target $recover_slew
 
 # =============================================================================
 # Reports
 # =============================================================================
 write_stage eco
-extract_routed $build/eco.spef
 report_stage eco

@@ -35,11 +35,13 @@ set mode_constraints {
 }
 set port_buffer        BUFx6f_ASAP7_75t_L
 set clock_layers       M4-M6
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx12f_ASAP7_75t_L
+# SLVT clock buffers cut the tree's insertion, and with it the share of the
+# 5% derates that every port path of the top pays on the top's insertion.
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
 set clock_max_skew     25
 set macro_tap_ahead    100
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set setup_margin       10
 set hold_margin        10
 
@@ -52,4 +54,11 @@ set route_adjustment 0.25
 # ECO and fill
 # =============================================================================
 set eco_hold_margin 5
+
+# SLVT cells with this much setup slack become LVT after the repairs, until
+# the share is down to the target, under the specification's 32%. Their
+# loads keep a slew 40 ps under the kit's 320 ps limit.
+set recover_margin  25
+set slvt_target     24
+set recover_slew    280
 set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -23,9 +23,11 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # Sign-off's own extraction of this route is read when ECO_PARASITICS names
 # its SPEF file, else the flow's. One set of RC rules serves every corner.
 if {[info exists ::env(FDEQ_ECO_PARASITICS)] && $::env(FDEQ_ECO_PARASITICS) ne ""} {
-  read_spef $::env(FDEQ_ECO_PARASITICS)
+  set route_spef $::env(FDEQ_ECO_PARASITICS)
+  read_spef $route_spef
 } else {
-  extract_routed $build/route.spef
+  set route_spef $build/route.spef
+  extract_routed $route_spef
 }
 
 lassign [timing_misses] setup_before hold_before limits_before
@@ -66,10 +68,32 @@ proc nearest_hold_buffer {net} {
   return ""
 }
 
+# Hold buffers that must stay become their SLVT twins, from the endpoint
+# up, while the endpoint keeps the hold floor. An SLVT buffer is about 3 ps
+# faster than an RVT one at the fast corner and 10 ps at the slow one.
+proc speed_hold_buffers {pin buffer hold_floor} {
+  set swapped 0
+  while {$buffer ne ""} {
+    set name   [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    if {![string match *_SL $master]} {
+      replace_cell $name [regsub {_(R|L)$} $master _SL]
+      if {[get_property $pin slack_min] < $hold_floor} {
+        replace_cell $name $master
+      } else {
+        incr swapped
+      }
+    }
+    set buffer [nearest_hold_buffer [[lindex [input_iterms $buffer] 0] getNet]]
+  }
+  return $swapped
+}
+
 proc trim_hold_buffers {setup_target hold_floor} {
   set block  [ord::get_db_block]
   set joined {}
   set count  0
+  set faster 0
   foreach end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     if {[$pin is_top_level_port]} {
@@ -90,6 +114,7 @@ proc trim_hold_buffers {setup_target hold_floor} {
         set delay [expr {max($delay, $through)}]
       }
       if {[get_property $pin slack_min] - $delay < $hold_floor} {
+        incr faster [speed_hold_buffers $pin $buffer $hold_floor]
         break
       }
 
@@ -108,7 +133,7 @@ proc trim_hold_buffers {setup_target hold_floor} {
       dict set joined [[sink_net $load] getName] 1
     }
   }
-  puts "eco: $count hold buffers taken out"
+  puts "eco: $count hold buffers taken out, $faster made SLVT"
 
   # A later removal on the same path can merge a joined net away.
   set nets {}
@@ -122,42 +147,130 @@ proc trim_hold_buffers {setup_target hold_floor} {
 }
 
 # =============================================================================
+# Hold on the frequency-domain inputs
+# =============================================================================
+# These paths are bound by hold at FF, which RVT buffers pay about twice
+# over at SS. Their hold buffers are taken out and hold is repaired again
+# with SLVT buffers alone, which are 1.7 times slower at SS than at FF.
+# Returns the names of the nets from each port to its first gate or
+# register.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc input_chain {port} {
+  set nets {}
+  set net  [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL" && [llength [net_loads $net]] == 1} {
+    lappend nets $net
+    set inst [[lindex [net_loads $net] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $nets
+}
+
+proc rebuild_input_hold {pattern margin} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+
+  set names {}
+  foreach port $ports {
+    foreach net [input_chain $port] {
+      set inst [[lindex [net_loads $net] 0] getInst]
+      if {[string match hold* [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+
+  set slower [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $slower
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $slower
+
+  set nets {}
+  foreach port $ports {
+    foreach net [input_chain $port] {
+      lappend nets [$net getName]
+    }
+  }
+  puts "eco: [llength $names] hold buffers taken off [llength $ports] inputs and hold repaired with SLVT buffers"
+  return $nets
+}
+
+# Nets by name that still exist, since later removals can merge some away.
+proc nets_named {names} {
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 # The ECO's hold buffers and the reroute after them took 9 ps of setup at
 # the ports, and sign-off's extraction reads 2 ps worse than the flow's, so
 # setup is repaired to a margin ahead of hold. A route that meets the setup
-# target, the hold margin and every limit is passed on as it stands.
+# target, the hold margin and every limit is passed on as it stands. At
+# 800 ps an input port path needs about 60 ps at the fast corner for hold
+# and has about 180 ps at the slow one, so each RVT hold buffer of 11 ps
+# that the floor keeps costs 28 ps of setup. Sign-off read the input ports'
+# hold 2 to 4 ps under the flow's, so the floor stays 4 ps above the margin.
 set eco_setup_margin 15
 set eco_setup_target 30
-set eco_hold_floor   [expr {$eco_hold_margin + 5}]
+set eco_hold_floor   [expr {$eco_hold_margin + 4}]
 if {$setup_before >= $eco_setup_target && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
-  report_stage eco
-  write_stage eco
-  exit
+} else {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  repair_static_nets {test_mode scan_en} $route_spef
+  set inputs [rebuild_input_hold fdi_* $eco_hold_floor]
+  set joined [trim_hold_buffers $eco_setup_target $eco_hold_floor]
+  repair_design
+  if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold_before < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  buffer_ports $port_buffer
+  legalize_changes $snapshot
+
+  unroute_nets [lsort -unique [concat [changed_nets $snapshot] $joined [nets_named $inputs]]]
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  extract_routed $build/eco.spef
 }
 
-set snapshot [placement_snapshot]
-global_route -start_incremental
-set joined [trim_hold_buffers $eco_setup_target $eco_hold_floor]
-repair_design
-if {$setup_before < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {$hold_before < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-buffer_ports $port_buffer
-legalize_changes $snapshot
-
-unroute_nets [concat [changed_nets $snapshot] $joined]
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# =============================================================================
+# Thresholds
+# =============================================================================
+recover_thresholds $recover_margin $slvt_target $recover_slew
 
 # =============================================================================
 # Reports
 # =============================================================================
 write_stage eco
-extract_routed $build/eco.spef
 report_stage eco

@@ -36,12 +36,13 @@ set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
 set port_buffer        BUFx6f_ASAP7_75t_L
 set clock_layers       M4-M6
 # A BUFx4 on the trunk to the lanes took 58 ps, and the whole tree waits for
-# the lanes, so the tree has no BUFx4.
-set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx12f_ASAP7_75t_L
+# the lanes, so the tree has no BUFx4. SLVT buffers cut the insertion, on
+# which the frequency-domain port paths pay the 5% derates both ways.
+set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
 set clock_max_skew     25
 set macro_clock_lead   80
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_buffer_delay 20
 set store_gate_delay   60
 set setup_margin       10
@@ -56,4 +57,11 @@ set route_adjustment 0.25
 # ECO and fill
 # =============================================================================
 set eco_hold_margin 5
+
+# SLVT cells with this much setup slack become LVT after the repairs, until
+# the share is down to the target, under the specification's 32%. Their
+# loads keep a slew 40 ps under the kit's 320 ps limit.
+set recover_margin  25
+set slvt_target     24
+set recover_slew    280
 set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
