@@ -21,8 +21,11 @@ SPEF_ROOT ?= build/signoff
 endif
 own_spef = $(if $(SPEF_ROOT),$(SPEF_ROOT)/$(1)/parasitics/$(2).spef)
 
-# The sign-off run whose parasitics stand for the top. An ECO names its own.
-OWN_SLICE_RUN ?= fdeq_slice
+# The sign-off runs whose parasitics stand for each level, and the core
+# clock of the simulations, both of the 1.25 GHz grade.
+OWN_SLICE_RUN ?= fdeq_slice_1250
+OWN_LANE_RUN  ?= fdeq_lane_1250
+OWN_PERIOD_NS ?= 0.8
 
 own_netlist_fdeq_lane  = $(LANE_NETLIST)
 own_netlist_fdeq_slice = $(SLICE_NETLIST)
@@ -134,7 +137,7 @@ own_window = $$(awk '/^FIGURE power_$(2)_ns/ { print $$3 }' $(1))
 
 $(OWN)/power/%_rtl.log: $(RTL) $(OWN_BENCH) $(OWN_MODELS)
 	@mkdir -p $(@D)
-	@$(call own_simulate_rtl,fdeq_tb) $(RTL) $(OWN_BENCH) $(OWN_MODELS) +test=$* > $@.new 2>&1 \
+	@$(call own_simulate_rtl,fdeq_tb) $(RTL) $(OWN_BENCH) $(OWN_MODELS) +test=$* +period_ns=$(OWN_PERIOD_NS) > $@.new 2>&1 \
 	  && grep -q "^BENCH PASS" $@.new && grep -q "^FIGURE power_to_ns" $@.new \
 	  || { echo "power $*: FAIL, the RTL run failed or gave no window, see $@.new"; exit 1; }
 	@mv $@.new $@
@@ -142,7 +145,7 @@ $(OWN)/power/%_rtl.log: $(RTL) $(OWN_BENCH) $(OWN_MODELS)
 $(OWN)/power/%.saif: $(RTL) $(OWN_BENCH) $(OWN_MODELS) $(LANE_NETLIST) $(SLICE_NETLIST) $(OWN_CELLS) \
     tests/own/power_tb.sv | $(OWN)/power/%_rtl.log
 	@$(call own_simulate,power_tb,1) tests/own/power_tb.sv $(OWN_BENCH) $(OWN_MODELS) $(OWN_CELLS) \
-	  $(LANE_NETLIST) $(SLICE_NETLIST) +test=$* +power_to_ns=$(call own_window,$(@D)/$*_rtl.log,to) \
+	  $(LANE_NETLIST) $(SLICE_NETLIST) +test=$* +period_ns=$(OWN_PERIOD_NS) +power_to_ns=$(call own_window,$(@D)/$*_rtl.log,to) \
 	  $(call own_activity,$(@D)/$*_raw.saif,$(call own_window,$(@D)/$*_rtl.log,from)) > $(@D)/$*_netlist.log 2>&1 \
 	  && grep -q "bench errors 0," $(@D)/$*_netlist.log \
 	  || { echo "power $*: FAIL, the netlist run failed or had errors, see $(@D)/$*_netlist.log"; exit 1; }
@@ -151,7 +154,7 @@ $(OWN)/power/%.saif: $(RTL) $(OWN_BENCH) $(OWN_MODELS) $(LANE_NETLIST) $(SLICE_N
 $(OWN)/power/%_power.txt: $(OWN)/power/%.saif scripts/cell_power.tcl
 	@export OWN_RUN=$* OWN_ACTIVITY=$< OWN_RESULT=$@ OWN_SCOPE=power_tb/bench/dut \
 	  OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),TT) OWN_LANE_SPEF=$(call own_spef,fdeq_lane,TT); \
+	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),TT) OWN_LANE_SPEF=$(call own_spef,$(OWN_LANE_RUN),TT); \
 	$(call own_run,$(call own_power_tcl,scripts/cell_power.tcl),$(@D)/$*_power.log,power)
 
 own_power_results = $(foreach run,$(OWN_RUNS),$(OWN)/power/$(run)_power.txt)
@@ -171,7 +174,7 @@ own-flat-timing-%:
 	@export OWN_MODE=$(word 1,$(subst -, ,$*)) OWN_CORNER=$(word 2,$(subst -, ,$*)) OWN_STAGE=$(OWN_STAGE) \
 	  OWN_REPORTS=$(OWN)/timing OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
 	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),$(word 2,$(subst -, ,$*))) \
-	  OWN_LANE_SPEF=$(call own_spef,fdeq_lane,$(word 2,$(subst -, ,$*))); \
+	  OWN_LANE_SPEF=$(call own_spef,$(OWN_LANE_RUN),$(word 2,$(subst -, ,$*))); \
 	$(call own_run,$(call own_layout_tcl,scripts/flat_timing.tcl),$(OWN)/timing/$*.log,flat_timing)
 
 # =============================================================================
@@ -179,8 +182,6 @@ own-flat-timing-%:
 # =============================================================================
 # The floorplan check reads each level's DEF as it stands, so that no layout
 # stage is rebuilt from here.
-# An ECO's top has no placed stage of its own, so its final layout is read,
-# in which the cells are checked through their rows.
 OWN_FLOORPLAN_STAGE ?= place
 OWN_FLOORPLAN_fdeq_lane  ?= $(BUILD)/fdeq_lane:$(OWN_FLOORPLAN_STAGE)
 OWN_FLOORPLAN_fdeq_slice ?= $(BUILD)/fdeq_slice:$(OWN_FLOORPLAN_STAGE)
