@@ -73,8 +73,8 @@ those of handoff-eco-1 in the working tree.
 3 Not checked
 =============
 
-Sign-off found no ``../shared/lock`` beside the clone and marked the lock
-check not applicable there. The working tree's runs passed it. It marks
+No lock was beside the clone, so sign-off marked the lock check not
+applicable there. The working tree's runs passed it. It marks
 rebuilt and faults as not applicable, since no configuration lists a
 committed view or a planted fault, and antenna, since ASAP7 has no antenna
 rules.
