@@ -68,3 +68,11 @@ ci-5,2026-12-20,181af3d,both,ci,,,,,,,,.ci/run from a clean clone with an empty 
 release-3,2026-12-20,181af3d,both,signoff,21.1,0,11.2,,0,68675,75097,make signoff SIGNOFF_FLAGS=--release from a clean clone: lane and released top and ECO's top pass the release bars with the record check; every own check passes on both tops; 81 min 48 s
 handoff-eco-2,2026-12-20,181af3d,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 1.1 with 49 files; 3 min 39 s
 grade-1,2026-12-20,181af3d,both,timing at 800 ps,-117.2,,,,,,,release 1.1's final layouts at 800 ps by the flow's timing on release-3's extraction: lane alone 597 endpoints (worst -105.5 ps); flat 2917 endpoints in 13 classes; no SRAM or BIST or lane-boundary path misses
+grade-2,2026-12-20,1a78e16,both,final,12.3,0,10.2,,,,,flow figures of the working tree on 1a78e16: synthesis at 800 ps and ungated ingress port registers; lane +29.2 ps and top +12.3 ps; SLVT 34.7% and 34.8%
+grade-3,2026-12-20,1a78e16,both,final,2.1,0,9.7,,,,,power recovery at global route: lane sign-off slack +30.5 ps with SLVT 26.3%; top's recovery taken back on a scan_in path; top sign-off slack +2.1 ps with SLVT 41.1%
+grade-4,2026-12-20,1a78e16,fdeq_slice,final,-12.6,-25.2,6.6,,,,,scan port setup cut in func and bist and hold trim floor 2 ps over the margin: recovery at global route slowed the inputs to -37.5 ps at detailed route; ECO left -12.6 ps
+grade-5,2026-12-20,1a78e16,both,final,2.8,0,7.4,,,,,SLVT clock buffers (top insertion 416 to 368 ps at SS) and the ECO's own threshold swap: lane sign-off +28.8 ps; top flow +2.8 ps; SLVT 24.0% at both
+grade-6,2026-12-20,1a78e16,fdeq_slice,final,15.9,0,8.3,,,,,SLVT twins of the input hold buffers: sign-off setup +15.9 ps; electrical failed on 43 pins of the scan_en and test_mode trees at up to 398 ps of slew
+grade-7,2026-12-20,1a78e16,fdeq_slice,final,22.3,0,3.2,,,,,scan_en and test_mode trees repaired with the ports free: sign-off electrical and clocks pass; setup +22.3 ps and hold +3.2 ps at the inputs
+grade-8,2026-12-21,1a78e16,fdeq_slice,final,13.9,0,8.5,,,,,hold trim floor 5 then 4 ps over the margin: sign-off +13.0 and +8.8 ps then +13.9 and +8.5 ps at the inputs
+grade-9,2026-12-21,9f4a12a,fdeq_slice,final,21.2,0,10.2,,,,,input hold rebuilt with SLVT buffers alone in the ECO: sign-off setup +21.2 ps and hold +10.2 ps; electrical passes
