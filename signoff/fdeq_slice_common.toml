@@ -278,6 +278,15 @@ scheme = "qualified"
 from   = ["u_ctl_core.rdata"]
 reason = "held while the acknowledge is high, and loaded into ctl_rdata only on the synchronized acknowledge"
 
+# The top's constraints cut scan_in's setup check outside shift, so the
+# search takes the port as asynchronous where it meets the lanes' views.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func", "bist"]
+reason = "scan_in carries chain data only in shift; in func and bist every scan flip-flop's scan enable is held at 0, which the project's flat timing check proves for every path from scan_in"
+
 # =============================================================================
 # Scan
 # =============================================================================
