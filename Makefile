@@ -237,19 +237,25 @@ $(SLICE)/views/fdeq_slice.lef: $(SLICE)/views.hash
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
-# The package is built from the sign-off runs of both levels at 1.25 GHz
-# and from the own checks' activity on the final netlists, which make
-# signoff leaves in these folders. Each may name another run.
+# The package is built from the sign-off runs of both levels at both
+# grades, which make signoff leaves in these folders, and from the own
+# checks' activity on the final netlists. The 1.0625 GHz activity is
+# simulated here from the same netlists. Each may name another run.
 HANDOFF_RELEASE     ?= 2.0
 HANDOFF_SLICE_BUILD ?= $(SLICE)
 HANDOFF_LANE_RUN    ?= $(BUILD)/signoff/fdeq_lane_1250
 HANDOFF_SLICE_RUN   ?= $(BUILD)/signoff/fdeq_slice_1250
 HANDOFF_OWN         ?= $(BUILD)/own
+HANDOFF_LANE_1062   ?= $(BUILD)/signoff/fdeq_lane
+HANDOFF_SLICE_1062  ?= $(BUILD)/signoff/fdeq_slice
+HANDOFF_OWN_1062    ?= $(BUILD)/own_1062
 
 handoff_folders = --build $(BUILD) --slice-build $(HANDOFF_SLICE_BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) \
-  --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN) --release "$(HANDOFF_RELEASE)"
+  --lane-run $(HANDOFF_LANE_RUN) --slice-run $(HANDOFF_SLICE_RUN) --own $(HANDOFF_OWN) \
+  --lane-run-1062 $(HANDOFF_LANE_1062) --slice-run-1062 $(HANDOFF_SLICE_1062) --own-1062 $(HANDOFF_OWN_1062) \
+  --release "$(HANDOFF_RELEASE)"
 
-handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(run).txt) \
+handoff_results = $(foreach grade,1250 1062,$(foreach run,workload quarter idle,$(HANDOFF_WORK)/power_$(grade)/$(run).txt)) \
                   $(foreach corner,SS FF,$(HANDOFF_WORK)/clock/$(corner).txt)
 
 .PHONY: slice-views handoff handoff-results handoff-doc
@@ -261,6 +267,9 @@ handoff_results = $(foreach run,workload quarter idle,$(HANDOFF_WORK)/power/$(ru
 handoff: final views $(HANDOFF_SLICE_BUILD)/final.gds $(HANDOFF_SLICE_BUILD)/views/fdeq_slice.lef
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/handoff_package.py collect $(handoff_folders)
+	@$(MAKE) --no-print-directory own-power OWN=$(HANDOFF_OWN_1062) OWN_GRADE=1062 OWN_STAGE=final \
+	  LANE_NETLIST=$(HANDOFF)/fdeq_lane.v SLICE_NETLIST=$(HANDOFF)/fdeq_slice.v \
+	  OWN_LANE_RUN=$(notdir $(HANDOFF_LANE_1062)) OWN_SLICE_RUN=$(notdir $(HANDOFF_SLICE_1062))
 	@$(MAKE) --no-print-directory -j 3 handoff-results
 	python3 scripts/handoff_package.py power $(handoff_folders)
 	python3 scripts/handoff_package.py clock $(handoff_folders)
@@ -275,14 +284,17 @@ handoff: final views $(HANDOFF_SLICE_BUILD)/final.gds $(HANDOFF_SLICE_BUILD)/vie
 handoff-results: $(handoff_results)
 
 # Workload power split by lane and top, and by cells, clock and macros, at
-# TT on the sign-off runs' extraction. Each run takes about two minutes.
-$(HANDOFF_WORK)/power/%.txt: FORCE
+# TT on the sign-off runs' extraction, at each grade's clock and activity.
+# Each run takes about two minutes.
+$(HANDOFF_WORK)/power_%.txt: FORCE
 	@mkdir -p $(@D)
-	@export HANDOFF_RUN=$* HANDOFF_ACTIVITY=$(HANDOFF_OWN)/power/$*.saif HANDOFF_RESULT=$@ \
+	@grade=$(word 1,$(subst /, ,$*)); run=$(word 2,$(subst /, ,$*)); \
+	export FDEQ_GRADE=$$grade HANDOFF_RUN=$$run HANDOFF_RESULT=$@ \
+	  HANDOFF_ACTIVITY=$$([ $$grade = 1062 ] && echo $(HANDOFF_OWN_1062) || echo $(HANDOFF_OWN))/power/$$run.saif \
 	  HANDOFF_SCOPE=power_tb/bench/dut HANDOFF_LANE_NETLIST=$(HANDOFF)/fdeq_lane.v HANDOFF_SLICE_NETLIST=$(HANDOFF)/fdeq_slice.v \
 	  HANDOFF_LANE_SPEF=$(HANDOFF)/fdeq_lane_tt.spef HANDOFF_SLICE_SPEF=$(HANDOFF)/fdeq_slice_tt.spef; \
-	$(call own_power_tcl,scripts/handoff_power.tcl) > $(@D)/$*.log 2>&1 || { rm -f $@; tail -n 3 $(@D)/$*.log; exit 1; }
-	@tail -n 1 $(@D)/$*.log
+	$(call own_power_tcl,scripts/handoff_power.tcl) > $(@:.txt=.log) 2>&1 || { rm -f $@; tail -n 3 $(@:.txt=.log); exit 1; }
+	@tail -n 1 $(@:.txt=.log)
 
 # Insertion to the top's port registers, with the lanes by their views.
 $(HANDOFF_WORK)/clock/%.txt: FORCE

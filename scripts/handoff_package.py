@@ -17,6 +17,9 @@ LEVELS = ("fdeq_lane", "fdeq_slice")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift", "bist")
 RUNS = ("workload", "quarter", "idle")
+
+# speed grades by core clock in MHz, with their periods in ns
+GRADES = {"1250": 0.8, "1062": 0.941}
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 
 # the specification's ratios of standard-cell power to full load
@@ -53,14 +56,19 @@ def commit_text():
 # =============================================================================
 # Views
 # =============================================================================
-# The lane comes from the build folder, the top from its own folder, which
-# is the ECO's in a release after 1.0.
+# The lane comes from the build folder, the top from its own folder.
 def folders(args):
     return {"fdeq_lane": args.build / "fdeq_lane", "fdeq_slice": args.slice_build}
 
 
-def sign_off_runs(args):
+def sign_off_runs(args, grade="1250"):
+    if grade == "1062":
+        return {"fdeq_lane": args.lane_run_1062, "fdeq_slice": args.slice_run_1062}
     return {"fdeq_lane": args.lane_run, "fdeq_slice": args.slice_run}
+
+
+def activity(args, grade):
+    return args.own_1062 if grade == "1062" else args.own
 
 
 def configuration(run):
@@ -92,11 +100,13 @@ def views(args):
         for corner in CORNERS:
             found.append((f"{level}_{corner.lower()}.spef", runs[level] / "parasitics" / f"{corner}.spef",
                           f"signoff run {config} (parasitics)", runs[level]))
-        for mode in MODES:
-            for corner in CORNERS:
-                found.append((f"{level}_{mode}_{corner.lower()}.sdc",
-                              runs[level] / "timing" / mode / corner / "effective.sdc",
-                              f"signoff run {config} (timing), SIGNOFF_MODE={mode}", runs[level]))
+        for grade in GRADES:
+            run = sign_off_runs(args, grade)[level]
+            for mode in MODES:
+                for corner in CORNERS:
+                    found.append((f"{level}_{grade}_{mode}_{corner.lower()}.sdc",
+                                  run / "timing" / mode / corner / "effective.sdc",
+                                  f"signoff run {configuration(run)} (timing), SIGNOFF_MODE={mode}", run))
     return found
 
 
@@ -134,10 +144,10 @@ def collect(args):
     if args.out.exists():
         shutil.rmtree(args.out)
 
-    runs = sign_off_runs(args)
     builds = folders(args)
-    for level in LEVELS:
-        check_run(runs[level], level, builds[level] / "final.def")
+    for grade in GRADES:
+        for level in LEVELS:
+            check_run(sign_off_runs(args, grade)[level], level, builds[level] / "final.def")
     check_activity(args.own, builds)
 
     missing = [str(source) for _, source, _, _ in views(args) if not source.exists() or source.stat().st_size == 0]
@@ -149,7 +159,8 @@ def collect(args):
         target = args.out / name
         if name.endswith(".sdc"):
             mode, corner = source.parent.parent.name, source.parent.name
-            header = (f"# {name}: the constraints that sign-off read in mode {mode} at {corner},\n"
+            header = (f"# {name}: the constraints that sign-off read in mode {mode} at {corner}\n"
+                      f"# for the {name.split('_')[2]} MHz grade,\n"
                       f"# written by it as {source}. Port delays count from the\n"
                       f"# reference pin, whose clock arrival is nearest the mean at this corner.\n")
             target.write_text(header + source.read_text())
@@ -162,7 +173,8 @@ def collect(args):
     for level in LEVELS:
         copy = args.work / "def" / f"{level}.def"
         shutil.copyfile(builds[level] / "final.def", copy)
-        check_run(runs[level], level, copy, builds[level] / "final.def")
+        for grade in GRADES:
+            check_run(sign_off_runs(args, grade)[level], level, copy, builds[level] / "final.def")
         if sha256(args.out / f"{level}.v") != sha256(args.own / "netlists" / f"{level}.v"):
             fail(f"{builds[level] / 'final.v'} changed while it was copied")
     print(f"handoff: {len(views(args))} views copied to {args.out}")
@@ -208,31 +220,36 @@ def rows(parts):
 
 
 def power(args):
-    results = {run: read_power(args.work / "power" / f"{run}.txt") for run in RUNS}
-    windows = {run: window(args.own / "power" / f"{run}_rtl.log") for run in RUNS}
-    tables = {run: rows(results[run]) for run in RUNS}
+    results = {(grade, run): read_power(args.work / f"power_{grade}" / f"{run}.txt") for grade in GRADES for run in RUNS}
+    windows = {(grade, run): window(activity(args, grade) / "power" / f"{run}_rtl.log") for grade in GRADES for run in RUNS}
+    tables = {key: rows(value) for key, value in results.items()}
 
     lines = ["# workload power at TT, mW: standard cells with the clock tree and gates, the clock part of that,",
-             "# and the macros by their Liberty power",
-             f"# activity {args.own}/power, parasitics {args.slice_run}/parasitics and {args.lane_run}/parasitics", ""]
-    for run in RUNS:
-        start, end = windows[run]
-        lines.append(f"test={run}, window {start:.1f} to {end:.1f} ns ({(end - start) / 0.941:.0f} cycles)")
-        lines.append(f"  {'part':<11} {'cells_mw':>9} {'clock_mw':>9} {'macro_mw':>9}")
-        for part, cells, clock, macro in tables[run]:
-            lines.append(f"  {part:<11} {cells:9.3f} {clock:9.3f} {macro:9.3f}")
-        lines.append("")
-
-    full = tables["workload"][-1][1]
+             "# and the macros by their Liberty power, at each grade's clock and activity",
+             f"# activity {args.own}/power and {args.own_1062}/power, parasitics {args.slice_run}/parasitics "
+             f"and {args.lane_run}/parasitics", ""]
     failed = False
-    for run, limit in RATIO_LIMITS.items():
-        value = tables[run][-1][1]
-        ratio = 100.0 * value / full
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        failed |= ratio > limit
-        lines.append(f"ratio {run:<8} {ratio:5.1f}% of full load ({value:.3f} of {full:.3f} mW), limit {limit:.0f}%, {verdict}")
-    spec = 4 * SPEC_MACRO_MW["lane"] + SPEC_MACRO_MW["top"]
-    lines.append(f"macros at full load {tables['workload'][-1][3]:.3f} mW by Liberty, {spec:.1f} mW by the specification's count")
+    for grade, period in GRADES.items():
+        for run in RUNS:
+            start, end = windows[grade, run]
+            lines.append(f"grade {grade}, test={run}, window {start:.1f} to {end:.1f} ns ({(end - start) / period:.0f} cycles)")
+            lines.append(f"  {'part':<11} {'cells_mw':>9} {'clock_mw':>9} {'macro_mw':>9}")
+            for part, cells, clock, macro in tables[grade, run]:
+                lines.append(f"  {part:<11} {cells:9.3f} {clock:9.3f} {macro:9.3f}")
+            lines.append("")
+
+        full = tables[grade, "workload"][-1][1]
+        for run, limit in RATIO_LIMITS.items():
+            value = tables[grade, run][-1][1]
+            ratio = 100.0 * value / full
+            verdict = "PASS" if ratio <= limit else "FAIL"
+            failed |= ratio > limit
+            lines.append(f"grade {grade} ratio {run:<8} {ratio:5.1f}% of full load ({value:.3f} of {full:.3f} mW), "
+                         f"limit {limit:.0f}%, {verdict}")
+        spec = 4 * SPEC_MACRO_MW["lane"] + SPEC_MACRO_MW["top"]
+        lines.append(f"grade {grade} macros at full load {tables[grade, 'workload'][-1][3]:.3f} mW by Liberty, "
+                     f"{spec:.1f} mW by the specification's count")
+        lines.append("")
 
     (args.out / "power.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -252,21 +269,23 @@ def rst_table(header, body):
 
 def power_rst(tables, windows, args):
     body = []
-    for run in RUNS:
-        for part, total, clock, macro in tables[run]:
-            body.append([part, f"test={run}", f"{total:.2f}", f"{clock:.2f}", f"{macro:.2f}"])
-    parts = rst_table(["Part", "Workload", "Cells mW", "Clock mW", "Macros mW"], body)
+    for grade in GRADES:
+        for run in RUNS:
+            for part, total, clock, macro in tables[grade, run]:
+                body.append([grade, part, f"test={run}", f"{total:.2f}", f"{clock:.2f}", f"{macro:.2f}"])
+    parts = rst_table(["Grade", "Part", "Workload", "Cells mW", "Clock mW", "Macros mW"], body)
 
-    full = tables["workload"][-1][1]
     ratios = []
-    for run in RUNS:
-        start, end = windows[run]
-        value = tables[run][-1][1]
-        limit = f"{RATIO_LIMITS[run]:.0f}" if run in RATIO_LIMITS else "-"
-        ratios.append([f"test={run}", f"{start:.1f} to {end:.1f}", f"{(end - start) / 0.941:.0f}", f"{value:.2f}",
-                       f"{100.0 * value / full:.1f}", limit])
+    for grade, period in GRADES.items():
+        full = tables[grade, "workload"][-1][1]
+        for run in RUNS:
+            start, end = windows[grade, run]
+            value = tables[grade, run][-1][1]
+            limit = f"{RATIO_LIMITS[run]:.0f}" if run in RATIO_LIMITS else "-"
+            ratios.append([grade, f"test={run}", f"{start:.1f} to {end:.1f}", f"{(end - start) / period:.0f}",
+                           f"{value:.2f}", f"{100.0 * value / full:.1f}", limit])
     return (parts + "\n\nThe runs' windows and the slice's standard cells against full load are\nlisted below.\n\n" +
-            rst_table(["Workload", "Window ns", "Cycles", "Cells mW", "Of full load %", "Limit %"], ratios) + "\n")
+            rst_table(["Grade", "Workload", "Window ns", "Cycles", "Cells mW", "Of full load %", "Limit %"], ratios) + "\n")
 
 
 # =============================================================================
@@ -312,8 +331,9 @@ def doc(args):
     target = Path("doc/integration.rst")
     text = target.read_text()
     named = f"run {args.name}, from " if args.name else ""
-    source = (f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} and activity {args.own}, "
-              f"release {args.release}.")
+    source = (f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} (1.25 GHz) and "
+              f"{args.lane_run_1062} and {args.slice_run_1062} (1.0625 GHz), activity {args.own} and "
+              f"{args.own_1062}, release {args.release}.")
     for name in ("pins", "clock", "power", "ir"):
         snippet = args.work / "doc" / f"{name}.rst"
         if not snippet.exists():
@@ -337,8 +357,9 @@ def manifest(args):
     reports = {level: json.loads((runs[level] / "report.json").read_text()) for level in LEVELS}
     entries = [(name, source, command, run) for name, source, command, run in views(args)]
     derived = [
-        ("power.txt", "scripts/handoff_power.tcl on three workloads",
-         "make handoff", f"activity {args.own}/power (own checks on the final netlists), parasitics of both sign-off runs"),
+        ("power.txt", "scripts/handoff_power.tcl on three workloads at both grades",
+         "make handoff", f"activity {args.own}/power (own checks on the final netlists) and {args.own_1062}/power, "
+                         "parasitics of the 1.25 GHz sign-off runs"),
         ("ir_summary.txt", "scripts/handoff_ir.py", "make handoff", f"ir/ of {args.lane_run} and {args.slice_run}"),
         ("clock.txt", "scripts/handoff_clock.tcl at SS and FF", "make handoff", f"parasitics of {args.slice_run}"),
     ]
@@ -356,7 +377,11 @@ def manifest(args):
              f"top         {folders(args)['fdeq_slice']}",
              f"lane run    {args.lane_run} ({configuration(args.lane_run)}), verdict {reports['fdeq_lane']['verdict']}",
              f"top run     {args.slice_run} ({configuration(args.slice_run)}), verdict {reports['fdeq_slice']['verdict']}",
-             f"activity    {args.own}/power", ""]
+             f"lane run    {args.lane_run_1062} ({configuration(args.lane_run_1062)}), verdict "
+             f"{json.loads((args.lane_run_1062 / 'report.json').read_text())['verdict']}",
+             f"top run     {args.slice_run_1062} ({configuration(args.slice_run_1062)}), verdict "
+             f"{json.loads((args.slice_run_1062 / 'report.json').read_text())['verdict']}",
+             f"activity    {args.own}/power (1.25 GHz), {args.own_1062}/power (1.0625 GHz)", ""]
     for name, source, command, run in entries:
         target = args.out / name
         if not target.exists():
@@ -392,6 +417,9 @@ def main():
     parser.add_argument("--lane-run", type=Path, required=True)
     parser.add_argument("--slice-run", type=Path, required=True)
     parser.add_argument("--own", type=Path, required=True)
+    parser.add_argument("--lane-run-1062", type=Path, required=True)
+    parser.add_argument("--slice-run-1062", type=Path, required=True)
+    parser.add_argument("--own-1062", type=Path, required=True)
     parser.add_argument("--name", default="")
     args = parser.parse_args()
     {"collect": collect, "power": power, "clock": clock, "manifest": manifest, "doc": doc}[args.step](args)

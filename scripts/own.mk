@@ -21,11 +21,14 @@ SPEF_ROOT ?= build/signoff
 endif
 own_spef = $(if $(SPEF_ROOT),$(SPEF_ROOT)/$(1)/parasitics/$(2).spef)
 
-# The sign-off runs whose parasitics stand for each level, and the core
-# clock of the simulations, both of the 1.25 GHz grade.
-OWN_SLICE_RUN ?= fdeq_slice_1250
-OWN_LANE_RUN  ?= fdeq_lane_1250
-OWN_PERIOD_NS ?= 0.8
+# The grade whose core clock the simulations, power and flat timing use,
+# and the sign-off runs whose parasitics stand for each level.
+OWN_GRADE       ?= 1250
+own_period_1250 := 0.8
+own_period_1062 := 0.941
+OWN_PERIOD_NS   := $(own_period_$(OWN_GRADE))
+OWN_SLICE_RUN   ?= fdeq_slice_1250
+OWN_LANE_RUN    ?= fdeq_lane_1250
 
 own_netlist_fdeq_lane  = $(LANE_NETLIST)
 own_netlist_fdeq_slice = $(SLICE_NETLIST)
@@ -152,7 +155,7 @@ $(OWN)/power/%.saif: $(RTL) $(OWN_BENCH) $(OWN_MODELS) $(LANE_NETLIST) $(SLICE_N
 	@$(call own_unescape,$(@D)/$*_raw.saif,$@) && rm $(@D)/$*_raw.saif
 
 $(OWN)/power/%_power.txt: $(OWN)/power/%.saif scripts/cell_power.tcl
-	@export OWN_RUN=$* OWN_ACTIVITY=$< OWN_RESULT=$@ OWN_SCOPE=power_tb/bench/dut \
+	@export FDEQ_GRADE=$(OWN_GRADE) OWN_RUN=$* OWN_ACTIVITY=$< OWN_RESULT=$@ OWN_SCOPE=power_tb/bench/dut \
 	  OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
 	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),TT) OWN_LANE_SPEF=$(call own_spef,$(OWN_LANE_RUN),TT); \
 	$(call own_run,$(call own_power_tcl,scripts/cell_power.tcl),$(@D)/$*_power.log,power)
@@ -171,7 +174,7 @@ OWN_TIMING := $(foreach corner,SS FF,$(foreach mode,func bist shift,$(mode)-$(co
 own-flat-timing: $(addprefix own-flat-timing-,$(OWN_TIMING))
 
 own-flat-timing-%:
-	@export OWN_MODE=$(word 1,$(subst -, ,$*)) OWN_CORNER=$(word 2,$(subst -, ,$*)) OWN_STAGE=$(OWN_STAGE) \
+	@export FDEQ_GRADE=$(OWN_GRADE) OWN_MODE=$(word 1,$(subst -, ,$*)) OWN_CORNER=$(word 2,$(subst -, ,$*)) OWN_STAGE=$(OWN_STAGE) \
 	  OWN_REPORTS=$(OWN)/timing OWN_LANE_NETLIST=$(LANE_NETLIST) OWN_SLICE_NETLIST=$(SLICE_NETLIST) \
 	  OWN_SLICE_SPEF=$(call own_spef,$(OWN_SLICE_RUN),$(word 2,$(subst -, ,$*))) \
 	  OWN_LANE_SPEF=$(call own_spef,$(OWN_LANE_RUN),$(word 2,$(subst -, ,$*))); \
