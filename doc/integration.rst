@@ -13,16 +13,21 @@ Simpsonite-FDEQ integration datasheet
 in ASAP7. It holds four placements of the hardened partition ``fdeq_lane``
 (70 x 145 um each) along its north edge and four training-store register
 files in the band below them. The lanes hold the other 16 SRAMs. The slice
-takes clk_core at 941 ps and clk_ctl at 10 ns. Its ports and registers are
-given in doc/interface.rst and its behaviour in doc/specification.rst.
+takes clk_core at 800 ps (1.25 GHz) and clk_ctl at 10 ns, and the same
+layout is also signed off at 941 ps (1.0625 GHz), the grade of release 1.x.
+Its ports and registers are given in doc/interface.rst and its behaviour in
+doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-1.1 below in build/handoff/, together with build/handoff/MANIFEST, which gives each
-file's source, command, commit, run and checksum. The target fails when an
-input is missing, when a sign-off run judged another layout than the one
-built, or when the activity came from another netlist. The folders of the
-sign-off runs and of the activity are the make variables
-``HANDOFF_LANE_RUN``, ``HANDOFF_SLICE_RUN`` and ``HANDOFF_OWN``.
+2.0 below in build/handoff/, together with build/handoff/MANIFEST, which
+gives each file's source, command, commit, run and checksum. The target
+fails when an input is missing, when a sign-off run of either grade judged
+another layout than the one built, or when the activity came from another
+netlist. It simulates the three workloads again at 941 ps for the power of
+that grade. The folders of the sign-off runs and of the activity are the
+make variables ``HANDOFF_LANE_RUN``, ``HANDOFF_SLICE_RUN`` and
+``HANDOFF_OWN`` for 1.25 GHz, and ``HANDOFF_LANE_1062``,
+``HANDOFF_SLICE_1062`` and ``HANDOFF_OWN_1062`` for 1.0625 GHz.
 
 ==================================  ===========================================================
 File                                Content
@@ -33,8 +38,9 @@ fdeq_slice.lef, fdeq_lane.lef       abstracts
 fdeq_{slice,lane}_{ss,tt,ff}.lib    timing views, each corner written in a session of its own
 fdeq_slice.v, fdeq_lane.v           final netlists, the lanes as instances of fdeq_lane
 fdeq_{slice,lane}_{ss,tt,ff}.spef   sign-off's extraction of each level
-fdeq_{slice,lane}_MODE_CORNER.sdc   constraints as sign-off read them, for func, shift and bist
-power.txt                           workload power by lane and top at TT
+fdeq_*_GRADE_MODE_CORNER.sdc        constraints as sign-off read them, for func, shift and bist,
+                                    at each grade (GRADE 1250 or 1062)
+power.txt                           workload power by lane and top at TT, at both grades
 clock.txt                           clock arrival at the registers and port registers, SS and FF
 ir_summary.txt                      static drop of each level and rail, and their sum
 ir_LEVEL_RAIL.csv, .png             voltage at every supply pin, and its picture
@@ -184,7 +190,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-eco-1, from the final DEF of both levels.
+Source: run handoff-2, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -200,26 +206,41 @@ offset.
 ------------
 
 Both levels count their port budgets from the mean clock arrival at their
-own registers. Outside the slice, the frequency-domain ports have 612 ps of
-input and output delay, 65% of the 941 ps period, and a minimum delay of
-0 ps. The scan and BIST ports on clk_core have half the period. The
-arrival of clk_core at the top's registers, and at the registers that take
-or drive a port, is listed below for the slow and fast corners.
+own registers. Outside the slice, the frequency-domain ports have 65% of the
+period as input and output delay, and a minimum delay of 0 ps. The BIST
+ports and scan_en on clk_core have half the period. The scan ports carry
+data only in shift, so they are timed only there and keep their hold checks
+in the other modes (doc/interface.rst, section 5). The budgets of each grade
+are listed below.
+
+=================================  ==============  ==============
+Budget outside the slice           1.25 GHz        1.0625 GHz
+=================================  ==============  ==============
+clk_core period                    800 ps          941 ps
+frequency-domain ports             520 ps          612 ps
+bist_done, bist_fail, scan_en      400 ps          470.5 ps
+control ports (clk_ctl, 10 ns)     4.5 ns          4.5 ns
+=================================  ==============  ==============
+
+The arrival of clk_core at the top's registers, and at the registers that
+take or drive a port, is listed below for the slow and fast corners. The
+tree is the same at both grades.
 
 .. generated clock by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       423.9    375             411.6    407.7   429.6   21.9       -16.2 / +5.7
-clk_core  FF      3436       255.4    375             250.1    247.8   260.4   12.6       -7.6 / +5.0
-clk_ctl   SS      89         145.7    79              145.6    143.6   147.2   3.5        -2.1 / +1.5
-clk_ctl   FF      89         83.4     79              83.0     82.0    86.3    4.2        -1.4 / +2.9
+clk_core  SS      3436       357.5    375             352.7    349.7   358.2   8.5        -7.8 / +0.7
+clk_core  FF      3436       233.1    375             234.8    229.6   239.8   10.2       -3.5 / +6.7
+clk_ctl   SS      89         163.6    79              163.3    162.3   166.4   4.1        -1.3 / +2.8
+clk_ctl   FF      89         99.8     79              99.2     98.5    105.2   6.6        -1.3 / +5.4
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
-release 1.1 (ECO 1, hdr_err_info).
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
+build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
+build/own_1062, release 2.0.
 
 .. end of generated clock
 
@@ -227,11 +248,11 @@ The chip's tree must therefore deliver clk_core to the slice's pin ahead of
 the transform partition's registers by the slice's mean insertion at each
 corner, which is the first mean column of the table. Any error in that
 alignment is skew outside the slice and must be counted by the chip: at SS
-inside the 612 ps of each path, and at FF against the minimum delay of 0 ps,
-which means data from the transform partition must not change before the
-slice's mean arrival. The spread of the port registers around the mean is
-inside the slice's own sign-off. The lanes' clock pins are driven by the
-top's tree and need nothing from the chip.
+inside the 520 ps (612 ps) of each path, and at FF against the minimum delay
+of 0 ps, which means data from the transform partition must not change
+before the slice's mean arrival. The spread of the port registers around the
+mean is inside the slice's own sign-off. The lanes' clock pins are driven by
+the top's tree and need nothing from the chip.
 
 3.2 clk_ctl
 -----------
@@ -287,9 +308,9 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 1.1
-(own checks run own-eco-2). Release 1.0 had chains 16 and 17 of 1,137 and
-1,138 flip-flops, with the opposite polarities.
+that the scan shift simulation found on the final netlists of release 2.0
+(own checks run own-5). Release 1.1 had chains 16 to 18 of 1,142, 1,153
+and 1,137 flip-flops.
 
 ========  ================  ========  ======  ==========
 Chains    Level             Clock     Length  Polarity
@@ -298,9 +319,7 @@ Chains    Level             Clock     Length  Polarity
 4 to 7    lane 1            clk_core  675     inverting
 8 to 11   lane 2            clk_core  675     inverting
 12 to 15  lane 3            clk_core  675     inverting
-16        top               clk_core  1,142   true
-17        top               clk_core  1,153   inverting
-18        top               clk_core  1,137   inverting
+16 to 18  top               clk_core  1,144   true
 19        top               clk_ctl   89      inverting
 ========  ================  ========  ======  ==========
 
@@ -365,55 +384,80 @@ return zero.
 
 Power is computed at TT on three testbench workloads: full load
 (test=workload), one slot in four (test=quarter) and idle clocks
-(test=idle). The activity comes from simulations of the final netlists over
-each run's steady window, and the parasitics are sign-off's extraction of
-each level. Standard cells include the clock tree and clock gates, of which
+(test=idle), at each grade. The activity comes from simulations of the final
+netlists over each run's steady window at the grade's clock, and the
+parasitics are sign-off's extraction of each level. Standard cells include the clock tree and clock gates, of which
 the clock part is also given on its own. Macros are counted by their
 Liberty power. Every figure rests on the SRAMs' typical-only views and is an
 estimate. The figures in mW are listed below.
 
 .. generated power by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
-==========  =============  ========  ========  =========
-Part        Workload       Cells mW  Clock mW  Macros mW
-==========  =============  ========  ========  =========
-u_lane0     test=workload  4.10      1.30      13.88
-u_lane1     test=workload  4.11      1.30      13.88
-u_lane2     test=workload  4.12      1.30      13.88
-u_lane3     test=workload  4.13      1.30      13.88
-all lanes   test=workload  16.46     5.21      55.54
-top's own   test=workload  6.67      2.48      0.97
-fdeq_slice  test=workload  23.13     7.69      56.51
-u_lane0     test=quarter   1.07      0.35      3.86
-u_lane1     test=quarter   1.07      0.35      3.86
-u_lane2     test=quarter   1.07      0.35      3.86
-u_lane3     test=quarter   1.08      0.35      3.86
-all lanes   test=quarter   4.30      1.40      15.43
-top's own   test=quarter   3.21      1.97      0.63
-fdeq_slice  test=quarter   7.51      3.38      16.06
-u_lane0     test=idle      0.07      0.03      0.52
-u_lane1     test=idle      0.07      0.03      0.52
-u_lane2     test=idle      0.07      0.03      0.52
-u_lane3     test=idle      0.07      0.03      0.52
-all lanes   test=idle      0.29      0.13      2.06
-top's own   test=idle      2.09      1.80      0.52
-fdeq_slice  test=idle      2.37      1.93      2.58
-==========  =============  ========  ========  =========
+=====  ==========  =============  ========  ========  =========
+Grade  Part        Workload       Cells mW  Clock mW  Macros mW
+=====  ==========  =============  ========  ========  =========
+1250   u_lane0     test=workload  5.14      1.65      16.24
+1250   u_lane1     test=workload  5.17      1.65      16.24
+1250   u_lane2     test=workload  5.18      1.65      16.24
+1250   u_lane3     test=workload  5.17      1.65      16.24
+1250   all lanes   test=workload  20.66     6.60      64.96
+1250   top's own   test=workload  7.89      2.58      1.05
+1250   fdeq_slice  test=workload  28.55     9.18      66.02
+1250   u_lane0     test=quarter   1.38      0.47      4.45
+1250   u_lane1     test=quarter   1.39      0.47      4.45
+1250   u_lane2     test=quarter   1.39      0.47      4.45
+1250   u_lane3     test=quarter   1.39      0.47      4.45
+1250   all lanes   test=quarter   5.54      1.88      17.79
+1250   top's own   test=quarter   3.75      2.02      0.65
+1250   fdeq_slice  test=quarter   9.30      3.90      18.44
+1250   u_lane0     test=idle      0.15      0.08      0.52
+1250   u_lane1     test=idle      0.15      0.08      0.52
+1250   u_lane2     test=idle      0.15      0.08      0.52
+1250   u_lane3     test=idle      0.15      0.08      0.52
+1250   all lanes   test=idle      0.59      0.31      2.06
+1250   top's own   test=idle      2.40      1.83      0.52
+1250   fdeq_slice  test=idle      3.00      2.14      2.58
+1062   u_lane0     test=workload  4.38      1.40      13.88
+1062   u_lane1     test=workload  4.40      1.40      13.88
+1062   u_lane2     test=workload  4.41      1.40      13.88
+1062   u_lane3     test=workload  4.40      1.40      13.88
+1062   all lanes   test=workload  17.60     5.62      55.54
+1062   top's own   test=workload  6.72      2.20      0.97
+1062   fdeq_slice  test=workload  24.32     7.82      56.51
+1062   u_lane0     test=quarter   1.18      0.40      3.86
+1062   u_lane1     test=quarter   1.19      0.40      3.86
+1062   u_lane2     test=quarter   1.19      0.40      3.86
+1062   u_lane3     test=quarter   1.19      0.40      3.86
+1062   all lanes   test=quarter   4.75      1.61      15.43
+1062   top's own   test=quarter   3.21      1.72      0.63
+1062   fdeq_slice  test=quarter   7.96      3.34      16.06
+1062   u_lane0     test=idle      0.14      0.07      0.52
+1062   u_lane1     test=idle      0.14      0.07      0.52
+1062   u_lane2     test=idle      0.14      0.07      0.52
+1062   u_lane3     test=idle      0.14      0.07      0.52
+1062   all lanes   test=idle      0.56      0.28      2.06
+1062   top's own   test=idle      2.07      1.56      0.52
+1062   fdeq_slice  test=idle      2.63      1.84      2.58
+=====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
 listed below.
 
-=============  =================  ======  ========  ==============  =======
-Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
-=============  =================  ======  ========  ==============  =======
-test=workload  9146.5 to 15168.9  6400    23.13     100.0           -
-test=quarter   6266.1 to 13794.1  8000    7.51      32.5            40
-test=idle      4247.7 to 9893.7   6000    2.37      10.3            15
-=============  =================  ======  ========  ==============  =======
+=====  =============  =================  ======  ========  ==============  =======
+Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
+=====  =============  =================  ======  ========  ==============  =======
+1250   test=workload  9144.0 to 14264.0  6400    28.55     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    9.30      32.6            40
+1250   test=idle      4171.2 to 8971.2   6000    3.00      10.5            15
+1062   test=workload  9146.5 to 15168.9  6400    24.32     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    7.96      32.7            40
+1062   test=idle      4247.7 to 9893.7   6000    2.63      10.8            15
+=====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
-release 1.1 (ECO 1, hdr_err_info).
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
+build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
+build/own_1062, release 2.0.
 
 .. end of generated power
 
@@ -435,7 +479,9 @@ larger, so the drop below is on the safe side. The specification's count is
 -----------
 
 Each rail's drop is sign-off's static analysis at the full-load workload,
-at TT, with each level's Liberty macro power. The top's analysis counts each
+at TT, with each level's Liberty macro power, at 1.25 GHz, which draws the
+more current. The 1.0625 GHz runs read 0.428% in the lane and 1.346% in the
+top. The top's analysis counts each
 lane by the power of the lane's own run. The drops of the two levels add, so
 the specification's 3% per rail at 1.25 times full load (2.4% at full
 load) is shared as 1.8% for the top and 0.6% for each lane. The figures of
@@ -443,25 +489,26 @@ each level and their sum are listed below.
 
 .. generated ir by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
-==========  ====  =======  ======  =======  =================================
+==========  ====  =======  ======  =======  ========================================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
-==========  ====  =======  ======  =======  =================================
-fdeq_lane   VDD   2.85     0.407   0.6      FILLER_520_572 (32.0, 141.8)
-fdeq_lane   VSS   1.43     0.204   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   7.14     1.021   1.8      u_lane3 (295.8, 130.2)
-fdeq_slice  VSS   9.25     1.321   1.8      u_lane3 (295.8, 129.9)
-==========  ====  =======  ======  =======  =================================
+==========  ====  =======  ======  =======  ========================================================
+fdeq_lane   VDD   3.52     0.503   0.6      clock_buffer_u_delay_ram_u_macro_wclk_rclk (32.1, 141.8)
+fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
+fdeq_slice  VDD   8.52     1.217   1.8      u_lane3 (295.8, 130.2)
+fdeq_slice  VSS   11.03    1.575   1.8      u_lane3 (295.8, 129.9)
+==========  ====  =======  ======  =======  ========================================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   7.14    2.85     1.427  2.4      1.784           3.0
-VSS   9.25    1.43     1.525  2.4      1.907           3.0
+VDD   8.52    3.52     1.720  2.4      2.150           3.0
+VSS   11.03   1.67     1.814  2.4      2.268           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-eco-1, from sign-off runs build/signoff/fdeq_lane and
-build/signoff/fdeq_slice_hdr_err_info and activity build/own_hdr_err_info,
-release 1.1 (ECO 1, hdr_err_info).
+Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
+build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
+build/own_1062, release 2.0.
 
 .. end of generated ir
 
@@ -499,34 +546,31 @@ The following limits apply to every figure above:
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - signoff/pending lists no open item.
 
-9 Changes in release 1.1
+9 Changes in release 2.0
 ========================
 
-Release 1.1 adds the read-only register HDR_ERR_INFO at control address
-0x003 (doc/interface.rst, section 3.2), which names the ONU of the first
-header error since STATUS.HDR_ERR was cleared and counts the errors. It was
-made as a functional ECO on release 1.0's routed top, and the lanes are
-release 1.0's, file for file. What the chip sees of the change is listed
-below.
+Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release
+1.1 at the chip. Its function is release 1.1's, cycle for cycle at the
+ports, HDR_ERR_INFO included, and its layout also signs off at release
+1.x's 941 ps. Both levels were synthesized and laid out again. What the chip
+sees of the change is listed below.
 
 ====================  ===========================================================================
-Item                  Release 1.1 against release 1.0
+Item                  Release 2.0 against release 1.1
 ====================  ===========================================================================
-pins and outline      unchanged: ports, pin shapes, pin order, die and core, checked by sign-off
-registers             HDR_ERR_INFO at 0x003, which read zero in release 1.0
-scan chains           chain 16 has 5 more flip-flops and chain 17 has 15 more (section 6.1),
-                      and both change polarity
-timing views          the top's Liberty and LEF are written again from the ECO's layout, and
-                      only two arcs moved by more than 2 ps in any corner: the clk_core
-                      insertion (maximum 6.6 ps later at SS) and the setup of scan_en
-                      (16.0 ps more at SS), whose enable nets took the new loads, as
-                      scripts/liberty_changes.py found (run views-eco-1)
-lane views            unchanged, release 1.0's files
-power and IR          20 flip-flops and 132 other cells more in the top, 23.13 mW of
-                      standard-cell power at full load against 23.09, IR drop unchanged
-                      (section 7)
+pins and outline      unchanged: ports, pin order, die and core of both levels, written by the
+                      same pin and floorplan scripts
+clock                 clk_core at 800 ps, or at 941 ps for the 1.0625 GHz grade; the
+                      frequency-domain ports have 520 ps (612 ps) outside, and the BIST
+                      ports and scan_en half the period (section 3.1)
+scan ports            timed only in shift; scan_out is not sampled in func or bist
+insertion and skew    clk_core's insertion at the top's registers is lower, since the trees
+                      of both levels use SLVT buffers (section 3.1 and clock.txt)
+timing views          every view is written again from the new layouts
+scan chains           new lengths from the new stitch (section 6.1)
+power and IR          power at both grades (section 7); the static drop at 1.25 GHz is the
+                      worse, and the sum stays within the 2.4% at full load
 ====================  ===========================================================================
 
-Software that reads 0x003 must treat a read of zero as no capture, which is
-also what release 1.0 returns. Test programs must use the new chain lengths
-of section 6.1.
+Test programs must use the chain lengths of section 6.1. Software sees no
+change.

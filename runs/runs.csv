@@ -76,3 +76,9 @@ grade-6,2026-12-20,1a78e16,fdeq_slice,final,15.9,0,8.3,,,,,SLVT twins of the inp
 grade-7,2026-12-20,1a78e16,fdeq_slice,final,22.3,0,3.2,,,,,scan_en and test_mode trees repaired with the ports free: sign-off electrical and clocks pass; setup +22.3 ps and hold +3.2 ps at the inputs
 grade-8,2026-12-21,1a78e16,fdeq_slice,final,13.9,0,8.5,,,,,hold trim floor 5 then 4 ps over the margin: sign-off +13.0 and +8.8 ps then +13.9 and +8.5 ps at the inputs
 grade-9,2026-12-21,9f4a12a,fdeq_slice,final,21.2,0,10.2,,,,,input hold rebuilt with SLVT buffers alone in the ECO: sign-off setup +21.2 ps and hold +10.2 ps; electrical passes
+signoff-2-lane-1250,2026-12-21,6341feb,fdeq_lane,signoff,28.8,0,9.7,,0,10150,15063,SIGNOFF PASS at 1.25 GHz with the grade's goals; IR 0.503%; power 21.52 mW; insertion 215.4 ps and skew 21.2 ps; mutants 29/30 and 18/20; figures recorded
+signoff-2-slice-1250,2026-12-21,6341feb,fdeq_slice,signoff,21.2,0,10.2,,0,68675,19131,SIGNOFF FAIL on crossings alone: scan_in taken as asynchronous into the lanes' views after its setup cut; listed as static in e5208c5 and passed alone; IR 1.575%; power 95.08 mW; figures recorded
+signoff-2-lane-1062,2026-12-21,6341feb,fdeq_lane,signoff,120.4,0,9.7,,0,10150,15063,SIGNOFF PASS at 1.0625 GHz on the 2.0 layout; IR 0.428%; power 18.38 mW; figures recorded
+signoff-2-slice-1062,2026-12-21,e5208c5,fdeq_slice,signoff,70.2,0,10.2,,0,68675,19131,SIGNOFF PASS at 1.0625 GHz on the 2.0 layout; IR 1.346%; power 81.27 mW; figures recorded
+own-5,2026-12-21,6341feb,both,own checks,25.6,0,9.7,,,,,every own check passes at 1.25 GHz: SLVT 24.0% and 24.0%; gating 100% and 92.0%; idle 10.5% and quarter 32.6% of 28.55 mW; chains 675 and 1144 and 89
+handoff-2,2026-12-21,e5208c5,both,hand-off,,,,,,,,make handoff from signoff-2 and own-5 with the 1.0625 GHz activity simulated anew: 67 files; IR sum 1.814% on VSS at 1.25 GHz; idle 10.5% and 10.8% and quarter 32.6% and 32.7% at the two grades

@@ -4,13 +4,13 @@ Simpsonite-FDEQ is one slice of the training-aided frequency-domain equalizer
 of a 100G coherent PON OLT receiver. It owns 16 of the 256 overlap-save bins,
 takes 4 bins a cycle from the transform partition, estimates each ONU's 2x2
 Jones channel from the burst's training header, inverts it, and returns 4
-equalized bins a cycle after a constant 113 cycles. It is built in ASAP7 at
-1.0625 GHz as a top level, `fdeq_slice`, that holds four placements of the
-hardened partition `fdeq_lane` and 20 SRAM macros. Release 1.1 adds the
-register HDR_ERR_INFO, which names the ONU whose header gave no retrain, by
-a functional ECO on release 1.0's routed top.
+equalized bins a cycle after a constant 113 cycles. It is built in ASAP7 as
+a top level, `fdeq_slice`, that holds four placements of the hardened
+partition `fdeq_lane` and 20 SRAM macros. Release 2.0 is its 1.25 GHz speed
+grade, a drop-in for release 1.1 at the same pins, outline and function,
+and its layout also signs off at release 1.x's 1.0625 GHz.
 
-![fdeq_slice of release 1.1 after the ECO: four lanes along the north edge, the band along the south](runs/eco_hdr_err_info_final.png)
+![fdeq_slice of release 2.0: four lanes along the north edge, the band along the south](runs/slice_final_2_0.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -19,131 +19,98 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 is commit `181af3d`. It is the ECO's top, built by the stage in
-`eco/` on release 1.0's final top, with the lanes of release 1.0. From a
-clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt release
-1.0's lane and top and the ECO, passed the release bars of the sign-off
-command at the lane, the released top and the ECO's top with nothing open
-and every figure within 2% of the record, and passed every own check on both
-top layouts, in 82 minutes (run release-3, record
-[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit
-`50b2051` (record [runs/release_1_0.rst](runs/release_1_0.rst)), and `make`
-still rebuilds its databases unchanged: the lane's netlist, DEF, GDS and LEF
-and the released top's netlist, DEF and GDS have release 1.0's checksums
-(`eco/hdr_err_info/release.sha256`, checked by `make eco-own-checks`), and
-its two sign-off configurations still pass in release-3.
-
-The ECO's top gives SIGNOFF PASS with its own configuration,
-`signoff/fdeq_slice_hdr_err_info.toml`, which includes the same locked limits
-and a [frozen] table on release 1.0's final top (run eco-4 on commit
-`eef6026`), and every own check passes on it (run own-eco-2). The lane's
-figures are those of release 1.0 (run signoff-lane-4 on commit `827e6a7`),
-since its files are unchanged. The list of open items,
+Release 2.0 is the commit that `runs/release_2_0.rst` names; until that
+record lands, the figures below come from the runs of the working tree on
+commit `6341feb` (`e5208c5` for the top at 1.0625 GHz), which has the same
+RTL, constraints and flow. `make signoff` rebuilt both levels at 800 ps and
+gave SIGNOFF PASS with all four configurations on the same layouts:
+`signoff/fdeq_lane_1250.toml` and `signoff/fdeq_slice_1250.toml` with the
+1.25 GHz limits and the grade's own goals of +15 ps setup and +5 ps hold,
+and `signoff/fdeq_lane.toml` and `signoff/fdeq_slice.toml` with release
+1.x's limits at 941 ps (runs signoff-2, record
+[runs/signoff_2_0.rst](runs/signoff_2_0.rst)). Every own check passes at
+1.25 GHz (run own-5). The list of open items,
 [signoff/pending](signoff/pending), is empty. All runs are listed in
-[runs/runs.csv](runs/runs.csv), and the ECO's record is
-[runs/eco_hdr_err_info.rst](runs/eco_hdr_err_info.rst).
+[runs/runs.csv](runs/runs.csv).
 
-Changes from release 1.0:
+Changes from release 1.1:
 
-- HDR_ERR_INFO at control address 0x003 (doc/interface.rst, section 3.2):
-  ONU of the first header error since STATUS.HDR_ERR was cleared, the error
-  count saturating at 255, and a valid bit equal to STATUS.HDR_ERR. It
-  clears with STATUS.HDR_ERR, by a write of 1 or a core reset, and memory
-  BIST clears neither, as in release 1.0's STATUS. Review findings E-23 to
-  E-29, from a reading of the change as specified, without its patch,
-  settled its corner cases.
-- The RTL and bench changes are patches in `eco/hdr_err_info/`, which make
-  applies to a copy in `build/eco_hdr_err_info/src`. The bench checks the
-  register in the runs headers, collide, reset_core, reset_ctl and
-  bist_mid, which fail on the released RTL.
-- 152 cells were added to the top (20 registers, 131 gates of the new
-  logic and the read data, a slew buffer), and none of release 1.0's cells
-  moved, changed size or was removed. No pin changed.
-- Scan chains 16 and 17 grew to 1,142 and 1,153 flip-flops, and both
-  changed polarity. The top's timing views were written again from the
-  ECO's layout.
+- clk_core runs at 800 ps. Each mode's constraints take the period and the
+  frequency-domain budget from one grade setting, `FDEQ_GRADE`: 800 and
+  520 ps for 1.25 GHz, 941 and 612 ps for 1.0625 GHz (specification,
+  section 9).
+- ECO 1 is folded into `rtl/`, and the testbench is release 1.1's, locked,
+  with its twelve runs. The ingress port registers load on every cycle
+  without a clock gate, since their enable could not meet 800 ps (review
+  finding G-30). No register stage was added, so the latency stays 113
+  cycles and the retrain window is unchanged.
+- Both levels were synthesized and laid out again at 800 ps. The trees use
+  SLVT buffers, the top's ECO stage rebuilds the hold of the
+  frequency-domain inputs with SLVT buffers and repairs the scan enable and
+  test mode trees, and both ECO stages give SLVT cells with slack back as
+  LVT (runs grade-2 to grade-9,
+  [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst)).
+- The scan ports are timed only in shift, with their hold checks kept in
+  func and bist (finding G-36).
+- Scan chains 16 to 18 now have 1,144 flip-flops each, and the lanes' 675.
 
-Closed: the register's specification and review, patches and bench cases,
-the ECO stage with its sign-off configuration and goals, the own checks on
-the ECO's top, the hand-off package of release 1.1 (`make handoff`, run
-handoff-eco-1) and CI with the ECO's bench, which passed from a clean clone
-of the release in 15.5 minutes on four CPUs shared with release-3 (run
-ci-5).
+Closed: release 1.1's paths at 800 ps by class (run grade-1,
+[runs/grade_1250_paths.rst](runs/grade_1250_paths.rst)), the plan by class
+in the specification, section 12, with its review (G-30 to G-37), closure
+of every class at both levels, the four configurations and the own checks,
+and the hand-off package at both grades (`make handoff`).
 
 Open, none of them in signoff/pending:
 
-- The top's clock skew at sign-off rose from 28.5 to 35.5 ps, because the
-  new registers hang on new stubs of existing leaves of the tree, and the
-  ECO adds no clock buffer. Setup and hold stay within 1 ps of release
-  1.0's.
-- The model leaves as unknown four outcomes that the interface now states
-  (a valid header discarded by another ONU or by a new header of its own
-  ONU, a header cut by BIST, and a second training block of one run during
-  a retrain), so the bench does not check HDR_ERR_INFO there. The same-cycle
-  order of a clear or read against a capture can't be seen at the ports.
-- From release 1.0: 74,857 cells against the 131,000 of the plan with no
-  logic added to reach a size; global route overflow of 19 gcell edges at
-  the top and 3 in the lane, which detailed routing clears; five surviving
-  mutants, argued unreachable in
-  [runs/verification_closure.rst](runs/verification_closure.rst);
-  typical-only SRAM views, so every figure that crosses a macro is an
-  estimate; no antenna rules in ASAP7 and LVS without device extraction.
+- The model leaves four outcomes of HDR_ERR_INFO unknown, as in release
+  1.1 (valid header discarded by another ONU or by a new header of its own
+  ONU, header cut by BIST, second training block of one run during a
+  retrain), and the same-cycle order of a clear or read against a capture
+  can't be seen at the ports.
+- 79,383 cells against the 131,000 of the plan, with no logic added to reach
+  a size; surviving mutants (one in each level's draw of all modules, two
+  and one in the control draws) that the bars allow; typical-only SRAM
+  views, so every figure that crosses a macro is an estimate; no antenna
+  rules in ASAP7 and LVS without device extraction.
+- The fallbacks of the specification's section 12.2 were not needed and are
+  not built.
 
 ## Targets and results
 
-The targets are those of the specification, section 11, and the die areas
-are the outline goals of the limits. Top figures come from run eco-4 of the
-ECO's top on commit `eef6026` and its own checks own-eco-2, which release-3
-gave again from a clean checkout, and lane figures
-from run signoff-lane-4 on commit `827e6a7` with own-4 (records
-[runs/eco_hdr_err_info.rst](runs/eco_hdr_err_info.rst),
-[runs/signoff_lane.rst](runs/signoff_lane.rst) and
-[runs/verification_closure.rst](runs/verification_closure.rst)). Release
-1.0's top figure stands beside each where the ECO moved it. Figures that
-cross an SRAM rest on its typical-only views and are estimates.
+The targets are those of the specification, section 11, at 1.25 GHz, and the
+die areas are the outline goals of the limits. The figures come from the
+sign-off runs signoff-2 (lane and top at each grade) and the own checks
+own-5 at 1.25 GHz, with the 1.0625 GHz sign-off figure in parentheses where
+the grade changes it. Figures that cross an SRAM rest on its typical-only
+views and are estimates.
 
-| Target | Limit | fdeq_lane | fdeq_slice 1.1 (1.0) | Run |
+| Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more | +35.7 ps | +21.1 ps (+21.6) | signoff-lane-4, eco-4 |
-| hold slack at FF, every mode | 0 ps or more | +9.5 ps | +11.2 ps (+11.2) | signoff-lane-4, eco-4 |
-| flat timing across both levels | 0 ps or more | | setup +14.8 ps at SS, hold +7.1 ps at FF (+13.8, +7.5) | own-eco-2 |
-| frequency-domain ports | 612 ps outside | | constrained, met | eco-4 |
-| control ports | 4.5 ns outside | | constrained, met | eco-4 |
-| clock insertion and skew at SS | | | 424.0 ps, skew 35.5 ps (422.8, 28.5) | eco-4 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-lane-4, eco-4 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff-lane-4, eco-4 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.407% | 1.32% | signoff-lane-4, eco-4 |
-| IR drop of both levels summed | 2.4% (3% at 1.25 times) | | 1.525% (1.907%) | handoff-eco-1 |
-| power at full load, TT | | 18.04 mW | 79.77 mW, macros by Liberty (79.7) | signoff-lane-4, eco-4 |
-| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-lane-4, eco-4 |
-| cells after synthesis | lane 56,000, top 38,000 | 14,198 | 18,334 (18,065), 75,097 with the lanes | signoff-lane-4, eco-4 |
-| SLVT share | at most 32% | 11.5% | 23.3% (23.4%) | own-4, own-eco-2 |
-| idle power, standard cells | at most 15% of full load | | 10.3% (2.37 of 23.13 mW) (10.1%) | own-eco-2 |
-| one slot in four busy | at most 40% of full load | | 32.5% (7.51 of 23.13 mW) (32.3%) | own-eco-2 |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 96.4% (97.0%) | own-4, own-eco-2 |
-| SRAM enables on idle cycles | none | | 0 on 27,040 idle cycles | own-eco-2 |
-| memory BIST on the final netlist | passes | passes | passes | signoff-lane-4, eco-4 (gatesim) |
-| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-eco-2 (floorplan) |
-| lane utilization | 54% | 53.9% placed, 55.9% final | | own-4 (floorplan), signoff-lane-4 |
-| channels between lanes | at most 12 um | | 11.94 um | own-eco-2 (floorplan) |
-| DRC and LVS | clean | clean | clean | signoff-lane-4, eco-4 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-lane-4, eco-4 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-lane-4, eco-4 |
-
-The ECO's own targets, from the [frozen] table and goals of its sign-off
-configuration and from its own checks, are listed below.
-
-| ECO target | Bound | Result | Run |
-|---|---|---|---|
-| ports, pin shapes, pin order, die and core | unchanged | unchanged | eco-4 (frozen) |
-| release 1.0 cells moved | none | 0 | eco-4 (frozen, goal cells_moved) |
-| release 1.0 cells removed | only where logic is replaced, none here | 0 | eco-4 (frozen, goal cells_removed) |
-| cells added, resized | | 152, 0 | eco-4 (frozen) |
-| nets routed again | | 223 | eco-4 (frozen) |
-| setup slack at sign-off | at most 5 ps below +21.6 ps | +21.1 ps | eco-4 (goal) |
-| hold slack at sign-off | at most 5 ps below +11.2 ps | +11.2 ps | eco-4 (goal) |
-| lane files and the ECO's start | release 1.0's checksums | equal | own-eco-2 (layout_sums) |
-| scan shift through every chain | every chain | 20 chains, top 1,142, 1,153, 1,137 and 89 | own-eco-2 |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +28.8 ps (+120.4) | +21.2 ps (+70.2) | signoff-2 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.7 ps (+9.7) | +10.2 ps (+10.2) | signoff-2 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +25.6 ps at SS, hold +9.7 ps at FF | own-5 |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | signoff-2 |
+| control ports | 4.5 ns outside | | constrained, met | signoff-2 |
+| clock insertion and skew at SS | | 215.4 ps, skew 21.2 ps | 357.6 ps, skew 17.5 ps | signoff-2 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-2 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | signoff-2 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.575% (1.346%) | signoff-2 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.814% (2.268% at 1.25 times) | handoff-2 |
+| power at full load, TT | | 21.52 mW (18.38) | 95.08 mW (81.27), macros by Liberty | signoff-2 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-2 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,063 | 19,131, 79,383 with the lanes | signoff-2 |
+| SLVT share | at most 32% | 24.0% | 24.0% | own-5 |
+| idle power, standard cells | at most 15% of full load | | 10.5% (3.00 of 28.55 mW) | own-5 |
+| one slot in four busy | at most 40% of full load | | 32.6% (9.30 of 28.55 mW) | own-5 |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 92.0% | own-5 |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | own-5 |
+| memory BIST on the final netlist | passes | passes | passes | signoff-2 (gatesim) |
+| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-5 (floorplan) |
+| lane utilization | 54% | 54.7% placed | | own-5 (floorplan) |
+| channels between lanes | at most 12 um | | 11.94 um | own-5 (floorplan) |
+| DRC and LVS | clean | clean | clean | signoff-2 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-2 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-2 |
 
 ## Building
 
@@ -155,28 +122,33 @@ output and is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, testbench and mutants at both levels, the ECO's design and bench on its patched copy, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels |
-| `make final views` | both levels of release 1.0 from RTL to GDS, with the lane's views |
-| `make eco-final` | the patched copy, its synthesis and the ECO stage on release 1.0's top, to GDS |
-| `make signoff` | every level and the ECO to GDS, then `signoff run` at the lane, the released top and the ECO's top, then the own checks on both top layouts; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make handoff` | after `make signoff`: the hand-off package of release 1.1 in `build/handoff/`, with the variables for release 1.0's package given in the Makefile |
-| `make own-checks`, `make eco-own-checks` | the project's checks of targets that the sign-off command does not measure, on the released top and on the ECO's top |
-| `make picture LEVEL=fdeq_slice STAGE=final`, `make eco-picture` | a picture of a level, and the ECO's new cells |
+| `make ci` | the test command: the lock, design, testbench and mutants at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
+| `make final views` | both levels from RTL to GDS at 800 ps, with the lane's views |
+| `make signoff` | both levels to GDS, then `signoff run` with the four configurations, each lane before its top, then the own checks at 1.25 GHz; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 2.0 in `build/handoff/`, with SDC and power at both grades |
+| `make own-checks OWN_STAGE=final` | the project's checks of targets that the sign-off command does not measure |
+| `make picture LEVEL=fdeq_slice STAGE=final` | a picture of a level |
 
 `.ci/run` installs what CI needs and calls `make ci`.
+
+Release 1.1 is rebuilt from its own commit, `181af3d`: a checkout of it
+runs `make signoff`, which builds release 1.0's lane and top and the ECO's
+top, and `make handoff` packs release 1.1. Release 1.0 is commit `50b2051`.
+The ECO patch generator `eco/cone_patch.py` stays for a later functional
+ECO on release 2.0.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with `fdeq_pkg.sv` for the shared sizes |
-| `tb/` | the self-checking testbench, its bit-exact reference model, macro models |
-| `constraints/` | SDC by level and mode |
+| `tb/` | the self-checking testbench, its bit-exact reference model, macro models (locked) |
+| `constraints/` | SDC by level and mode, and the grade setting |
 | `flow/` | the layout scripts by level and stage |
 | `tools/` | tool calls, the synthesis script and tool notes |
-| `scripts/` | the project's own checks |
-| `eco/` | ECOs on the released design: patches, the ECO's layout stage and the patch generator |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `scripts/` | the project's own checks, the path classes and the hand-off package |
+| `eco/` | the patch generator for functional ECOs |
+| `signoff/` | sign-off configurations of both grades, locked limits and the list of open items |
 | `runs/` | the table of runs and a record of each decisive run |
 | `tests/` | unit benches, the four-state check and the fault cases of the checks |
 | `doc/` | specification, interface, review and integration notes |
