@@ -307,10 +307,11 @@ below.
        since the 5% derates on about 250 ps of insertion at the fast
        corner ask 60 ps of the input path, which its hold buffers spend
        about 2.5 times over at the slow corner. SLVT clock buffers cut the
-       insertion, the ECO trims hold buffers to 2 ps above the hold margin,
-       and the hold buffers that must stay become SLVT twins.
-     - runs grade-5 and grade-6; the setup and hold of
-       signoff/fdeq_slice_1250.toml
+       insertion, and the ECO takes the inputs' hold buffers off and
+       repairs their hold again with SLVT buffers alone, 4 ps above the
+       hold margin.
+     - runs grade-5 to grade-9; the setup and hold of
+       signoff/fdeq_slice_1250.toml (+21.2 and +10.2 ps in signoff-2)
    * - G-34
      - The RTL ties the retrain window to DELAY_L, and the specification's
        section 2.5 ended it at the last coefficient write. A fallback with

@@ -623,8 +623,8 @@ Class                               Fix
 lane datapath, all four classes     synthesis at 800 ps; sizing after the tree and at global route
 inversion pipeline                  synthesis at 800 ps and sizing after the tree
 frequency-domain outputs            synthesis at 800 ps; port registers fenced beside their pins
-frequency-domain inputs             SLVT clock buffers at both levels; hold buffers trimmed to
-                                    2 ps above the hold margin; SLVT twins for those that stay
+frequency-domain inputs             SLVT clock buffers at both levels; input hold rebuilt in the
+                                    ECO with SLVT buffers alone, 4 ps above the hold margin
 port register clock-gate enables    RTL: the ingress port registers load on every cycle, ungated
 clock-gate enables elsewhere        synthesis and sizing
 control-port crossings              placement and sizing; the bound stays one core period
@@ -640,9 +640,9 @@ the mean clock arrival, and the 5% derates act on the whole insertion of the
 reference and of the port register, so an input path needs about 60 ps at FF
 (46 ps of derate and skew, 8 ps of uncertainty, 7 ps of hold time) and has
 about 180 ps at SS for it. An RVT hold buffer is about 2.5 times slower at
-SS than at FF, so hold buffers alone would take almost all of it. SLVT clock
-buffers cut the top's insertion at SS from 416 to 368 ps, and an SLVT hold
-buffer gives 3 ps less hold at FF for 10 ps more setup at SS.
+SS than at FF, so RVT hold buffers would take almost all of it. SLVT clock
+buffers cut the top's insertion at SS from 416 to 368 ps, and SLVT hold
+buffers are only 1.7 times slower at SS than at FF.
 
 The ingress port registers carry fdi_slot, fdi_type, fdi_onu and fdi_data,
 which are read only while port_valid is high, so loading them on every cycle

@@ -82,3 +82,5 @@ signoff-2-lane-1062,2026-12-21,6341feb,fdeq_lane,signoff,120.4,0,9.7,,0,10150,15
 signoff-2-slice-1062,2026-12-21,e5208c5,fdeq_slice,signoff,70.2,0,10.2,,0,68675,19131,SIGNOFF PASS at 1.0625 GHz on the 2.0 layout; IR 1.346%; power 81.27 mW; figures recorded
 own-5,2026-12-21,6341feb,both,own checks,25.6,0,9.7,,,,,every own check passes at 1.25 GHz: SLVT 24.0% and 24.0%; gating 100% and 92.0%; idle 10.5% and quarter 32.6% of 28.55 mW; chains 675 and 1144 and 89
 handoff-2,2026-12-21,e5208c5,both,hand-off,,,,,,,,make handoff from signoff-2 and own-5 with the 1.0625 GHz activity simulated anew: 67 files; IR sum 1.814% on VSS at 1.25 GHz; idle 10.5% and 10.8% and quarter 32.6% and 32.7% at the two grades
+ci-6,2026-12-21,a2c9967,both,ci,,,,,,,,.ci/run from a clean clone with an empty home on four pinned CPUs beside release-4: every step passed in 842 s; exit status not captured
+release-4,2026-12-21,a2c9967,both,signoff,21.2,0,9.7,,0,68675,79383,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations pass the release bars with the lock and record checks; every own check passes at 1.25 GHz; layouts equal signoff-2; 59 min 7 s

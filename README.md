@@ -19,17 +19,18 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.0 is the commit that `runs/release_2_0.rst` names; until that
-record lands, the figures below come from the runs of the working tree on
-commit `6341feb` (`e5208c5` for the top at 1.0625 GHz), which has the same
-RTL, constraints and flow. `make signoff` rebuilt both levels at 800 ps and
-gave SIGNOFF PASS with all four configurations on the same layouts:
+Release 2.0 is commit `a2c9967`. From a clean clone of it beside the
+locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
+800 ps and passed the release bars of the sign-off command with all four
+configurations on the same layouts, with the lock compared, nothing open and
+every figure within 2% of the record, and passed every own check at
+1.25 GHz (run release-4, record [runs/release_2_0.rst](runs/release_2_0.rst)):
 `signoff/fdeq_lane_1250.toml` and `signoff/fdeq_slice_1250.toml` with the
 1.25 GHz limits and the grade's own goals of +15 ps setup and +5 ps hold,
 and `signoff/fdeq_lane.toml` and `signoff/fdeq_slice.toml` with release
-1.x's limits at 941 ps (runs signoff-2, record
-[runs/signoff_2_0.rst](runs/signoff_2_0.rst)). Every own check passes at
-1.25 GHz (run own-5). The list of open items,
+1.x's limits at 941 ps. The clone rebuilt the layouts of runs signoff-2 and
+own-5 exactly, whose figures stand below (record
+[runs/signoff_2_0.rst](runs/signoff_2_0.rst)). The list of open items,
 [signoff/pending](signoff/pending), is empty. All runs are listed in
 [runs/runs.csv](runs/runs.csv).
 
@@ -58,7 +59,9 @@ Closed: release 1.1's paths at 800 ps by class (run grade-1,
 [runs/grade_1250_paths.rst](runs/grade_1250_paths.rst)), the plan by class
 in the specification, section 12, with its review (G-30 to G-37), closure
 of every class at both levels, the four configurations and the own checks,
-and the hand-off package at both grades (`make handoff`).
+the hand-off package at both grades (`make handoff`, run handoff-2), and CI
+at 1.25 GHz, which passed every step from a clean clone of the release in
+842 s on four CPUs shared with release-4 (run ci-6).
 
 Open, none of them in signoff/pending:
 
@@ -79,10 +82,12 @@ Open, none of them in signoff/pending:
 
 The targets are those of the specification, section 11, at 1.25 GHz, and the
 die areas are the outline goals of the limits. The figures come from the
-sign-off runs signoff-2 (lane and top at each grade) and the own checks
-own-5 at 1.25 GHz, with the 1.0625 GHz sign-off figure in parentheses where
-the grade changes it. Figures that cross an SRAM rest on its typical-only
-views and are estimates.
+sign-off runs signoff-2 (lane and top at each grade) on commit `6341feb`
+(`e5208c5` for the top at 1.0625 GHz), the own checks own-5 at 1.25 GHz
+and the hand-off run handoff-2, whose layouts release-4 rebuilt exactly from
+`a2c9967` and passed within 2% of these figures. The 1.0625 GHz sign-off
+figure stands in parentheses where the grade changes it. Figures that cross
+an SRAM rest on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
