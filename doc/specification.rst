@@ -145,7 +145,7 @@ The last coefficient write of a retrain reaches its lane's bank by cycle
 t_p + DELAY_L, which is 4 cycles before the payload of cycle t_p reads it
 (section 6). A retrain counts as in progress for the DELAY_L = 100 cycles
 after t_p, from t_p + 1 to t_p + 100, which covers the last write
-(doc/interface.rst, section 3.3).
+(doc/interface.rst, section 3.2).
 
 2.6 Trained ONUs
 ----------------

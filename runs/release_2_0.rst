@@ -53,8 +53,15 @@ netlists had the sums of the working tree (lane ``b703557b``, top
 ``e5a5c171``). Its figures therefore equal those of runs/signoff_2_0.rst
 and own-5.
 
-The same clone then ran ``make handoff`` (run handoff-3); its record follows
-in this file once it has ended.
+The same clone then ran ``make handoff`` (run handoff-3) in 10 minutes 10
+seconds, with exit 0. Its MANIFEST names release 2.0 on commit ``a2c9967``
+with no modified file, lists 67 files, and gives all four sign-off runs the
+verdict PASS. Its power and IR tables equal those of handoff-2 in the
+working tree, from which doc/integration.rst takes its tables::
+
+  grade 1250 ratio idle      10.5% of full load (2.998 of 28.549 mW), limit 15%, PASS
+  grade 1062 ratio idle      10.8% of full load (2.626 of 24.322 mW), limit 15%, PASS
+  bound    VSS   11.027   1.671   1.814      2.40       2.268    3.00
 
 3 Not checked
 =============

@@ -84,3 +84,4 @@ own-5,2026-12-21,6341feb,both,own checks,25.6,0,9.7,,,,,every own check passes a
 handoff-2,2026-12-21,e5208c5,both,hand-off,,,,,,,,make handoff from signoff-2 and own-5 with the 1.0625 GHz activity simulated anew: 67 files; IR sum 1.814% on VSS at 1.25 GHz; idle 10.5% and 10.8% and quarter 32.6% and 32.7% at the two grades
 ci-6,2026-12-21,a2c9967,both,ci,,,,,,,,.ci/run from a clean clone with an empty home on four pinned CPUs beside release-4: every step passed in 842 s; exit status not captured
 release-4,2026-12-21,a2c9967,both,signoff,21.2,0,9.7,,0,68675,79383,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations pass the release bars with the lock and record checks; every own check passes at 1.25 GHz; layouts equal signoff-2; 59 min 7 s
+handoff-3,2026-12-21,a2c9967,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 2.0 with 67 files and four PASS verdicts; tables equal those of handoff-2; 10 min 10 s
