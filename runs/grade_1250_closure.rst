@@ -66,7 +66,11 @@ carry nothing, and the lanes' far scan ports drew repairs (scan_in[3] to
 lane 0 at -19.6 ps, lane 0's scan_out[0] at -26.8 ps after the tree). Their
 setup checks are cut in those modes, the hold checks stay, and the flat
 timing check proves that every path from scan_in ends on a scan input whose
-scan enable is held at 0.
+scan enable is held at 0. On the top netlist of signoff-2 with one scan
+enable tied high (``tests/cases/flat_scan_enable_high.sed``) the check
+fails, as it must::
+
+    flat_timing func SS: FAIL, scan_in reaches u_ctl_core.cmd_wdata[5]$_DFFE_PP_/SI in func, which is not a scan input held by scan_en at 0
 
 The frequency-domain inputs are bound by hold. With port budgets counted
 from the mean arrival, the 5% derates on the reference's and the port
