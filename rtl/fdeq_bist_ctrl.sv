@@ -7,6 +7,7 @@ module fdeq_bist_ctrl
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        bist_mode,
 
   // synchronized mode
@@ -56,6 +57,25 @@ module fdeq_bist_ctrl
   logic       second_op;
   logic [7:0] address;
 
+  // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // Outside BIST the controller rests in IDLE with its strobes low and holds
+  // only its result, so the gate stops it without changing what it holds.
+  // The mode synchronizer stays on the free clock, and bist_active enters the
+  // enable without a register, so that a run starts at the same edge.
+  logic group_enable;
+  logic group_clock;
+
+  assign group_enable = bist_active || !rst_n || state != STATE_IDLE || bist_wr || bist_rd;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
   // elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
   logic is_write;
   logic pattern;
@@ -70,7 +90,7 @@ module fdeq_bist_ctrl
                                  : (element == 3'd2 || element == 3'd4);
   assign element_end = going_down ? address == 8'd0 : address == 8'd255;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || !bist_active) begin
       state      <= STATE_IDLE;
       wait_count <= '0;
@@ -125,7 +145,7 @@ module fdeq_bist_ctrl
   // ---------------------------------------------------------------------------
   // Command registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || state != STATE_RUN) begin
       bist_wr <= 1'b0;
       bist_rd <= 1'b0;
@@ -135,7 +155,7 @@ module fdeq_bist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (state == STATE_RUN) begin
       bist_addr    <= address;
       bist_pattern <= pattern;
@@ -150,14 +170,14 @@ module fdeq_bist_ctrl
   assign finish = state == STATE_DRAIN && wait_count == 3'(WAIT_CYCLES - 1);
 
   // macro 4p + i is lane p's fail bit i, and macros 16 to 19 the training store
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || (bist_active && state == STATE_IDLE))
       result <= '0;
     else if (finish)
       result <= {store_fail, lane_fail, |{store_fail, lane_fail}, 1'b1};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || !bist_active) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;

@@ -7,6 +7,7 @@ module fdeq_ctl_core
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    bist_active,
 
   // from the front end, held while front_req is high
@@ -70,11 +71,33 @@ module fdeq_ctl_core
   );
 
   // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // The registers below change only during an access, on a status event, on
+  // the front end's answer or on a training-store grant, so the gate stops
+  // them between accesses without changing what they hold. The synchronizers
+  // stay on the free clock.
+  logic busy;
+  logic primed;
+  logic group_enable;
+  logic group_clock;
+
+  assign group_enable = req_seen || answer_seen || busy || primed || ack || train_read_grant ||
+                        header_error || singular || saturated || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Reset flag
   // ---------------------------------------------------------------------------
   // Held from a core reset until the front end answers with its request low,
   // so that a reset shorter than a clk_ctl period is still seen there.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       reset_flag <= 1'b1;
     else if (answer_seen && !req_seen)
@@ -84,7 +107,6 @@ module fdeq_ctl_core
   // ---------------------------------------------------------------------------
   // Access register
   // ---------------------------------------------------------------------------
-  logic        busy;
   logic        start;
   logic        cmd_wr;
   logic [11:0] cmd_addr;
@@ -92,7 +114,7 @@ module fdeq_ctl_core
 
   assign start = req_seen && !reset_flag && !ack && !busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (start) begin
       cmd_wr    <= front_wr;
       cmd_addr  <= front_addr;
@@ -109,7 +131,6 @@ module fdeq_ctl_core
   logic is_trained_low;
   logic is_trained_high;
   logic train_wait;
-  logic primed;
   logic finish;
   logic cancel;
   logic read_issued;
@@ -130,7 +151,7 @@ module fdeq_ctl_core
   // end reset, so the access is dropped and never acknowledged.
   assign cancel     = train_wait && !req_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       busy        <= 1'b0;
       primed      <= 1'b0;
@@ -194,7 +215,7 @@ module fdeq_ctl_core
   end
 
   // an event in the cycle of its clear wins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       status <= '0;
     else
@@ -214,7 +235,7 @@ module fdeq_ctl_core
   assign hdr_err_clear = status_clear[STATUS_HDR_ERR];
   assign hdr_err_first = hdr_err_clear || !status[STATUS_HDR_ERR];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       hdr_err_onu   <= '0;
       hdr_err_count <= '0;
@@ -254,7 +275,7 @@ module fdeq_ctl_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (finish && !cmd_wr)
       rdata <= read_value;
   end

@@ -7,6 +7,7 @@ module fdeq_dist
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              bist_active,
 
   // ingress ports
@@ -89,22 +90,41 @@ module fdeq_dist
   end
 
   // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // Both stages load only while a valid bin is at the port register or in
+  // them, so the gate stops them without changing what they hold. Reset and
+  // BIST enter the enable without a register, so that a one-cycle reset still
+  // clears the valid bits.
+  logic [LANES-1:0] stage_valid;
+  logic             group_enable;
+  logic             group_clock;
+
+  assign group_enable = port_valid || |stage_valid || |lane_valid || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Distribution stage 1
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0]                stage_valid;
   logic [LANES-1:0][1:0]           stage_type;
   logic [LANES-1:0][5:0]           stage_onu;
   logic [LANES-1:0][1:0]           stage_slot;
   logic [LANES-1:0][IN_BIN_W-1:0]  stage_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       stage_valid <= '0;
     else
       stage_valid <= {LANES{port_accept}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     for (int p = 0; p < LANES; p++) begin
       if (port_accept) begin
         stage_type[p] <= port_type;
@@ -118,14 +138,14 @@ module fdeq_dist
   // ---------------------------------------------------------------------------
   // Distribution stage 2, at the lane pins
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       lane_valid <= '0;
     else
       lane_valid <= stage_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     for (int p = 0; p < LANES; p++) begin
       if (stage_valid[p]) begin
         lane_type[p] <= stage_type[p];
@@ -137,7 +157,7 @@ module fdeq_dist
   end
 
   // flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     for (int p = 0; p < LANES; p++) begin
       if (!rst_n) begin
         lane_acc[p]      <= 1'b0;

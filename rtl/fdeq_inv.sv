@@ -9,6 +9,8 @@ module fdeq_inv
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         bist_active,
   input  logic         in_valid,
   input  logic [127:0] in_est,
   input  logic [3:0]   in_bin,
@@ -52,7 +54,25 @@ module fdeq_inv
   // every register load and multiplier issue below is keyed to it.
   logic [INV_LAT:0] age;
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // Every register of the pipeline loads only while a bin is in flight, so
+  // the gate stops it between retrains without changing what it holds.
+  // Reset and BIST enter the enable without a register.
+  logic group_enable;
+  logic group_clock;
+
+  assign group_enable = in_valid || |age[INV_LAT:1] || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       age[INV_LAT:1] <= '0;
     end else begin
@@ -68,7 +88,7 @@ module fdeq_inv
   logic [127:0] est [EST_STAGES];
   logic [9:0]   tag [TAG_STAGES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[0]) begin
       est[0] <= in_est;
       tag[0] <= {in_bin, in_onu};
@@ -76,7 +96,7 @@ module fdeq_inv
   end
 
   for (genvar j = 1; j < EST_STAGES; j++) begin : g_est
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock) begin
       if (age[j*INTERVAL]) begin
         est[j] <= est[j-1];
       end
@@ -84,7 +104,7 @@ module fdeq_inv
   end
 
   for (genvar j = 1; j < TAG_STAGES; j++) begin : g_tag
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock) begin
       if (age[j*INTERVAL]) begin
         tag[j] <= tag[j-1];
       end
@@ -105,7 +125,7 @@ module fdeq_inv
     assign load[i] = |issue[i];
 
     fdeq_inv_cmul u_cmul (
-      .clk     (clk),
+      .clk     (group_clock),
       .load    (load[i]),
       .capture (capture[i]),
       .a_re    (operand[i][16:0]),
@@ -137,7 +157,7 @@ module fdeq_inv
   assign dq      = {dq_im, dq_re};
   assign dq_conj = {-dq_im, dq_re};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[3]) begin
       dq_conj_q <= dq_conj;
     end
@@ -167,7 +187,7 @@ module fdeq_inv
     .index     (index_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[5]) begin
       singular       <= singular_next;
       index          <= index_next;
@@ -176,7 +196,7 @@ module fdeq_inv
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[5+INTERVAL]) begin
       singular_late   <= singular;
       coef_shift_late <= coef_shift;
@@ -216,7 +236,7 @@ module fdeq_inv
 
   assign qn = {qn_im, qn_re};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[8]) begin
       qn_q <= qn;
     end
@@ -298,7 +318,7 @@ module fdeq_inv
     assign quotient_re = product_re[0][31:0];
     assign quotient_im = product_im[0][31:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock) begin
       if (age[10]) begin
         coef[0]         <= rounded[0];
         coef[1]         <= rounded[1];
@@ -342,7 +362,7 @@ module fdeq_inv
     assign quotient_re = product_re[1][31:0];
     assign quotient_im = product_im[1][31:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock) begin
       if (age[10]) begin
         coef[0]         <= rounded[0];
         coef[1]         <= rounded[1];
@@ -366,7 +386,7 @@ module fdeq_inv
   // ---------------------------------------------------------------------------
   logic singular_out;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (age[INV_LAT-1]) begin
       singular_out <= singular_late;
     end
@@ -385,7 +405,7 @@ module fdeq_inv
   // Bins in flight must lie on one grid of INTERVAL cycles. The sequencer
   // pulls a retrain's bins at exactly that spacing, and retrains lie
   // further apart than INV_LAT.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (rst_n && in_valid) begin
       for (int k = 1; k < INV_LAT; k++) begin
         assert (!age[k] || (k % INTERVAL) == 0)
@@ -395,7 +415,7 @@ module fdeq_inv
   end
 
   for (genvar i = 0; i < MULTS; i++) begin : g_check
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock) begin
       if (rst_n) begin
         assert ($onehot0(issue[i]))
           else $error("fdeq_inv: multiplier %0d issued twice in one cycle", i);

@@ -41,9 +41,29 @@ module fdeq_merge
   assign merge_rst_n = rst_n && reset_q;
 
   // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // Every register below loads only while a bin is at lane 0's output or in
+  // the merge, or while the ports are cleared after it, so the gate stops
+  // them without changing what they hold. The stretched reset and BIST enter
+  // the enable without a register.
+  logic first_valid;
+  logic second_valid;
+  logic group_enable;
+  logic group_clock;
+
+  assign group_enable = out_valid[0] || first_valid || second_valid || fdo_valid || !merge_rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Merge stage 1
   // ---------------------------------------------------------------------------
-  logic                            first_valid;
   logic [1:0]                      first_type;
   logic [5:0]                      first_onu;
   logic [1:0]                      first_slot;
@@ -54,13 +74,13 @@ module fdeq_merge
   logic first_clock;
 
   fdeq_clock_gate u_first_gate (
-    .clk     (clk),
+    .clk     (group_clock),
     .en      (out_valid[0]),
     .test_en (test_mode),
     .gclk    (first_clock)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!merge_rst_n)
       first_valid <= 1'b0;
     else
@@ -78,20 +98,19 @@ module fdeq_merge
   // ---------------------------------------------------------------------------
   // Merge stage 2
   // ---------------------------------------------------------------------------
-  logic                            second_valid;
   logic [1:0]                      second_type;
   logic [5:0]                      second_onu;
   logic [1:0]                      second_slot;
   logic [LANES*OUT_BIN_W-1:0]      second_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!merge_rst_n)
       second_valid <= 1'b0;
     else
       second_valid <= first_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (first_valid) begin
       second_type <= first_type;
       second_onu  <= first_onu;
@@ -107,7 +126,7 @@ module fdeq_merge
 
   assign egress_valid = second_valid && !bist_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!merge_rst_n)
       fdo_valid <= 1'b0;
     else
@@ -116,7 +135,7 @@ module fdeq_merge
 
   // Tags and data are reset and cleared after the last valid cycle, because
   // the ports must read zero whenever fdo_valid is low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!merge_rst_n) begin
       fdo_type <= '0;
       fdo_onu  <= '0;

@@ -8,6 +8,7 @@ module fdeq_retrain_bus
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              test_mode,
+  input  logic                              bist_active,
   input  logic                              retrain_start,
   input  logic [5:0]                        retrain_onu,
 
@@ -40,6 +41,27 @@ module fdeq_retrain_bus
 );
 
   // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // The registers below load only on an estimate, an inversion result, the
+  // clear of their valid bits, or retrain_start, so the gate stops them
+  // between retrains without changing what they hold. est_count is cleared
+  // only by retrain_start, which therefore enters the enable without a
+  // register, as reset and BIST do.
+  logic group_enable;
+  logic group_clock;
+
+  assign group_enable = |est_valid || inv_valid || inv_out_valid || |coef_we || singular || saturated ||
+                        retrain_start || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Estimate register
   // ---------------------------------------------------------------------------
   logic [EST_WORD_W-1:0] est_selected;
@@ -52,7 +74,7 @@ module fdeq_retrain_bus
       est_selected = est_selected | (est_data[p] & {EST_WORD_W{est_valid[p]}});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       inv_valid <= 1'b0;
     else
@@ -64,7 +86,7 @@ module fdeq_retrain_bus
   logic est_clock;
 
   fdeq_clock_gate u_est_gate (
-    .clk     (clk),
+    .clk     (group_clock),
     .en      (|est_valid),
     .test_en (test_mode),
     .gclk    (est_clock)
@@ -75,7 +97,7 @@ module fdeq_retrain_bus
   end
 
   // estimates return in bin order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (retrain_start)
       est_count <= '0;
     else if (|est_valid)
@@ -91,7 +113,7 @@ module fdeq_retrain_bus
   // ---------------------------------------------------------------------------
   // Coefficient register
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       coef_we   <= '0;
       singular  <= 1'b0;
@@ -104,7 +126,7 @@ module fdeq_retrain_bus
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (inv_out_valid) begin
       coef_addr <= {inv_out_onu, inv_out_bin[3:2]};
       coef_data <= inv_out_coef;

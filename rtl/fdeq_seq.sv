@@ -7,6 +7,7 @@ module fdeq_seq
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   bist_active,
 
   // port registers, cycle 0
@@ -59,18 +60,31 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // ONU context table
   // ---------------------------------------------------------------------------
+  // The table has a gate of its own, since only control accesses and reset
+  // change it.
   logic [ONUS-1:0][6:0] onu_context;
   logic [6:0]           port_context;
   logic                 port_trained;
+  logic                 context_enable;
+  logic                 context_clock;
 
-  always_ff @(posedge clk) begin
+  assign context_enable = ctx_write || ctx_read || !rst_n || bist_active;
+
+  fdeq_clock_gate u_context_gate (
+    .clk     (clk),
+    .en      (context_enable),
+    .test_en (test_mode),
+    .gclk    (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
     if (!rst_n)
       onu_context <= '0;
     else if (ctx_write)
       onu_context[ctx_onu] <= ctx_wdata;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clock) begin
     if (ctx_read)
       ctx_read_data <= onu_context[ctx_onu];
   end
@@ -79,9 +93,34 @@ module fdeq_seq
   assign port_trained  = trained[port_onu];
 
   // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // Block and header tracking, flags, trained flags, the retrain window,
+  // requests and the lane enables change only on an accepted bin, a control
+  // clear, reset or BIST, or while one of the registered terms below is
+  // still running down, so the gate stops them without changing what they
+  // hold. No term passes through a further register, so the gate opens for
+  // the edge after the port register, as these registers load.
+  logic       block_open;
+  logic       request_active;
+  logic [6:0] retrain_age;
+  logic [6:0] hold_count;
+  logic       group_enable;
+  logic       group_clock;
+
+  assign group_enable = port_valid || block_open || request_active || retrain_age != '0 || retrain_start ||
+                        hold_count != '0 || gate_en[0] || header_error || trained_clear || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Block tracking
   // ---------------------------------------------------------------------------
-  logic       block_open;
   logic       block_full;
   logic       block_ok;
   logic       block_in_header;
@@ -197,7 +236,7 @@ module fdeq_seq
   assign pair_broken  = (continue_x && header_open_pair) || (continue_y && !header_open_pair);
   assign trigger_now  = slot_start && trigger;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || bist_active) begin
       header_active    <= 1'b0;
       header_ok        <= 1'b0;
@@ -211,14 +250,14 @@ module fdeq_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (slot_start && start_header) begin
       header_onu <= port_onu;
       header_seq <= port_context[3:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || bist_active) begin
       block_open      <= 1'b0;
       block_full      <= 1'b0;
@@ -241,7 +280,7 @@ module fdeq_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (slot_start) begin
       block_onu  <= port_onu;
       block_next <= 2'd1;
@@ -269,7 +308,7 @@ module fdeq_seq
 
   assign equalize = port_type == TYPE_PAYLOAD && (port_trained || trigger_now);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       flag_acc      <= 1'b0;
       flag_first    <= 1'b0;
@@ -314,7 +353,7 @@ module fdeq_seq
   end
 
   // a retrain in the cycle of a clear wins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || bist_active)
       trained <= '0;
     else if (trigger_now || trained_clear)
@@ -324,9 +363,7 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Retrain window
   // ---------------------------------------------------------------------------
-  logic [6:0] retrain_age;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       retrain_age <= '0;
     else if (trigger_now)
@@ -339,7 +376,7 @@ module fdeq_seq
 
   assign retrain_busy = retrain_age != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       retrain_start <= 1'b0;
     else
@@ -359,14 +396,13 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Estimate requests, one bin every INV_II cycles in bin order
   // ---------------------------------------------------------------------------
-  logic       request_active;
   logic [1:0] request_phase;
   logic [3:0] request_bin;
   logic [3:0] next_bin;
 
   assign next_bin = request_bin + 4'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || bist_active) begin
       request_active <= 1'b0;
       request_phase  <= '0;
@@ -391,7 +427,7 @@ module fdeq_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (trigger_now)
       req_slot <= 2'd0;
     else if (request_active && request_phase == 2'(INV_II - 1))
@@ -399,7 +435,7 @@ module fdeq_seq
   end
 
   // held for the whole retrain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (trigger_now) begin
       req_onu       <= port_onu;
       req_nlog2     <= {pairs_closed[3] | pairs_closed[2], pairs_closed[3] | pairs_closed[1]};
@@ -411,9 +447,7 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Lane clock enables
   // ---------------------------------------------------------------------------
-  logic [6:0] hold_count;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       hold_count <= '0;
     else if (port_valid)
@@ -423,7 +457,7 @@ module fdeq_seq
   end
 
   // one register per lane, so that each can be placed beside its lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       gate_en <= '0;
     else
@@ -433,7 +467,7 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Status event
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       header_error <= 1'b0;
     else

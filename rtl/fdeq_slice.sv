@@ -75,6 +75,7 @@ module fdeq_slice
   fdeq_bist_ctrl u_bist (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .bist_mode    (bist_mode),
     .bist_active  (bist_active),
     .bist_wr      (bist_wr),
@@ -112,6 +113,7 @@ module fdeq_slice
   fdeq_dist u_dist (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .bist_active   (bist_active),
     .fdi_valid     (fdi_valid),
     .fdi_slot      (fdi_slot),
@@ -167,6 +169,7 @@ module fdeq_slice
   fdeq_seq u_seq (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .bist_active        (bist_active),
     .port_valid         (port_valid),
     .port_training      (port_training),
@@ -226,6 +229,7 @@ module fdeq_slice
     .clk               (clk_core),
     .test_mode         (test_mode),
     .rst_n             (core_rst_n),
+    .bist_active       (bist_active),
     .retrain_start     (retrain_start),
     .retrain_onu       (req_onu),
     .est_valid         (est_valid),
@@ -250,6 +254,8 @@ module fdeq_slice
   fdeq_inv u_inv (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .bist_active   (bist_active),
     .in_valid      (inv_valid),
     .in_est        (inv_est),
     .in_bin        (inv_bin),
@@ -331,6 +337,7 @@ module fdeq_slice
   fdeq_ctl_core u_ctl_core (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .bist_active        (bist_active),
     .front_req          (front_req),
     .front_answer       (front_answer),

@@ -63,10 +63,35 @@ module fdeq_trn_store
   // request still standing in the cycle after its grant is not granted again.
   logic grant;
 
+  // ---------------------------------------------------------------------------
+  // Group clock gate
+  // ---------------------------------------------------------------------------
+  // The registers below load only on a training read, a control access or
+  // BIST, or while their own strobes run down, so the gate stops them
+  // without changing what they hold. The macros keep their own gates on the
+  // free clock.
+  logic [LANES-1:0] write_enable;
+  logic [LANES-1:0] data_valid;
+  logic             data_control;
+  logic             data_bist;
+  logic             group_enable;
+  logic             group_clock;
+
+  assign group_enable = train_read || ctl_read || ctl_write || |read_enable || read_control || read_bist ||
+                        |write_enable || |data_valid || data_control || data_bist || ctl_read_done ||
+                        |bist_fail || !rst_n || bist_active;
+
+  fdeq_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (group_enable),
+    .test_en (test_mode),
+    .gclk    (group_clock)
+  );
+
   assign grant          = ctl_read && !train_read && !read_control && !bist_active;
   assign ctl_read_grant = read_control;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       read_enable  <= '0;
       read_control <= 1'b0;
@@ -83,7 +108,7 @@ module fdeq_trn_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (bist_active) begin
       read_addr    <= bist_addr[5:0];
       read_pattern <= bist_pattern;
@@ -99,13 +124,12 @@ module fdeq_trn_store
   // ---------------------------------------------------------------------------
   // Write port
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0] write_enable;
   logic [5:0]       write_addr;
   logic [31:0]      write_data;
   logic [1:0]       write_half;
 
   // TRAIN writes from the control port are dropped during BIST
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
@@ -118,7 +142,7 @@ module fdeq_trn_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (bist_active && bist_wr) begin
       write_addr <= bist_addr[5:0];
       write_data <= {32{bist_pattern}};
@@ -168,13 +192,10 @@ module fdeq_trn_store
   // ---------------------------------------------------------------------------
   // Read data, cycle 2
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0] data_valid;
   logic             data_pol;
-  logic             data_control;
-  logic             data_bist;
   logic             data_pattern;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n) begin
       data_valid   <= '0;
       data_control <= 1'b0;
@@ -186,7 +207,7 @@ module fdeq_trn_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (|read_enable) begin
       data_pol     <= read_pol;
       data_pattern <= read_pattern;
@@ -194,14 +215,14 @@ module fdeq_trn_store
   end
 
   // lane reference, or the control read result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     for (int p = 0; p < LANES; p++) begin
       if (data_valid[p])
         trn_data[p] <= data_pol ? macro_data[p][63:32] : macro_data[p][31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n)
       ctl_read_done <= 1'b0;
     else
@@ -213,7 +234,7 @@ module fdeq_trn_store
   // ---------------------------------------------------------------------------
   // BIST compare
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clock) begin
     if (!rst_n || !bist_active) begin
       bist_fail <= '0;
     end else if (data_bist) begin
