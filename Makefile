@@ -403,3 +403,5 @@ clean:
 FORCE:
 
 include scripts/own.mk
+include scripts/compare.mk
+include scripts/clock_trees.mk
