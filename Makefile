@@ -405,3 +405,4 @@ FORCE:
 include scripts/own.mk
 include scripts/compare.mk
 include scripts/clock_trees.mk
+include scripts/power_breakdown.mk
