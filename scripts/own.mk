@@ -39,7 +39,7 @@ OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
-OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop
+OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock compare
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -165,6 +165,7 @@ own_power_results = $(foreach run,$(OWN_RUNS),$(OWN)/power/$(run)_power.txt)
 own-power:
 	@$(MAKE) --no-print-directory -j 3 $(own_power_results)
 	@$(call own_run,tclsh scripts/power_ratio.tcl $(own_power_results),$(OWN)/power/ratio.log,power_ratio)
+	@$(call own_run,tclsh scripts/power_targets.tcl $(own_power_results),$(OWN)/power/targets.log,power_targets)
 
 # =============================================================================
 # 5 Flat timing
@@ -215,3 +216,20 @@ own-xprop:
 	@$(OWN_XPROP) $(OWN_XPROP_RTL) > $(OWN)/xprop/xprop.log 2>&1; status=$$?; tail -n 3 $(OWN)/xprop/xprop.log; \
 	  if [ $$status -eq 0 ]; then echo "xprop: PASS, see $(OWN)/xprop/xprop.log"; else echo "xprop: FAIL, status $$status"; fi; \
 	  exit $$status
+
+# =============================================================================
+# 8 Clock insertion and skew
+# =============================================================================
+# The clock tree report of each level, on the sign-off runs' extraction at
+# SS and FF, and the release's limits on the top's insertion and each
+# level's skew.
+own-clock:
+	@$(MAKE) --no-print-directory clock-trees CLOCK_TREES_OUT=$(OWN)/clock CLOCK_TREES_GRADE=$(OWN_GRADE) \
+	  CLOCK_TREES_LANE_RUN=$(SPEF_ROOT)/$(OWN_LANE_RUN) CLOCK_TREES_SLICE_RUN=$(SPEF_ROOT)/$(OWN_SLICE_RUN)
+	@$(call own_run,tclsh scripts/clock_targets.tcl $(OWN)/clock/fdeq_lane.txt $(OWN)/clock/fdeq_slice.txt,$(OWN)/clock/targets.log,clock_targets)
+
+# =============================================================================
+# 9 Ports against release 2.0
+# =============================================================================
+own-compare:
+	@$(MAKE) --no-print-directory -j 3 compare COMPARE_OUT=$(OWN)/compare
