@@ -19,7 +19,10 @@ interface specified it, without its patch, which added E-23 to E-29. The
 (specification, section 12) was read with the requirements and the
 specification before the RTL changed, which added G-33 to G-37. G-30 to G-32
 are the two path classes that release 1.1's figures showed at 800 ps and the
-budget of the 1.0625 GHz grade. Every
+budget of the 1.0625 GHz grade. Release 2.1's clock distribution and group
+gates (specification, section 13) were read against the requirements,
+release 2.0's records and RTL, which gave CK-1 to CK-5, and its written plan
+was read once more before the layout, which gave CK-6 to CK-8. Every
 finding below changed the specification or the interface, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
@@ -347,4 +350,87 @@ below.
        it would run the old grade alone.
      - minor
      - The port table gives both grades.
+     - none (document)
+   * - CK-1
+     - A distribution gate enabled by the lanes' busy drops the first two
+       slots of every burst: stage 1 loads one edge after the port
+       register, but a busy registered from port_valid, and a further
+       enable register, first open the gate two edges later. An enable
+       from fdi_valid at the pin is G-30's path with the gate further
+       upstream.
+     - major
+     - Each group's enable is high before its first loading edge, derived
+       cycle by cycle. The distribution's is port_valid, stage_valid and
+       lane_valid into the gate with no further register, and no group
+       enable comes from a pin.
+     - the locked bench; the comparison with release 2.0 (make compare),
+       whose every case fails on tests/cases/compare_dist_enable_late.sed
+   * - CK-2
+     - Registered reset and BIST terms miss a one-cycle core reset, so a
+       gated BIST controller keeps its old result where a BIST read must
+       return zero, and BIST starts a cycle late. A gate over the
+       bist_mode synchronizer never lets BIST start.
+     - major
+     - The synchronized core reset and bist_active enter every group
+       enable directly, and the reset and BIST synchronizers stay on the
+       free clock.
+     - make compare cases reset_one_cycle_bist_read (fails on
+       compare_bist_short_reset.sed) and bist_done_cycle (fails on
+       compare_bist_enable_registered.sed)
+   * - CK-3
+     - The top's trunk cannot cut the insertion much: lane 3's pin lies
+       346 um from clk_core, about 138 ps with SLVT buffers, and the lane's
+       own tree takes 215 ps.
+     - moderate
+     - No insertion target beyond release 2.0's 357.6 ps at SS, skew at
+       most 25 ps, and the lane's tree changes only for a cause shown in
+       the breakdown.
+     - the own check clock_targets on the sign-off extraction
+   * - CK-4
+     - A drop-in hides what the chip must re-align: its tree follows the
+       slice's mean insertion at SS and FF, and its test program the
+       chain lengths.
+     - moderate
+     - Pins, order, outline and function stay. The integration notes
+       republish the insertion at SS and FF and the chain lengths, and
+       say what the chip re-aligns.
+     - the hand-off's clock table and the scan shift check's chain lengths
+   * - CK-5
+     - est_count has no reset and only retrain_start clears it. Behind a
+       gate with a registered retrain term, a retrain cut by a reset at
+       about t_p + 20 leaves it near 5, and every later retrain writes each
+       W into another bin.
+     - major
+     - A register that only an event clears stays on the free clock or
+       has that event in its group's enable without a register. The
+       specification, section 13.2, names each such register.
+     - make compare case reset_mid_retrain, which fails on
+       compare_est_count_gated.sed
+   * - CK-6
+     - The enable timing assumed that a gate leads its registers by at
+       most 260 ps, but the clock script could hang a gate on the trunk's
+       root, about 30 ps from the pin, which gives a lead near 320 ps and
+       leaves lane 0's out_valid term about 7 ps at 800 ps.
+     - moderate
+     - Group gates hang only on the trunk's centre and branch nodes, and
+       the clock script stops when a gate leads its registers by more
+       than 260 ps. The specification's section 13.4 takes its figures
+       from the layout.
+     - the clock stage's gate lead lines; sign-off's setup checks of every
+       gate enable in func and bist
+   * - CK-7
+     - The enable derivation for lane-pin terms gave 77 and 218 ps where
+       its own terms give 67 and 208 ps, and est_valid from lanes 0 and 3
+       crosses up to 160 um, not 100.
+     - minor
+     - Section 13.4 is derived again with the gate's setup time and the
+       distances of the layout.
+     - none (document); the layout's enable slacks are recorded in
+       runs/clock_2_1.rst
+   * - CK-8
+     - The plan's idle clock figure of 1.83 mW did not match the sum of its
+       parts, 1.80 mW.
+     - minor
+     - Section 13.1 states that 0.03 mW of the 1.83 mW is the clock
+       cells' leakage.
      - none (document)

@@ -462,6 +462,13 @@ write gate is opened by a control write, and the read gate by a training cycle
 at the port register or a control read, so that writes land while the lanes
 are idle.
 
+In the top, each register group of the band has a gate at its root, above
+the leaf gates that synthesis infers (section 13.2). A group's enable is the
+OR of its own input and state terms, the synchronized core reset and
+bist_active, with no further register, and the reset and BIST synchronizers
+stay on the free clock. The ingress port registers and the synchronizers run
+ungated.
+
 7.6 Scan
 --------
 
@@ -494,6 +501,12 @@ the frequency-domain pins. Each training macro sits under its lane. The
 inversion pipeline and the sequencer sit in the middle of the band under
 lanes 1 and 2, where the four estimate buses meet. The control front end and
 the BIST controller sit at the south edge beside their pins.
+
+The core clock enters on the west edge near the south corner. The top's
+clock script lays a trunk from that pin along the band, 10 um below the
+lanes, to the four lane pins, with the group gates and the free registers
+on a branch of their own (section 13.3). The tree builder makes only the
+leaves under each branch.
 
 Lanes route M1 to M6 and carry their supply pins on M6. Top signals may use
 M7. M8 and M9 carry power only. Bumps at 50 um pitch over the whole block
@@ -682,3 +695,204 @@ all four together                   98    6        16       t_p + 74
 The lane multiply fallback delays bin 0's request by one cycle, so that its
 sums still settle one cycle before they are read. Every last write lies
 inside its window, which ends at t_p + L.
+
+13 Clock distribution and idle power
+====================================
+
+Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
+at the ports at both grades, and recovers the clock power that the top spends
+while the slice idles.
+
+13.1 Release 2.0's clock
+------------------------
+
+At 1.25 GHz and TT, release 2.0 takes 3.00 mW of standard-cell power in the
+idle workload, of which the top's clock buffers, wire and gates take 1.83 mW
+(0.03 mW of it their leakage) and the four lanes' trees 0.23 mW
+(runs/clock_power_2_0.rst). The lanes' root gates stop everything below
+them, but nothing above the top's 301 leaf gates ever stops. About 1.0 mW
+drives branches whose gates pass nothing in idle, 0.67 mW drives the 281
+ungated flip-flops, and 0.13 mW the lane pins.
+
+13.2 Group gates
+----------------
+
+Each register group of the band has an integrated clock gate at its root,
+and the leaf gates stay below it. Every register of a group changes only
+while one of the group's enable terms is high, so with all terms low the
+gate stops the group without changing what it holds. The enable is the OR of
+the terms below, the synchronized core reset (rst_n low) and bist_active,
+and no term passes through a further register. A one-cycle core reset
+therefore clears every gated register at the same edge as in release 2.0,
+and BIST starts at the same edge. test_mode drives every group gate's test
+enable, so every gate is open in shift.
+
+The groups, their terms and the first edge at which each group loads after
+its triggering event are listed below. Cycle numbers follow section 6, with
+the port register at cycle 0.
+
+==============  ==========================================  ==========================================  =========================
+Group           Registers                                   Enable terms besides reset and BIST         First loading edge
+==============  ==========================================  ==========================================  =========================
+distribution    stages 1 and 2, lane flags                  port_valid, stage_valid, lane_valid         end of cycle 0 (stage 1)
+merge           stages 1 and 2, egress port registers       lane 0's out_valid, first_valid,            end of cycle 10 + L
+                                                            second_valid, fdo_valid, stretched reset
+inversion       whole pipeline and its multipliers          in_valid, age 1 to INV_LAT                  edge after in_valid
+retrain bus     estimate and coefficient registers,         est_valid, inv_valid, inv_out_valid,        t_p + 2 (est_count
+                est_count                                   coef_we, singular, saturated,               cleared)
+                                                            retrain_start
+sequencer       block and header tracking, flags, trained   port_valid, block_open, request_active,     end of cycle 0
+                flags, retrain window, requests, lane       retrain_age not 0, retrain_start,
+                enables, header_error                       hold_count not 0, gate_en, header_error,
+                                                            trained_clear
+context table   ONU contexts, context read register         ctx_write, ctx_read                         access cycle
+BIST            state, strobes, address, result, done,      bist_active, state not IDLE, bist_wr,       edge after bist_active
+                fail                                        bist_rd
+training store  read and write strobes, addresses, read     train_read, ctl_read, ctl_write,            end of cycle 0
+                data, BIST compare                          read_enable, read_control, read_bist,
+                                                            write_enable, data_valid, data_control,
+                                                            data_bist, ctl_read_done, bist_fail
+control         reset flag, access register, status,        req_seen, answer_seen, busy, primed, ack,   edge after the request
+                header-error capture, read data             train_read_grant, header_error,             synchronizer
+                                                            singular, saturated
+==============  ==========================================  ==========================================  =========================
+
+Each term is high in the cycle before the edge that it must pass. The
+distribution's stage 1 loads at the end of cycle 0 from the port register,
+whose port_valid is then high, and stage 2 one edge later from stage_valid.
+The inversion's age bits cover every load of the pipeline, and the last one
+clears out_valid. The merge's first stage loads from lane 0's output
+register, whose out_valid enters the enable directly.
+
+Registers that only an event clears carry that event in their group's
+enable, with no further register: est_count (retrain_start), the trained
+flags (trained_clear), the control's reset flag (answer_seen) and
+acknowledge (ack itself, cleared when the request falls), read_issued
+(train_read_grant), the egress port registers (fdo_valid, cleared after the
+last valid cycle), the training store's BIST fail bits (bist_fail), and the
+BIST controller's done and fail bits and strobes (state, bist_wr, bist_rd,
+cleared on leaving BIST).
+
+The registers below stay on the free clock.
+
+============================================  ==============================================
+Register                                      Reason
+============================================  ==============================================
+ingress port registers (port_valid,           loaded on every cycle, their enable cannot
+port_training, port_slot, port_type,          meet the period (finding G-30)
+port_onu, port_data)
+ingress_blocked, ingress_open                 follow reset and BIST at the port register
+reset synchronizers, BIST mode synchronizer   the terms that open every gate
+control request and answer synchronizers      the control group's own terms
+merge reset stretch (reset_q)                 a term of the merge's enable
+header_error_onu                              loaded on every cycle from port_onu
+training store's read and write gates         gate the register files on the free clock
+============================================  ==============================================
+
+13.3 Trunk and leaves
+---------------------
+
+The top's clock script lays the distribution down from the floorplan. It
+finds the clk_core pin, the lane clock pins, the group gates, the training
+store's register files and the free registers by query, and computes every
+position from them. The structure is listed below.
+
+======================  ==========================  ==========================================
+Cell                    Position                    Drives
+======================  ==========================  ==========================================
+root (BUFx24)           beside the clk_core pin     west node, branch buffer
+west node (BUFx24)      between lanes 0 and 1,      lane 0 and 1 pins through their delay
+                        10 um below the lanes       chains, east node
+east node (BUFx16f)     between lanes 2 and 3       lane 2 and 3 pins
+branch buffer (BUFx16f) beside the root             free branch, west and east feeders
+free branch (BUFx16f)   centre of the free          free registers, through its delay chain
+                        registers                   and the leaves
+feeders (BUFx16f)       centre of the group gates   the group gates and the training store's
+                        west and east of the band's two gates on that side
+                        centre
+group gates             centre of their registers   their delay chains and leaves
+======================  ==========================  ==========================================
+
+The trunk runs up the west strip and east along the band. Lane 3's pin lies
+346 um from the clock pin, and lanes 2 and 3 are driven straight from the
+east node, while lanes 0 and 1 get a chain of small SLVT buffers ahead of
+their pins, sized over three rounds, so that all four pins switch together.
+The lane pins carry no other load, and the group gates, the free registers
+and the training store hang on a second buffer beside the root. The trunk's
+cells and nets are kept from later repairs, and the upper levels of the
+clock run on M6 and M7 (12 ohm/um, against 19 ohm/um on M5).
+
+The trunk's nets keep the router's default width and spacing. A
+non-default rule of twice the width was written by the router as tapered
+patches, since the kit's vias do not take wider wires, and one of twice
+the spacing still left patches near the pins. The sign-off extraction
+found the trunk's nets open in both cases (runs clock-4 and clock-5).
+
+The tree builder then makes only the leaves under each gate, the free
+branch and the training store's gates, deepest gates first, so that each
+level is balanced against the insertion below it, with a skew bound of
+12 ps, since the branches add their own offsets within the level's 25 ps.
+
+The lanes' registers are clocked at the lane pin plus the lane's own mean
+insertion, which the lane's views step writes (205.6 ps at SS with an ideal
+edge at the pin), and every top branch must meet that time. A branch whose
+registers come early gets a chain of small SLVT buffers directly behind its
+gate, where it stops with the gate in idle. A gate that its feeder would
+clock more than 230 ps ahead of its registers gets the rest of its delay
+ahead of its clock pin instead, so that its enable keeps its time. The
+script measures each branch's mean arrival, sizes each chain, and corrects
+it over two more rounds by the delay that the chain showed. The chains of
+the free branch, of the lane pins and ahead of gates run in idle.
+
+A designed trunk saves only a few ps of insertion over the stock tree, since
+the farthest lane pin is 346 um from the clock pin (finding CK-3), so its
+purpose is structure and power. The mean insertion at SS must stay at or
+below release 2.0's 357.6 ps, and skew at or below 25 ps at each level.
+
+13.4 Enable timing
+------------------
+
+A group gate is clocked ahead of its registers by the tree and chain below
+it, d_g, so an enable launched by a register of the group has less than the
+period to reach it. With a clock-to-output of about 80 ps, two levels of OR
+and a short wire (150 ps in all), the ICG's setup time of about 45 ps at SS,
+28 ps of uncertainty and d_g of at most 260 ps, the enable has about
+800 - 260 - 45 - 28 - 150 = 317 ps of slack at 800 ps and 458 ps at 941 ps.
+
+Terms from lane pins (lane 0's out_valid for the merge, est_valid for the
+retrain bus) leave the lane within 320 ps of its clock (section 9) and cross
+up to 100 um of the band, about 400 ps with the OR, which leaves about 77 ps
+at 800 ps and 218 ps at 941 ps. The layout's figures are in the run
+records, and sign-off times every gate's enable in every mode.
+
+13.5 Targets of release 2.1
+---------------------------
+
+The targets below hold at 1.25 GHz and TT on the three workloads of section
+2.4, from the final netlists, besides every target of section 11 at both
+grades.
+
+==========================================  ===========  ==================================
+Figure                                      Release 2.0  Release 2.1
+==========================================  ===========  ==================================
+slice standard cells, idle                  3.00 mW      at most 2.25 mW
+slice standard cells, one slot in four      9.30 mW      at most 8.84 mW
+slice standard cells, full load             28.55 mW     at most 28.55 mW
+top clock power, idle                       1.83 mW      stated, with what still runs
+mean clk_core insertion at SS               357.6 ps     at most 357.6 ps, FF published
+clock skew at SS, each level                21.2, 17.5   at most 25 ps
+==========================================  ===========  ==================================
+
+13.6 Verification
+-----------------
+
+The locked testbench runs unchanged. A comparison bench runs release 2.0's
+RTL beside release 2.1's on the same stimulus and compares every output on
+every clk_core and clk_ctl edge (``make compare``). Its cases reach what the
+locked runs do not: a one-cycle core reset followed by a BIST read, a core
+reset in mid-retrain followed by a full retrain, bist_done's cycle from idle
+and from traffic, a BIST abort in mid-retrain, a retrain cut by BIST, scan
+entry and exit, long idle gaps with a burst and a control access in the
+first cycle after each reset, and a seeded mix. Fault scripts in tests/cases
+remove one term from an enable, and each case is seen to fail on one of
+them.
