@@ -170,7 +170,7 @@ SLICE_LAYOUT := $(SLICE_SDC) $(FLOW_COMMON) $(FLOW_LATE) flow/fdeq_slice/setup.t
                 $(LANE)/views/fdeq_lane_ss.lib $(LANE)/views/fdeq_lane_ff.lib
 SLICE_ECO_PARASITICS ?=
 
-$(SLICE)/clock.hash: $(SLICE)/place.def $(SLICE_LAYOUT) flow/fdeq_slice/clock.tcl FORCE
+$(SLICE)/clock.hash: $(SLICE)/place.def $(SLICE_LAYOUT) flow/fdeq_slice/clock.tcl flow/fdeq_slice/trunk.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE)/clock.def: $(SLICE)/clock.hash
@@ -182,7 +182,7 @@ $(SLICE)/route.hash: $(SLICE)/clock.def $(SLICE_LAYOUT) flow/fdeq_slice/route.tc
 $(SLICE)/route.def: $(SLICE)/route.hash
 	$(call layout,flow/fdeq_slice/route.tcl,$(SLICE),route)
 
-$(SLICE)/eco.hash: $(SLICE)/route.def $(SLICE_LAYOUT) flow/fdeq_slice/eco.tcl $(SLICE_ECO_PARASITICS) FORCE
+$(SLICE)/eco.hash: $(SLICE)/route.def $(SLICE_LAYOUT) flow/fdeq_slice/eco.tcl flow/fdeq_slice/trunk.tcl $(SLICE_ECO_PARASITICS) FORCE
 	$(hash_inputs)
 
 $(SLICE)/eco.def: $(SLICE)/eco.hash
@@ -385,13 +385,17 @@ PICTURE_WIDTH_fdeq_slice := 800
 # the placement that continuous integration reaches.
 STAGE ?= place
 
+# PICTURE_CLOCK=1 draws the clock nets alone, into STAGE_clock.png.
+PICTURE_CLOCK ?= 0
+picture_name   = $(STAGE)$(if $(filter 1,$(PICTURE_CLOCK)),_clock)
+
 picture: $(BUILD)/$(LEVEL)/$(STAGE).def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$(LEVEL))" PICTURE_DEF=$< \
-	  PICTURE_PNG=$(BUILD)/$(LEVEL)/$(STAGE)_large.png PICTURE_WIDTH=$$((3 * $(PICTURE_WIDTH_$(LEVEL)))) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$(LEVEL))" PICTURE_DEF=$< PICTURE_CLOCK=$(PICTURE_CLOCK) \
+	  PICTURE_PNG=$(BUILD)/$(LEVEL)/$(picture_name)_large.png PICTURE_WIDTH=$$((3 * $(PICTURE_WIDTH_$(LEVEL)))) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1 \
 	  || $(call show_log,$(BUILD)/$(LEVEL)/picture.log)
-	convert $(BUILD)/$(LEVEL)/$(STAGE)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(STAGE).png
-	@echo "wrote $(BUILD)/$(LEVEL)/$(STAGE).png"
+	convert $(BUILD)/$(LEVEL)/$(picture_name)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(picture_name).png
+	@echo "wrote $(BUILD)/$(LEVEL)/$(picture_name).png"
 
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \

@@ -14,9 +14,14 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins without the supply grid, whose rails would cover
-# the rows at this scale.
+# the rows at this scale. PICTURE_CLOCK draws the clock nets over the macros
+# alone.
+set options {{Nets/Power false} {Nets/Ground false}}
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+  lappend options {Nets/Signal false} {Nets/Reset false} {Nets/Tie false} {Nets/Scan false} \
+    {Instances/StdCells false} {Nets/Clock true}
+}
 save_image \
-  -width          $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+  -width $::env(PICTURE_WIDTH) \
+  {*}[concat {*}[lmap option $options { list -display_option $option }]] \
   $::env(PICTURE_PNG)

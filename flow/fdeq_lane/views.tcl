@@ -20,6 +20,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 extract_routed $build/views/final_[string tolower $corner].spef
 
+# The top aligns its registers with the lane's, so it reads the lane's mean
+# register arrival from here.
+set arrivals [dict values [lindex [::clock_arrival::sinks clk_core] 1]]
+set channel  [open $build/views/fdeq_lane_[string tolower $corner]_insertion.txt w]
+puts $channel [format "%-8s %8.1f %6d" $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+close $channel
+
 write_timing_model -library_name fdeq_lane_[string tolower $corner] $build/views/fdeq_lane_[string tolower $corner].lib
 
 if {$corner eq "SS"} {

@@ -10,6 +10,8 @@ source flow/common/reports.tcl
 source flow/common/eco.tcl
 source flow/common/scan.tcl
 source flow/common/buffers.tcl
+source flow/common/clock.tcl
+source flow/fdeq_slice/trunk.tcl
 
 read_db $build/route.odb
 apply_tool_settings
@@ -227,6 +229,79 @@ proc nets_named {names} {
 }
 
 # =============================================================================
+# Branch trim
+# =============================================================================
+# The clock stage aligns the branches on estimated wires, and the routed
+# wires move each branch's mean by up to 8 ps. Each branch is brought to the
+# latest one at SS here: its chain buffers become slower twins (SLVT to LVT
+# to RVT, same footprint), and a branch early by more than a chain buffer
+# that has no chain gets one behind its gate.
+proc branch_mean {root} {
+  set times [lmap iterm [registers_behind $root] { get_property [get_pins [pin_name $iterm]] arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc chain_cells {root} {
+  set pattern "[regsub -all {[^A-Za-z0-9]+} [$root getName] _]_delay_*"
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set roots [list [$block findInst clock_free]]
+foreach inst [$block getInsts] {
+  if {[is_group_gate $inst]} {
+    lappend roots $inst
+  }
+}
+set means {}
+foreach root $roots {
+  dict set means [$root getName] [branch_mean $root]
+}
+set trim_target    [tcl::mathfunc::max {*}[dict values $means]]
+set trim_tolerance 2.0
+set trim_added     0
+foreach root $roots {
+  set mean  [dict get $means [$root getName]]
+  set cells [chain_cells $root]
+  if {[llength $cells] == 0 && $trim_target - $mean > 0.7 * $delay_buffer_step} {
+    add_delay_chain $root 1
+    incr trim_added
+    puts [format "eco: %s at %.1f ps, %.1f ps early, a chain buffer added" [$root getName] $mean [expr {$trim_target - $mean}]]
+    continue
+  }
+  set swaps 0
+  foreach cell $cells {
+    foreach slower {_L _R} {
+      set gap [expr {$trim_target - [branch_mean $root]}]
+      if {$gap < $trim_tolerance} {
+        break
+      }
+      set master [[$cell getMaster] getName]
+      if {![regexp {_(SL|L)$} $master] || ($slower eq "_L" && [string match *_L $master])} {
+        continue
+      }
+      replace_cell [$cell getName] [regsub {_(SL|L)$} $master $slower]
+      set after [expr {$trim_target - [branch_mean $root]}]
+      if {abs($after) > abs($gap)} {
+        replace_cell [$cell getName] $master
+        break
+      }
+      incr swaps
+    }
+  }
+  puts [format "eco: %s from %.1f to %.1f ps against %.1f ps, %d chain buffers slower" \
+    [$root getName] $mean [branch_mean $root] $trim_target $swaps]
+}
+
+lassign [timing_misses] setup_before hold_before limits_before
+
+# =============================================================================
 # Repair
 # =============================================================================
 # The ECO's hold buffers and the reroute after them took 9 ps of setup at
@@ -240,7 +315,7 @@ proc nets_named {names} {
 set eco_setup_margin 15
 set eco_setup_target 30
 set eco_hold_floor   [expr {$eco_hold_margin + 4}]
-if {$setup_before >= $eco_setup_target && $hold_before >= $eco_hold_margin && $limits_before == 0} {
+if {$setup_before >= $eco_setup_target && $hold_before >= $eco_hold_margin && $limits_before == 0 && $trim_added == 0} {
   puts "eco: nothing to repair"
 } else {
   set snapshot [placement_snapshot]

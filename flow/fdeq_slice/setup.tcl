@@ -34,13 +34,25 @@ set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
 # Clock tree
 # =============================================================================
 set port_buffer        BUFx6f_ASAP7_75t_L
-set clock_layers       M4-M6
+set clock_layers       M6-M7
 # A BUFx4 on the trunk to the lanes took 58 ps, and the whole tree waits for
 # the lanes, so the tree has no BUFx4. SLVT buffers cut the insertion, on
 # which the frequency-domain port paths pay the 5% derates both ways.
 set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx12f_ASAP7_75t_SL
-set clock_max_skew     25
+# Each branch's leaves are built on their own and then aligned by chains,
+# whose step is about 14 ps, so the leaves take a tighter bound than the
+# 25 ps that the whole level may spread.
+set clock_max_skew     12
+
+set group_gate_names  {*u_group_gate.u_icg *u_context_gate.u_icg}
+set trunk_buffer      BUFx24_ASAP7_75t_SL
+set branch_buffer     BUFx16f_ASAP7_75t_SL
+set trunk_offset      10.0
+set delay_buffer      BUFx2_ASAP7_75t_SL
+set delay_buffer_step 14.0
+set gate_lead_target  230.0
+set gate_lead_limit   260.0
 set macro_clock_lead   80
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_buffer_delay 20
