@@ -18,8 +18,7 @@ read_def $::env(PICTURE_DEF)
 # alone.
 set options {{Nets/Power false} {Nets/Ground false}}
 if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
-  lappend options {Nets/Signal false} {Nets/Reset false} {Nets/Tie false} {Nets/Scan false} \
-    {Instances/StdCells false} {Nets/Clock true}
+  lappend options {Nets/Signal false} {Instances/StdCells/* false} {Nets/Clock true}
 }
 save_image \
   -width $::env(PICTURE_WIDTH) \
