@@ -19,7 +19,7 @@ Its ports and registers are given in doc/interface.rst and its behaviour in
 doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-2.0 below in build/handoff/, together with build/handoff/MANIFEST, which
+2.1 below in build/handoff/, together with build/handoff/MANIFEST, which
 gives each file's source, command, commit, run and checksum. The target
 fails when an input is missing, when a sign-off run of either grade judged
 another layout than the one built, or when the activity came from another
@@ -49,13 +49,9 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-They come from run handoff-eco-1 (runs/eco_hdr_err_info.rst), which packed
-release 1.1: the whole sign-off run eco-4 of the ECO's top on commit
-``eef6026``, the lane's run signoff-lane-4 of commit ``827e6a7``, and the
-own checks of the same layouts. ``make handoff`` packs release 1.1 by
-default, and release 1.0 with ``HANDOFF_SLICE_BUILD=build/fdeq_slice
-HANDOFF_SLICE_RUN=build/signoff/fdeq_slice HANDOFF_OWN=build/own
-HANDOFF_RELEASE=1.0``.
+``make handoff`` packs release 2.1 by default. Release 2.0 is packed by
+the same target in a checkout of its commit, ``a2c9967``, and release 1.1
+in a checkout of ``181af3d``.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
 reads the functional file with bist_mode held at 1. Sign-off writes the
@@ -244,6 +240,15 @@ build/own_1062, release 2.0.
 
 .. end of generated clock
 
+In release 2.1 the clk_core pin drives one root buffer beside it, which
+feeds a trunk along the band to the four lane pins and a second buffer
+that feeds the top's gated register groups and its ungated port registers
+(doc/specification.rst, section 13.3). The pin's load is that one buffer.
+Release 2.1 moved the mean insertion from release 2.0's 357.5 ps at SS and
+233.1 ps at FF to the figures of the table above, so the chip must re-align
+its tree to them, and the chains of section 6.1 to their new lengths in its
+test program.
+
 The chip's tree must therefore deliver clk_core to the slice's pin ahead of
 the transform partition's registers by the slice's mean insertion at each
 corner, which is the first mean column of the table. Any error in that
@@ -308,9 +313,10 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 2.0
-(own checks run own-5). Release 1.1 had chains 16 to 18 of 1,142, 1,153
-and 1,137 flip-flops.
+that the scan shift simulation found on the final netlists of release 2.1
+(own checks run own-6), which equal release 2.0's, since the group gates
+added no flip-flop. Release 1.1 had chains 16 to 18 of 1,142, 1,153 and
+1,137 flip-flops.
 
 ========  ================  ========  ======  ==========
 Chains    Level             Clock     Length  Polarity
@@ -546,8 +552,31 @@ The following limits apply to every figure above:
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - signoff/pending lists no open item.
 
-9 Changes in release 2.0
+9 Changes in release 2.1
 ========================
+
+Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
+at the ports at both grades, and lowers the standard-cell power of an idle
+slice. What the chip sees of the change is listed below.
+
+====================  ===========================================================================
+Item                  Release 2.1 against release 2.0
+====================  ===========================================================================
+pins and outline      unchanged at both levels
+clock                 the same periods and budgets; the clk_core pin drives one root buffer,
+                      and the top's distribution is a trunk with gated register groups
+                      (section 3.1)
+insertion and skew    clk_core's mean insertion at the top's registers moved (section 3.1 and
+                      clock.txt); the chip re-aligns its tree to it
+timing views          the top's views are written again; the lane's are release 2.0's
+scan chains           unchanged lengths (section 6.1)
+power and IR          lower standard-cell power in idle and with one slot in four (section 7)
+====================  ===========================================================================
+
+Software and test programs see no change.
+
+10 Changes in release 2.0
+=========================
 
 Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release
 1.1 at the chip. Its function is release 1.1's, cycle for cycle at the

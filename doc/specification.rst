@@ -816,17 +816,24 @@ group gates             centre of their registers   their delay chains and leave
 The trunk runs up the west strip and east along the band. Lane 3's pin lies
 346 um from the clock pin, and lanes 2 and 3 are driven straight from the
 east node, while lanes 0 and 1 get a chain of small SLVT buffers ahead of
-their pins, sized over three rounds, so that all four pins switch together.
+their pins, which starts at one buffer, so that the west node's load stays
+as it will be, and is sized over three rounds, so that all four pins switch
+together.
 The lane pins carry no other load, and the group gates, the free registers
 and the training store hang on a second buffer beside the root. The trunk's
 cells and nets are kept from later repairs, and the upper levels of the
 clock run on M6 and M7 (12 ohm/um, against 19 ohm/um on M5).
 
-The trunk's nets keep the router's default width and spacing. A
-non-default rule of twice the width was written by the router as tapered
-patches, since the kit's vias do not take wider wires, and one of twice
-the spacing still left patches near the pins. The sign-off extraction
-found the trunk's nets open in both cases (runs clock-4 and clock-5).
+The trunk's nets keep the router's default width and spacing. The router
+cannot keep a non-default rule of twice the width, since the kit's vias do
+not take wider wires, and writes such wires at the default width as tapered
+patches. A rule of twice the spacing was routed, but the trunk's nets read
+open at sign-off in both trials, which a later run traced to the nets
+sharing their names with their drivers (runs clock-4 to clock-15). With the
+names changed, a trial of the spacing rule on M6 and M7 passed extraction
+and spread the registers by 22.1 ps at SS (run clock-18, on three threads),
+but it was not rebuilt and signed off for release 2.1, which keeps the
+default rule.
 
 The tree builder then makes only the leaves under each gate, the free
 branch and the training store's gates, deepest gates first, so that each
@@ -839,10 +846,18 @@ edge at the pin), and every top branch must meet that time. A branch whose
 registers come early gets a chain of small SLVT buffers directly behind its
 gate, where it stops with the gate in idle. A gate that its feeder would
 clock more than 230 ps ahead of its registers gets the rest of its delay
-ahead of its clock pin instead, so that its enable keeps its time. The
+ahead of its clock pin instead, so that its enable keeps its time, and a
+gate whose registers come late without a chain moves from its feeder to
+the feeder's input, one buffer earlier. The
 script measures each branch's mean arrival, sizes each chain, and corrects
 it over two more rounds by the delay that the chain showed. The chains of
 the free branch, of the lane pins and ahead of gates run in idle.
+
+The routed wires move each branch's mean by up to 8 ps, so the ECO stage
+measures every branch on the route's extraction and brings it to the latest
+branch at SS: its chain buffers become their slower twins of the same
+footprint (SLVT to LVT to RVT), and a branch early by more than one chain
+buffer that has no chain gets one behind its gate.
 
 A designed trunk saves only a few ps of insertion over the stock tree, since
 the farthest lane pin is 346 um from the clock pin (finding CK-3), so its
@@ -852,18 +867,38 @@ below release 2.0's 357.6 ps, and skew at or below 25 ps at each level.
 13.4 Enable timing
 ------------------
 
-A group gate is clocked ahead of its registers by the tree and chain below
-it, d_g, so an enable launched by a register of the group has less than the
-period to reach it. With a clock-to-output of about 80 ps, two levels of OR
-and a short wire (150 ps in all), the ICG's setup time of about 45 ps at SS,
-28 ps of uncertainty and d_g of at most 260 ps, the enable has about
-800 - 260 - 45 - 28 - 150 = 317 ps of slack at 800 ps and 458 ps at 941 ps.
+A group gate is clocked ahead of its registers by the leaves and chain
+below it, d_g, so an enable launched by a register of the group has less
+than the period to reach the gate. The clock stage reports d_g for every
+gate and stops above 260 ps, and a gate that its feeder would clock more
+than 230 ps ahead gets the rest of its delay ahead of its clock pin. The
+gate's own setup check takes about 75 ps at SS, and the uncertainty 28 ps,
+so an enable path has T - d_g - 103 ps for the register's clock-to-output,
+the OR of the terms and the wire. At 800 ps with d_g = 230 ps that is
+467 ps, and at 941 ps 608 ps.
 
-Terms from lane pins (lane 0's out_valid for the merge, est_valid for the
-retrain bus) leave the lane within 320 ps of its clock (section 9) and cross
-up to 100 um of the band, about 400 ps with the OR, which leaves about 77 ps
-at 800 ps and 218 ps at 941 ps. The layout's figures are in the run
-records, and sign-off times every gate's enable in every mode.
+The slowest term of every group is the synchronized core reset, which
+fans out to every group from one synchronizer, and not a valid bit. Terms
+from lane pins (lane 0's out_valid for the merge, est_valid for the retrain
+bus) leave the lane within 320 ps of its clock (section 9) and cross up to
+160 um of the band, for est_valid from lanes 0 and 3, which leaves them
+about 100 ps at 800 ps. The layout's slacks at SS, from the sign-off
+extraction of run clock-16, are listed below. Sign-off times every gate's
+enable in every mode.
+
+==============  ==========  ===========  ==========================
+Group gate      d_g (ps)    Slack (ps)   Slowest term
+==============  ==========  ===========  ==========================
+distribution    about 190   50.5         core reset
+merge           about 190   80.2         core reset
+inversion       about 190   59.1         core reset
+retrain bus     about 190   35.3         core reset
+sequencer       about 190   34.6         core reset
+context table   about 200   96.4         core reset
+BIST            about 200   90.9         core reset
+training store  about 230   30.7         core reset
+control         about 190   87.3         core reset
+==============  ==========  ===========  ==========================
 
 13.5 Targets of release 2.1
 ---------------------------

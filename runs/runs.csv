@@ -85,3 +85,28 @@ handoff-2,2026-12-21,e5208c5,both,hand-off,,,,,,,,make handoff from signoff-2 an
 ci-6,2026-12-21,a2c9967,both,ci,,,,,,,,.ci/run from a clean clone with an empty home on four pinned CPUs beside release-4: every step passed in 842 s; exit status not captured
 release-4,2026-12-21,a2c9967,both,signoff,21.2,0,9.7,,0,68675,79383,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations pass the release bars with the lock and record checks; every own check passes at 1.25 GHz; layouts equal signoff-2; 59 min 7 s
 handoff-3,2026-12-21,a2c9967,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 2.0 with 67 files and four PASS verdicts; tables equal those of handoff-2; 10 min 10 s
+clock-0,2026-12-21,a2c9967,both,measure,,,,,,,,release 2.0 measured before any change: idle 3.00 mW of which the top's clock 1.83 mW (trunk 0.13; ungated 0.67; gated branches 1.00); trees 12 cells deep at the top; runs/clock_power_2_0.rst
+clock-1,2026-12-21,b5c7302,fdeq_slice,final,0,0,5.1,,,,26219,group gates on release 2.0's stock tree: idle 1.850; quarter 8.328; full 28.131 mW (flow extraction of the top; estimates); insertion 396.2 ps at SS (flow) against 357.6
+clock-2,2026-12-21,b5c7302,fdeq_slice,clock,-239,,,,,,,designed trunk with one tree call: lane pins 167.5 ps; registers 280 to 413 ps; register files unbuffered on one net
+clock-3,2026-12-21,b5c7302,fdeq_slice,clock,0,0,10.1,,,,24612,leaves built deepest gate first and chains sized over rounds: spread 24.6 ps and mean 363.2 ps (flow)
+clock-4,2026-12-21,b5c7302,fdeq_slice,final,0,0,11.7,,,,27110,lane insertion from the views; trunk rule of twice width and spacing: trunk nets open at sign-off
+clock-5,2026-12-21,b5c7302,fdeq_slice,final,0,0,11.6,,,,,rule of twice the spacing: trunk nets still open; lane pins 180 ps; insertion 386.8 ps (flow)
+clock-6,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,default rule; M6 and M7; spine buffer: lane pins 164 ps
+clock-7,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,lane drivers on a two-node trunk with gates on its nodes: lanes 2 and 3 at 191 to 194 ps
+clock-8,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,feeders off the root: lane pins 208 ps
+clock-9,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,branch buffer beside the root: lane pins 160.6 ps; mean 367.1 ps (flow)
+clock-10,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,two-node trunk; nearer lanes chained at the nominal step: overshoot to 193 ps
+clock-11,2026-12-21,b5c7302,fdeq_slice,clock,,,,,,,,lane chains sized by measured step: still 194 ps as the west node's load fell
+clock-12,2026-12-21,b5c7302,fdeq_slice,clock,0,0,10.0,,,,24519,nearer lanes start with one buffer: lane pins 139 to 149 ps; mean 349.1 ps; spread 24.2 ps (flow)
+clock-13,2026-12-21,b5c7302,fdeq_slice,clock,0,0,10.0,,,,25229,leaves bound to 12 ps: training-store branch 13 ps late
+clock-14,2026-12-21,b5c7302,fdeq_slice,final,0,0,12.5,,,,26861,late gate moves ahead of its feeder: spread 21.7 ps (flow); seven trunk nets open at sign-off
+clock-15,2026-12-21,b5c7302,fdeq_slice,signoff,22.2,0,12.4,,,,26861,nets named apart from their drivers: parasitics pass; mean 350.7 ps; spread 28.2 ps at SS (partial sign-off)
+clock-16,2026-12-21,10303a4,fdeq_slice,signoff,23.6,0,12.4,,,,27083,ECO trim of the branches: mean 352.9 ps; spread 24.7 ps at SS and 27.1 at FF (partial sign-off)
+signoff-3-lane-1250,2026-12-21,10303a4,fdeq_lane,signoff,28.8,0,9.7,,0,10150,15069,SIGNOFF PASS; lane unchanged from release 2.0
+signoff-3-slice-1250,2026-12-21,10303a4,fdeq_slice,signoff,23.6,0,12.4,,0,68675,19123,every check passed but record (cell area 3875.3 against 3729 um2); insertion 353.0 ps; skew 27.2 ps (larger corner); IR 1.575%; power 95.00 mW
+signoff-3-lane-1062,2026-12-21,10303a4,fdeq_lane,signoff,120.4,0,9.7,,0,10150,15069,SIGNOFF PASS at 1.0625 GHz
+signoff-3-slice-1062,2026-12-21,10303a4,fdeq_slice,signoff,72.7,0,12.4,,0,68675,19123,every check passed but record (cell area); IR 1.345%; power 81.21 mW
+own-6,2026-12-21,10303a4,both,own checks,22.6,0,9.7,,,,,every own check passes at 1.25 GHz: idle 1.741; quarter 8.307; full 28.384 mW; insertion 352.9 ps; skew 24.7 ps at SS; gating 100 and 94.3%; chains unchanged; compare 8 of 8
+signoff-3-record,2026-12-21,10303a4,fdeq_slice,signoff,23.6,0,12.4,,0,68675,19123,both top configurations run again with --record on the same layout: SIGNOFF PASS at both grades; runs/signoff.csv renewed
+clock-17,2026-12-21,10303a4,both,measure,,,,,,,,power breakdown and trees of release 2.1 on signoff-3 and own-6: top idle clock 0.725 mW (trunk 0.113; free branch 0.506; gates 0.056; leakage 0.051); 705 clock buffers and 303 gates; 14007 um of clock wire
+clock-18,2026-12-21,10303a4,fdeq_slice,signoff,18.0,0,12.5,,,,28568,trunk rule of twice the spacing on M6 and M7 in a copy on three threads: parasitics pass; spread 22.1 ps at SS and 22.9 at FF; mean 349.1 ps; not in the release

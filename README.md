@@ -6,11 +6,12 @@ takes 4 bins a cycle from the transform partition, estimates each ONU's 2x2
 Jones channel from the burst's training header, inverts it, and returns 4
 equalized bins a cycle after a constant 113 cycles. It is built in ASAP7 as
 a top level, `fdeq_slice`, that holds four placements of the hardened
-partition `fdeq_lane` and 20 SRAM macros. Release 2.0 is its 1.25 GHz speed
-grade, a drop-in for release 1.1 at the same pins, outline and function,
-and its layout also signs off at release 1.x's 1.0625 GHz.
+partition `fdeq_lane` and 20 SRAM macros. It runs at 1.25 GHz, and its
+layout also signs off at release 1.x's 1.0625 GHz. Release 2.1 keeps
+release 2.0's pins, outline and function, and stops the top's clock above
+its leaf gates whenever the band's register groups are idle.
 
-![fdeq_slice of release 2.0: four lanes along the north edge, the band along the south](runs/slice_final_2_0.png)
+![fdeq_slice of release 2.1: four lanes along the north edge, the band along the south](runs/slice_final_2_1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -19,103 +20,110 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.0 is commit `a2c9967`. From a clean clone of it beside the
-locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
-800 ps and passed the release bars of the sign-off command with all four
-configurations on the same layouts, with the lock compared, nothing open and
-every figure within 2% of the record, and passed every own check at
-1.25 GHz (run release-4, record [runs/release_2_0.rst](runs/release_2_0.rst)):
-`signoff/fdeq_lane_1250.toml` and `signoff/fdeq_slice_1250.toml` with the
-1.25 GHz limits and the grade's own goals of +15 ps setup and +5 ps hold,
-and `signoff/fdeq_lane.toml` and `signoff/fdeq_slice.toml` with release
-1.x's limits at 941 ps. The clone rebuilt the layouts of runs signoff-2 and
-own-5 exactly, whose figures stand below (record
-[runs/signoff_2_0.rst](runs/signoff_2_0.rst)). The list of open items,
+This README describes release 2.1. Its layouts gave SIGNOFF PASS with all
+four configurations in run signoff-3, apart from the record check of the
+two top configurations, which the top's 3.9% larger cell area failed until
+runs/signoff.csv was renewed with `--record` (run signoff-3-record), and
+every own check passed at 1.25 GHz (run own-6, commit `10303a4`). The
+records are [runs/clock_power_2_0.rst](runs/clock_power_2_0.rst), which
+measured release 2.0 first, and [runs/clock_2_1.rst](runs/clock_2_1.rst),
+the runs of release 2.1. The list of open items,
 [signoff/pending](signoff/pending), is empty. All runs are listed in
 [runs/runs.csv](runs/runs.csv).
 
-Changes from release 1.1:
+Changes from release 2.0:
 
-- clk_core runs at 800 ps. Each mode's constraints take the period and the
-  frequency-domain budget from one grade setting, `FDEQ_GRADE`: 800 and
-  520 ps for 1.25 GHz, 941 and 612 ps for 1.0625 GHz (specification,
-  section 9).
-- ECO 1 is folded into `rtl/`, and the testbench is release 1.1's, locked,
-  with its twelve runs. The ingress port registers load on every cycle
-  without a clock gate, since their enable could not meet 800 ps (review
-  finding G-30). No register stage was added, so the latency stays 113
-  cycles and the retrain window is unchanged.
-- Both levels were synthesized and laid out again at 800 ps. The trees use
-  SLVT buffers, the top's ECO stage rebuilds the hold of the
-  frequency-domain inputs with SLVT buffers and repairs the scan enable and
-  test mode trees, and both ECO stages give SLVT cells with slack back as
-  LVT (runs grade-2 to grade-9,
-  [runs/grade_1250_closure.rst](runs/grade_1250_closure.rst)).
-- The scan ports are timed only in shift, with their hold checks kept in
-  func and bist (finding G-36).
-- Scan chains 16 to 18 now have 1,144 flip-flops each, and the lanes' 675.
+- Each register group of the band (distribution, merge, inversion, retrain
+  bus, sequencer, ONU context table, BIST controller, training store,
+  control) has a clock gate at its root, whose enable is the group's own
+  input and state terms with the synchronized core reset and bist_active,
+  none through a further register (specification, section 13.2). The leaf
+  gates stay below. The ports are cycle for cycle those of release 2.0
+  (`make compare`, eight cases).
+- The top's clock script lays the distribution down from the floorplan: a
+  trunk from the clk_core pin along the band to the four lane pins,
+  equalized by delay ahead of the nearer lanes, and a branch to two feeders
+  of the group gates and to the free registers. The tree builder makes only
+  the leaves under each gate, and each branch is aligned by delay chains
+  behind its gate, trimmed on the routed wires in the ECO stage
+  (section 13.3, [runs/clock_2_1.rst](runs/clock_2_1.rst)).
+- The mean clk_core insertion moved from 357.6 to 353.0 ps at SS and from
+  233.2 to 238.2 ps at FF (signoff-3); the chip re-aligns its tree to it
+  ([doc/integration.rst](doc/integration.rst), section 3.1). The scan
+  chains kept their lengths (675, 1,144 and 89).
+- The lane is release 2.0's. Its views step also writes the lane's mean
+  register arrival, which the top's clock script aligns to.
 
-Closed: release 1.1's paths at 800 ps by class (run grade-1,
-[runs/grade_1250_paths.rst](runs/grade_1250_paths.rst)), the plan by class
-in the specification, section 12, with its review (G-30 to G-37), closure
-of every class at both levels, the four configurations and the own checks,
-the hand-off package at both grades (`make handoff`, run handoff-2), and CI
-at 1.25 GHz, which passed every step from a clean clone of the release in
-842 s on four CPUs shared with release-4 (run ci-6).
+Closed: release 2.0's power by unit and kind and its clock trees (run
+clock-0), the plan in the specification's section 13 with its review
+(CK-1 to CK-8), the group gates and the comparison with release 2.0, the
+designed trunk, every target in the table below, and the own checks of
+them.
 
 Open, none of them in signoff/pending:
 
-- The model leaves four outcomes of HDR_ERR_INFO unknown, as in release
-  1.1 (valid header discarded by another ONU or by a new header of its own
-  ONU, header cut by BIST, second training block of one run during a
-  retrain), and the same-cycle order of a clear or read against a capture
-  can't be seen at the ports.
-- 79,383 cells against the 131,000 of the plan, with no logic added to reach
-  a size; surviving mutants (one in each level's draw of all modules, two
-  and one in the control draws) that the bars allow; typical-only SRAM
-  views, so every figure that crosses a macro is an estimate; no antenna
-  rules in ASAP7 and LVS without device extraction.
-- The fallbacks of the specification's section 12.2 were not needed and are
-  not built.
+- The trunk keeps the router's default rule. A rule of twice the width
+  cannot be routed in ASAP7. One of twice the spacing was read as open at
+  sign-off until the nets' names, which equalled their drivers', were
+  changed; a later trial of it passed extraction with 22.1 ps of spread at
+  SS (run clock-18), but was not rebuilt and signed off for this release
+  ([runs/clock_2_1.rst](runs/clock_2_1.rst)).
+- The skew target is met at SS by 0.3 ps (24.7 ps); at FF the spread is
+  27.1 ps, and sign-off's clock_skew figure, the larger of the two, reads
+  27.2 ps.
+- A one-cycle core reset in mid-retrain lets a coefficient write of that
+  retrain land after the reset, in release 2.0 as well: the sequencer's
+  assertion fires in both copies at comparison seeds 4 to 9, while the
+  ports match.
+- From release 2.0: the model leaves four outcomes of HDR_ERR_INFO unknown;
+  79,370 cells against the 131,000 of the plan, with no logic added to reach
+  a size; surviving mutants that the bars allow; typical-only SRAM views,
+  so every figure that crosses a macro is an estimate; no antenna rules in
+  ASAP7 and LVS without device extraction.
 
 ## Targets and results
 
-The targets are those of the specification, section 11, at 1.25 GHz, and the
-die areas are the outline goals of the limits. The figures come from the
-sign-off runs signoff-2 (lane and top at each grade) on commit `6341feb`
-(`e5208c5` for the top at 1.0625 GHz), the own checks own-5 at 1.25 GHz
-and the hand-off run handoff-2, whose layouts release-4 rebuilt exactly from
-`a2c9967` and passed within 2% of these figures. The 1.0625 GHz sign-off
-figure stands in parentheses where the grade changes it. Figures that cross
-an SRAM rest on its typical-only views and are estimates.
+The targets are those of the specification, section 11, at 1.25 GHz, with
+release 2.1's of section 13.5 below them, and the die areas are the outline
+goals of the limits. The figures come from the sign-off runs signoff-3 of
+both levels at both grades and the own checks own-6 at 1.25 GHz, all on
+commit `10303a4`, and the hand-off run handoff-4. The 1.0625 GHz sign-off
+figure stands in parentheses where the grade changes it. Release 2.0's
+figure (signoff-2, own-5) follows where release 2.1 moved it. Figures that
+cross an SRAM rest on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +28.8 ps (+120.4) | +21.2 ps (+70.2) | signoff-2 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.7 ps (+9.7) | +10.2 ps (+10.2) | signoff-2 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +25.6 ps at SS, hold +9.7 ps at FF | own-5 |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | signoff-2 |
-| control ports | 4.5 ns outside | | constrained, met | signoff-2 |
-| clock insertion and skew at SS | | 215.4 ps, skew 21.2 ps | 357.6 ps, skew 17.5 ps | signoff-2 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-2 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff-2 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.575% (1.346%) | signoff-2 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.814% (2.268% at 1.25 times) | handoff-2 |
-| power at full load, TT | | 21.52 mW (18.38) | 95.08 mW (81.27), macros by Liberty | signoff-2 |
-| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-2 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,063 | 19,131, 79,383 with the lanes | signoff-2 |
-| SLVT share | at most 32% | 24.0% | 24.0% | own-5 |
-| idle power, standard cells | at most 15% of full load | | 10.5% (3.00 of 28.55 mW) | own-5 |
-| one slot in four busy | at most 40% of full load | | 32.6% (9.30 of 28.55 mW) | own-5 |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 92.0% | own-5 |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | own-5 |
-| memory BIST on the final netlist | passes | passes | passes | signoff-2 (gatesim) |
-| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-5 (floorplan) |
-| lane utilization | 54% | 54.7% placed | | own-5 (floorplan) |
-| channels between lanes | at most 12 um | | 11.94 um | own-5 (floorplan) |
-| DRC and LVS | clean | clean | clean | signoff-2 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-2 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-2 |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +28.8 ps (+120.4) | +23.6 ps (+72.7), was +21.2 | signoff-3 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.7 ps (+9.7) | +12.4 ps (+12.4), was +10.2 | signoff-3 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +22.6 ps at SS, hold +9.7 ps at FF | own-6 |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | signoff-3 |
+| control ports | 4.5 ns outside | | constrained, met | signoff-3 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-3 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | signoff-3 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.575% (1.345%) | signoff-3 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | HANDOFF_IR | handoff-4 |
+| power at full load, TT | | 21.52 mW (18.38) | 95.00 mW (81.21), macros by Liberty | signoff-3 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-3 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,069 | 19,123, 79,370 with the lanes | signoff-3 |
+| SLVT share | at most 32% | 24.0% | 24.0% | own-6 |
+| idle power, standard cells | at most 15% of full load | | 6.1% (1.741 of 28.384 mW) | own-6 |
+| one slot in four busy | at most 40% of full load | | 29.3% (8.307 of 28.384 mW) | own-6 |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.3%, was 92.0% | own-6 |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | own-6 |
+| memory BIST on the final netlist | passes | passes | passes | signoff-3 (gatesim) |
+| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-6 (floorplan) |
+| lane utilization | 54% | 54.7% placed | | own-6 (floorplan) |
+| channels between lanes | at most 12 um | | 11.94 um | own-6 (floorplan) |
+| DRC and LVS | clean | clean | clean | signoff-3 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 95% | signoff-3 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-3 |
+| slice standard cells, idle, TT | at most 2.25 mW | | 1.741 mW, was 3.00 | own-6 |
+| slice standard cells, one slot in four | at most 8.84 mW | | 8.307 mW, was 9.30 | own-6 |
+| slice standard cells, full load | at most 28.55 mW | | 28.384 mW, was 28.55 | own-6 |
+| top clock power, idle (buffers, wire, gates) | stated | | 0.725 mW, was 1.83: trunk to the lane pins 0.113, branch to the 189 ungated flip-flops 0.506, group gates 0.056, leakage 0.051 | clock-17 |
+| mean clk_core insertion | at most 357.6 ps at SS | 215.5 ps (136.1 at FF) | 352.9 ps at SS, 238.2 at FF, was 357.6 and 233.2 | own-6 (clock) |
+| clock skew at SS, each level | at most 25 ps | 18.2 ps (21.1 at FF) | 24.7 ps (27.1 at FF), was 17.5 | own-6 (clock) |
 
 ## Building
 
@@ -130,17 +138,21 @@ output and is not committed.
 | `make ci` | the test command: the lock, design, testbench and mutants at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
 | `make final views` | both levels from RTL to GDS at 800 ps, with the lane's views |
 | `make signoff` | both levels to GDS, then `signoff run` with the four configurations, each lane before its top, then the own checks at 1.25 GHz; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 2.0 in `build/handoff/`, with SDC and power at both grades |
+| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 2.1 in `build/handoff/`, with SDC and power at both grades |
+| `make compare` | release 2.0's RTL beside `rtl/`, every output compared on every edge in eight cases (also one of the own checks) |
+| `make power-breakdown`, `make clock-trees` | standard-cell power by level, unit and kind for the three workloads, and each level's clock tree as built |
 | `make own-checks OWN_STAGE=final` | the project's checks of targets that the sign-off command does not measure |
-| `make picture LEVEL=fdeq_slice STAGE=final` | a picture of a level |
+| `make picture LEVEL=fdeq_slice STAGE=final` | a picture of a level; `PICTURE_CLOCK=1` draws its clock nets alone |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Release 1.1 is rebuilt from its own commit, `181af3d`: a checkout of it
-runs `make signoff`, which builds release 1.0's lane and top and the ECO's
-top, and `make handoff` packs release 1.1. Release 1.0 is commit `50b2051`.
-The ECO patch generator `eco/cone_patch.py` stays for a later functional
-ECO on release 2.0.
+Earlier releases are rebuilt from their own commits. Release 2.0 is
+`a2c9967`: a checkout of it runs `make signoff`, which builds both levels at
+800 ps and signs them off at both grades, and `make handoff` packs release
+2.0. Release 1.1 is `181af3d`: its `make signoff` builds release 1.0's lane
+and top and the ECO's top, and its `make handoff` packs release 1.1.
+Release 1.0 is commit `50b2051`. The ECO patch generator
+`eco/cone_patch.py` stays for a later functional ECO.
 
 ## Layout of the repository
 
