@@ -186,7 +186,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-2, from the final DEF of both levels.
+Source: run handoff-4, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -227,16 +227,16 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       357.5    375             352.7    349.7   358.2   8.5        -7.8 / +0.7
-clk_core  FF      3436       233.1    375             234.8    229.6   239.8   10.2       -3.5 / +6.7
-clk_ctl   SS      89         163.6    79              163.3    162.3   166.4   4.1        -1.3 / +2.8
-clk_ctl   FF      89         99.8     79              99.2     98.5    105.2   6.6        -1.3 / +5.4
+clk_core  SS      3436       352.9    375             360.0    348.2   366.5   18.4       -4.7 / +13.6
+clk_core  FF      3436       238.1    375             236.5    230.8   245.7   14.9       -7.3 / +7.6
+clk_ctl   SS      89         133.3    79              132.8    130.3   137.7   7.4        -3.0 / +4.4
+clk_ctl   FF      89         84.3     79              83.2     79.1    93.0    13.9       -5.2 / +8.7
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.0.
+build/own_1062, release 2.1.
 
 .. end of generated clock
 
@@ -244,10 +244,11 @@ In release 2.1 the clk_core pin drives one root buffer beside it, which
 feeds a trunk along the band to the four lane pins and a second buffer
 that feeds the top's gated register groups and its ungated port registers
 (doc/specification.rst, section 13.3). The pin's load is that one buffer.
-Release 2.1 moved the mean insertion from release 2.0's 357.5 ps at SS and
-233.1 ps at FF to the figures of the table above, so the chip must re-align
-its tree to them, and the chains of section 6.1 to their new lengths in its
-test program.
+Release 2.1 moved clk_core's mean insertion from release 2.0's 357.5 ps
+at SS and 233.1 ps at FF to the figures of the table above, and clk_ctl's
+from 163.6 and 99.8 ps, since the tree builder made that clock's tree again
+too. The chip must re-align its trees to them. The scan chains kept their
+lengths (section 6.1).
 
 The chip's tree must therefore deliver clk_core to the slice's pin ahead of
 the transform partition's registers by the slice's mean insertion at each
@@ -402,48 +403,48 @@ estimate. The figures in mW are listed below.
 =====  ==========  =============  ========  ========  =========
 Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 =====  ==========  =============  ========  ========  =========
-1250   u_lane0     test=workload  5.14      1.65      16.24
+1250   u_lane0     test=workload  5.15      1.65      16.24
 1250   u_lane1     test=workload  5.17      1.65      16.24
 1250   u_lane2     test=workload  5.18      1.65      16.24
-1250   u_lane3     test=workload  5.17      1.65      16.24
-1250   all lanes   test=workload  20.66     6.60      64.96
-1250   top's own   test=workload  7.89      2.58      1.05
-1250   fdeq_slice  test=workload  28.55     9.18      66.02
+1250   u_lane3     test=workload  5.18      1.65      16.24
+1250   all lanes   test=workload  20.67     6.60      64.96
+1250   top's own   test=workload  7.71      2.49      1.05
+1250   fdeq_slice  test=workload  28.39     9.08      66.02
 1250   u_lane0     test=quarter   1.38      0.47      4.45
 1250   u_lane1     test=quarter   1.39      0.47      4.45
 1250   u_lane2     test=quarter   1.39      0.47      4.45
 1250   u_lane3     test=quarter   1.39      0.47      4.45
-1250   all lanes   test=quarter   5.54      1.88      17.79
-1250   top's own   test=quarter   3.75      2.02      0.65
-1250   fdeq_slice  test=quarter   9.30      3.90      18.44
+1250   all lanes   test=quarter   5.55      1.88      17.79
+1250   top's own   test=quarter   2.76      1.17      0.65
+1250   fdeq_slice  test=quarter   8.31      3.05      18.44
 1250   u_lane0     test=idle      0.15      0.08      0.52
 1250   u_lane1     test=idle      0.15      0.08      0.52
 1250   u_lane2     test=idle      0.15      0.08      0.52
 1250   u_lane3     test=idle      0.15      0.08      0.52
 1250   all lanes   test=idle      0.59      0.31      2.06
-1250   top's own   test=idle      2.40      1.83      0.52
-1250   fdeq_slice  test=idle      3.00      2.14      2.58
+1250   top's own   test=idle      1.15      0.73      0.52
+1250   fdeq_slice  test=idle      1.74      1.04      2.58
 1062   u_lane0     test=workload  4.38      1.40      13.88
 1062   u_lane1     test=workload  4.40      1.40      13.88
 1062   u_lane2     test=workload  4.41      1.40      13.88
-1062   u_lane3     test=workload  4.40      1.40      13.88
-1062   all lanes   test=workload  17.60     5.62      55.54
-1062   top's own   test=workload  6.72      2.20      0.97
-1062   fdeq_slice  test=workload  24.32     7.82      56.51
-1062   u_lane0     test=quarter   1.18      0.40      3.86
+1062   u_lane3     test=workload  4.41      1.40      13.88
+1062   all lanes   test=workload  17.61     5.62      55.54
+1062   top's own   test=workload  6.58      2.12      0.97
+1062   fdeq_slice  test=workload  24.19     7.74      56.51
+1062   u_lane0     test=quarter   1.19      0.40      3.86
 1062   u_lane1     test=quarter   1.19      0.40      3.86
 1062   u_lane2     test=quarter   1.19      0.40      3.86
 1062   u_lane3     test=quarter   1.19      0.40      3.86
 1062   all lanes   test=quarter   4.75      1.61      15.43
-1062   top's own   test=quarter   3.21      1.72      0.63
-1062   fdeq_slice  test=quarter   7.96      3.34      16.06
+1062   top's own   test=quarter   2.37      1.00      0.63
+1062   fdeq_slice  test=quarter   7.12      2.62      16.06
 1062   u_lane0     test=idle      0.14      0.07      0.52
 1062   u_lane1     test=idle      0.14      0.07      0.52
 1062   u_lane2     test=idle      0.14      0.07      0.52
 1062   u_lane3     test=idle      0.14      0.07      0.52
 1062   all lanes   test=idle      0.56      0.28      2.06
-1062   top's own   test=idle      2.07      1.56      0.52
-1062   fdeq_slice  test=idle      2.63      1.84      2.58
+1062   top's own   test=idle      1.00      0.63      0.52
+1062   fdeq_slice  test=idle      1.56      0.91      2.58
 =====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -452,18 +453,18 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    28.55     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    9.30      32.6            40
-1250   test=idle      4171.2 to 8971.2   6000    3.00      10.5            15
-1062   test=workload  9146.5 to 15168.9  6400    24.32     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    7.96      32.7            40
-1062   test=idle      4247.7 to 9893.7   6000    2.63      10.8            15
+1250   test=workload  9144.0 to 14264.0  6400    28.39     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.31      29.3            40
+1250   test=idle      4171.2 to 8971.2   6000    1.74      6.1             15
+1062   test=workload  9146.5 to 15168.9  6400    24.19     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    7.12      29.4            40
+1062   test=idle      4247.7 to 9893.7   6000    1.56      6.5             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.0.
+build/own_1062, release 2.1.
 
 .. end of generated power
 
@@ -500,21 +501,21 @@ Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  ========================================================
 fdeq_lane   VDD   3.52     0.503   0.6      clock_buffer_u_delay_ram_u_macro_wclk_rclk (32.1, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   8.52     1.217   1.8      u_lane3 (295.8, 130.2)
-fdeq_slice  VSS   11.03    1.575   1.8      u_lane3 (295.8, 129.9)
+fdeq_slice  VDD   8.53     1.219   1.8      u_lane0 (50.0, 130.2)
+fdeq_slice  VSS   11.02    1.575   1.8      u_lane3 (295.8, 129.9)
 ==========  ====  =======  ======  =======  ========================================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   8.52    3.52     1.720  2.4      2.150           3.0
-VSS   11.03   1.67     1.814  2.4      2.268           3.0
+VDD   8.53    3.52     1.721  2.4      2.152           3.0
+VSS   11.02   1.67     1.813  2.4      2.267           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-2, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.0.
+build/own_1062, release 2.1.
 
 .. end of generated ir
 

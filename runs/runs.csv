@@ -110,3 +110,4 @@ own-6,2026-12-21,10303a4,both,own checks,22.6,0,9.7,,,,,every own check passes a
 signoff-3-record,2026-12-21,10303a4,fdeq_slice,signoff,23.6,0,12.4,,0,68675,19123,both top configurations run again with --record on the same layout: SIGNOFF PASS at both grades; runs/signoff.csv renewed
 clock-17,2026-12-21,10303a4,both,measure,,,,,,,,power breakdown and trees of release 2.1 on signoff-3 and own-6: top idle clock 0.725 mW (trunk 0.113; free branch 0.506; gates 0.056; leakage 0.051); 705 clock buffers and 303 gates; 14007 um of clock wire
 clock-18,2026-12-21,10303a4,fdeq_slice,signoff,18.0,0,12.5,,,,28568,trunk rule of twice the spacing on M6 and M7 in a copy on three threads: parasitics pass; spread 22.1 ps at SS and 22.9 at FF; mean 349.1 ps; not in the release
+handoff-4,2026-12-21,91f9745,both,hand-off,,,,,,,,make handoff of release 2.1 from signoff-3 and own-6 with the 1.0625 GHz activity simulated anew: 67 files; IR sum 1.813% on VSS at 1.25 GHz (2.267% at 1.25 times); 7 min

@@ -102,7 +102,7 @@ cross an SRAM rest on its typical-only views and are estimates.
 | egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-3 (bench) |
 | payload latency | at most 120 cycles | 113 | 113 | signoff-3 (bench) |
 | IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.575% (1.345%) | signoff-3 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | HANDOFF_IR | handoff-4 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.813% (2.267% at 1.25 times) | handoff-4 |
 | power at full load, TT | | 21.52 mW (18.38) | 95.00 mW (81.21), macros by Liberty | signoff-3 |
 | die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-3 |
 | cells after synthesis | lane 56,000, top 38,000 | 15,069 | 19,123, 79,370 with the lanes | signoff-3 |
