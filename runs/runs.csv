@@ -111,3 +111,6 @@ signoff-3-record,2026-12-21,10303a4,fdeq_slice,signoff,23.6,0,12.4,,0,68675,1912
 clock-17,2026-12-21,10303a4,both,measure,,,,,,,,power breakdown and trees of release 2.1 on signoff-3 and own-6: top idle clock 0.725 mW (trunk 0.113; free branch 0.506; gates 0.056; leakage 0.051); 705 clock buffers and 303 gates; 14007 um of clock wire
 clock-18,2026-12-21,10303a4,fdeq_slice,signoff,18.0,0,12.5,,,,28568,trunk rule of twice the spacing on M6 and M7 in a copy on three threads: parasitics pass; spread 22.1 ps at SS and 22.9 at FF; mean 349.1 ps; not in the release
 handoff-4,2026-12-21,91f9745,both,hand-off,,,,,,,,make handoff of release 2.1 from signoff-3 and own-6 with the 1.0625 GHz activity simulated anew: 67 files; IR sum 1.813% on VSS at 1.25 GHz (2.267% at 1.25 times); 7 min
+release-5,2026-12-21,f8e6334,both,signoff,23.6,0,9.7,,0,68675,79370,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations pass the release bars with the lock and record checks; every own check passes at 1.25 GHz; layouts equal signoff-3; 41 min 56 s
+ci-7,2026-12-21,f8e6334,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and a cleared environment on four pinned CPUs beside release-5: every step passed in 566 s; exit 0
+handoff-5,2026-12-21,f8e6334,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 2.1 with 67 files and four PASS verdicts; tables equal those of handoff-4

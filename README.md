@@ -20,16 +20,21 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-This README describes release 2.1. Its layouts gave SIGNOFF PASS with all
-four configurations in run signoff-3, apart from the record check of the
-two top configurations, which the top's 3.9% larger cell area failed until
-runs/signoff.csv was renewed with `--record` (run signoff-3-record), and
-every own check passed at 1.25 GHz (run own-6, commit `10303a4`). The
-records are [runs/clock_power_2_0.rst](runs/clock_power_2_0.rst), which
-measured release 2.0 first, and [runs/clock_2_1.rst](runs/clock_2_1.rst),
-the runs of release 2.1. The list of open items,
-[signoff/pending](signoff/pending), is empty. All runs are listed in
-[runs/runs.csv](runs/runs.csv).
+Release 2.1 is commit `f8e6334`. From a clean clone of it beside the
+locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
+800 ps and passed the release bars of the sign-off command with all four
+configurations on the same layouts, with the lock compared, nothing open and
+every figure within 2% of the record, and passed every own check at
+1.25 GHz, in 42 minutes (run release-5, record
+[runs/release_2_1.rst](runs/release_2_1.rst)). The clone rebuilt the
+layouts of runs signoff-3 and own-6 on commit `10303a4` exactly, whose
+figures stand below, and `make handoff` in it packed release 2.1 at both
+grades (handoff-5). CI passed every step from a clean clone of the release
+in 9 minutes 26 seconds (run ci-7). The records are
+[runs/clock_power_2_0.rst](runs/clock_power_2_0.rst), which measured
+release 2.0 first, and [runs/clock_2_1.rst](runs/clock_2_1.rst), the runs
+of release 2.1. The list of open items, [signoff/pending](signoff/pending),
+is empty. All runs are listed in [runs/runs.csv](runs/runs.csv).
 
 Changes from release 2.0:
 
