@@ -99,6 +99,14 @@ passed on run clock-16 (commit ``10303a4``):
     PASS  clocks       24 of 24 items passed, 235 s
     figures: period_ns=0.8 setup_slack_ns=0.023647 hold_slack_ns=0.012439
 
+The layout of run clock-16 is drawn in runs/slice_final_2_1.png, and its
+clock nets alone, over the lanes and register files, in
+runs/slice_clock_2_1.png (``make picture LEVEL=fdeq_slice STAGE=final
+PICTURE_CLOCK=1``): the trunk runs up the west strip and along the band
+under the lanes, and the gated branches fill the band.
+
+.. image:: slice_clock_2_1.png
+
 The clock tree report on the same extraction gives the figures below,
 against release 2.0's (run clock-0).
 
