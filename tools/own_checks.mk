@@ -20,6 +20,14 @@ own_simulate = $(own_pinned) poppy sim --threads $(2) -nospecify --top $(1)
 # reset has reached them, and poppy then exits 1.
 own_simulate_rtl = $(own_pinned) poppy sim --threads 1 --x-initial 0 --top $(1)
 
+# $(call own_simulate_counting,TOP) followed by files and plusargs
+# Assertion reports leave the exit status alone, so that a comparison can
+# count them by the copy that gave them. A fault of the bench still exits 1.
+own_simulate_counting = $(call own_simulate_rtl,$(1)) --error-exit 0
+
+# $(call own_reports,LOG): every error and fatal report of a run, one a line
+own_reports = awk -f tools/reports.awk $(1)
+
 # $(call own_activity,FILE,FROM_NS): SAIF from the window's start to the
 # run's end. poppy takes the start in ticks of the global precision (1 ps).
 own_activity = --activity $(1) --activity-scope power_tb.bench.dut \
