@@ -1,5 +1,5 @@
 # =============================================================================
-# compare.mk : port comparison of the RTL against release 2.0
+# compare.mk : port comparison of the RTL against release 2.1
 # =============================================================================
 
 ifndef own_simulate_rtl
@@ -9,14 +9,19 @@ endif
 COMPARE_RTL   ?= rtl
 COMPARE_OUT   ?= build/compare
 COMPARE_PATCH ?=
-COMPARE_SEED  ?= 1
+COMPARE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 COMPARE_CASES := reset_one_cycle_bist_read reset_mid_retrain bist_done_cycle bist_abort \
-                 retrain_cut_by_bist scan_entry_exit idle_wakeup random
+                 retrain_cut_by_bist scan_entry_exit idle_wakeup random reset_sweep reset_gate_closed
 
-compare_bench = tb/fdeq_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) tests/compare/compare_tb.sv
-compare_files = -f $(COMPARE_OUT)/rtl/files.f -f $(COMPARE_OUT)/reference/files.f $(compare_bench)
+compare_runs  := $(foreach name,$(COMPARE_CASES),$(foreach seed,$(COMPARE_SEEDS),$(name).$(seed)))
+compare_bench  = tb/fdeq_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) tests/compare/compare_tb.sv
+compare_files  = -f $(COMPARE_OUT)/rtl/files.f -f $(COMPARE_OUT)/reference/files.f $(compare_bench)
 
-.PHONY: compare compare-prepare $(addprefix compare-,$(COMPARE_CASES))
+# Assertion reports of either copy leave the exit status alone, so that the
+# verdict can count them by copy. The bench still exits non-zero on a fault.
+compare_simulate = $(call own_simulate_counting,compare_tb)
+
+.PHONY: compare compare-prepare $(addprefix compare-,$(COMPARE_CASES) $(compare_runs))
 
 # =============================================================================
 # Both copies of the RTL
@@ -24,7 +29,7 @@ compare_files = -f $(COMPARE_OUT)/rtl/files.f -f $(COMPARE_OUT)/reference/files.
 # The RTL under test is copied first, so that every case reads the same
 # sources while rtl/ changes, and a fault patch is applied to the copy.
 compare-prepare:
-	@rm -rf $(COMPARE_OUT)/rtl $(COMPARE_OUT)/*.log $(COMPARE_OUT)/*.verdict
+	@rm -rf $(COMPARE_OUT)/rtl $(COMPARE_OUT)/*.log $(COMPARE_OUT)/*.verdict $(COMPARE_OUT)/*.positions $(COMPARE_OUT)/*.reports
 	@mkdir -p $(COMPARE_OUT)/rtl
 	@tests/compare/reference.sh $(COMPARE_OUT)/reference > $(COMPARE_OUT)/reference.log 2>&1 \
 	  || { cat $(COMPARE_OUT)/reference.log; exit 1; }
@@ -41,24 +46,36 @@ compare-prepare:
 	  > $(COMPARE_OUT)/rtl/files.f
 
 # =============================================================================
-# Cases
+# Runs, one for each case and seed
 # =============================================================================
-# A case passes only with a PASS verdict and a clean exit. Every case runs
-# whatever the others give, and the summary fails afterwards.
-$(addprefix compare-,$(COMPARE_CASES)): compare-%: compare-prepare
-	@$(call own_simulate_rtl,compare_tb) $(compare_files) +case=$* +seed=$(COMPARE_SEED) \
+# compare-CASE.SEED runs one case at one seed. A run passes only with a PASS
+# verdict from the bench, a clean exit, no assertion report under the RTL
+# under test, and in the sweep a report under release 2.1 at a position
+# where it leaks. Every run goes ahead whatever the others give, and the
+# summary fails afterwards.
+$(addprefix compare-,$(compare_runs)): compare-%: compare-prepare
+	@$(compare_simulate) $(compare_files) +case=$(basename $*) +seed=$(subst .,,$(suffix $*)) \
 	  > $(COMPARE_OUT)/$*.log 2>&1; status=$$?; \
-	verdict=$$(grep -h "^compare $*: \(PASS\|FAIL\)" $(COMPARE_OUT)/$*.log); \
-	[ -n "$$verdict" ] || verdict="compare $*: FAIL, no verdict, see $(COMPARE_OUT)/$*.log"; \
-	if [ $$status -ne 0 ] && echo "$$verdict" | grep -q ": PASS"; then \
-	  verdict="compare $*: FAIL, exit status $$status after a PASS verdict"; fi; \
-	grep -h "^mismatch\|^bench error\|^ERROR" $(COMPARE_OUT)/$*.log | head -n 5; \
+	$(call own_reports,$(COMPARE_OUT)/$*.log) > $(COMPARE_OUT)/$*.reports; \
+	verdict=$$(tclsh tests/compare/verdict.tcl $(COMPARE_OUT)/$*.log $(COMPARE_OUT)/$*.reports $(basename $*) \
+	  $(subst .,,$(suffix $*)) $$status $(COMPARE_OUT)/$*.positions 2>&1 | tail -n 1); \
+	echo "$$verdict" | grep -q "^compare $(basename $*) seed [0-9]*: \(PASS\|FAIL\)" \
+	  || verdict="compare $(basename $*) seed $(subst .,,$(suffix $*)): FAIL, no verdict, see $(COMPARE_OUT)/$*.log"; \
+	echo "$$verdict" | grep -q ": PASS" || grep -h "^mismatch\|^bench error\|^rtl lane\|^ERROR" $(COMPARE_OUT)/$*.log | head -n 5; \
 	echo "$$verdict" | tee $(COMPARE_OUT)/$*.verdict
 
-compare: $(addprefix compare-,$(COMPARE_CASES))
+# compare-CASE runs one case at every seed
+$(addprefix compare-,$(COMPARE_CASES)): compare-%: $(foreach seed,$(COMPARE_SEEDS),compare-%.$(seed))
+
+compare: $(addprefix compare-,$(compare_runs))
 	@failed=0; \
 	for name in $(COMPARE_CASES); do \
-	  grep -q "^compare $$name: PASS" $(COMPARE_OUT)/$$name.verdict 2> /dev/null || failed=$$((failed + 1)); \
+	  seeds=""; \
+	  for seed in $(COMPARE_SEEDS); do \
+	    grep -q "^compare $$name seed $$seed: PASS" $(COMPARE_OUT)/$$name.$$seed.verdict 2> /dev/null \
+	      || { seeds="$$seeds $$seed"; failed=$$((failed + 1)); }; \
+	  done; \
+	  [ -z "$$seeds" ] || echo "compare $$name: failed at seeds$$seeds"; \
 	done; \
-	echo "compare: $$failed of $(words $(COMPARE_CASES)) cases failed against release 2.0 (seed $(COMPARE_SEED))"; \
+	echo "compare: $$failed of $(words $(compare_runs)) runs failed against release 2.1 (seeds $(firstword $(COMPARE_SEEDS)) to $(lastword $(COMPARE_SEEDS)))"; \
 	[ $$failed -eq 0 ]

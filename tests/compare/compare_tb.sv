@@ -1,5 +1,5 @@
 // =============================================================================
-// compare_tb.sv : port comparison against release 2.0
+// compare_tb.sv : port comparison against release 2.1
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -17,6 +17,11 @@ module compare_tb;
   localparam int  MISMATCH_LINES = 20;
   localparam int  ACK_TIMEOUT    = 300;
   localparam int  TIME_LIMIT_NS  = 60_000;
+  localparam int  SWEEP_LIMIT_NS = 400_000;
+
+  localparam int  TEST           = 0;
+  localparam int  RELEASE        = 1;
+  localparam int  COPIES         = 2;
 
   string case_name = "random";
   int    seed      = 1;
@@ -73,7 +78,7 @@ module compare_tb;
   logic         bist_fail_release;
 
   // ===========================================================================
-  // RTL under test and release 2.0
+  // RTL under test and release 2.1
   // ===========================================================================
 
   fdeq_slice test_copy (
@@ -106,7 +111,7 @@ module compare_tb;
     .bist_fail  (bist_fail_test)
   );
 
-  r20_fdeq_slice release_copy (
+  r21_fdeq_slice release_copy (
     .clk_core   (clk_core),
     .clk_ctl    (clk_ctl),
     .rst_core_n (rst_core_n),
@@ -135,6 +140,42 @@ module compare_tb;
     .bist_done  (bist_done_release),
     .bist_fail  (bist_fail_release)
   );
+
+  // ===========================================================================
+  // Lane pins and memory write enables of each copy
+  // ===========================================================================
+
+  logic [COPIES-1:0]            core_reset_low;
+  logic [COPIES-1:0][LANES-1:0] estimate_write;
+  logic [COPIES-1:0][LANES-1:0] coefficient_write;
+  logic [COPIES-1:0][LANES-1:0] estimate_request;
+  logic [COPIES-1:0][LANES-1:0] lane_bist;
+  logic [COPIES-1:0][LANES-1:0] root_enable;
+
+  assign core_reset_low[TEST]    = test_copy.core_rst_n !== 1'b1;
+  assign core_reset_low[RELEASE] = release_copy.core_rst_n !== 1'b1;
+
+`define COMPARE_LANE_PROBES(copy, index, lane) \
+  assign estimate_write[index][lane]    = copy.u_lane``lane.u_estimate_ram.ce === 1'b1 && \
+                                          copy.u_lane``lane.u_estimate_ram.we === 1'b1; \
+  assign coefficient_write[index][lane] = copy.u_lane``lane.u_coefficient_low_ram.ce === 1'b1 && \
+                                          copy.u_lane``lane.u_coefficient_low_ram.we === 1'b1 || \
+                                          copy.u_lane``lane.u_coefficient_high_ram.ce === 1'b1 && \
+                                          copy.u_lane``lane.u_coefficient_high_ram.we === 1'b1; \
+  assign estimate_request[index][lane]  = copy.u_lane``lane.seq_req === 1'b1; \
+  assign lane_bist[index][lane]         = copy.u_lane``lane.bist_mode === 1'b1; \
+  assign root_enable[index][lane]       = copy.u_lane``lane.u_root_gate.en !== 1'b0;
+
+  `COMPARE_LANE_PROBES(test_copy, TEST, 0)
+  `COMPARE_LANE_PROBES(test_copy, TEST, 1)
+  `COMPARE_LANE_PROBES(test_copy, TEST, 2)
+  `COMPARE_LANE_PROBES(test_copy, TEST, 3)
+  `COMPARE_LANE_PROBES(release_copy, RELEASE, 0)
+  `COMPARE_LANE_PROBES(release_copy, RELEASE, 1)
+  `COMPARE_LANE_PROBES(release_copy, RELEASE, 2)
+  `COMPARE_LANE_PROBES(release_copy, RELEASE, 3)
+
+`undef COMPARE_LANE_PROBES
 
   // ===========================================================================
   // Clocks
@@ -184,7 +225,7 @@ module compare_tb;
       first_mismatch_port = port;
     end
     if (mismatches <= MISMATCH_LINES)
-      $display("mismatch at %s cycle %0d (core cycle %0d, %0.3f ns): %s rtl %0h, release 2.0 %0h",
+      $display("mismatch at %s cycle %0d (core cycle %0d, %0.3f ns): %s rtl %0h, release 2.1 %0h",
                clock, cycle, core_cycle, $realtime, port, test_value, release_value);
   endfunction
 
@@ -193,8 +234,124 @@ module compare_tb;
     $display("bench error at core cycle %0d (%0.3f ns): %s", core_cycle, $realtime, text);
   endfunction
 
+  // ===========================================================================
+  // Lane memory writes after a core reset
+  // ===========================================================================
+  // From the cycle after a core reset, no lane may write its estimate or
+  // coefficient memory until its next estimate request or BIST. Every
+  // coefficient write of a retrain follows the request of its own bin in the
+  // same lane, so a write at the coefficient pin does not end the wait.
+
+  string            copy_name              [COPIES] = '{"rtl", "release 2.1"};
+  int               core_resets            [COPIES] = '{default: 0};
+  int               leaking_resets         [COPIES] = '{default: 0};
+  longint           reset_cycle            [COPIES] = '{default: 0};
+  int               reset_width            [COPIES] = '{default: 0};
+  realtime          reset_time             [COPIES] = '{default: 0.0};
+  logic [LANES-1:0] root_enable_at_reset   [COPIES] = '{default: '0};
+  logic [LANES-1:0] waiting                [COPIES] = '{default: '0};
+  bit               reset_low_last         [COPIES] = '{default: 1'b0};
+  bit               leaked_since_reset     [COPIES] = '{default: 1'b0};
+  string            estimate_leak          [COPIES] = '{default: ""};
+  string            coefficient_leak       [COPIES] = '{default: ""};
+  longint           last_coefficient_write [COPIES] = '{default: 0};
+  int               leak_lines                      = 0;
+
+  // Each kind of memory keeps a list of the cycles after the reset (R+n) at
+  // which a lane wrote it.
+  function automatic void note_leak(int copy, int lane, string memory, inout string cycles);
+    string after;
+    after = $sformatf("R+%0d", core_cycle - reset_cycle[copy]);
+    if (!leaked_since_reset[copy])
+      leaking_resets[copy]++;
+    leaked_since_reset[copy] = 1'b1;
+    if (cycles == "")
+      cycles = after;
+    else if (cycles.substr(cycles.len() - after.len(), cycles.len() - 1) != after)
+      cycles = {cycles, ",", after};
+    if (leak_lines < 2 * MISMATCH_LINES) begin
+      leak_lines++;
+      $display("%s lane %0d writes its %s memory in cycle %s after the core reset in core cycle %0d",
+               copy_name[copy], lane, memory, after, reset_cycle[copy]);
+    end
+  endfunction
+
+  function automatic void watch_writes(int copy);
+    if (core_reset_low[copy]) begin
+      if (!reset_low_last[copy]) begin
+        core_resets[copy]++;
+        reset_width[copy]          = 0;
+        reset_time[copy]           = $realtime;
+        root_enable_at_reset[copy] = root_enable[copy];
+        leaked_since_reset[copy]   = 1'b0;
+        estimate_leak[copy]        = "";
+        coefficient_leak[copy]     = "";
+      end
+      reset_cycle[copy] = core_cycle;
+      reset_width[copy]++;
+      waiting[copy] = '0;
+    end else if (reset_low_last[copy]) begin
+      waiting[copy] = '1;
+    end
+    reset_low_last[copy] = core_reset_low[copy];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (coefficient_write[copy][lane])
+        last_coefficient_write[copy] = core_cycle;
+      if (!waiting[copy][lane])
+        continue;
+      if (estimate_write[copy][lane])
+        note_leak(copy, lane, "estimate", estimate_leak[copy]);
+      if (coefficient_write[copy][lane])
+        note_leak(copy, lane, "coefficient", coefficient_leak[copy]);
+      if (estimate_request[copy][lane] || lane_bist[copy][lane])
+        waiting[copy][lane] = 1'b0;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Expected difference
+  // ===========================================================================
+  // Release 2.1 lets a write of a cut retrain land after a one-cycle core
+  // reset, and a leaked bin can set STATUS.SINGULAR or STATUS.SATURATED
+  // about 15 cycles later. Those two bits of a STATUS read are left out only
+  // in the cases with a reset in mid-retrain, and only once release 2.1 has
+  // leaked a write since its last reset.
+
+  bit        status_difference_allowed = 1'b0;
+  int        expected_differences      = 0;
+  bit        access_differs            = 1'b0;
+  bit        access_open               = 1'b0;
+  bit        access_write              = 1'b0;
+  bit [11:0] access_address            = '0;
+
+  function automatic logic [31:0] status_difference_mask();
+    if (status_difference_allowed && leaked_since_reset[RELEASE] && access_open && !access_write &&
+        access_address == ADDR_STATUS)
+      return 32'((1 << STATUS_SINGULAR) | (1 << STATUS_SATURATED));
+    return '0;
+  endfunction
+
+  function automatic void check_control_data(string clock, longint cycle);
+    logic [31:0] mask;
+    mask = status_difference_mask();
+    if (((ctl_rdata_test ^ ctl_rdata_release) & mask) !== '0 && !access_differs) begin
+      access_differs = 1'b1;
+      expected_differences++;
+      if (expected_differences <= MISMATCH_LINES)
+        $display("expected difference at %s cycle %0d (core cycle %0d): STATUS rtl %0h, release 2.1 %0h, %s",
+                 clock, cycle, core_cycle, ctl_rdata_test, ctl_rdata_release,
+                 "SINGULAR or SATURATED from a write that release 2.1 leaked past the core reset");
+    end
+    check_port(clock, cycle, "ctl_rdata", (ctl_rdata_test & ~mask) | (ctl_rdata_release & mask), ctl_rdata_release);
+  endfunction
+
+  // ===========================================================================
+  // Comparison on every edge
+  // ===========================================================================
   // Values are read as they stood before the edge, since every register of
   // both copies updates in the edge's nonblocking region.
+
   always @(posedge clk_core) begin : core_compare
     core_cycle++;
     check_port("clk_core", core_cycle, "fdo_valid", fdo_valid_test, fdo_valid_release);
@@ -203,16 +360,18 @@ module compare_tb;
     check_port("clk_core", core_cycle, "fdo_onu",   fdo_onu_test,   fdo_onu_release);
     check_port("clk_core", core_cycle, "fdo_data",  fdo_data_test,  fdo_data_release);
     check_port("clk_core", core_cycle, "ctl_ack",   ctl_ack_test,   ctl_ack_release);
-    check_port("clk_core", core_cycle, "ctl_rdata", ctl_rdata_test, ctl_rdata_release);
+    check_control_data("clk_core", core_cycle);
     check_port("clk_core", core_cycle, "scan_out",  scan_out_test,  scan_out_release);
     check_port("clk_core", core_cycle, "bist_done", bist_done_test, bist_done_release);
     check_port("clk_core", core_cycle, "bist_fail", bist_fail_test, bist_fail_release);
+    watch_writes(TEST);
+    watch_writes(RELEASE);
   end
 
   always @(posedge clk_ctl) begin : control_compare
     ctl_cycle++;
-    check_port("clk_ctl", ctl_cycle, "ctl_ack",   ctl_ack_test,   ctl_ack_release);
-    check_port("clk_ctl", ctl_cycle, "ctl_rdata", ctl_rdata_test, ctl_rdata_release);
+    check_port("clk_ctl", ctl_cycle, "ctl_ack", ctl_ack_test, ctl_ack_release);
+    check_control_data("clk_ctl", ctl_cycle);
   end
 
   // ===========================================================================
@@ -383,6 +542,11 @@ module compare_tb;
     ctl_wdata = data;
     ctl_req   = 1'b1;
 
+    access_open    = 1'b1;
+    access_differs = 1'b0;
+    access_write   = write;
+    access_address = address;
+
     acked     = 1'b0;
     read_data = '0;
     waited    = 0;
@@ -413,6 +577,7 @@ module compare_tb;
         break;
       end
     end
+    access_open = 1'b0;
 
     if (acked)
       acknowledged++;
@@ -539,22 +704,30 @@ module compare_tb;
   task automatic verdict();
     $display("compare %s: %0d egress cycles, %0d equalized, %0d BIST runs, %0d of %0d accesses acknowledged",
              case_name, egress_cycles, equalized_cycles, bist_done_rises, acknowledged, accesses);
-    if (mismatches == 0 && bench_errors == 0) begin
+    $display("compare %s: %0d core resets, lane memory writes after %0d of them in rtl and %0d in release 2.1, %0d STATUS reads with the expected difference",
+             case_name, core_resets[TEST], leaking_resets[TEST], leaking_resets[RELEASE], expected_differences);
+    if (mismatches == 0 && bench_errors == 0 && leaking_resets[TEST] == 0) begin
       $display("compare %s: PASS, %0d core cycles compared", case_name, core_cycle);
       $finish;
     end
     if (mismatches == 0)
-      $display("compare %s: FAIL, %0d bench errors, no mismatch in %0d core cycles",
-               case_name, bench_errors, core_cycle);
+      $display("compare %s: FAIL, rtl writes after %0d core resets, %0d bench errors, no mismatch in %0d core cycles",
+               case_name, leaking_resets[TEST], bench_errors, core_cycle);
     else
-      $display("compare %s: FAIL, %0d mismatches in %0d core cycles, first at core cycle %0d on %s, %0d bench errors",
-               case_name, mismatches, core_cycle, first_mismatch, first_mismatch_port, bench_errors);
+      $display("compare %s: FAIL, %0d mismatches in %0d core cycles, first at core cycle %0d on %s, rtl writes after %0d core resets, %0d bench errors",
+               case_name, mismatches, core_cycle, first_mismatch, first_mismatch_port, leaking_resets[TEST], bench_errors);
     $fatal(1, "compare %s failed", case_name);
   endtask
 
+  // The sweep runs one burst for each reset position, so it gets more time.
   initial begin : time_limit
-    #(TIME_LIMIT_NS * 1.0);
-    bench_error($sformatf("time limit of %0d ns", TIME_LIMIT_NS));
+    string name;
+    int    limit_ns;
+    name = case_name;
+    void'($value$plusargs("case=%s", name));
+    limit_ns = name == "reset_sweep" ? SWEEP_LIMIT_NS : TIME_LIMIT_NS;
+    #(limit_ns * 1.0);
+    bench_error($sformatf("time limit of %0d ns", limit_ns));
     $display("compare %s: FAIL, time limit, %0d mismatches in %0d core cycles", case_name, mismatches, core_cycle);
     $fatal(1, "compare %s ran out of time", case_name);
   end
@@ -607,9 +780,12 @@ module compare_tb;
   // Case reset_mid_retrain
   // ===========================================================================
 
+  // A STATUS read follows each reset, after the time a leaked bin needs to
+  // reach the status register.
   task automatic case_reset_mid_retrain();
     int first_width;
     int offset;
+    status_difference_allowed = 1'b1;
     start_up();
     load_sequence(0);
 
@@ -621,6 +797,8 @@ module compare_tb;
       while (core_cycle < marked_cycle + offset)
         @(negedge clk_core);
       pulse_core_reset(1 + (first_width + round) % 4);
+      wait_core(24);
+      ctl_read(ADDR_STATUS);
       wait_sent();
       send_burst(7, random_pairs(), 20);
       send_payload(7, 12);
@@ -865,6 +1043,182 @@ module compare_tb;
   endtask
 
   // ===========================================================================
+  // Case reset_sweep
+  // ===========================================================================
+  // One burst for each position of a one-cycle core reset, from the cycle in
+  // which the header's first slot stands in the ingress port register
+  // (position 0) to the cycle after the retrain's last coefficient write.
+  // Each burst is followed by a STATUS read and a full retrain of its ONU.
+
+  localparam int SWEEP_ONU     = 12;
+  localparam int SWEEP_LEAD    = 4;
+  localparam int SWEEP_PAYLOAD = 20;
+
+  // rst_core_n is sampled low by the one edge that ends pin_cycle
+  task automatic reset_core_at(input longint pin_cycle);
+    if (core_cycle >= pin_cycle) begin
+      bench_error($sformatf("the reset for core cycle %0d comes too late", pin_cycle));
+      return;
+    end
+    while (core_cycle < pin_cycle - 1)
+      @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // The queue is filled just after an edge, so the driver takes its first
+  // entry at the next falling edge and the header's place is known.
+  task automatic queue_sweep_burst(input int pairs, output longint header_pin);
+    @(posedge clk_core);
+    #0.1;
+    if (stimulus.pending.size() != 0)
+      bench_error("ingress still queued before a swept burst");
+    stimulus.queue_idle(SWEEP_LEAD);
+    for (int pair = 0; pair < pairs; pair++) begin
+      stimulus.queue_block(TYPE_TRAIN_X, SWEEP_ONU, pair == 0);
+      stimulus.queue_block(TYPE_TRAIN_Y, SWEEP_ONU, 1'b0);
+    end
+    stimulus.queue_blocks(TYPE_PAYLOAD, SWEEP_ONU, SWEEP_PAYLOAD);
+    stimulus.queue_idle(GUARD_CYCLES + stimulus.random_range(0, 40));
+    header_pin = core_cycle + 1 + SWEEP_LEAD;
+  endtask
+
+  function automatic string after_reset(string cycles);
+    return cycles == "" ? "none" : cycles;
+  endfunction
+
+  function automatic string from_trigger(int cycles);
+    return cycles < 0 ? $sformatf("t_p-%0d", -cycles) : $sformatf("t_p+%0d", cycles);
+  endfunction
+
+  task automatic case_reset_sweep();
+    int     pairs;
+    int     span;
+    int     trigger;
+    longint header_pin;
+    longint from_ps;
+    int     estimate_positions;
+    int     coefficient_positions;
+
+    status_difference_allowed = 1'b1;
+    start_up();
+    load_sequence(0);
+    configure(SWEEP_ONU, 0, stimulus.random_range(0, 3));
+
+    // a retrain without a reset gives the span of the positions
+    pairs   = random_pairs();
+    trigger = 8 * pairs;
+    queue_sweep_burst(pairs, header_pin);
+    wait_sent();
+    if (marked_cycle != header_pin)
+      bench_error($sformatf("header at the pins in core cycle %0d, not %0d", marked_cycle, header_pin));
+    span = int'(last_coefficient_write[TEST] - (header_pin + 1));
+    if (span <= trigger || span > trigger + DELAY_L)
+      bench_error($sformatf("last coefficient write %0d cycles after the header of %0d pairs", span, pairs));
+    $display("compare reset_sweep: %0d pairs, trigger at position %0d, last coefficient write at position %0d",
+             pairs, trigger, span);
+
+    estimate_positions    = 0;
+    coefficient_positions = 0;
+    for (int position = 0; position <= span + 1 && bench_errors == 0; position++) begin
+      case (stimulus.random_range(0, 3))
+        0:       stimulus.set_channel(SWEEP_ONU, STYLE_SINGULAR, 0.8, 0.0);
+        1:       stimulus.set_channel(SWEEP_ONU, STYLE_WEAK_Y, 0.85, 0.1);
+        default: stimulus.set_channel(SWEEP_ONU, STYLE_UNITARY, 0.6 + 0.3 * stimulus.random_real(), 0.0);
+      endcase
+
+      // R, the cycle in which core_rst_n is low, is two cycles after the pin
+      queue_sweep_burst(pairs, header_pin);
+      reset_core_at(header_pin + position - 1);
+      wait_sent();
+      if (marked_cycle != header_pin)
+        bench_error($sformatf("header at the pins in core cycle %0d, not %0d", marked_cycle, header_pin));
+      if (reset_cycle[TEST] != header_pin + 1 + position || reset_width[TEST] != 1)
+        bench_error($sformatf("position %0d: core_rst_n low for %0d cycles up to core cycle %0d",
+                              position, reset_width[TEST], reset_cycle[TEST]));
+
+      ctl_read(ADDR_STATUS);
+      send_burst(SWEEP_ONU, random_pairs(), SWEEP_PAYLOAD);
+      wait_sent();
+
+      if (estimate_leak[RELEASE] != "")
+        estimate_positions++;
+      if (coefficient_leak[RELEASE] != "")
+        coefficient_positions++;
+      from_ps = longint'(reset_time[TEST] * 1000.0);
+      $display("sweep position %0d (%s): reset in cycle %0d, from %0d ps to %0d ps, rtl estimate %s coefficient %s, release 2.1 estimate %s coefficient %s",
+               position, from_trigger(position - trigger), reset_cycle[TEST], from_ps, longint'($realtime * 1000.0),
+               after_reset(estimate_leak[TEST]), after_reset(coefficient_leak[TEST]),
+               after_reset(estimate_leak[RELEASE]), after_reset(coefficient_leak[RELEASE]));
+    end
+
+    drain();
+    $display("compare reset_sweep: release 2.1 writes an estimate after the reset at %0d positions and a coefficient at %0d",
+             estimate_positions, coefficient_positions);
+    require(estimate_positions > 0, "a position at which release 2.1 writes an estimate after the reset");
+    require(coefficient_positions > 0, "a position at which release 2.1 writes a coefficient after the reset");
+    verdict();
+  endtask
+
+  // ===========================================================================
+  // Case reset_gate_closed
+  // ===========================================================================
+  // A one-cycle core reset once every lane's root gate has closed after a
+  // burst, then a header and payload from 0 to 8 cycles after the reset, and
+  // a STATUS read raised in the first control cycle after it.
+
+  task automatic case_reset_gate_closed();
+    int onu;
+    int waited;
+    int resets;
+
+    start_up();
+    load_sequence(0);
+
+    for (int round = 0; round < 3; round++) begin
+      onu = 20 + round;
+      send_burst(onu, random_pairs(), 16);
+      wait_sent();
+      wait_core(stimulus.random_range(0, 200));
+
+      waited = 0;
+      while (root_enable[TEST] != '0 || root_enable[RELEASE] != '0) begin
+        @(negedge clk_core);
+        if (++waited > LANE_HOLD + GUARD_CYCLES) begin
+          bench_error("a lane's root gate stays open in idle");
+          break;
+        end
+      end
+
+      ingress_held = 1'b1;
+      stimulus.queue_idle(stimulus.random_range(0, 8));
+      send_burst(onu, random_pairs(), 16);
+      resets = core_resets[TEST];
+      pulse_core_reset(1);
+      fork
+        ctl_read(ADDR_STATUS);
+        begin
+          wait_core(4);
+          if (core_resets[TEST] != resets + 1 || reset_width[TEST] != 1)
+            bench_error("core_rst_n was not low for one cycle");
+          for (int copy = 0; copy < COPIES; copy++)
+            if (root_enable_at_reset[copy] != '0)
+              bench_error($sformatf("%s root gate enables %b at the reset", copy_name[copy],
+                                    root_enable_at_reset[copy]));
+        end
+      join
+      ctl_read(ADDR_TRAINED0);
+      wait_sent();
+      send_payload(onu, 8);
+      wait_sent();
+    end
+    drain();
+    require(equalized_cycles > 0, "equalized payload after resets with the root gates closed");
+    verdict();
+  endtask
+
+  // ===========================================================================
   // Case selection
   // ===========================================================================
 
@@ -883,6 +1237,8 @@ module compare_tb;
       "scan_entry_exit":           case_scan_entry_exit();
       "idle_wakeup":               case_idle_wakeup();
       "random":                    case_random();
+      "reset_sweep":               case_reset_sweep();
+      "reset_gate_closed":         case_reset_gate_closed();
       default: begin
         $display("compare %s: FAIL, no such case", case_name);
         $fatal(1, "unknown case %s", case_name);

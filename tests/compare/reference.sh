@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # =============================================================================
-# reference.sh : release 2.0 RTL with prefixed module names
+# reference.sh : release 2.1 RTL with prefixed module names
 # =============================================================================
 
 set -euo pipefail
 
-release=a2c9967
-prefix=r20_
+release=f8e6334
+prefix=r21_
 out=${1:?usage: reference.sh OUT_FOLDER}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 
