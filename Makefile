@@ -408,5 +408,6 @@ FORCE:
 
 include scripts/own.mk
 include scripts/compare.mk
+include scripts/hold_classes.mk
 include scripts/clock_trees.mk
 include scripts/power_breakdown.mk
