@@ -22,7 +22,12 @@ are the two path classes that release 1.1's figures showed at 800 ps and the
 budget of the 1.0625 GHz grade. Release 2.1's clock distribution and group
 gates (specification, section 13) were read against the requirements,
 release 2.0's records and RTL, which gave CK-1 to CK-5, and its written plan
-was read once more before the layout, which gave CK-6 to CK-8. Every
+was read once more before the layout, which gave CK-6 to CK-8. Release
+2.2's reset change, trunk rule, branch trim and hold step (specification,
+sections 7.2 and 13.6) were read against the requirements and release 2.1's
+RTL and records, which gave RM-1 to RM-4, and the written plan was read
+once more before the RTL and the clock scripts changed, which gave RM-5 and
+RM-6. Every
 finding below changed the specification or the interface, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
@@ -433,4 +438,69 @@ below.
      - minor
      - Section 13.1 states that 0.03 mW of the 1.83 mW is the clock
        cells' leakage.
+     - none (document)
+   * - RM-1
+     - A check of the assertions alone cannot see a memory write that
+       lands after the reset. With lane 0's coef_we high in the reset
+       cycle R, the bank's write register loads 1 and the memory is written
+       at the end of R + 1, while coef_in_time sees nothing and the ports
+       match. A fix in the top alone passes the assertions and leaves 21
+       positions that write a memory after the reset.
+     - major
+     - The sweep's pass condition bounds each lane's coefficient and
+       estimate memory write enables from the edge after the reset to the
+       lane's next request, besides the assertions, and it must fail on
+       release 2.1 at positions of both kinds.
+     - make compare case reset_sweep, which fails on release 2.1's RTL at
+       every seed and on tests/cases/compare_lane_reset_late.sed
+   * - RM-2
+     - A case with every lane's root gate closed cannot fail on release
+       2.1: the gate stays open for LANE_HOLD after the last ingress, so a
+       closed lane has drained, and only the delay line's pointer misses
+       the reset.
+     - minor
+     - The drain argument stands in section 7.2, and the case runs as a
+       regression on both copies.
+     - make compare case reset_gate_closed, which fails on
+       tests/cases/bench_root_gate_open.sed
+   * - RM-3
+     - The lane's registered reset cannot move to the free clock: a
+       register there beside the root gate fails the own gating check and
+       still clears the lanes an edge late. An OR of the pin's reset into
+       the gate's enable fails the same check.
+     - major
+     - The lanes take the top's stretched reset (core reset and the
+       merge's reset_q) and clear on it directly, with no register of
+       their own. The control port stays on the core reset.
+     - the own gating check; sign-off timing of the lanes' rst_n at 800
+       ps; make compare case reset_sweep
+   * - RM-4
+     - A side-by-side run cannot pass while the reference's assertion
+       fires, and ignoring the exit status would also ignore the new
+       copy's assertions.
+     - moderate
+     - Assertion reports are counted by the copy that gave them: none
+       under the RTL under test, at least one under release 2.1 in the
+       sweep.
+     - the verdict of make compare, seen to fail on a log without the
+       reference's reports
+   * - RM-5
+     - The claim that no lane memory is written after a reset until the
+       lane's next request or coefficient write fails when BIST starts
+       right after the reset: the BIST collar writes every memory with no
+       request first.
+     - minor
+     - Section 7.2 names memory BIST as the third event that may write
+       after a reset. The sweep's bound window also ends at BIST.
+     - make compare case reset_sweep (window ends at seq_req or
+       bist_mode); case reset_one_cycle_bist_read
+   * - RM-6
+     - The lane's port table still called rst_n the synchronized core
+       reset and accepted ingress from the second cycle after it rises,
+       which held only with the lane's own reset register. The merge's
+       comment said the same.
+     - minor
+     - The interface gives rst_n as the stretched reset, low in the reset
+       cycle and the next, ingress accepted from the first cycle after it
+       rises, and the reset rule. The merge's comment is corrected.
      - none (document)

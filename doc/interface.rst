@@ -296,7 +296,7 @@ lane pin.
 Port                Dir    Bits   Content and timing
 ==================  =====  =====  ======================================================================
 clk                 in     1      lane clock, the free clock ahead of the root gate
-rst_n               in     1      synchronized core reset, active low
+rst_n               in     1      stretched core reset, active low, low in the reset cycle and the next
 in_valid            in     1      ingress bin valid, cycle 2
 in_type             in     2      frame type, cycle 2
 in_onu              in     6      ONU id, cycle 2
@@ -344,7 +344,10 @@ Rule                           Value
 estimate requests              at least 5 cycles apart
 coefficient write              a write at pin cycle w reaches the bank in cycle w + 1 and
                                can be read from cycle w + 2
-ingress after reset            ``in_`` is accepted from the second cycle after rst_n rises
+ingress after reset            ``in_`` is accepted from the first cycle after rst_n rises
+reset                          every lane register that a reset clears does so on rst_n
+                               directly, and no memory write enable is asserted from the
+                               cycle after rst_n falls until the next seq_req or coef_we
 BIST commands                  one cycle each, the first one cycle after bist_mode rises
                                at the earliest
 BIST compare                   a read's result reaches bist_fail within 4 cycles

@@ -408,6 +408,44 @@ below.
   ctl_req while rst_ctl_n is low. An access that is acknowledged was performed
   exactly once.
 
+The lanes take their reset from the top's stretched core reset, the AND of
+the synchronized core reset and the merge's copy of it one cycle later
+(reset_q), which is low in the reset cycle R and in R + 1. Every lane
+register that a reset clears does so on this input directly, with no
+register of its own. A lane whose root gate is open clears at the edge that
+ends R, with the top, and again at the next. A lane whose root gate is
+closed opens it for the edge that ends R + 1, because its enable register
+sees the reset in R, and clears there. The control port and every register
+of the top stay on the synchronized core reset itself.
+
+A core reset of any width ends a retrain in flight at every cycle of its
+window. The estimate requests, estimates and coefficient writes of the
+retrain are dropped, in the top at the edge that ends R and in the lanes at
+the same edge or, behind a closed gate, the next. No write enable of a
+lane's coefficient or estimate memory is asserted from the cycle after the
+reset until the lane's next estimate request, coefficient write or memory
+BIST, so the banks keep what the last completed writes left in them. The ONU's trained
+flag is cleared with every other one, and its next valid header retrains it
+from E = A.
+
+Release 2.1 and earlier registered the reset once more in each lane, on the
+gated clock, so the lanes cleared one edge after the top. An estimate that
+left a lane in R + 1 then entered the retrain bus, which was already out of
+reset, and its coefficient write reached the lane about 15 cycles later. A
+coefficient write on the lane's pin in R, or an estimate write-back then in
+the lane, was loaded into the memory's write register and written after the
+reset. Such a leaked write can also set STATUS.SINGULAR or STATUS.SATURATED
+about 15 cycles after the reset, which a STATUS read shows. Release 2.2
+differs from release 2.1 at the ports only there.
+
+A one-cycle reset that finds a lane's root gate closed cannot harm the lane
+in either release. The sequencer holds the gate open for LANE_HOLD = L + 16
+cycles after the last valid ingress cycle, which covers the lane's last
+output, its last bank write and its estimate pipeline, so a closed lane has
+drained. Release 2.1's lane missed such a reset, and only the delay line's
+write pointer kept its value. Reads and writes of the delay line both
+address relative to that pointer, so its value is of no consequence.
+
 7.3 Modes
 ---------
 
@@ -918,16 +956,80 @@ mean clk_core insertion at SS               357.6 ps     at most 357.6 ps, FF pu
 clock skew at SS, each level                21.2, 17.5   at most 25 ps
 ==========================================  ===========  ==================================
 
-13.6 Verification
+13.6 Trunk rule, branch tracking and hold
+----------------------------------------
+
+Release 2.2 keeps the structure of section 13.3 and changes three things.
+
+Every net from the root buffer beside the clk_core pin to the lane pins and
+to the feeders of the group gates (the root's, the nodes', the branch
+buffer's and the nearer lanes' chain nets) carries a routing rule of twice
+the default spacing on M6 and M7, so that a signal of the band cannot couple
+into the trunk. The router may leave the rule where a wire must reach a pin
+on a lower layer, and the route stage's own check reads the routed database,
+fails on a trunk net without the rule, and states the length routed off it.
+
+Each branch must track the lanes' registers from SS to FF, so that the
+spread holds at both corners. The lane's tree is built from SLVT buffers
+(BUFx4, BUFx8, BUFx12f) behind the root gate, so the trunk, the branch
+buffers, the leaves and every delay chain use SLVT buffers too. Release 2.1
+trimmed the branches by LVT and RVT twins of their chain buffers, which slow
+down more at SS than at FF, so a branch aligned at SS came early at FF. The
+ECO stage now measures every branch's mean at both corners on the routed
+extraction and trims it by adding or removing SLVT chain buffers, choosing
+for each branch the count that gives the smaller of the two spreads, worst
+corner first. The derivation of the branch delays at SS and FF, by wire,
+buffers, chains and the gate, is given from release 2.1's sign-off
+extraction in runs/clock_2_2.rst.
+
+Hold fixes follow the skew. The clock and route stages repair setup only,
+so that no hold buffer makes up for an estimated arrival or for a branch
+that a later trim moves. The ECO stage trims the branches on the
+routed wires first, repairs setup, and repairs hold last with RVT and LVT
+buffers (BUFx2 to BUFx4). The frequency-domain inputs then get SLVT hold
+buffers only.
+
+13.7 Targets of release 2.2
+---------------------------
+
+The targets below hold at 1.25 GHz from the final netlists, with every
+target of section 11 and of section 13.5 at both grades.
+
+=============================================  ==========================  ==========================
+Figure                                         Release 2.1                 Release 2.2
+=============================================  ==========================  ==========================
+register spread of clk_core, SS and FF         top 24.7 / 27.1 ps,         at most 25 ps at both
+                                               lane 18.2 / 21.1 ps         corners, each level
+top trunk nets on the spacing rule             none                        all, length off the rule
+                                                                           stated
+top hold buffers                               3,824                       at most 2,837
+slice standard cells, idle / one in four /     1.741 / 8.307 / 28.384 mW   not above release 2.1's
+full load
+mean clk_core insertion at SS                  352.9 ps                    at most 357.6 ps, FF
+                                                                           published
+lane memory writes after a one-cycle core      at positions that leak an   none
+reset in mid-retrain                           estimate or a write
+=============================================  ==========================  ==========================
+
+13.8 Verification
 -----------------
 
-The locked testbench runs unchanged. A comparison bench runs release 2.0's
-RTL beside release 2.1's on the same stimulus and compares every output on
-every clk_core and clk_ctl edge (``make compare``). Its cases reach what the
-locked runs do not: a one-cycle core reset followed by a BIST read, a core
-reset in mid-retrain followed by a full retrain, bist_done's cycle from idle
-and from traffic, a BIST abort in mid-retrain, a retrain cut by BIST, scan
-entry and exit, long idle gaps with a burst and a control access in the
-first cycle after each reset, and a seeded mix. Fault scripts in tests/cases
-remove one term from an enable, and each case is seen to fail on one of
-them.
+The locked testbench runs unchanged. A comparison bench runs release 2.1's
+RTL beside the RTL under test on the same stimulus and compares every
+output on every clk_core and clk_ctl edge (``make compare``), each case at
+seeds 1 to 16. Its cases reach what the locked runs do not: a one-cycle
+core reset followed by a BIST read, a core reset in mid-retrain followed by
+a full retrain, bist_done's cycle from idle and from traffic, a BIST abort
+in mid-retrain, a retrain cut by BIST, scan entry and exit, long idle gaps
+with a burst and a control access in the first cycle after each reset, a
+seeded mix, a one-cycle core reset while every lane's root gate is closed,
+and a sweep of a one-cycle core reset over every cycle from a retrain's
+trigger to its last coefficient write. The sweep bounds each lane's
+estimate and coefficient memory write enables from the edge after the reset
+until the lane's next request or BIST, and counts assertion reports by the
+copy that gave them. It passes with none under the RTL under test and must
+see release 2.1 write both memories after the reset. The one port
+difference allowed is STATUS.SINGULAR or STATUS.SATURATED in a STATUS read
+after release 2.1 leaked a write. Fault scripts in tests/cases remove one
+term from an enable or register the lanes' reset once more, and each case
+is seen to fail on one of them.
