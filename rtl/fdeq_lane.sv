@@ -80,13 +80,6 @@ module fdeq_lane
     .gclk    (gated_clock)
   );
 
-  // lane reset
-  logic reset_n_q;
-
-  always_ff @(posedge gated_clock) begin
-    reset_n_q <= rst_n;
-  end
-
   // chains are stitched in layout
   assign scan_out = '0;
 
@@ -101,7 +94,7 @@ module fdeq_lane
 
   fdeq_lane_ingress u_ingress (
     .clk            (gated_clock),
-    .reset_n        (reset_n_q),
+    .reset_n        (rst_n),
     .in_valid       (in_valid),
     .in_type        (in_type),
     .in_onu         (in_onu),
@@ -131,7 +124,7 @@ module fdeq_lane
 
   fdeq_lane_delay_line u_delay (
     .clk         (gated_clock),
-    .reset_n     (reset_n_q),
+    .reset_n     (rst_n),
     .flush       (bist_active),
     .write_valid (write_valid),
     .write_word  (write_word),
@@ -162,7 +155,7 @@ module fdeq_lane
 
   fdeq_lane_coefficient_bank u_coefficients (
     .clk         (gated_clock),
-    .reset_n     (reset_n_q),
+    .reset_n     (rst_n),
     .coef_we     (coef_we),
     .coef_addr   (coef_addr),
     .coef_data   (coef_data),
@@ -186,7 +179,7 @@ module fdeq_lane
 
   fdeq_lane_multipliers u_multipliers (
     .clk          (gated_clock),
-    .reset_n      (reset_n_q),
+    .reset_n      (rst_n),
     .training     (training),
     .reference    (reference),
     .training_bin (write_word[IN_BIN_W-1:0]),
@@ -199,7 +192,7 @@ module fdeq_lane
 
   fdeq_lane_egress u_egress (
     .clk         (gated_clock),
-    .reset_n     (reset_n_q),
+    .reset_n     (rst_n),
     .flush       (bist_active),
     .read_valid  (delay_read_valid),
     .read_word   (delay_rdata[50:0]),
@@ -227,7 +220,7 @@ module fdeq_lane
 
   fdeq_lane_accumulators u_accumulators (
     .clk            (gated_clock),
-    .reset_n        (reset_n_q),
+    .reset_n        (rst_n),
     .training       (training),
     .training_first (training_first),
     .training_type  (write_word[43:42]),
@@ -242,7 +235,7 @@ module fdeq_lane
 
   fdeq_lane_estimate_update u_estimate (
     .clk               (gated_clock),
-    .reset_n           (reset_n_q),
+    .reset_n           (rst_n),
     .seq_req           (seq_req),
     .seq_req_onu       (seq_req_onu),
     .seq_req_slot      (seq_req_slot),

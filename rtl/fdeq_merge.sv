@@ -9,6 +9,7 @@ module fdeq_merge
   input  logic                              rst_n,
   input  logic                              test_mode,
   input  logic                              bist_active,
+  output logic                              lane_rst_n,
 
   // lane outputs, cycle 10 + L
   input  logic [LANES-1:0]                  out_valid,
@@ -28,9 +29,10 @@ module fdeq_merge
   // ---------------------------------------------------------------------------
   // Reset
   // ---------------------------------------------------------------------------
-  // The lanes register the core reset once more before it acts, so the merge
-  // holds its reset one cycle longer. A one-cycle reset then still drops the
-  // bin that sat in a lane's output register when the reset came.
+  // The reset is held one cycle longer here and in the lanes, which take it
+  // from this port. A lane behind a closed root gate clears on the second
+  // cycle, and the merge then still drops the bin that sat in a lane's
+  // output register when the reset came.
   logic reset_q;
   logic merge_rst_n;
 
@@ -39,6 +41,7 @@ module fdeq_merge
   end
 
   assign merge_rst_n = rst_n && reset_q;
+  assign lane_rst_n  = merge_rst_n;
 
   // ---------------------------------------------------------------------------
   // Group clock gate

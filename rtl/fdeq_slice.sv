@@ -378,11 +378,12 @@ module fdeq_slice
   logic [5:0]                        out_onu;
   logic [1:0]                        out_slot;
   logic [LANES-1:0][OUT_BIN_W-1:0]   out_data;
+  logic                              lane_rst_n;
 
   // Lanes 1 to 3 carry the same egress tags as lane 0, so theirs are left open.
   fdeq_lane u_lane0 (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (lane_rst_n),
     .in_valid          (lane_valid[0]),
     .in_type           (lane_type[0]),
     .in_onu            (lane_onu[0]),
@@ -423,7 +424,7 @@ module fdeq_slice
 
   fdeq_lane u_lane1 (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (lane_rst_n),
     .in_valid          (lane_valid[1]),
     .in_type           (lane_type[1]),
     .in_onu            (lane_onu[1]),
@@ -464,7 +465,7 @@ module fdeq_slice
 
   fdeq_lane u_lane2 (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (lane_rst_n),
     .in_valid          (lane_valid[2]),
     .in_type           (lane_type[2]),
     .in_onu            (lane_onu[2]),
@@ -505,7 +506,7 @@ module fdeq_slice
 
   fdeq_lane u_lane3 (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (lane_rst_n),
     .in_valid          (lane_valid[3]),
     .in_type           (lane_type[3]),
     .in_onu            (lane_onu[3]),
@@ -555,6 +556,7 @@ module fdeq_slice
     .test_mode   (test_mode),
     .rst_n       (core_rst_n),
     .bist_active (bist_active),
+    .lane_rst_n  (lane_rst_n),
     .out_valid   (out_valid),
     .out_type    (out_type),
     .out_onu     (out_onu),
