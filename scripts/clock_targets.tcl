@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Arguments: the clock tree reports of the lane and the top. The top's mean
-# insertion at SS and each level's spread at SS have limits, and the FF
-# figures are printed for the datasheet.
+# insertion at SS and each level's spread at SS and at FF have limits, and
+# the insertion at FF is printed for the datasheet.
 set check          clock_targets
 set insertion_ps   357.6
 set spread_ps      25.0
@@ -42,9 +42,9 @@ foreach file $argv {
   lassign [spread_lines $file] level figures
   lassign [dict get $figures SS] mean spread
   lassign [dict get $figures FF] ff_mean ff_spread
-  set line [format "%s mean insertion %.1f ps at SS and %.1f ps at FF, skew %.1f ps at SS (limit %.1f) and %.1f ps at FF" \
-    $level $mean $ff_mean $spread $spread_ps $ff_spread]
-  set ok [expr {$spread <= $spread_ps}]
+  set line [format "%s mean insertion %.1f ps at SS and %.1f ps at FF, skew %.1f ps at SS and %.1f ps at FF (limit %.1f)" \
+    $level $mean $ff_mean $spread $ff_spread $spread_ps]
+  set ok [expr {$spread <= $spread_ps && $ff_spread <= $spread_ps}]
   if {$level eq "fdeq_slice"} {
     append line [format ", insertion limit %.1f ps" $insertion_ps]
     set ok [expr {$ok && $mean <= $insertion_ps}]

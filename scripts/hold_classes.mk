@@ -11,6 +11,7 @@ HOLD_CLASSES_GRADE      ?= 1250
 HOLD_CLASSES_DB         ?= build/fdeq_slice/final.odb
 HOLD_CLASSES_SPEF       ?= build/signoff/fdeq_slice_1250/parasitics
 HOLD_CLASSES_LANE_VIEWS ?= build/fdeq_lane/views
+HOLD_CLASSES_LIMIT      ?=
 
 # Arrivals at both corners in func, and each hold buffer's worst path at FF
 # in every mode. One corner and one mode a session.
@@ -21,7 +22,8 @@ hold_classes_env = export FDEQ_GRADE=$(HOLD_CLASSES_GRADE) \
   HOLD_CLASSES_OUT=$(HOLD_CLASSES_OUT) \
   HOLD_CLASSES_DB=$(HOLD_CLASSES_DB) \
   HOLD_CLASSES_SPEF=$(HOLD_CLASSES_SPEF) \
-  HOLD_CLASSES_LANE_VIEWS=$(HOLD_CLASSES_LANE_VIEWS)
+  HOLD_CLASSES_LANE_VIEWS=$(HOLD_CLASSES_LANE_VIEWS) \
+  HOLD_CLASSES_LIMIT=$(HOLD_CLASSES_LIMIT)
 
 .PHONY: hold-classes $(HOLD_CLASSES_TARGETS)
 .NOTPARALLEL: hold-classes

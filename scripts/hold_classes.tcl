@@ -793,5 +793,15 @@ puts [join $lines \n]
 set counts [join [lmap {class label} $class_names {
   expr {[info exists members($class)] ? "$class [llength $members($class)]" : [continue]}
 }] ", "]
-puts [format "%s %s: PASS, %d hold buffers (%s), spread %.1f ps at SS and %.1f ps at FF" $check $level $total $counts \
+# A count above HOLD_CLASSES_LIMIT, when it is given, fails.
+set verdict PASS
+set limit   ""
+if {[info exists ::env(HOLD_CLASSES_LIMIT)] && $::env(HOLD_CLASSES_LIMIT) ne ""} {
+  set limit ", limit $::env(HOLD_CLASSES_LIMIT)"
+  if {$total > $::env(HOLD_CLASSES_LIMIT)} {
+    set verdict FAIL
+  }
+}
+puts [format "%s %s: %s, %d hold buffers%s (%s), spread %.1f ps at SS and %.1f ps at FF" $check $level $verdict $total $limit $counts \
   [expr {[lindex $spread(SS) 3] - [lindex $spread(SS) 2]}] [expr {[lindex $spread(FF) 3] - [lindex $spread(FF) 2]}]]
+exit [expr {$verdict ne "PASS"}]

@@ -39,7 +39,7 @@ OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
-OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock compare
+OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock hold compare
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -229,7 +229,17 @@ own-clock:
 	@$(call own_run,tclsh scripts/clock_targets.tcl $(OWN)/clock/fdeq_lane.txt $(OWN)/clock/fdeq_slice.txt,$(OWN)/clock/targets.log,clock_targets)
 
 # =============================================================================
-# 9 Ports against release 2.0
+# 9 Hold buffers
+# =============================================================================
+# The top's hold buffers by path class, on the sign-off run's extraction,
+# with release 2.0's count as the limit.
+own-hold:
+	@$(MAKE) --no-print-directory hold-classes HOLD_CLASSES_OUT=$(OWN)/hold HOLD_CLASSES_GRADE=$(OWN_GRADE) \
+	  HOLD_CLASSES_DB=build/fdeq_slice/final.odb HOLD_CLASSES_SPEF=$(SPEF_ROOT)/$(OWN_SLICE_RUN)/parasitics \
+	  HOLD_CLASSES_LANE_VIEWS=build/fdeq_lane/views HOLD_CLASSES_LIMIT=2837
+
+# =============================================================================
+# 10 Ports against release 2.1
 # =============================================================================
 own-compare:
 	@$(MAKE) --no-print-directory -j 3 compare COMPARE_OUT=$(OWN)/compare
