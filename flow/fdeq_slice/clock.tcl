@@ -221,23 +221,35 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The chains were sized at SS. Each branch is then trimmed so that the
+# larger of the two corners' spreads is least.
+trim_branches [concat $gates [list $free_root]] $trim_mean_limit
+detailed_placement
+estimate_parasitics -placement
+
 foreach clock {clk_core clk_ctl} {
   report_clock_arrivals $clock $build/reports/clock_arrivals_tree_$clock.txt
 }
 check_gate_leads $gates $gate_lead_limit
 
 # =============================================================================
+# Trunk rule
+# =============================================================================
+assign_trunk_rule $clock_net
+
+# =============================================================================
 # Post-tree repair
 # =============================================================================
 # Port budgets count from the mean clock arrival, so the constraints are
-# read again once the tree stands.
+# read again once the tree stands. Hold waits for the routed tree and its
+# trim in the ECO stage.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
 buffer_ports $port_buffer
 detailed_placement
 check_placement

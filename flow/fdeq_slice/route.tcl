@@ -9,6 +9,8 @@ source flow/common/modes.tcl
 source flow/common/scan.tcl
 source flow/common/buffers.tcl
 source flow/common/reports.tcl
+source flow/common/clock.tcl
+source flow/fdeq_slice/trunk.tcl
 
 read_db $build/clock.odb
 apply_tool_settings
@@ -27,7 +29,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
 buffer_ports $port_buffer
 detailed_placement
 check_placement
@@ -50,6 +51,7 @@ if {[info exists ::env(FDEQ_STOP_AFTER)] && $::env(FDEQ_STOP_AFTER) eq "global_r
 # =============================================================================
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_placement
+check_trunk_rule [[[ord::get_db_block] findBTerm clk_core] getNet] $build/reports/route_trunk_rule.txt
 
 # The database and DEF are written before any extraction.
 write_stage route

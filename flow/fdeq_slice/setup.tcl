@@ -58,7 +58,14 @@ set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_buffer_delay 20
 set store_gate_delay   60
 set setup_margin       10
-set hold_margin        10
+
+# The trunk keeps twice the spacing on the clock's layers, and the branch
+# trim may add or take out a chain buffer. The mean insertion at SS stays
+# 1.6 ps under release 2.0's 357.6 ps.
+set trunk_rule         trunk_rule
+set trunk_rule_spacing {M6:M7 *2}
+set trim_moves         {add remove}
+set trim_mean_limit    356.0
 
 # =============================================================================
 # Routing
@@ -69,6 +76,11 @@ set route_adjustment 0.25
 # ECO and fill
 # =============================================================================
 set eco_hold_margin 5
+
+# Hold is repaired with RVT and LVT buffers, and the frequency-domain
+# inputs with SLVT buffers alone.
+set hold_buffers       {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set input_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # SLVT cells with this much setup slack become LVT after the repairs, until
 # the share is down to the target, under the specification's 32%. Their

@@ -153,6 +153,114 @@ proc trunk_nets {root} {
   return $nets
 }
 
+# Every net from the root buffer to the lane pins and the feeders: the
+# trunk's own nets and the nearer lanes' chains ahead of their pins.
+proc trunk_rule_nets {root} {
+  set nets [trunk_nets $root]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::macro_masters} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match *_lead_* [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
+proc assign_trunk_rule {root} {
+  create_ndr -name $::trunk_rule -spacing $::trunk_rule_spacing
+  set nets [trunk_rule_nets $root]
+  foreach net $nets {
+    assign_ndr -ndr $::trunk_rule -net [$net getName]
+  }
+  puts "clock: [llength $nets] trunk nets on $::trunk_rule"
+}
+
+# Routed length of a net in database units, by layer and by whether the
+# wire was drawn under the net's non-default rule, as {{layer ruled} length}.
+proc routed_length {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set ruled 0
+  set last  {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set ruled 0
+      set last  {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set ruled 1
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        dict incr lengths [list $layer $ruled] [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $lengths
+}
+
+# Every trunk net must carry the rule and have a routed wire. The report
+# lists each net's length on the rule and off it, and a fault stops the run.
+proc check_trunk_rule {root file} {
+  set faults   {}
+  set lines    [list [format "%-36s %-12s %10s %10s" net rule ruled_um other_um]]
+  set on_total  0
+  set off_total 0
+  foreach net [trunk_rule_nets $root] {
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+    set on  0
+    set off 0
+    dict for {key length} [routed_length $net] {
+      if {[lindex $key 1]} {
+        incr on $length
+      } else {
+        incr off $length
+      }
+    }
+    if {$rule_name ne $::trunk_rule} {
+      lappend faults "[$net getName] has rule $rule_name, not $::trunk_rule"
+    }
+    if {$on + $off == 0} {
+      lappend faults "[$net getName] has no routed wire"
+    } elseif {$on == 0} {
+      lappend faults "[$net getName] has no wire on $::trunk_rule"
+    }
+    incr on_total  $on
+    incr off_total $off
+    lappend lines [format "%-36s %-12s %10.1f %10.1f" [$net getName] $rule_name [ord::dbu_to_microns $on] [ord::dbu_to_microns $off]]
+  }
+  lappend lines [format "%-36s %-12s %10.1f %10.1f" total "" [ord::dbu_to_microns $on_total] [ord::dbu_to_microns $off_total]]
+  set channel [open $file w]
+  puts $channel [join [concat $lines $faults] \n]
+  close $channel
+  if {[llength $faults] > 0} {
+    foreach fault $faults {
+      puts "check: $fault"
+    }
+    error "check: [llength $faults] trunk nets off $::trunk_rule, listed in $file"
+  }
+  puts [format "check: %d trunk nets on %s, %.1f um on the rule and %.1f um off it" \
+    [expr {[llength $lines] - 2}] $::trunk_rule [ord::dbu_to_microns $on_total] [ord::dbu_to_microns $off_total]]
+}
+
 # The trunk's nets and cells stay as they are laid down.
 proc keep_trunk {root} {
   foreach net [trunk_nets $root] {
@@ -452,6 +560,196 @@ proc check_gate_leads {gates limit} {
       error [format "clock: %s leads its registers by %.1f ps, over %.1f ps" [$gate getName] $lead $limit]
     }
   }
+}
+
+# =============================================================================
+# Branch trim at both corners
+# =============================================================================
+# Each branch's registers shift together when a cell of the chain behind
+# its root changes, so the level's spread at a corner follows from each
+# branch's earliest and latest register and its shift. A trial move is
+# timed at one register of its branch and taken back, and the move that
+# lowers the larger of the two corners' spreads most is kept.
+proc chain_cells {root} {
+  set pattern "[regsub -all {[^A-Za-z0-9]+} [$root getName] _]_delay_*"
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc pin_arrival {pin corner} {
+  set head "(clk_core ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock: no arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc first_chain_cell {root} {
+  set net [output_net $root]
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *_delay_* [$sink getName]]} {
+      return $sink
+    }
+  }
+  return ""
+}
+
+# The Vt twin of a chain cell one step slower (+1) or faster (-1), or "".
+proc vt_twin {master step} {
+  set order {SL L R}
+  if {![regexp {^(.*_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+# Moves of one branch: add a chain cell behind the root, take the first one
+# out, or make one chain cell a slower or faster Vt twin. Each move returns
+# the script that takes it back.
+proc branch_move {root move} {
+  switch $move {
+    add {
+      add_delay_chain $root 1
+      return [list remove_delay_buffers $root 1]
+    }
+    remove {
+      set first [first_chain_cell $root]
+      if {$first eq ""} {
+        return ""
+      }
+      set master [[$first getMaster] getName]
+      remove_delay_buffers $root 1
+      return [list restore_chain_cell $root $master]
+    }
+    slower - faster {
+      foreach cell [chain_cells $root] {
+        set master [[$cell getMaster] getName]
+        set twin   [vt_twin $master [expr {$move eq "slower" ? 1 : -1}]]
+        if {$twin ne ""} {
+          replace_cell [$cell getName] $twin
+          return [list replace_cell [$cell getName] $master]
+        }
+      }
+      return ""
+    }
+  }
+}
+
+proc restore_chain_cell {root master} {
+  add_delay_chain $root 1
+  replace_cell [[first_chain_cell $root] getName] $master
+}
+
+proc trim_branches {roots mean_limit {rounds 24}} {
+  set corners   {SS FF}
+  set changed   {}
+  set arrivals  [register_arrivals clk_core]
+  set remaining [dict get $arrivals SS]
+
+  # branch bounds
+  foreach root $roots {
+    set name [$root getName]
+    set pins [lmap iterm [registers_behind $root] { pin_name $iterm }]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    dict set probe $name [lindex $pins 0]
+    foreach corner $corners {
+      set times [lmap pin $pins { dict get $arrivals $corner $pin }]
+      dict set low  $name $corner [tcl::mathfunc::min {*}$times]
+      dict set high $name $corner [tcl::mathfunc::max {*}$times]
+      dict set shift $name $corner 0.0
+      dict set base $name $corner [pin_arrival [lindex $pins 0] $corner]
+    }
+    dict set count $name [llength $pins]
+    foreach pin $pins {
+      dict unset remaining $pin
+    }
+  }
+
+  # registers on no branch root
+  if {[dict size $remaining] > 0} {
+    foreach corner $corners {
+      set times [lmap pin [dict keys $remaining] { dict get $arrivals $corner $pin }]
+      dict set low  others $corner [tcl::mathfunc::min {*}$times]
+      dict set high others $corner [tcl::mathfunc::max {*}$times]
+      dict set shift others $corner 0.0
+    }
+  }
+  set total     [llength [dict keys [dict get $arrivals SS]]]
+  set mean_ss   [expr {[tcl::mathop::+ {*}[dict values [dict get $arrivals SS]]] / $total}]
+
+  set objective [trim_objective $low $high $shift]
+  puts [format "trim: spread %.1f ps at SS and %.1f ps at FF, mean %.1f ps at SS" {*}[trim_spreads $low $high $shift] $mean_ss]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set best {}
+    foreach root $roots {
+      set name [$root getName]
+      if {![dict exists $probe $name]} {
+        continue
+      }
+      foreach move $::trim_moves {
+        set undo [branch_move $root $move]
+        if {$undo eq ""} {
+          continue
+        }
+        set trial $shift
+        foreach corner $corners {
+          dict set trial $name $corner [expr {[dict get $shift $name $corner] + [pin_arrival [dict get $probe $name] $corner] - [dict get $base $name $corner]}]
+        }
+        set delta_ss [expr {[dict get $trial $name SS] - [dict get $shift $name SS]}]
+        set mean     [expr {$mean_ss + $delta_ss * [dict get $count $name] / $total}]
+        set value    [trim_objective $low $high $trial]
+        eval $undo
+        if {$mean <= $mean_limit && $value < $objective - 0.2 && ($best eq "" || $value < [lindex $best 0])} {
+          set best [list $value $root $move $trial $mean]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best objective root move shift mean_ss
+    branch_move $root $move
+    set name [$root getName]
+    dict set changed $name $root
+    foreach corner $corners {
+      dict set base $name $corner [pin_arrival [dict get $probe $name] $corner]
+    }
+    puts [format "trim: %s %s, spread %.1f ps at SS and %.1f ps at FF, mean %.1f ps at SS" \
+      $name $move {*}[trim_spreads $low $high $shift] $mean_ss]
+  }
+  dict values $changed
+}
+
+proc trim_spreads {low high shift} {
+  set spreads {}
+  foreach corner {SS FF} {
+    set lows  {}
+    set highs {}
+    dict for {name bounds} $low {
+      lappend lows  [expr {[dict get $bounds $corner] + [dict get $shift $name $corner]}]
+      lappend highs [expr {[dict get $high $name $corner] + [dict get $shift $name $corner]}]
+    }
+    lappend spreads [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+  }
+  return $spreads
+}
+
+proc trim_objective {low high shift} {
+  tcl::mathfunc::max {*}[trim_spreads $low $high $shift]
 }
 
 # =============================================================================
