@@ -27,7 +27,7 @@ was read once more before the layout, which gave CK-6 to CK-8. Release
 sections 7.2 and 13.6) were read against the requirements and release 2.1's
 RTL and records, which gave RM-1 to RM-4, and the written plan was read
 once more before the RTL and the clock scripts changed, which gave RM-5 and
-RM-6. Every
+RM-6. The locked testbench's first run of the changed RTL gave RM-7. Every
 finding below changed the specification or the interface, except where the
 fix column says otherwise. Bench runs are named by their plusargs (for
 example test=gate).
@@ -504,3 +504,16 @@ below.
        cycle and the next, ingress accepted from the first cycle after it
        rises, and the reset rule. The merge's comment is corrected.
      - none (document)
+   * - RM-7
+     - With the lanes on the stretched reset and the lane's own reset term
+       in its root gate's enable, a closed gate stays open for the edge
+       that ends R + 2, one edge after the window in which the locked
+       testbench lets a root gate pass edges after a reset. Every one of
+       its runs failed on the first reset.
+     - major
+     - The lane's enable register takes BIST and seq_gate_en alone, and the
+       top raises seq_gate_en while the synchronized core reset is low.
+       A closed gate then opens for the edge that ends R + 1 only, as in
+       release 2.1, and the lane clears there on the stretched reset.
+     - the locked testbench (every run counts root gate edges outside
+       their windows); make compare case reset_sweep

@@ -303,7 +303,7 @@ in_onu              in     6      ONU id, cycle 2
 in_slot             in     2      slot, cycle 2
 in_data             in     40     bin 4 slot + lane, cycle 2
 trn_data            in     32     reference c_x or c_y for that bin, cycle 3
-seq_gate_en         in     1      busy, opens the root gate for the edge two cycles later
+seq_gate_en         in     1      busy or core reset, opens the root gate for the edge two cycles later
 seq_acc             in     1      with ``in_``: accumulate this training bin
 seq_first           in     1      with ``in_``: first pair of the header, load the accumulator
 seq_equalize        in     1      with ``in_``: this PAYLOAD bin leaves equalized

@@ -413,10 +413,13 @@ the synchronized core reset and the merge's copy of it one cycle later
 (reset_q), which is low in the reset cycle R and in R + 1. Every lane
 register that a reset clears does so on this input directly, with no
 register of its own. A lane whose root gate is open clears at the edge that
-ends R, with the top, and again at the next. A lane whose root gate is
-closed opens it for the edge that ends R + 1, because its enable register
-sees the reset in R, and clears there. The control port and every register
-of the top stay on the synchronized core reset itself.
+ends R, with the top, and again at the next. The top raises each lane's
+seq_gate_en in every cycle in which the synchronized core reset is low, so
+a closed root gate opens for the edge that ends R + 1 and clears the lane
+there, and passes no later edge than in release 2.1. The lane's enable
+register therefore takes no reset term of its own, since the stretched
+reset would hold the gate open one edge longer. The control port and every
+register of the top stay on the synchronized core reset itself.
 
 A core reset of any width ends a retrain in flight at every cycle of its
 window. The estimate requests, estimates and coefficient writes of the
@@ -485,7 +488,8 @@ acknowledged, writes are dropped, and reads return zero.
 Every lane has an integrated clock gate at its clock root. Its enable register
 sits ahead of the gate on the lane's free clock, and test_mode drives the
 gate's test enable directly, so neither is frozen by the gate. The enable is
-the OR of reset pending, BIST and busy.
+the OR of BIST and seq_gate_en, which the top raises for busy and while the
+synchronized core reset is low.
 
 The sequencer sets busy from the ingress port register's fdi_valid in one
 cycle, so the gate opens for the edge that loads the lane input register
@@ -978,9 +982,42 @@ down more at SS than at FF, so a branch aligned at SS came early at FF. The
 ECO stage now measures every branch's mean at both corners on the routed
 extraction and trims it by adding or removing SLVT chain buffers, choosing
 for each branch the count that gives the smaller of the two spreads, worst
-corner first. The derivation of the branch delays at SS and FF, by wire,
-buffers, chains and the gate, is given from release 2.1's sign-off
-extraction in runs/clock_2_2.rst.
+corner first.
+
+The branch delays of release 2.1 at SS and FF, from its sign-off
+extraction, are listed below by part, as means over each branch's
+registers. Wire delay barely changes from SS to FF (ratio 0.92 to 1.00),
+buffers and chains scale by 0.52 to 0.64 and the RVT gates by 0.50. The
+lanes' registers carry 42 ps of wire and the top's 84 ps, so a top branch
+with more wire than the lanes' comes late at FF when it is aligned at SS,
+and one with a long chain comes early.
+
+=========================  ============  ============  ============  ============  ============
+Branch                     Wire (ps)     Trunk and     Chains (ps)   Gates (ps)    Total (ps)
+                           SS / FF       leaves (ps)   SS / FF       SS / FF       SS / FF
+                                         SS / FF
+=========================  ============  ============  ============  ============  ============
+lanes' registers           42.2 / 39.9   71.7 / 45.4   27.9 / 16.7   in the lane   347.3 / 232.5
+                                                                     (205.6 /
+                                                                     130.5 with
+                                                                     its leaves)
+free branch                56.2 / 54.4   185.3 / 113.1 121.9 / 67.0  none          363.4 / 234.5
+inversion                  91.1 / 91.1   165.9 / 99.2  37.7 / 21.9   55.7 / 28.8   350.4 / 241.0
+retrain bus                91.7 / 91.3   180.1 / 110.2 30.1 / 15.7   52.9 / 27.8   354.8 / 245.0
+merge                      92.3 / 91.3   179.9 / 106.1 none          84.0 / 40.9   356.1 / 238.2
+distribution               86.2 / 85.3   193.0 / 115.9 none          72.8 / 36.3   352.0 / 237.5
+sequencer                  70.5 / 69.5   167.9 / 102.6 63.6 / 34.3   52.1 / 26.5   354.0 / 232.8
+control                    72.5 / 71.6   165.8 / 101.6 62.5 / 33.8   53.6 / 27.1   354.2 / 234.2
+training store             85.0 / 84.0   161.6 / 97.4  30.4 / 16.1   71.8 / 35.4   348.8 / 232.9
+all top registers          84.4 / 83.7   172.5 / 103.7 35.7 / 20.2   60.3 / 30.4   352.9 / 238.2
+=========================  ============  ============  ============  ============  ============
+
+A branch's arrival moves with its chain by about 14 ps at SS and 8.2 ps at
+FF for each SLVT BUFx2, so a chain cannot change how a branch's SS and FF
+arrivals relate. What it can do is place each branch so that neither
+corner's spread exceeds the limit. With release 2.1's branches, the best
+count of chain buffers for each gives about 22 ps at SS and 21 ps at FF,
+against 24.7 and 27.1 ps after release 2.1's trim by LVT and RVT twins.
 
 Hold fixes follow the skew. The clock and route stages repair setup only,
 so that no hold buffer makes up for an estimated arrival or for a branch

@@ -65,12 +65,14 @@ module fdeq_lane
   // Root clock gate
   // ---------------------------------------------------------------------------
   // The enable register and the test enable stay on the free clock, so that a
-  // closed gate never holds back its own opening, reset or shift.
+  // closed gate never holds back its own opening or shift. The top raises
+  // seq_gate_en in the first cycle of a core reset, so the gate opens for
+  // the second, in which rst_n is still low.
   logic gate_enable_q;
   logic gated_clock;
 
   always_ff @(posedge clk) begin
-    gate_enable_q <= !rst_n || bist_mode || seq_gate_en;
+    gate_enable_q <= bist_mode || seq_gate_en;
   end
 
   fdeq_clock_gate u_root_gate (

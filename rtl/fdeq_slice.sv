@@ -379,6 +379,12 @@ module fdeq_slice
   logic [1:0]                        out_slot;
   logic [LANES-1:0][OUT_BIN_W-1:0]   out_data;
   logic                              lane_rst_n;
+  logic [LANES-1:0]                  lane_gate_en;
+
+  // The lanes clear on the merge's stretched reset, low in the core reset's
+  // cycle and the next. Their root gates open on busy or the core reset
+  // itself, so a closed gate passes the second cycle and no later one.
+  assign lane_gate_en = gate_en | {LANES{!core_rst_n}};
 
   // Lanes 1 to 3 carry the same egress tags as lane 0, so theirs are left open.
   fdeq_lane u_lane0 (
@@ -390,7 +396,7 @@ module fdeq_slice
     .in_slot           (lane_slot[0]),
     .in_data           (lane_data[0]),
     .trn_data          (trn_data[0]),
-    .seq_gate_en       (gate_en[0]),
+    .seq_gate_en       (lane_gate_en[0]),
     .seq_acc           (lane_acc[0]),
     .seq_first         (lane_first[0]),
     .seq_equalize      (lane_equalize[0]),
@@ -431,7 +437,7 @@ module fdeq_slice
     .in_slot           (lane_slot[1]),
     .in_data           (lane_data[1]),
     .trn_data          (trn_data[1]),
-    .seq_gate_en       (gate_en[1]),
+    .seq_gate_en       (lane_gate_en[1]),
     .seq_acc           (lane_acc[1]),
     .seq_first         (lane_first[1]),
     .seq_equalize      (lane_equalize[1]),
@@ -472,7 +478,7 @@ module fdeq_slice
     .in_slot           (lane_slot[2]),
     .in_data           (lane_data[2]),
     .trn_data          (trn_data[2]),
-    .seq_gate_en       (gate_en[2]),
+    .seq_gate_en       (lane_gate_en[2]),
     .seq_acc           (lane_acc[2]),
     .seq_first         (lane_first[2]),
     .seq_equalize      (lane_equalize[2]),
@@ -513,7 +519,7 @@ module fdeq_slice
     .in_slot           (lane_slot[3]),
     .in_data           (lane_data[3]),
     .trn_data          (trn_data[3]),
-    .seq_gate_en       (gate_en[3]),
+    .seq_gate_en       (lane_gate_en[3]),
     .seq_acc           (lane_acc[3]),
     .seq_first         (lane_first[3]),
     .seq_equalize      (lane_equalize[3]),
