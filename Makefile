@@ -22,7 +22,7 @@ SLICE        := $(BUILD)/fdeq_slice
 SLICE_MACROS := fakeregfile_64x64
 SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc constraints/fdeq_grade.sdc
 
-.PHONY: all synth floorplan place clock route eco final views signoff
+.PHONY: all synth floorplan place clock route eco final views signoff clock-picture
 .PHONY: ci-flow equivalence picture check-floorplan clean FORCE
 .PHONY: lane-synth lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views
 .PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-final
@@ -396,6 +396,17 @@ picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	  || $(call show_log,$(BUILD)/$(LEVEL)/picture.log)
 	convert $(BUILD)/$(LEVEL)/$(picture_name)_large.png -resize $(PICTURE_WIDTH_$(LEVEL)) -colors 64 $(BUILD)/$(LEVEL)/$(picture_name).png
 	@echo "wrote $(BUILD)/$(LEVEL)/$(picture_name).png"
+
+# The top's clock wires by part: trunk red, branches and chains orange,
+# leaves blue, group gates green.
+clock-picture: $(SLICE)/final.def
+	@FDEQ_BUILD=$(SLICE) CLOCK_PICTURE_DATA=$(SLICE)/clock_parts.txt \
+	  $(call own_layout_tcl,scripts/clock_picture.tcl) > $(SLICE)/clock_picture.log 2>&1 \
+	  || $(call show_log,$(SLICE)/clock_picture.log)
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) scripts/clock_picture.py \
+	  $(SLICE)/clock_parts.txt $(SLICE)/final_clock_parts_large.png 2400
+	convert $(SLICE)/final_clock_parts_large.png -resize $(PICTURE_WIDTH_fdeq_slice) -colors 64 $(SLICE)/final_clock_parts.png
+	@echo "wrote $(SLICE)/final_clock_parts.png"
 
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \

@@ -35,7 +35,7 @@ own_netlist_fdeq_slice = $(SLICE_NETLIST)
 
 OWN_TB     ?= tb
 OWN_BENCH  := $(OWN_TB)/fdeq_tb_pkg.sv $(OWN_TB)/fdeq_model.sv $(OWN_TB)/fdeq_tb.sv
-OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v))
+OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v tests/own/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
