@@ -188,7 +188,7 @@ $(SLICE)/eco.hash: $(SLICE)/route.def $(SLICE_LAYOUT) flow/fdeq_slice/eco.tcl fl
 $(SLICE)/eco.def: $(SLICE)/eco.hash
 	FDEQ_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) $(call layout,flow/fdeq_slice/eco.tcl,$(SLICE),eco)
 
-$(SLICE)/final.hash: $(SLICE)/eco.def $(SLICE_LAYOUT) flow/fdeq_slice/final.tcl FORCE
+$(SLICE)/final.hash: $(SLICE)/eco.def $(SLICE_LAYOUT) flow/fdeq_slice/final.tcl flow/fdeq_slice/trunk.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE)/final.def: $(SLICE)/final.hash

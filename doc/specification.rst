@@ -847,12 +847,14 @@ west node (BUFx24)      between lanes 0 and 1,      lane 0 and 1 pins through th
                         10 um below the lanes       chains, east node
 east node (BUFx16f)     between lanes 2 and 3       lane 2 and 3 pins
 branch buffer (BUFx16f) beside the root             free branch, west and east feeders
-free branch (BUFx16f)   centre of the free          free registers, through its delay chain
-                        registers                   and the leaves
+free branch (BUFx16f)   beside the west feeder      free registers, through its delay chain
+                                                    and the leaves
 feeders (BUFx16f)       centre of the group gates   the group gates and the training store's
                         west and east of the band's two gates on that side
                         centre
-group gates             centre of their registers   their delay chains and leaves
+group gates (ICGx8DC,   centre of their registers   their delay chains and leaves
+SLVT, or a step of the
+trim's ladder)
 ======================  ==========================  ==========================================
 
 The trunk runs up the west strip and east along the band. Lane 3's pin lies
@@ -963,34 +965,21 @@ clock skew at SS, each level                21.2, 17.5   at most 25 ps
 13.6 Trunk rule, branch tracking and hold
 ----------------------------------------
 
-Release 2.2 keeps the structure of section 13.3 and changes three things.
+Release 2.2 keeps the structure of section 13.3 and changes four things.
 
 Every net from the root buffer beside the clk_core pin to the lane pins and
 to the feeders of the group gates (the root's, the nodes', the branch
-buffer's and the nearer lanes' chain nets) carries a routing rule of twice
-the default spacing on M6 and M7, so that a signal of the band cannot couple
-into the trunk. The router may leave the rule where a wire must reach a pin
-on a lower layer, and the route stage's own check reads the routed database,
-fails on a trunk net without the rule, and states the length routed off it.
+buffer's, the feeders' and the nearer lanes' chain nets) carries a routing
+rule of twice the default spacing on M6 and M7, so that a signal of the
+band cannot couple into the trunk. The router may leave the rule where a
+wire must reach a pin on a lower layer. The route and ECO stages read the
+routed database, stop on a trunk net without the rule, and state the length
+routed off it.
 
 Each branch must track the lanes' registers from SS to FF, so that the
-spread holds at both corners. The lane's tree is built from SLVT buffers
-(BUFx4, BUFx8, BUFx12f) behind the root gate, so the trunk, the branch
-buffers, the leaves and every delay chain use SLVT buffers too. Release 2.1
-trimmed the branches by LVT and RVT twins of their chain buffers, which slow
-down more at SS than at FF, so a branch aligned at SS came early at FF. The
-ECO stage now measures every branch's mean at both corners on the routed
-extraction and trims it by adding or removing SLVT chain buffers, choosing
-for each branch the count that gives the smaller of the two spreads, worst
-corner first.
-
-The branch delays of release 2.1 at SS and FF, from its sign-off
-extraction, are listed below by part, as means over each branch's
-registers. Wire delay barely changes from SS to FF (ratio 0.92 to 1.00),
-buffers and chains scale by 0.52 to 0.64 and the RVT gates by 0.50. The
-lanes' registers carry 42 ps of wire and the top's 84 ps, so a top branch
-with more wire than the lanes' comes late at FF when it is aligned at SS,
-and one with a long chain comes early.
+spread holds at both corners. The branch delays of release 2.1 at SS and
+FF, from its sign-off extraction, are listed below by part, as means over
+each branch's registers.
 
 =========================  ============  ============  ============  ============  ============
 Branch                     Wire (ps)     Trunk and     Chains (ps)   Gates (ps)    Total (ps)
@@ -998,9 +987,6 @@ Branch                     Wire (ps)     Trunk and     Chains (ps)   Gates (ps) 
                                          SS / FF
 =========================  ============  ============  ============  ============  ============
 lanes' registers           42.2 / 39.9   71.7 / 45.4   27.9 / 16.7   in the lane   347.3 / 232.5
-                                                                     (205.6 /
-                                                                     130.5 with
-                                                                     its leaves)
 free branch                56.2 / 54.4   185.3 / 113.1 121.9 / 67.0  none          363.4 / 234.5
 inversion                  91.1 / 91.1   165.9 / 99.2  37.7 / 21.9   55.7 / 28.8   350.4 / 241.0
 retrain bus                91.7 / 91.3   180.1 / 110.2 30.1 / 15.7   52.9 / 27.8   354.8 / 245.0
@@ -1012,19 +998,53 @@ training store             85.0 / 84.0   161.6 / 97.4  30.4 / 16.1   71.8 / 35.4
 all top registers          84.4 / 83.7   172.5 / 103.7 35.7 / 20.2   60.3 / 30.4   352.9 / 238.2
 =========================  ============  ============  ============  ============  ============
 
-A branch's arrival moves with its chain by about 14 ps at SS and 8.2 ps at
-FF for each SLVT BUFx2, so a chain cannot change how a branch's SS and FF
-arrivals relate. What it can do is place each branch so that neither
-corner's spread exceeds the limit. With release 2.1's branches, the best
-count of chain buffers for each gives about 22 ps at SS and 21 ps at FF,
-against 24.7 and 27.1 ps after release 2.1's trim by LVT and RVT twins.
+Wire delay barely changes from SS to FF (ratio 0.92 to 1.00). Buffers and
+chains scale by 0.52 to 0.64, and the RVT ICGx2 gates by 0.44 to 0.50,
+less the heavier their load. With FF = a x SS + r for each branch, a
+chain of SLVT buffers moves a branch along the lanes' ratio a (about 0.6)
+and leaves r as it is, so the spread at both corners depends on how far r
+differs between branches. In release 2.1, r ranged over 15 ps: the free
+branch and the branches with long chains came early at FF, and those with
+the most wire late. A chain cannot remove such a difference, since it
+shifts a branch by about 14 ps at SS and 8.2 ps at FF for each SLVT BUFx2.
 
-Hold fixes follow the skew. The clock and route stages repair setup only,
-so that no hold buffer makes up for an estimated arrival or for a branch
-that a later trim moves. The ECO stage trims the branches on the
-routed wires first, repairs setup, and repairs hold last with RVT and LVT
-buffers (BUFx2 to BUFx4). The frequency-domain inputs then get SLVT hold
-buffers only.
+Release 2.2 narrows the range of r and then trims the branches at both
+corners.
+
+- The group gates become the strong SLVT ICGx8DC, whose delay scales like
+  the lanes' buffers. The RVT ICGx2 from synthesis took 52 ps at SS and 25
+  ps at FF on the merge's branch.
+- The free branch's buffer stands beside the west feeder, so that its wire
+  runs from there to its registers like the gated branches' wires. Beside
+  the root, it carried 48 ps of wire against 70 to 110 ps on the gated
+  branches and a chain of eight buffers.
+- The trim measures, at both corners, what each of its moves does to every
+  branch: an SLVT chain buffer added behind a gate or taken out, a chain
+  buffer made its LVT or RVT twin or back, and a gate moved along the
+  ladder ICGx8DC, ICGx4 and ICGx2 in SLVT, then ICGx2 in LVT and RVT. The
+  last two kinds change a branch more at SS than at FF (ratios 0.25 to 0.5),
+  so they move r. Moves are combined up to two chain buffers, three Vt
+  steps and two gate steps on one branch, and the combination that most
+  lowers the larger of the two spreads is made, as long as the mean
+  insertion at SS stays below 356 ps. Every branch is timed again after
+  it, because a gate of another size changes the load of the feeder that
+  its neighbours share.
+- The clock stage trims on estimated wires with every move. The ECO stage
+  trims again on the routed wires, where a gate keeps its cell, since a
+  gate of another size is placed anew and the feeder's net that its
+  neighbours share is routed again. The final stage, in a session of its
+  own on the ECO's extraction, trims last by Vt twins alone, which change
+  no wire.
+
+Hold fixes follow the skew. The clock and route stages repair setup only.
+The ECO stage trims the branches on the routed wires, repairs setup, and
+repairs hold last with RVT and LVT buffers (BUFx2 to BUFx4), the
+frequency-domain inputs with SLVT buffers alone. The repair times each new
+buffer on estimated wires, and a buffer that drives a long wire across the
+band took up to 49 ps at FF where it was counted at a fraction of that, so
+the final stage takes out every hold buffer whose worst hold path keeps
+17 ps without it, from the most slack down, on the ECO's extraction, and
+routes the joined nets again.
 
 13.7 Targets of release 2.2
 ---------------------------

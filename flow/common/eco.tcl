@@ -181,3 +181,61 @@ proc repair_static_nets {ports spef} {
   read_modes
   read_spef $spef
 }
+
+# =============================================================================
+# Hold buffers
+# =============================================================================
+# Hold repair with the named buffers alone.
+proc repair_hold_with {buffers margin} {
+  set barred [lmap cell [get_lib_cells BUF*] { expr {[get_name $cell] in $buffers ? [continue] : $cell} }]
+  set_dont_use $barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $barred
+}
+
+# Hold buffers that the routed wires show were not needed are taken out,
+# from the most slack down. The repair timed each new buffer on estimated
+# wires, and a buffer that drives a long wire across the band took up to
+# 49 ps at FF where it was counted at a fraction of that. A buffer goes when
+# the worst hold path through it keeps the floor without its delay.
+# Returns the names of the nets that join its neighbours.
+proc remove_surplus_hold {floor} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend candidates [list [get_property [get_pins [$inst getName]/A] slack_min] [$inst getName]]
+    }
+  }
+  set joined  {}
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name  [lindex $candidate 1]
+    set slack [get_property [get_pins $name/A] slack_min]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set through [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
+      set delay [expr {max($delay, $through)}]
+    }
+    if {$slack - $delay < $floor} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    remove_buffers $name
+    incr removed
+  }
+  puts "eco: $removed of [llength $candidates] hold buffers taken out as surplus"
+  return $joined
+}
+
+# Nets by name that still exist, since later removals can merge some away.
+proc nets_named {names} {
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

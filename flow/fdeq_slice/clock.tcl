@@ -59,8 +59,12 @@ foreach iterm [$clock_net getITerms] {
 set lane_pins [lsort -command compare_x $lane_pins]
 puts "clock: [llength $lane_pins] lane pins, [llength $gates] group gates, [llength $free_pins] free sinks on clk_core"
 
-# Each group gate stands at the centre of the registers behind it.
+# Each group gate stands at the centre of the registers behind it. Synthesis
+# gives it the RVT ICGx2, which took 52 ps at SS and 25 at FF on the merge's
+# branch, a ratio that no buffer of the lanes' trees has, so the branches
+# drifted apart between the corners. A strong SLVT gate tracks the buffers.
 foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $group_gate_cell]
   lassign [centre [registers_behind $gate]] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
@@ -100,13 +104,6 @@ foreach pin $lane_pins feed [list $trunk_west $trunk_west $trunk_east $trunk_eas
 add_pin_buffers [lindex $lane_pins 0] 1
 add_pin_buffers [lindex $lane_pins 1] 1
 
-# The free registers (port registers and synchronizers) get one branch.
-lassign [centre $free_pins] free_x free_y
-set free_net [add_clock_buffer clock_free $branch_buffer [ord::dbu_to_microns $free_x] [ord::dbu_to_microns $free_y] $trunk_branch]
-foreach pin $free_pins {
-  $pin disconnect
-  $pin connect $free_net
-}
 
 # Each feeder stands at the centre of its gates, and each gate hangs on the
 # feeder on its side of the centre node.
@@ -145,6 +142,25 @@ dict for {net_name pins} $macro_clocks {
   }
 }
 set macro_gates [lmap net_name [dict keys $macro_clocks] { [driver_of [$block findNet $net_name]] getInst }]
+
+# The free registers (port registers and synchronizers) get one branch,
+# whose buffer stands beside the west feeder. Beside the root, the branch
+# carried 48 ps of wire against 70 to 110 ps on the gated branches and
+# made up the rest with a chain of eight buffers, so it came early at FF
+# once aligned at SS. Its wire now runs from the feeder to its registers.
+set free_source [$block findInst trunk_feed_west]
+if {$free_source eq "NULL"} {
+  lassign [centre $free_pins] free_x free_y
+} else {
+  lassign [$free_source getLocation] free_x free_y
+  set free_x [expr {$free_x - [ord::microns_to_dbu 4.0]}]
+}
+set free_net [add_clock_buffer clock_free $branch_buffer [ord::dbu_to_microns $free_x] [ord::dbu_to_microns $free_y] $trunk_branch]
+foreach pin $free_pins {
+  $pin disconnect
+  $pin connect $free_net
+}
+
 detailed_placement
 
 # =============================================================================
@@ -224,7 +240,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # The chains were sized at SS. Each branch is then trimmed so that the
 # larger of the two corners' spreads is least.
-trim_branches [concat $gates [list $free_root]] $trim_mean_limit
+trim_branches [concat $gates [list $free_root]] $trim_mean_limit $trim_moves
 detailed_placement
 estimate_parasitics -placement
 

@@ -100,26 +100,6 @@ proc rebuild_input_hold {pattern margin} {
   return $nets
 }
 
-# Hold repair with the named buffers alone.
-proc repair_hold_with {buffers margin} {
-  set barred [lmap cell [get_lib_cells BUF*] { expr {[get_name $cell] in $buffers ? [continue] : $cell} }]
-  set_dont_use $barred
-  repair_timing -hold -hold_margin $margin
-  unset_dont_use $barred
-}
-
-# Nets by name that still exist, since later removals can merge some away.
-proc nets_named {names} {
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # =============================================================================
 # Branch trim
 # =============================================================================
@@ -135,7 +115,7 @@ foreach inst [$block getInsts] {
   }
 }
 set trimmed_nets {}
-foreach root [trim_branches $roots $trim_mean_limit] {
+foreach root [trim_branches $roots $trim_mean_limit $trim_routed_moves] {
   lappend trimmed_nets [[output_net $root] getName]
   foreach cell [chain_cells $root] {
     lappend trimmed_nets [[output_net $cell] getName]
@@ -173,6 +153,7 @@ unroute_nets [nets_named [concat [lmap net [changed_nets $snapshot] { $net getNa
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 extract_routed $build/eco.spef
+
 check_trunk_rule [[$block findBTerm clk_core] getNet] $build/reports/eco_trunk_rule.txt
 
 # =============================================================================

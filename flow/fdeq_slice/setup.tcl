@@ -46,10 +46,12 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_SL
 set clock_max_skew     12
 
 set group_gate_names  {*u_group_gate.u_icg *u_context_gate.u_icg}
+set group_gate_cell   ICGx8DC_ASAP7_75t_SL
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set branch_buffer     BUFx16f_ASAP7_75t_SL
 set trunk_offset      10.0
 set delay_buffer      BUFx2_ASAP7_75t_SL
+set chain_driver      BUFx12f_ASAP7_75t_SL
 set delay_buffer_step 14.0
 set gate_lead_target  230.0
 set gate_lead_limit   260.0
@@ -59,12 +61,23 @@ set macro_buffer_delay 20
 set store_gate_delay   60
 set setup_margin       10
 
-# The trunk keeps twice the spacing on the clock's layers, and the branch
-# trim may add or take out a chain buffer. The mean insertion at SS stays
-# 1.6 ps under release 2.0's 357.6 ps.
+# The trunk keeps twice the spacing on the clock's layers. Wire delay hardly
+# changes from SS to FF and cell delay falls by 40%, so a branch with more
+# wire than the others comes late at FF once it is aligned at SS. Besides
+# adding or taking out an SLVT chain buffer, the trim may therefore make a
+# chain buffer its LVT or RVT twin, or move a group gate down the ladder
+# below to the RVT ICGx2, whose delay falls by 55% to FF: each such step
+# moves its branch earlier at FF against SS. On the routed wires a gate
+# keeps its cell, since a gate of another size is placed anew and the
+# feeder's net that its neighbours share is routed again. The last trim,
+# in the final stage, routes only its own chain nets again. The mean
+# insertion at SS stays 1.6 ps under release 2.0's 357.6 ps.
 set trunk_rule         trunk_rule
 set trunk_rule_spacing {M6:M7 *2}
-set trim_moves         {add remove}
+set gate_ladder        {ICGx8DC_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_R}
+set trim_moves         {add remove slower faster gate_slower gate_faster}
+set trim_routed_moves  {add remove slower faster}
+set trim_final_moves   {add remove slower faster}
 set trim_mean_limit    356.0
 
 # =============================================================================

@@ -302,6 +302,20 @@ proc add_clock_buffer {name cell x y input} {
   return $net
 }
 
+# Serial numbers of new chain cells go on from the highest that the
+# database already holds, so that a later stage's cells take new names.
+proc next_serial {} {
+  if {![info exists ::delay_serial]} {
+    set ::delay_serial 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {_(delay|lead)_(\d+)_\d+$} [$inst getName] -> kind serial]} {
+        set ::delay_serial [expr {max($::delay_serial, $serial)}]
+      }
+    }
+  }
+  incr ::delay_serial
+}
+
 # A chain of count buffers between a cell's clock output and what it drove.
 proc add_delay_chain {inst count} {
   if {$count <= 0} {
@@ -314,15 +328,26 @@ proc add_delay_chain {inst count} {
     }
   }
   set loads [$output getNet]
+
+  # A new chain ends in a strong buffer, so that its small buffers see a
+  # light load and every step of the trim is alike. A BUFx2 that drove a
+  # branch's tree took 44 ps at SS and 19 ps at FF.
+  set chained 0
+  foreach iterm [$loads getITerms] {
+    if {[$iterm isInputSignal] && [string match *_delay_* [[$iterm getInst] getName]]} {
+      set chained 1
+    }
+  }
   $output disconnect
-  set serial [incr ::delay_serial]
+  set serial [next_serial]
   set net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_delay_${serial}_0" _]]
   $net setSigType CLOCK
   $output connect $net
   lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y
   for {set index 1} {$index <= $count} {incr index} {
     set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_delay_${serial}_$index" _]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] $name]
+    set master [expr {$index == $count && !$chained && [info exists ::chain_driver] ? $::chain_driver : $::delay_buffer}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$cell findITerm A] connect $net
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -474,7 +499,7 @@ proc add_pin_buffers {pin count} {
   unset_dont_touch $feed
   lassign [iterm_center $pin] x y
   $pin disconnect
-  set serial [incr ::delay_serial]
+  set serial [next_serial]
   for {set index 1} {$index <= $count} {incr index} {
     set name [regsub -all {[^A-Za-z0-9]+} "[pin_name $pin]_lead_${serial}_$index" _]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] $name]
@@ -614,8 +639,8 @@ proc vt_twin {master step} {
 }
 
 # Moves of one branch: add a chain cell behind the root, take the first one
-# out, or make one chain cell a slower or faster Vt twin. Each move returns
-# the script that takes it back.
+# out, make one chain cell a slower or faster Vt twin, or move the root gate
+# along the gate ladder. Each move returns the script that takes it back.
 proc branch_move {root move} {
   switch $move {
     add {
@@ -631,6 +656,12 @@ proc branch_move {root move} {
       remove_delay_buffers $root 1
       return [list restore_chain_cell $root $master]
     }
+    gate_slower {
+      return [gate_step $root 1]
+    }
+    gate_faster {
+      return [gate_step $root -1]
+    }
     slower - faster {
       foreach cell [chain_cells $root] {
         set master [[$cell getMaster] getName]
@@ -645,37 +676,55 @@ proc branch_move {root move} {
   }
 }
 
+# The root gate one step along the gate ladder, slower (+1) or faster (-1).
+proc gate_step {root step} {
+  set master [[$root getMaster] getName]
+  set index  [lsearch -exact $::gate_ladder $master]
+  if {$index < 0} {
+    return ""
+  }
+  set next [lindex $::gate_ladder [expr {$index + $step}]]
+  if {$next eq "" || $index + $step < 0} {
+    return ""
+  }
+  replace_cell [$root getName] $next
+  return [list replace_cell [$root getName] $master]
+}
+
 proc restore_chain_cell {root master} {
   add_delay_chain $root 1
   replace_cell [[first_chain_cell $root] getName] $master
 }
 
-proc trim_branches {roots mean_limit {rounds 24}} {
+proc trim_branches {roots mean_limit moves {rounds 24}} {
   set corners   {SS FF}
   set changed   {}
   set arrivals  [register_arrivals clk_core]
   set remaining [dict get $arrivals SS]
 
   # branch bounds
+  set names {}
   foreach root $roots {
     set name [$root getName]
     set pins [lmap iterm [registers_behind $root] { pin_name $iterm }]
     if {[llength $pins] == 0} {
       continue
     }
+    lappend names $name
+    dict set branch $name $root
     dict set probe $name [lindex $pins 0]
     foreach corner $corners {
       set times [lmap pin $pins { dict get $arrivals $corner $pin }]
       dict set low  $name $corner [tcl::mathfunc::min {*}$times]
       dict set high $name $corner [tcl::mathfunc::max {*}$times]
       dict set shift $name $corner 0.0
-      dict set base $name $corner [pin_arrival [lindex $pins 0] $corner]
     }
     dict set count $name [llength $pins]
     foreach pin $pins {
       dict unset remaining $pin
     }
   }
+  set base [trim_probes $probe]
 
   # registers on no branch root
   if {[dict size $remaining] > 0} {
@@ -686,50 +735,162 @@ proc trim_branches {roots mean_limit {rounds 24}} {
       dict set shift others $corner 0.0
     }
   }
-  set total     [llength [dict keys [dict get $arrivals SS]]]
-  set mean_ss   [expr {[tcl::mathop::+ {*}[dict values [dict get $arrivals SS]]] / $total}]
+  set total   [llength [dict keys [dict get $arrivals SS]]]
+  set mean_ss [expr {[tcl::mathop::+ {*}[dict values [dict get $arrivals SS]]] / $total}]
 
   set objective [trim_objective $low $high $shift]
+  set tried     {}
   puts [format "trim: spread %.1f ps at SS and %.1f ps at FF, mean %.1f ps at SS" {*}[trim_spreads $low $high $shift] $mean_ss]
   for {set round 0} {$round < $rounds} {incr round} {
     set best {}
-    foreach root $roots {
-      set name [$root getName]
-      if {![dict exists $probe $name]} {
-        continue
-      }
-      foreach move $::trim_moves {
+    foreach name $names {
+      set root [dict get $branch $name]
+
+      # Each move is timed at every branch and taken back, since a gate
+      # of another size loads the feeder that its neighbours share.
+      set steps {}
+      foreach move $moves {
         set undo [branch_move $root $move]
         if {$undo eq ""} {
           continue
         }
-        set trial $shift
-        foreach corner $corners {
-          dict set trial $name $corner [expr {[dict get $shift $name $corner] + [pin_arrival [dict get $probe $name] $corner] - [dict get $base $name $corner]}]
-        }
-        set delta_ss [expr {[dict get $trial $name SS] - [dict get $shift $name SS]}]
-        set mean     [expr {$mean_ss + $delta_ss * [dict get $count $name] / $total}]
-        set value    [trim_objective $low $high $trial]
+        dict set steps $move [trim_change $base [trim_probes $probe]]
         eval $undo
-        if {$mean <= $mean_limit && $value < $objective - 0.2 && ($best eq "" || $value < [lindex $best 0])} {
-          set best [list $value $root $move $trial $mean]
+      }
+
+      # Moves in pairs of opposites, up to a few steps each, added up. A
+      # chain buffer taken out leaves fewer to make slower or faster, and a
+      # combination that turned out worse is not tried again.
+      set chain [llength [chain_cells $root]]
+      foreach combination [trim_combinations $steps] {
+        lassign $combination chosen change
+        set removed [llength [lsearch -all $chosen remove]]
+        set swapped [llength [lsearch -all -regexp $chosen {^(slower|faster)$}]]
+        if {($removed > 0 && $swapped > 0 && $chain - $removed < $swapped) || [dict exists $tried $name $chosen]} {
+          continue
+        }
+        set trial [trim_shifted $shift $change]
+        set mean  $mean_ss
+        dict for {other delta} $change {
+          set mean [expr {$mean + [lindex $delta 0] * [dict get $count $other] / $total}]
+        }
+        set value [trim_objective $low $high $trial]
+        if {($mean <= $mean_limit || $mean < $mean_ss) && $value < $objective - 0.2 && ($best eq "" || $value < [lindex $best 0])} {
+          set best [list $value $root $chosen]
         }
       }
     }
     if {$best eq ""} {
       break
     }
-    lassign $best objective root move shift mean_ss
-    branch_move $root $move
-    set name [$root getName]
-    dict set changed $name $root
-    foreach corner $corners {
-      dict set base $name $corner [pin_arrival [dict get $probe $name] $corner]
+
+    # The moves are made and every branch is timed again, since the steps
+    # add up only nearly. Moves that leave the spreads worse are taken back.
+    lassign $best predicted root chosen
+    set undos {}
+    foreach move $chosen {
+      set undos [linsert $undos 0 [branch_move $root $move]]
     }
+    set now    [trim_probes $probe]
+    set change [trim_change $base $now]
+    dict set tried [$root getName] $chosen 1
+    if {[trim_objective $low $high [trim_shifted $shift $change]] > $objective - 0.2} {
+      foreach undo $undos {
+        eval $undo
+      }
+      set now   [trim_probes $probe]
+      set shift [trim_shifted $shift [trim_change $base $now]]
+      set base  $now
+      puts "trim: [$root getName] $chosen taken back"
+      continue
+    }
+    dict set changed [$root getName] $root
+    set shift [trim_shifted $shift $change]
+    dict for {other delta} $change {
+      set mean_ss [expr {$mean_ss + [lindex $delta 0] * [dict get $count $other] / $total}]
+    }
+    set base $now
+    set objective [trim_objective $low $high $shift]
     puts [format "trim: %s %s, spread %.1f ps at SS and %.1f ps at FF, mean %.1f ps at SS" \
-      $name $move {*}[trim_spreads $low $high $shift] $mean_ss]
+      [$root getName] $chosen {*}[trim_spreads $low $high $shift] $mean_ss]
   }
   dict values $changed
+}
+
+# Arrival of each branch's probe register at SS and FF.
+proc trim_probes {probe} {
+  set found {}
+  dict for {name pin} $probe {
+    dict set found $name [list [pin_arrival $pin SS] [pin_arrival $pin FF]]
+  }
+  return $found
+}
+
+proc trim_change {before after} {
+  set found {}
+  dict for {name times} $after {
+    dict set found $name [list [expr {[lindex $times 0] - [lindex [dict get $before $name] 0]}] \
+                               [expr {[lindex $times 1] - [lindex [dict get $before $name] 1]}]]
+  }
+  return $found
+}
+
+proc trim_shifted {shift change} {
+  dict for {name delta} $change {
+    dict set shift $name SS [expr {[dict get $shift $name SS] + [lindex $delta 0]}]
+    dict set shift $name FF [expr {[dict get $shift $name FF] + [lindex $delta 1]}]
+  }
+  return $shift
+}
+
+# Combinations of up to two chain buffers added or taken out, three Vt
+# steps and two gate steps, as {moves change}, where change gives each
+# branch's shift at SS and FF, from each move's single step.
+proc trim_combinations {steps} {
+  set found {}
+  foreach {pair limit} {{add remove} 2 {slower faster} 3 {gate_slower gate_faster} 2} {
+    set options [list {{} {}}]
+    foreach move $pair {
+      if {![dict exists $steps $move]} {
+        continue
+      }
+      for {set times 1} {$times <= $limit} {incr times} {
+        lappend options [list [lrepeat $times $move] [trim_scaled [dict get $steps $move] $times]]
+      }
+    }
+    if {$found eq ""} {
+      set found $options
+      continue
+    }
+    set combined {}
+    foreach left $found {
+      foreach right $options {
+        lappend combined [list [concat [lindex $left 0] [lindex $right 0]] [trim_sum [lindex $left 1] [lindex $right 1]]]
+      }
+    }
+    set found $combined
+  }
+  lmap combination $found { expr {[llength [lindex $combination 0]] > 0 ? $combination : [continue]} }
+}
+
+proc trim_scaled {change times} {
+  set found {}
+  dict for {name delta} $change {
+    dict set found $name [list [expr {$times * [lindex $delta 0]}] [expr {$times * [lindex $delta 1]}]]
+  }
+  return $found
+}
+
+proc trim_sum {left right} {
+  set found $left
+  dict for {name delta} $right {
+    if {[dict exists $found $name]} {
+      set delta [list [expr {[lindex [dict get $found $name] 0] + [lindex $delta 0]}] \
+                      [expr {[lindex [dict get $found $name] 1] + [lindex $delta 1]}]]
+    }
+    dict set found $name $delta
+  }
+  return $found
 }
 
 proc trim_spreads {low high shift} {
@@ -746,8 +907,11 @@ proc trim_spreads {low high shift} {
   return $spreads
 }
 
+# The larger spread counts, and a quarter of the smaller one breaks ties,
+# so that a move may first narrow the corner that does not yet bind.
 proc trim_objective {low high shift} {
-  tcl::mathfunc::max {*}[trim_spreads $low $high $shift]
+  lassign [trim_spreads $low $high $shift] slow fast
+  expr {max($slow, $fast) + 0.25 * min($slow, $fast)}
 }
 
 # =============================================================================
