@@ -19,9 +19,8 @@ set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# This stage starts a session of its own on the ECO's extraction. In the
-# ECO's session, timing after its own reroute and extraction read the
-# branches up to 17 ps apart from a new session on the same wires.
+# The last trim and the surplus hold buffers are judged on the ECO's
+# extraction, after every change of the ECO.
 read_spef $build/eco.spef
 
 # =============================================================================
