@@ -42,7 +42,7 @@ foreach file $argv {
   lassign [spread_lines $file] level figures
   lassign [dict get $figures SS] mean spread
   lassign [dict get $figures FF] ff_mean ff_spread
-  set line [format "%s mean insertion %.1f ps at SS and %.1f ps at FF, skew %.1f ps at SS and %.1f ps at FF (limit %.1f)" \
+  set line [format "%s mean insertion %.1f ps at SS and %.1f ps at FF, skew %.2f ps at SS and %.2f ps at FF (limit %.1f)" \
     $level $mean $ff_mean $spread $ff_spread $spread_ps]
   set ok [expr {$spread <= $spread_ps && $ff_spread <= $spread_ps}]
   if {$level eq "fdeq_slice"} {

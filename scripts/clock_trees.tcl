@@ -438,7 +438,7 @@ put [format "%-6s %6s %8s %8s %8s %8s" corner count mean min max spread]
 foreach corner $corners {
   lassign [stats $times($corner,all)] count mean low high
   set spread($corner) [expr {$high - $low}]
-  put [format "%-6s %6d %8.1f %8.1f %8.1f %8.1f" $corner $count $mean $low $high $spread($corner)]
+  put [format "%-6s %6d %8.1f %8.1f %8.1f %8.2f" $corner $count $mean $low $high $spread($corner)]
 }
 
 # =============================================================================
@@ -631,5 +631,5 @@ if {[llength $faults] > 0} {
   exit 1
 }
 set depth_high [tcl::mathfunc::max {*}[lmap sink $registers { lindex $sink 3 }]]
-puts [format "%s %s: PASS, %d registers, depth up to %d, %.0f um of clock wire, spread %.1f ps at SS and %.1f ps at FF, %d gates" \
+puts [format "%s %s: PASS, %d registers, depth up to %d, %.0f um of clock wire, spread %.2f ps at SS and %.2f ps at FF, %d gates" \
   $check $level [llength $registers] $depth_high $wire_total $spread(SS) $spread(FF) [llength $gates]]
