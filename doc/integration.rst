@@ -19,7 +19,7 @@ Its ports and registers are given in doc/interface.rst and its behaviour in
 doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-2.1 below in build/handoff/, together with build/handoff/MANIFEST, which
+2.2 below in build/handoff/, together with build/handoff/MANIFEST, which
 gives each file's source, command, commit, run and checksum. The target
 fails when an input is missing, when a sign-off run of either grade judged
 another layout than the one built, or when the activity came from another
@@ -49,9 +49,9 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-``make handoff`` packs release 2.1 by default. Release 2.0 is packed by
-the same target in a checkout of its commit, ``a2c9967``, and release 1.1
-in a checkout of ``181af3d``.
+``make handoff`` packs release 2.2 by default. Release 2.1 is packed by
+the same target in a checkout of its commit, ``f8e6334``, release 2.0 in a
+checkout of ``a2c9967``, and release 1.1 in a checkout of ``181af3d``.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
 reads the functional file with bist_mode held at 1. Sign-off writes the
@@ -186,7 +186,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-4, from the final DEF of both levels.
+Source: run handoff-6, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -227,28 +227,28 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       352.9    375             360.0    348.2   366.5   18.4       -4.7 / +13.6
-clk_core  FF      3436       238.1    375             236.5    230.8   245.7   14.9       -7.3 / +7.6
-clk_ctl   SS      89         133.3    79              132.8    130.3   137.7   7.4        -3.0 / +4.4
-clk_ctl   FF      89         84.3     79              83.2     79.1    93.0    13.9       -5.2 / +8.7
+clk_core  SS      3436       343.7    375             344.5    337.9   353.3   15.3       -5.8 / +9.6
+clk_core  FF      3436       238.4    375             243.4    235.1   254.6   19.5       -3.3 / +16.2
+clk_ctl   SS      89         154.2    79              153.3    147.3   161.2   14.0       -6.9 / +7.0
+clk_ctl   FF      89         93.4     79              92.1     86.2    103.6   17.3       -7.2 / +10.2
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.1.
+build/own_1062, release 2.2.
 
 .. end of generated clock
 
-In release 2.1 the clk_core pin drives one root buffer beside it, which
-feeds a trunk along the band to the four lane pins and a second buffer
-that feeds the top's gated register groups and its ungated port registers
-(doc/specification.rst, section 13.3). The pin's load is that one buffer.
-Release 2.1 moved clk_core's mean insertion from release 2.0's 357.5 ps
-at SS and 233.1 ps at FF to the figures of the table above, and clk_ctl's
-from 163.6 and 99.8 ps, since the tree builder made that clock's tree again
-too. The chip must re-align its trees to them. The scan chains kept their
-lengths (section 6.1).
+The clk_core pin drives one root buffer beside it, which feeds a trunk
+along the band to the four lane pins and a second buffer that feeds the
+top's gated register groups and its ungated port registers
+(doc/specification.rst, sections 13.3 and 13.6). The pin's load is that one
+buffer. Release 2.2 puts the trunk on a rule of twice the spacing and trims
+the branches at both corners, which moved clk_core's mean insertion from
+release 2.1's 352.9 ps at SS and 238.2 ps at FF to the figures of the table
+above, with the spread of the top's registers under 25 ps at both corners.
+The chip must re-align its trees to them.
 
 The chip's tree must therefore deliver clk_core to the slice's pin ahead of
 the transform partition's registers by the slice's mean insertion at each
@@ -292,6 +292,15 @@ rst_ctl_n       ctl_ack is low, ctl_rdata is zero and ctl_req is     A request r
                                                                      acknowledge low.
 ==============  ===================================================  ===================================================
 
+A core reset of any width ends a retrain in flight: its requests,
+estimates and coefficient writes are dropped, the lanes' coefficient and
+estimate memories are not written again until the next retrain, and the
+ONU is untrained until its next valid header. In release 2.1, a one-cycle
+reset in mid-retrain could still let one write of the cut retrain land in a
+lane's memory after the reset, which could set STATUS.SINGULAR or
+STATUS.SATURATED about 15 cycles later. Release 2.2 has no such write, so a
+STATUS read after the reset shows zero there.
+
 The host must lower ctl_req while rst_ctl_n is low, and raise a request
 only while ctl_ack is low. An access that a reset of either side interrupts
 may have been performed, and one repeated after the reset may be performed
@@ -314,21 +323,22 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 2.1
-(own checks run own-6), which equal release 2.0's, since the group gates
-added no flip-flop. Release 1.1 had chains 16 to 18 of 1,142, 1,153 and
-1,137 flip-flops.
+that the scan shift simulation found on the final netlists of release 2.2
+(own checks run own-7). Each lane lost its reset register, so its third
+chain is one flip-flop shorter, and the top's chains were stitched anew
+from the same 3,432 flip-flops. Release 2.1 had four lane chains of 675
+and top chains of 1,144 each.
 
-========  ================  ========  ======  ==========
-Chains    Level             Clock     Length  Polarity
-========  ================  ========  ======  ==========
-0 to 3    lane 0            clk_core  675     inverting
-4 to 7    lane 1            clk_core  675     inverting
-8 to 11   lane 2            clk_core  675     inverting
-12 to 15  lane 3            clk_core  675     inverting
-16 to 18  top               clk_core  1,144   true
-19        top               clk_ctl   89      inverting
-========  ================  ========  ======  ==========
+==========  ================  ========  ====================  ======================================
+Chains      Level             Clock     Lengths               Polarity
+==========  ================  ========  ====================  ======================================
+0 to 3      lane 0            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
+4 to 7      lane 1            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
+8 to 11     lane 2            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
+12 to 15    lane 3            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
+16 to 18    top               clk_core  1,146, 1,143, 1,143   true, inverting, inverting
+19          top               clk_ctl   89                    inverting
+==========  ================  ========  ====================  ======================================
 
 Chain k of lane p enters at scan_in[4p + k] and leaves at scan_out[4p + k]
 through the top without a flip-flop of the top. No chain ends on the first
@@ -403,48 +413,48 @@ estimate. The figures in mW are listed below.
 =====  ==========  =============  ========  ========  =========
 Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 =====  ==========  =============  ========  ========  =========
-1250   u_lane0     test=workload  5.15      1.65      16.24
-1250   u_lane1     test=workload  5.17      1.65      16.24
-1250   u_lane2     test=workload  5.18      1.65      16.24
-1250   u_lane3     test=workload  5.18      1.65      16.24
-1250   all lanes   test=workload  20.67     6.60      64.96
-1250   top's own   test=workload  7.71      2.49      1.05
-1250   fdeq_slice  test=workload  28.39     9.08      66.02
-1250   u_lane0     test=quarter   1.38      0.47      4.45
-1250   u_lane1     test=quarter   1.39      0.47      4.45
-1250   u_lane2     test=quarter   1.39      0.47      4.45
-1250   u_lane3     test=quarter   1.39      0.47      4.45
-1250   all lanes   test=quarter   5.55      1.88      17.79
-1250   top's own   test=quarter   2.76      1.17      0.65
-1250   fdeq_slice  test=quarter   8.31      3.05      18.44
+1250   u_lane0     test=workload  5.27      1.80      16.24
+1250   u_lane1     test=workload  5.29      1.80      16.24
+1250   u_lane2     test=workload  5.30      1.80      16.24
+1250   u_lane3     test=workload  5.30      1.80      16.24
+1250   all lanes   test=workload  21.15     7.21      64.96
+1250   top's own   test=workload  7.47      2.26      1.05
+1250   fdeq_slice  test=workload  28.62     9.47      66.02
+1250   u_lane0     test=quarter   1.41      0.51      4.45
+1250   u_lane1     test=quarter   1.42      0.51      4.45
+1250   u_lane2     test=quarter   1.42      0.51      4.45
+1250   u_lane3     test=quarter   1.42      0.51      4.45
+1250   all lanes   test=quarter   5.67      2.04      17.79
+1250   top's own   test=quarter   2.66      1.06      0.65
+1250   fdeq_slice  test=quarter   8.33      3.10      18.44
 1250   u_lane0     test=idle      0.15      0.08      0.52
 1250   u_lane1     test=idle      0.15      0.08      0.52
 1250   u_lane2     test=idle      0.15      0.08      0.52
 1250   u_lane3     test=idle      0.15      0.08      0.52
-1250   all lanes   test=idle      0.59      0.31      2.06
-1250   top's own   test=idle      1.15      0.73      0.52
-1250   fdeq_slice  test=idle      1.74      1.04      2.58
-1062   u_lane0     test=workload  4.38      1.40      13.88
-1062   u_lane1     test=workload  4.40      1.40      13.88
-1062   u_lane2     test=workload  4.41      1.40      13.88
-1062   u_lane3     test=workload  4.41      1.40      13.88
-1062   all lanes   test=workload  17.61     5.62      55.54
-1062   top's own   test=workload  6.58      2.12      0.97
-1062   fdeq_slice  test=workload  24.19     7.74      56.51
-1062   u_lane0     test=quarter   1.19      0.40      3.86
-1062   u_lane1     test=quarter   1.19      0.40      3.86
-1062   u_lane2     test=quarter   1.19      0.40      3.86
-1062   u_lane3     test=quarter   1.19      0.40      3.86
-1062   all lanes   test=quarter   4.75      1.61      15.43
-1062   top's own   test=quarter   2.37      1.00      0.63
-1062   fdeq_slice  test=quarter   7.12      2.62      16.06
+1250   all lanes   test=idle      0.59      0.32      2.06
+1250   top's own   test=idle      1.09      0.66      0.52
+1250   fdeq_slice  test=idle      1.68      0.98      2.58
+1062   u_lane0     test=workload  4.49      1.53      13.88
+1062   u_lane1     test=workload  4.51      1.53      13.88
+1062   u_lane2     test=workload  4.51      1.53      13.88
+1062   u_lane3     test=workload  4.51      1.53      13.88
+1062   all lanes   test=workload  18.02     6.14      55.54
+1062   top's own   test=workload  6.37      1.93      0.97
+1062   fdeq_slice  test=workload  24.39     8.07      56.51
+1062   u_lane0     test=quarter   1.21      0.44      3.86
+1062   u_lane1     test=quarter   1.22      0.44      3.86
+1062   u_lane2     test=quarter   1.21      0.44      3.86
+1062   u_lane3     test=quarter   1.21      0.44      3.86
+1062   all lanes   test=quarter   4.86      1.75      15.43
+1062   top's own   test=quarter   2.28      0.91      0.63
+1062   fdeq_slice  test=quarter   7.14      2.66      16.06
 1062   u_lane0     test=idle      0.14      0.07      0.52
 1062   u_lane1     test=idle      0.14      0.07      0.52
 1062   u_lane2     test=idle      0.14      0.07      0.52
 1062   u_lane3     test=idle      0.14      0.07      0.52
 1062   all lanes   test=idle      0.56      0.28      2.06
-1062   top's own   test=idle      1.00      0.63      0.52
-1062   fdeq_slice  test=idle      1.56      0.91      2.58
+1062   top's own   test=idle      0.95      0.57      0.52
+1062   fdeq_slice  test=idle      1.51      0.86      2.58
 =====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -453,18 +463,18 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    28.39     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.31      29.3            40
-1250   test=idle      4171.2 to 8971.2   6000    1.74      6.1             15
-1062   test=workload  9146.5 to 15168.9  6400    24.19     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    7.12      29.4            40
-1062   test=idle      4247.7 to 9893.7   6000    1.56      6.5             15
+1250   test=workload  9144.0 to 14264.0  6400    28.62     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.33      29.1            40
+1250   test=idle      4171.2 to 8971.2   6000    1.68      5.9             15
+1062   test=workload  9146.5 to 15168.9  6400    24.39     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    7.14      29.3            40
+1062   test=idle      4247.7 to 9893.7   6000    1.51      6.2             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.1.
+build/own_1062, release 2.2.
 
 .. end of generated power
 
@@ -496,26 +506,26 @@ each level and their sum are listed below.
 
 .. generated ir by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
-==========  ====  =======  ======  =======  ========================================================
+==========  ====  =======  ======  =======  =================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
-==========  ====  =======  ======  =======  ========================================================
-fdeq_lane   VDD   3.52     0.503   0.6      clock_buffer_u_delay_ram_u_macro_wclk_rclk (32.1, 141.8)
+==========  ====  =======  ======  =======  =================================
+fdeq_lane   VDD   3.51     0.502   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   8.53     1.219   1.8      u_lane0 (50.0, 130.2)
-fdeq_slice  VSS   11.02    1.575   1.8      u_lane3 (295.8, 129.9)
-==========  ====  =======  ======  =======  ========================================================
+fdeq_slice  VDD   8.60     1.229   1.8      u_lane0 (50.0, 130.2)
+fdeq_slice  VSS   11.11    1.587   1.8      u_lane3 (295.8, 129.9)
+==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   8.53    3.52     1.721  2.4      2.152           3.0
-VSS   11.02   1.67     1.813  2.4      2.267           3.0
+VDD   8.60    3.51     1.730  2.4      2.163           3.0
+VSS   11.11   1.67     1.826  2.4      2.283           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-4, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.1.
+build/own_1062, release 2.2.
 
 .. end of generated ir
 
@@ -553,8 +563,35 @@ The following limits apply to every figure above:
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - signoff/pending lists no open item.
 
-9 Changes in release 2.1
+9 Changes in release 2.2
 ========================
+
+Release 2.2 keeps release 2.1's pins, outline and function at both grades,
+apart from the STATUS bits of section 4 after a one-cycle core reset in
+mid-retrain. What the chip sees of the change is listed below.
+
+====================  ===========================================================================
+Item                  Release 2.2 against release 2.1
+====================  ===========================================================================
+pins and outline      unchanged at both levels
+reset                 a core reset of any width drops a retrain in flight, and no lane memory
+                      is written after it (section 4); the lanes take the top's stretched
+                      reset, so the lane's port rst_n is low one cycle longer
+clock                 the same periods and budgets; the trunk keeps twice the spacing, and the
+                      branches are trimmed at both corners (section 3.1)
+insertion and skew    clk_core's mean insertion at the top's registers moved (section 3.1 and
+                      clock.txt); the chip re-aligns its tree to it
+timing views          every view is written again; the lane's rst_n and seq_gate_en changed
+scan chains           one flip-flop fewer in one chain of each lane (section 6.1)
+power and IR          power at both grades (section 7)
+====================  ===========================================================================
+
+Test programs must use the chain lengths of section 6.1. Software sees a
+STATUS of zero where release 2.1 could show a leaked SINGULAR or
+SATURATED.
+
+10 Changes in release 2.1
+=========================
 
 Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
 at the ports at both grades, and lowers the standard-cell power of an idle
@@ -576,7 +613,7 @@ power and IR          lower standard-cell power in idle and with one slot in fou
 
 Software and test programs see no change.
 
-10 Changes in release 2.0
+11 Changes in release 2.0
 =========================
 
 Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release

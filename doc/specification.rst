@@ -839,23 +839,23 @@ finds the clk_core pin, the lane clock pins, the group gates, the training
 store's register files and the free registers by query, and computes every
 position from them. The structure is listed below.
 
-======================  ==========================  ==========================================
-Cell                    Position                    Drives
-======================  ==========================  ==========================================
-root (BUFx24)           beside the clk_core pin     west node, branch buffer
-west node (BUFx24)      between lanes 0 and 1,      lane 0 and 1 pins through their delay
-                        10 um below the lanes       chains, east node
-east node (BUFx16f)     between lanes 2 and 3       lane 2 and 3 pins
-branch buffer (BUFx16f) beside the root             free branch, west and east feeders
-free branch (BUFx16f)   beside the west feeder      free registers, through its delay chain
-                                                    and the leaves
-feeders (BUFx16f)       centre of the group gates   the group gates and the training store's
-                        west and east of the band's two gates on that side
-                        centre
-group gates (ICGx8DC,   centre of their registers   their delay chains and leaves
+========================  ==========================  ==========================================
+Cell                      Position                    Drives
+========================  ==========================  ==========================================
+root (BUFx24)             beside the clk_core pin     west node, branch buffer
+west node (BUFx24)        between lanes 0 and 1,      lane 0 and 1 pins through their delay
+                          10 um below the lanes       chains, east node
+east node (BUFx16f)       between lanes 2 and 3       lane 2 and 3 pins
+branch buffer (BUFx16f)   beside the root             free branch, west and east feeders
+free branch (BUFx16f)     beside the west feeder      free registers, through its delay chain
+                                                      and the leaves
+feeders (BUFx16f)         centre of the group gates   the group gates and the training store's
+                          west and east of the        two gates on that side
+                          band's centre
+group gates (ICGx8DC,     centre of their registers   their delay chains and leaves
 SLVT, or a step of the
 trim's ladder)
-======================  ==========================  ==========================================
+========================  ==========================  ==========================================
 
 The trunk runs up the west strip and east along the band. Lane 3's pin lies
 346 um from the clock pin, and lanes 2 and 3 are driven straight from the
@@ -963,7 +963,7 @@ clock skew at SS, each level                21.2, 17.5   at most 25 ps
 ==========================================  ===========  ==================================
 
 13.6 Trunk rule, branch tracking and hold
-----------------------------------------
+-----------------------------------------
 
 Release 2.2 keeps the structure of section 13.3 and changes four things.
 
@@ -978,25 +978,23 @@ routed off it.
 
 Each branch must track the lanes' registers from SS to FF, so that the
 spread holds at both corners. The branch delays of release 2.1 at SS and
-FF, from its sign-off extraction, are listed below by part, as means over
-each branch's registers.
+FF, from its sign-off extraction, are listed below by part in ps, at SS and
+FF, as means over each branch's registers.
 
-=========================  ============  ============  ============  ============  ============
-Branch                     Wire (ps)     Trunk and     Chains (ps)   Gates (ps)    Total (ps)
-                           SS / FF       leaves (ps)   SS / FF       SS / FF       SS / FF
-                                         SS / FF
-=========================  ============  ============  ============  ============  ============
-lanes' registers           42.2 / 39.9   71.7 / 45.4   27.9 / 16.7   in the lane   347.3 / 232.5
-free branch                56.2 / 54.4   185.3 / 113.1 121.9 / 67.0  none          363.4 / 234.5
-inversion                  91.1 / 91.1   165.9 / 99.2  37.7 / 21.9   55.7 / 28.8   350.4 / 241.0
-retrain bus                91.7 / 91.3   180.1 / 110.2 30.1 / 15.7   52.9 / 27.8   354.8 / 245.0
-merge                      92.3 / 91.3   179.9 / 106.1 none          84.0 / 40.9   356.1 / 238.2
-distribution               86.2 / 85.3   193.0 / 115.9 none          72.8 / 36.3   352.0 / 237.5
-sequencer                  70.5 / 69.5   167.9 / 102.6 63.6 / 34.3   52.1 / 26.5   354.0 / 232.8
-control                    72.5 / 71.6   165.8 / 101.6 62.5 / 33.8   53.6 / 27.1   354.2 / 234.2
-training store             85.0 / 84.0   161.6 / 97.4  30.4 / 16.1   71.8 / 35.4   348.8 / 232.9
-all top registers          84.4 / 83.7   172.5 / 103.7 35.7 / 20.2   60.3 / 30.4   352.9 / 238.2
-=========================  ============  ============  ============  ============  ============
+====================  ============  ==============  ============  ============  ==============
+Branch                Wire          Trunk, leaves   Chains        Gates         Total
+====================  ============  ==============  ============  ============  ==============
+lanes' registers      42.2 / 39.9   71.7 / 45.4     27.9 / 16.7   in the lane   347.3 / 232.5
+free branch           56.2 / 54.4   185.3 / 113.1   121.9 / 67.0  none          363.4 / 234.5
+inversion             91.1 / 91.1   165.9 / 99.2    37.7 / 21.9   55.7 / 28.8   350.4 / 241.0
+retrain bus           91.7 / 91.3   180.1 / 110.2   30.1 / 15.7   52.9 / 27.8   354.8 / 245.0
+merge                 92.3 / 91.3   179.9 / 106.1   none          84.0 / 40.9   356.1 / 238.2
+distribution          86.2 / 85.3   193.0 / 115.9   none          72.8 / 36.3   352.0 / 237.5
+sequencer             70.5 / 69.5   167.9 / 102.6   63.6 / 34.3   52.1 / 26.5   354.0 / 232.8
+control               72.5 / 71.6   165.8 / 101.6   62.5 / 33.8   53.6 / 27.1   354.2 / 234.2
+training store        85.0 / 84.0   161.6 / 97.4    30.4 / 16.1   71.8 / 35.4   348.8 / 232.9
+all top registers     84.4 / 83.7   172.5 / 103.7   35.7 / 20.2   60.3 / 30.4   352.9 / 238.2
+====================  ============  ==============  ============  ============  ==============
 
 Wire delay barely changes from SS to FF (ratio 0.92 to 1.00). Buffers and
 chains scale by 0.52 to 0.64, and the RVT ICGx2 gates by 0.44 to 0.50,

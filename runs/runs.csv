@@ -114,3 +114,25 @@ handoff-4,2026-12-21,91f9745,both,hand-off,,,,,,,,make handoff of release 2.1 fr
 release-5,2026-12-21,f8e6334,both,signoff,23.6,0,9.7,,0,68675,79370,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations pass the release bars with the lock and record checks; every own check passes at 1.25 GHz; layouts equal signoff-3; 41 min 56 s
 ci-7,2026-12-21,f8e6334,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and a cleared environment on four pinned CPUs beside release-5: every step passed in 566 s; exit 0
 handoff-5,2026-12-21,f8e6334,both,hand-off,,,,,,,,make handoff in the release clone: MANIFEST of release 2.1 with 67 files and four PASS verdicts; tables equal those of handoff-4
+clock-19,2026-12-21,f8e6334,fdeq_slice,measure,,,,,,,,release 2.1's top hold buffers by path class and branch delays by part at SS and FF on release-5's extraction (make hold-classes): 3824 hold buffers; spread 24.7 / 27.1 ps
+reset-1,2026-12-21,f8e6334,both,compare,,,,,,,,reset sweep on release 2.1's RTL traced cycle by cycle: lanes clear one edge after the top; estimate write at R+1 and coefficient writes at R+1 and R+16; coef_in_time fires at R+15
+reset-2,2026-12-21,6f5ddfd,fdeq_slice,bench,,,,,,,,lanes on the stretched reset with the lane's own reset term in the root gate: every locked run fails at the first reset (root gate edge outside its window)
+reset-3,2026-12-21,4b51277,both,bench,,,,,,,,root gates open on the core reset through seq_gate_en: locked bench passes its runs; make compare 160 of 160 against release 2.1; mutants pass
+reset-4,2026-12-21,4b51277,fdeq_lane,signoff,25.6,0,9.3,,0,10150,15189,lane laid out for the reset change: SIGNOFF PASS at 1.25 GHz; 2699 registers; spread 17.0 / 19.9 ps (flow extraction)
+clock-20,2026-12-21,773d1c7,fdeq_slice,final,,,,,,,,trunk rule; trim by SLVT chain buffers at both corners; hold in the ECO only: spread 22.7 / 31.2 ps; 3577 hold buffers (flow)
+clock-21,2026-12-21,773d1c7,fdeq_slice,eco,20.9,0,9.1,,,,,surplus hold buffers taken out on routed wires; Vt twins as trim moves: 1838 hold buffers; spread 27.6 / 29.5 ps (flow)
+clock-22,2026-12-21,4b51277,fdeq_slice,eco,,,,,,,,stopped: a new chain net took a name of the clock stage; serial numbers now go on from the database
+clock-23,2026-12-21,4b51277,fdeq_slice,final,,,,,,,,strong SLVT group gates and BUFx4 chains: spread 29.6 / 31.6 ps; 1731 hold buffers; chain step 20.6 / 13.3 ps too coarse (flow)
+clock-24,2026-12-21,4b51277,fdeq_slice,clock,,,,,,,,branch buffer between the feeders: lane pins 167.4 ps; register target 377.5 ps; stopped
+clock-25,2026-12-21,4b51277,fdeq_slice,eco,18.5,0,2.6,,,,,branch buffer beside the west node: mean 371.9 ps at SS after the route; spread 32.3 / 26.4 ps; abandoned
+clock-26,2026-12-21,4b51277,fdeq_slice,clock,,,,,,,,gate ladder with BUFx4 chains: no trim move found at 30.5 / 30.7 ps; stopped
+clock-27,2026-12-21,4b51277,fdeq_slice,final,,,,,,,,BUFx2 chains; one move at a time: 26.7 / 31.6 ps final; a last hold round put 1596 buffers on 110 ends
+clock-28,2026-12-21,4b51277,fdeq_slice,final,18.3,0,11.5,,,,,free branch's buffer beside the west feeder; moves combined: 21.0 / 32.4 ps final; 2468 hold buffers
+clock-29,2026-12-21,4b51277,fdeq_slice,final,,,,,,,,every branch timed after each trial; Vt-only last trim: 23.4 / 27.7 ps final
+clock-30,2026-12-21,4b51277,fdeq_slice,eco,,,,,,,,gates keep their cell on routed wires: the trim went back and forth on one branch; stopped
+clock-31,2026-12-21,4b51277,fdeq_slice,eco,,,,,,,,worse outcomes taken back: 29.2 / 28.2 ps; the retrain bus's single BUFx2 chain cell drove its tree (44 / 19 ps)
+clock-32,2026-12-21,4b51277,fdeq_slice,final,,,,,,,,surplus hold and last trim in the final stage: 29.2 / 28.0 ps final
+clock-33,2026-12-21,7342b1f,fdeq_slice,final,18.9,0,12.1,,,,25741,chains end in a BUFx12f: spread 16.1 / 21.8 ps (flow); 2396 hold buffers; trunk 880.1 um on the rule and 2.0 um off it
+signoff-4,2026-12-21,7342b1f,both,signoff,24.1,0,10.9,,0,68675,18887,make signoff: both lane configurations PASS; both top configurations pass every check but record (cell area 3765.3 against 3875.3 um2; 941 ps also levels); own checks pass but power_targets
+signoff-4-record,2026-12-21,7342b1f,both,signoff,24.1,0,10.9,,,68675,18887,--record --only size placement slack on the lane at 941 ps and both top configurations: runs/signoff.csv renewed
+own-7,2026-12-21,7342b1f,both,own checks,17.5,0,7.6,,,,,own checks of signoff-4: spread 17.30 / 25.00 ps; insertion 343.8 ps; 2396 hold buffers; compare 160 of 160; power idle 1.683 quarter 8.328 full 28.622 mW (full load over 28.55 and release 2.1)
