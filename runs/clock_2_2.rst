@@ -279,7 +279,26 @@ gates in green.
 
 .. image:: slice_clock_2_2.png
 
-6 Not checked
+6 Checks seen to fail
+=====================
+
+Each new or tightened own check was run once on a faulty input.
+
+==========================================  ==================================================================
+Input                                       Failing line
+==========================================  ==================================================================
+release 2.1's routed top,                   ``check: 12 trunk nets off trunk_rule``
+tests/cases/trunk_rule_faults.tcl
+release 2.1's top on its sign-off           ``hold_classes fdeq_slice: FAIL, 3824 hold buffers, limit 2837``
+extraction, make hold-classes
+tests/cases/own_clock_spread_wide_ff.txt    clock_targets: FAIL fdeq_slice, skew 24.6 ps at SS and 27.1 ps at FF
+release 2.1's RTL under test,               compare reset_sweep seed 1: FAIL, rtl writes after 21 core resets
+make compare-reset_sweep
+tests/cases/compare_lane_reset_late.sed     compare reset_sweep seed 2: FAIL, rtl writes after 21 core resets
+on release 2.2's RTL
+==========================================  ==================================================================
+
+7 Not checked
 =============
 
 - The lanes were laid out once after the reset change. Their clock power

@@ -136,3 +136,6 @@ clock-33,2026-12-21,7342b1f,fdeq_slice,final,18.9,0,12.1,,,,25741,chains end in 
 signoff-4,2026-12-21,7342b1f,both,signoff,24.1,0,10.9,,0,68675,18887,make signoff: both lane configurations PASS; both top configurations pass every check but record (cell area 3765.3 against 3875.3 um2; 941 ps also levels); own checks pass but power_targets
 signoff-4-record,2026-12-21,7342b1f,both,signoff,24.1,0,10.9,,,68675,18887,--record --only size placement slack on the lane at 941 ps and both top configurations: runs/signoff.csv renewed
 own-7,2026-12-21,7342b1f,both,own checks,17.5,0,7.6,,,,,own checks of signoff-4: spread 17.30 / 25.00 ps; insertion 343.8 ps; 2396 hold buffers; compare 160 of 160; power idle 1.683 quarter 8.328 full 28.622 mW (full load over 28.55 and release 2.1)
+handoff-6,2026-12-21,b02ccd5,both,hand-off,,,,,,,,make handoff in the working tree on the layouts of signoff-4: MANIFEST of release 2.2 with 67 files; IR sum 1.826% on VSS (2.283% at 1.25 times); 13 min
+release-6,2026-12-21,8011e2c,both,signoff,24.1,0,10.9,,0,68675,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; own checks pass but power_targets (full load 28.622 mW); layouts equal signoff-4; 80 min 36 s
+ci-8,2026-12-21,8011e2c,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and a cleared environment on four pinned CPUs beside release-6: every step passed in 1036 s; exit 0

@@ -22,6 +22,15 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+Release 2.2 is commit `8011e2c`. From a clean clone of it beside the
+locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
+800 ps, rebuilt the layouts of signoff-4 exactly, and gave SIGNOFF PASS
+with the release bars in all four configurations; its own checks at
+1.25 GHz passed but the power targets, as below (run release-6, record
+[runs/release_2_2.rst](runs/release_2_2.rst)). CI passed from a clean clone
+of the release in 17 minutes 16 seconds (run ci-8). `make handoff` packed
+release 2.2 in the working tree on the same layouts (handoff-6).
+
 This README describes release 2.2. Its layouts (commit `7342b1f`) gave
 SIGNOFF PASS with both lane configurations in run signoff-4, and with both
 top configurations apart from the record check, which the top's 2.8%
