@@ -57,6 +57,7 @@ set macro_clocks [unhook_macro_clocks [macro_clock_nets]]
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
   -root_buf  $clock_root_buffer \
+  -sink_clustering_buffer $clock_sink_buffer \
   -max_skew  $clock_max_skew \
   -apply_ndr root_only
 

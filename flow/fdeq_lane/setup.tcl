@@ -39,6 +39,12 @@ set clock_layers       M4-M6
 # 5% derates that every port path of the top pays on the top's insertion.
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+# The sink clusters are formed for an SLVT BUFx4 as their driver. With the
+# builder's own pick, each leaf above the 222 gates drove about five gates,
+# and the 45 such leaves toggle on every edge; formed for the BUFx4, a leaf
+# takes about ten gates, and 22 leaves remain, each later sized to its load
+# (run lane-clock-2, runs/clock_power_2_2.rst).
+set clock_sink_buffer  BUFx4_ASAP7_75t_SL
 set clock_max_skew     25
 set macro_tap_ahead    100
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
