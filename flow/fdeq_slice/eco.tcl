@@ -101,6 +101,42 @@ proc rebuild_input_hold {pattern margin} {
 }
 
 # =============================================================================
+# Slow gate outputs
+# =============================================================================
+# Sign-off bounds the clock slew at register pins at TT (60 ps). The RVT
+# ICGx2 gates from synthesis on clk_ctl drive their eleven or so registers
+# directly, and the worst of them reached 60.8 ps at TT (95.7 ps at SS on
+# the flow's extraction) once the top was placed again. A gate whose
+# registers see more than the limit at SS becomes its SLVT twin, which
+# keeps its footprint and its wires. A gate that drives a leaf buffer is
+# left alone, since sign-off bounds the slew at registers only, and so are
+# the group gates, whose cells the trim chose. The gates change before the
+# port budgets are read again and before the repairs.
+proc strengthen_slow_gates {limit} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG.*_)(R|L)$} $master -> stem vt] || [is_group_gate $inst]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      replace_cell [$inst getName] ${stem}SL
+      puts [format "clock: %s made %sSL, %.1f ps of slew at its loads at SS" [$inst getName] $stem $worst]
+    }
+  }
+}
+
+# =============================================================================
 # Branch trim
 # =============================================================================
 # The clock stage trims the branches on estimated wires, and the routed
@@ -121,6 +157,7 @@ foreach root [trim_branches $roots $trim_mean_limit $trim_routed_moves] {
     lappend trimmed_nets [[output_net $cell] getName]
   }
 }
+strengthen_slow_gates $gate_slew_limit
 read_modes
 
 lassign [timing_misses] setup_before hold_before limits_before

@@ -79,6 +79,14 @@ set trim_moves         {add remove slower faster gate_slower gate_faster}
 set trim_routed_moves  {add remove slower faster}
 set trim_final_moves   {add remove slower faster}
 set trim_mean_limit    356.0
+# Cells that the final stage may give the buffers that clock the latest
+# register at FF alone, and how many it may size.
+set late_leaf_cells    {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set late_leaf_rounds   4
+# Slew at SS above which a gate that drives registers becomes its SLVT twin:
+# about 51 ps at TT, where sign-off allows 60, by the ratio of 1.57 between
+# SS and TT measured at the worst gate.
+set gate_slew_limit    80
 
 # =============================================================================
 # Routing
