@@ -965,7 +965,8 @@ clock skew at SS, each level                21.2, 17.5   at most 25 ps
 13.6 Trunk rule, branch tracking and hold
 -----------------------------------------
 
-Release 2.2 keeps the structure of section 13.3 and changes four things.
+Release 2.2 keeps the structure of section 13.3, changes four things at
+the top, and gathers the lane's gates into larger clusters.
 
 Every net from the root buffer beside the clk_core pin to the lane pins and
 to the feeders of the group gates (the root's, the nodes', the branch
@@ -1043,6 +1044,15 @@ band took up to 49 ps at FF where it was counted at a fraction of that, so
 the final stage takes out every hold buffer whose worst hold path keeps
 17 ps without it, from the most slack down, on the ECO's extraction, and
 routes the joined nets again.
+
+The lane's tree runs from the root gate through four levels of BUFx12f to
+a leaf buffer for each cluster of gates, then the 222 gates and one leaf
+behind each gate for its flops. The buffers above the gates switch on
+every edge, and each takes about six times the power of a leaf behind a
+gate at full load. The lane's sink clusters are formed for an SLVT BUFx4 as
+their driver, which gathers about ten gates under a leaf where the
+builder's own pick gathered five, and leaves 53 buffers above the gates
+instead of 80; each leaf is then sized to its load (runs/clock_power_2_2.rst).
 
 13.7 Targets of release 2.2
 ---------------------------

@@ -22,23 +22,26 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.2 is commit `8011e2c`. From a clean clone of it beside the
-locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
-800 ps, rebuilt the layouts of signoff-4 exactly, and gave SIGNOFF PASS
-with the release bars in all four configurations; its own checks at
-1.25 GHz passed but the power targets, as below (run release-6, record
-[runs/release_2_2.rst](runs/release_2_2.rst)). CI passed from a clean clone
-of the release in 17 minutes 16 seconds (run ci-8). `make handoff` packed
-release 2.2 in the working tree on the same layouts (handoff-6).
+Release 2.2 is the commit that carries this README's release record in
+[runs/release_2_2.rst](runs/release_2_2.rst); until that record names it,
+the figures below come from the runs named in the table, on commit
+`4d70296` for the lane and `0e60505` for the top. A first layout of
+release 2.2, commit `8011e2c`, gave SIGNOFF PASS in all four
+configurations but missed the power targets; it stays buildable from its
+commit and is superseded by this one, which lays out the lane's clock
+tree and the top again on the same RTL, pins and outline.
 
-This README describes release 2.2. Its layouts (commit `7342b1f`) gave
-SIGNOFF PASS with both lane configurations in run signoff-4, and with both
-top configurations apart from the record check, which the top's 2.8%
-smaller cell area failed until runs/signoff.csv was renewed with `--record`
-(run signoff-4-record). Every own check passed at 1.25 GHz (run own-7)
-but power_targets, which fails on the full-load power (see Open). The
-record of the release is [runs/clock_2_2.rst](runs/clock_2_2.rst), and all
-runs are listed in [runs/runs.csv](runs/runs.csv).
+The lane's tree now forms its sink clusters for an SLVT BUFx4, which
+gathers about ten clock gates under each free-running leaf where the
+builder's own pick gathered five, and the top's final stage sizes the
+cells that clock its latest register at FF alone; the record is
+[runs/clock_power_2_2.rst](runs/clock_power_2_2.rst). On sign-off's
+extraction the top has setup +20.9 ps and hold +8.9 ps at 800 ps
+(run clock-37), the lane +25.5 / +9.4 ps (lane-clock-10), and every own
+target of power, clock and hold buffers is met (run own-8). The record of
+the reset change, the trunk rule, the branch trim and the hold step is
+[runs/clock_2_2.rst](runs/clock_2_2.rst), and all runs are listed in
+[runs/runs.csv](runs/runs.csv).
 
 Changes from release 2.1:
 
@@ -55,14 +58,18 @@ Changes from release 2.1:
   retrain with a bound on the lanes' memory write enables, which fails on
   release 2.1 at every seed.
 - The top's trunk keeps twice the spacing on M6 and M7, and the route,
-  ECO and final stages stop on a trunk net without the rule (880.1 um on
-  it, 2.0 um off it).
+  ECO and final stages stop on a trunk net without the rule.
 - The group gates are strong SLVT cells, the free branch's buffer stands
   beside the west feeder, delay chains end in a strong buffer, and the
   branches are trimmed at both corners in the clock, ECO and final stages
   (section 13.6). Hold is repaired only in the ECO stage, and the buffers
   that the routed wires show were not needed are taken out in the final
   stage.
+- The lane's clock tree forms its sink clusters for an SLVT BUFx4 (53
+  free-running buffers above the gates against 80). The top's final stage
+  sizes the buffers that clock the latest register at FF alone, and its
+  ECO stage makes a synthesized clock gate whose registers see over 80 ps
+  of slew at SS its SLVT twin.
 - Two own checks were added or tightened: the top's hold buffers against
   release 2.0's count, and the skew limit at FF as well as SS.
 
@@ -70,20 +77,19 @@ Closed: the cause of the late writes, traced and fixed, with the sweep
 passing at every seed and position on release 2.2 and failing on release
 2.1; release 2.1's hold buffers and branch delays measured (run clock-19);
 the plan and its review (RM-1 to RM-7); the trunk on its rule; the spread
-at both corners; the hold buffers; the insertion.
+at both corners; the hold buffers; the insertion; the standard-cell power
+at idle, one slot in four and full load, each below release 2.1's.
 
 Open:
 
-- The slice's standard-cell power at full load is 28.622 mW, over release
-  2.1's 28.384 mW and section 13.5's 28.55 mW, and 8.328 mW with one slot
-  in four against 8.307 mW: the lanes, laid out again for the reset
-  change, took 0.61 mW more in their clock trees, while the top took
-  0.24 mW less. The own check power_targets fails on it, so `make signoff`
-  ends with that failure while all four sign-off configurations pass. Both
-  items stand in [signoff/pending](signoff/pending).
-- The top's spread at FF is 25.00 ps on sign-off's extraction by the own
-  check, at the limit, and sign-off's clock_skew figure, measured its own
-  way, reads 25.03 ps.
+- The lane's spread is 21.38 ps at SS and 21.57 ps at FF, within 25 ps but
+  wider than release 2.1's 18.2 / 21.1 ps: its larger gate clusters carry
+  longer leaf wires.
+- Why the tree builder forms larger clusters for a weaker named driver is
+  not stated in its documentation; the effect was measured on this
+  placement only.
+- The top's clk_ctl to clk_core hold buffers (409) exist for shift mode
+  only and were not reduced.
 - From release 2.1 and earlier: the model leaves four outcomes of
   HDR_ERR_INFO unknown; 79,643 cells against the 131,000 of the plan, with
   no logic added to reach a size; surviving mutants that the bars allow;
@@ -91,6 +97,10 @@ Open:
   estimate; no antenna rules in ASAP7 and LVS without device extraction.
 
 ## Targets and results
+
+Until the release record of this layout lands, the table gives the first
+layout's figures (commit `7342b1f`, runs signoff-4 and own-7); this
+layout's figures so far are those of the Status section.
 
 The targets are those of the specification, section 11, at 1.25 GHz, with
 those of sections 13.5 and 13.7 below them, and the die areas are the
