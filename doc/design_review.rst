@@ -27,10 +27,11 @@ was read once more before the layout, which gave CK-6 to CK-8. Release
 sections 7.2 and 13.6) were read against the requirements and release 2.1's
 RTL and records, which gave RM-1 to RM-4, and the written plan was read
 once more before the RTL and the clock scripts changed, which gave RM-5 and
-RM-6. The locked testbench's first run of the changed RTL gave RM-7. Every
-finding below changed the specification or the interface, except where the
-fix column says otherwise. Bench runs are named by their plusargs (for
-example test=gate).
+RM-6. The locked testbench's first run of the changed RTL gave RM-7, and the
+runs of the lane's and the top's clock after the first layout of release
+2.2 gave RM-8 and RM-9. Every finding below changed the specification or
+the interface, except where the fix column says otherwise. Bench runs are
+named by their plusargs (for example test=gate).
 
 2 Findings
 ==========
@@ -517,3 +518,27 @@ below.
        release 2.1, and the lane clears there on the stretched reset.
      - the locked testbench (every run counts root gate edges outside
        their windows); make compare case reset_sweep
+   * - RM-8
+     - The lanes' clock trees, built again for the reset change, took 0.61
+       mW more at full load, and the slice's standard cells missed the
+       power targets (28.622 against 28.384 mW): 45 free-running leaves
+       above the lane's 222 gates, 4.9 gates each.
+     - major
+     - The lane's sink clusters are formed for an SLVT BUFx4, which gathers
+       about ten gates under a leaf (specification, section 13.6). The
+       flow changed, not the design.
+     - own check power (runs lane-clock-1 to lane-clock-10, own-8,
+       release-7)
+   * - RM-9
+     - The top built again on the new lane: its latest register at FF,
+       fdo_valid beside its port in the north-west corner, came 8.5 ps
+       after all others on sign-off's extraction (FF spread 26.68 ps),
+       where the flow's extraction read it 6 ps earlier; and a clk_ctl
+       gate from synthesis gave 60.8 ps of clock slew at TT against 60.
+     - major
+     - The final stage sizes the cells that clock the latest register at
+       FF alone; the ECO stage makes a gate whose registers see over 80 ps
+       of slew at SS its SLVT twin before the port budgets and the hold
+       repair. The flow changed, not the design.
+     - own check clock on sign-off's extraction and sign-off's clocks
+       check (runs clock-34 to clock-37, release-7)

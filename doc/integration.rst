@@ -186,7 +186,7 @@ u_lane2   178.848      58.580       N
 u_lane3   260.784      58.580       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-6, from the final DEF of both levels.
+Source: run handoff-7, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -227,13 +227,13 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       343.7    375             344.5    337.9   353.3   15.3       -5.8 / +9.6
-clk_core  FF      3436       238.4    375             243.4    235.1   254.6   19.5       -3.3 / +16.2
-clk_ctl   SS      89         154.2    79              153.3    147.3   161.2   14.0       -6.9 / +7.0
-clk_ctl   FF      89         93.4     79              92.1     86.2    103.6   17.3       -7.2 / +10.2
+clk_core  SS      3436       339.9    375             339.4    328.4   350.0   21.6       -11.5 / +10.1
+clk_core  FF      3436       237.5    375             240.0    229.8   246.0   16.2       -7.7 / +8.5
+clk_ctl   SS      89         158.4    79              156.8    141.3   171.5   30.2       -17.1 / +13.1
+clk_ctl   FF      89         99.2     79              97.7     87.5    110.6   23.1       -11.7 / +11.4
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 2.2.
@@ -324,10 +324,10 @@ The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
 that the scan shift simulation found on the final netlists of release 2.2
-(own checks run own-7). Each lane lost its reset register, so its third
-chain is one flip-flop shorter, and the top's chains were stitched anew
-from the same 3,432 flip-flops. Release 2.1 had four lane chains of 675
-and top chains of 1,144 each.
+(own checks of run release-7). Each lane lost its reset register, so its
+third chain is one flip-flop shorter, and the top's chains were stitched
+anew from the same 3,432 flip-flops with the top's new placement. Release
+2.1 had four lane chains of 675 and top chains of 1,144 each.
 
 ==========  ================  ========  ====================  ======================================
 Chains      Level             Clock     Lengths               Polarity
@@ -336,7 +336,7 @@ Chains      Level             Clock     Lengths               Polarity
 4 to 7      lane 1            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
 8 to 11     lane 2            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
 12 to 15    lane 3            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-16 to 18    top               clk_core  1,146, 1,143, 1,143   true, inverting, inverting
+16 to 18    top               clk_core  1,144, 1,145, 1,143   true, inverting, inverting
 19          top               clk_ctl   89                    inverting
 ==========  ================  ========  ====================  ======================================
 
@@ -413,47 +413,47 @@ estimate. The figures in mW are listed below.
 =====  ==========  =============  ========  ========  =========
 Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 =====  ==========  =============  ========  ========  =========
-1250   u_lane0     test=workload  5.27      1.80      16.24
-1250   u_lane1     test=workload  5.29      1.80      16.24
-1250   u_lane2     test=workload  5.30      1.80      16.24
-1250   u_lane3     test=workload  5.30      1.80      16.24
-1250   all lanes   test=workload  21.15     7.21      64.96
-1250   top's own   test=workload  7.47      2.26      1.05
-1250   fdeq_slice  test=workload  28.62     9.47      66.02
-1250   u_lane0     test=quarter   1.41      0.51      4.45
-1250   u_lane1     test=quarter   1.42      0.51      4.45
-1250   u_lane2     test=quarter   1.42      0.51      4.45
-1250   u_lane3     test=quarter   1.42      0.51      4.45
-1250   all lanes   test=quarter   5.67      2.04      17.79
-1250   top's own   test=quarter   2.66      1.06      0.65
-1250   fdeq_slice  test=quarter   8.33      3.10      18.44
+1250   u_lane0     test=workload  5.09      1.60      16.24
+1250   u_lane1     test=workload  5.13      1.60      16.24
+1250   u_lane2     test=workload  5.12      1.60      16.24
+1250   u_lane3     test=workload  5.13      1.60      16.24
+1250   all lanes   test=workload  20.47     6.40      64.96
+1250   top's own   test=workload  7.51      2.40      1.05
+1250   fdeq_slice  test=workload  27.97     8.80      66.02
+1250   u_lane0     test=quarter   1.37      0.46      4.45
+1250   u_lane1     test=quarter   1.38      0.46      4.45
+1250   u_lane2     test=quarter   1.37      0.46      4.45
+1250   u_lane3     test=quarter   1.38      0.46      4.45
+1250   all lanes   test=quarter   5.50      1.84      17.79
+1250   top's own   test=quarter   2.66      1.09      0.65
+1250   fdeq_slice  test=quarter   8.16      2.93      18.44
 1250   u_lane0     test=idle      0.15      0.08      0.52
 1250   u_lane1     test=idle      0.15      0.08      0.52
 1250   u_lane2     test=idle      0.15      0.08      0.52
 1250   u_lane3     test=idle      0.15      0.08      0.52
-1250   all lanes   test=idle      0.59      0.32      2.06
-1250   top's own   test=idle      1.09      0.66      0.52
+1250   all lanes   test=idle      0.60      0.33      2.06
+1250   top's own   test=idle      1.07      0.65      0.52
 1250   fdeq_slice  test=idle      1.68      0.98      2.58
-1062   u_lane0     test=workload  4.49      1.53      13.88
-1062   u_lane1     test=workload  4.51      1.53      13.88
-1062   u_lane2     test=workload  4.51      1.53      13.88
-1062   u_lane3     test=workload  4.51      1.53      13.88
-1062   all lanes   test=workload  18.02     6.14      55.54
-1062   top's own   test=workload  6.37      1.93      0.97
-1062   fdeq_slice  test=workload  24.39     8.07      56.51
-1062   u_lane0     test=quarter   1.21      0.44      3.86
-1062   u_lane1     test=quarter   1.22      0.44      3.86
-1062   u_lane2     test=quarter   1.21      0.44      3.86
-1062   u_lane3     test=quarter   1.21      0.44      3.86
-1062   all lanes   test=quarter   4.86      1.75      15.43
-1062   top's own   test=quarter   2.28      0.91      0.63
-1062   fdeq_slice  test=quarter   7.14      2.66      16.06
+1062   u_lane0     test=workload  4.34      1.36      13.88
+1062   u_lane1     test=workload  4.37      1.36      13.88
+1062   u_lane2     test=workload  4.36      1.36      13.88
+1062   u_lane3     test=workload  4.37      1.36      13.88
+1062   all lanes   test=workload  17.43     5.45      55.54
+1062   top's own   test=workload  6.40      2.05      0.97
+1062   fdeq_slice  test=workload  23.84     7.50      56.51
+1062   u_lane0     test=quarter   1.18      0.39      3.86
+1062   u_lane1     test=quarter   1.18      0.39      3.86
+1062   u_lane2     test=quarter   1.18      0.39      3.86
+1062   u_lane3     test=quarter   1.18      0.39      3.86
+1062   all lanes   test=quarter   4.71      1.58      15.43
+1062   top's own   test=quarter   2.28      0.94      0.63
+1062   fdeq_slice  test=quarter   6.99      2.52      16.06
 1062   u_lane0     test=idle      0.14      0.07      0.52
 1062   u_lane1     test=idle      0.14      0.07      0.52
 1062   u_lane2     test=idle      0.14      0.07      0.52
 1062   u_lane3     test=idle      0.14      0.07      0.52
-1062   all lanes   test=idle      0.56      0.28      2.06
-1062   top's own   test=idle      0.95      0.57      0.52
+1062   all lanes   test=idle      0.56      0.29      2.06
+1062   top's own   test=idle      0.94      0.57      0.52
 1062   fdeq_slice  test=idle      1.51      0.86      2.58
 =====  ==========  =============  ========  ========  =========
 
@@ -463,15 +463,15 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    28.62     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.33      29.1            40
-1250   test=idle      4171.2 to 8971.2   6000    1.68      5.9             15
-1062   test=workload  9146.5 to 15168.9  6400    24.39     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    7.14      29.3            40
-1062   test=idle      4247.7 to 9893.7   6000    1.51      6.2             15
+1250   test=workload  9144.0 to 14264.0  6400    27.97     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.16      29.2            40
+1250   test=idle      4171.2 to 8971.2   6000    1.68      6.0             15
+1062   test=workload  9146.5 to 15168.9  6400    23.84     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    6.99      29.3            40
+1062   test=idle      4247.7 to 9893.7   6000    1.51      6.3             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 2.2.
@@ -497,7 +497,7 @@ larger, so the drop below is on the safe side. The specification's count is
 
 Each rail's drop is sign-off's static analysis at the full-load workload,
 at TT, with each level's Liberty macro power, at 1.25 GHz, which draws the
-more current. The 1.0625 GHz runs read 0.428% in the lane and 1.346% in the
+more current. The 1.0625 GHz runs read 0.429% in the lane and 1.343% in the
 top. The top's analysis counts each
 lane by the power of the lane's own run. The drops of the two levels add, so
 the specification's 3% per rail at 1.25 times full load (2.4% at full
@@ -509,20 +509,20 @@ each level and their sum are listed below.
 ==========  ====  =======  ======  =======  =================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  =================================
-fdeq_lane   VDD   3.51     0.502   0.6      FILLER_520_572 (32.0, 141.8)
+fdeq_lane   VDD   3.53     0.504   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   8.60     1.229   1.8      u_lane0 (50.0, 130.2)
-fdeq_slice  VSS   11.11    1.587   1.8      u_lane3 (295.8, 129.9)
+fdeq_slice  VDD   8.50     1.215   1.8      u_lane3 (295.8, 130.2)
+fdeq_slice  VSS   11.00    1.572   1.8      u_lane3 (295.8, 129.9)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   8.60    3.51     1.730  2.4      2.163           3.0
-VSS   11.11   1.67     1.826  2.4      2.283           3.0
+VDD   8.50    3.53     1.719  2.4      2.149           3.0
+VSS   11.00   1.67     1.810  2.4      2.263           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-6, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 2.2.
@@ -578,7 +578,10 @@ reset                 a core reset of any width drops a retrain in flight, and n
                       is written after it (section 4); the lanes take the top's stretched
                       reset, so the lane's port rst_n is low one cycle longer
 clock                 the same periods and budgets; the trunk keeps twice the spacing, and the
-                      branches are trimmed at both corners (section 3.1)
+                      branches are trimmed at both corners (section 3.1); the lane's tree
+                      gathers its clock gates in larger clusters, the cells that clock the
+                      top's latest register at FF alone are sized, and four clk_ctl gates
+                      are SLVT
 insertion and skew    clk_core's mean insertion at the top's registers moved (section 3.1 and
                       clock.txt); the chip re-aligns its tree to it
 timing views          every view is written again; the lane's rst_n and seq_gate_en changed

@@ -272,7 +272,9 @@ in mid-retrain                                  seed
 ==============================================  ===========================  ===========================
 
 The top's layout is drawn in runs/slice_final_2_2.png, and its clock wires
-by part in runs/slice_clock_2_2.png (``make clock-picture``): the trunk in
+by part in runs/slice_clock_2_2.png (both drawn again for the later layout
+of release 2.2, runs/clock_power_2_2.rst; this layout's pictures are those
+of commit ``8011e2c``) (``make clock-picture``): the trunk in
 red runs up the west strip and along the band under the lanes, the
 branches and chains in orange, the leaves in blue, and the nine group
 gates in green.
@@ -302,7 +304,8 @@ on release 2.2's RTL
 =============
 
 - The lanes were laid out once after the reset change. Their clock power
-  was not brought back to release 2.1's.
+  was not brought back to release 2.1's in this layout; the later layout
+  of release 2.2 does it (runs/clock_power_2_2.rst).
 - The top's spread at FF meets 25 ps with no margin on sign-off's
   extraction.
 - The sign-off extraction's SS and FF parasitics are the same file, so wire

@@ -2,9 +2,9 @@
 .. clock_power_2_2.rst : clock power and spread of release 2.2 on a new lane tree
 .. ============================================================================
 
-=============================================================
+==============================================================
 Release 2.2: the lane's clock tree, power and the top's spread
-=============================================================
+==============================================================
 
 The first layout of release 2.2 (commit ``8011e2c``, runs signoff-4 and
 own-7) missed the power targets of the specification, section 13.7: 28.622
@@ -117,8 +117,8 @@ the same final DEF as lane-clock-2. On sign-off's extraction (``signoff run
 signoff/fdeq_lane_1250.toml --only slack``) the lane has setup +25.5 ps
 and hold +9.4 ps at 800 ps (release 2.2's first layout: +25.6 / +9.3), and
 the clock tree report gives 294 clock buffers (315), 6,838 um of clock
-wire (6,810), mean insertion 213.6 ps at SS and 134.0 ps at FF (217.3 /
-136.1), and a register spread of 21.38 ps at SS and 21.57 ps at FF (17.16 /
+wire (6,810), mean insertion 213.6 ps at SS and 134.0 ps at FF (217.5 /
+136.9), and a register spread of 21.38 ps at SS and 21.57 ps at FF (17.16 /
 20.12), within the 25 ps of section 13.7.
 
 The setting stands in flow/fdeq_lane/setup.tcl (``clock_sink_buffer``).
@@ -129,7 +129,7 @@ The lane's tree is drawn with its clock nets in runs/lane_final_2_2.png.
 4 The top on the new lane
 =========================
 
-The lane's new views moved its mean insertion 3.7 ps earlier at SS and 2.1
+The lane's new views moved its mean insertion 3.9 ps earlier at SS and 2.9
 ps at FF, so the top was placed and built again from its floorplan (run
 clock-34, ``make final`` on commit ``4d70296``). Its flow trimmed the
 branches to 18.7 ps at SS and 21.9 ps at FF on the flow's extraction, but
@@ -172,3 +172,80 @@ and port budgets. Run clock-37 moved that step into the ECO stage, after
 the branch trim and before the port budgets are read again and hold is
 repaired: the flow then read hold +12.1 ps and setup +12.9 ps at the final
 stage.
+
+5 Figures against release 2.1
+=============================
+
+Run own-8 read clock-37's layouts with sign-off's extraction (the top's of
+``signoff run signoff/fdeq_slice_1250.toml --only slack,clocks`` on them,
+the lane's of lane-clock-10): ``make own-power own-clock own-hold``, and
+``make power-breakdown`` on own-8's activity. The release run (runs
+release-7, runs/release_2_2.rst) rebuilt these layouts exactly and gave the
+remaining figures. Release 2.1's figures are those of signoff-3, own-6 and
+clock-19; the first layout of release 2.2 is commit ``8011e2c`` (signoff-4,
+own-7).
+
+==============================================  ===========================  ===========================  ===========================
+Figure                                          Release 2.1                  First layout of 2.2          Release 2.2
+==============================================  ===========================  ===========================  ===========================
+top spread of clk_core, SS / FF                 24.7 / 27.1 ps               17.30 / 25.00 ps             21.58 / 18.27 ps
+lane spread of clk_core, SS / FF                18.2 / 21.1 ps               17.16 / 20.12 ps             21.38 / 21.57 ps
+mean clk_core insertion at the top, SS / FF     352.9 / 238.2 ps             343.8 / 238.5 ps             340.0 / 237.6 ps
+mean insertion in the lane, SS / FF             215.5 / 136.1 ps             217.5 / 136.9 ps             213.6 / 134.0 ps
+lane pins at SS / FF                            136.4 to 145.6 /             134.5 to 144.2 /             134.9 to 144.5 /
+                                                91.8 to 108.7 ps             90.3 to 105.4 ps             90.7 to 105.8 ps
+top trunk nets on the spacing rule              none                         12 of 12, 880.1 um on the    12 of 12, 888.3 um on the
+                                                                             rule, 2.0 um off it          rule, 1.8 um off it
+top hold buffers                                3,824                        2,396                        2,461
+  frequency-domain ports                        1,103                        943                          1,030
+  control and test ports                        108                          81                           116
+  between the trunk's branches                  1,048                        569                          500
+  within one branch                             260                          258                          264
+  to and from the lanes                         707                          127                          142
+  clk_ctl to clk_core, shift only               598                          418                          409
+lane clock buffers                              303                          315                          294
+top clock buffers, wire and gates, full load    2.44 mW                      2.22 mW                      2.36 mW
+lanes' clock trees at full load (four)          5.73 mW                      6.34 mW                      5.54 mW
+slice standard cells, idle / one in four /      1.741 / 8.307 / 28.384 mW    1.683 / 8.328 / 28.622 mW    1.675 / 8.158 / 27.973 mW
+full load (TT)
+top cell area                                   3,875.3 um2                  3,765.3 um2                  3,784.9 um2
+lane cell area                                  2,654.9 um2                  2,656.4 um2                  2,669.5 um2
+top setup at SS / hold at FF, 800 ps            +23.6 / +12.4 ps             +24.1 / +10.9 ps             +20.9 / +8.9 ps
+top setup at SS, 941 ps                         +72.7 ps                     +73.2 ps                     +70.1 ps
+lane setup / hold, 800 ps                       +28.8 / +9.7 ps              +25.6 / +9.3 ps              +25.5 / +9.4 ps
+lane setup, 941 ps                              +120.4 ps                    +100.3 ps                    +88.7 ps
+flat timing, setup SS / hold FF                 +22.6 / +9.7 ps              +17.5 / +7.6 ps              +14.0 / +8.1 ps
+SLVT share, lane / top                          24.0 / 24.0%                 24.0 / 24.9%                 24.0 / 24.4%
+scan chains, lane / top                         675 x 4 / 1,144 x 3, 89      675, 675, 674, 675 /         675, 675, 674, 675 /
+                                                                             1,146, 1,143, 1,143, 89      1,144, 1,145, 1,143, 89
+lane memory writes after a one-cycle reset      at 16 and 21 positions a     none at any seed or          none at any seed or
+in mid-retrain                                  seed                         position                     position
+==============================================  ===========================  ===========================  ===========================
+
+The lane's tree lost 21 clock buffers, and the four lanes' trees take 0.81
+mW less at full load than in the first layout and 0.20 mW less than in
+release 2.1. The top, placed again, takes 0.14 mW more in its clock than in
+the first layout, of which the two sized leaf buffers and the four SLVT
+gates are a part. The lane's insertion and spread in release 2.1's column come from
+``make clock-trees`` on release 2.1's lane and its sign-off extraction
+(run lane-clock-0), which gives 18.17 / 21.14 ps of spread.
+The last five rows come from run release-7 (runs/release_2_2.rst). The
+flat timing's setup at SS fell by 3.5 ps against the first layout and
+stays above zero; the top's chains were stitched anew with its new
+placement.
+
+6 Not checked
+=============
+
+- Each setting of section 2 was tried on one placement of the lane; the
+  cluster size that the builder forms for a named driver was measured, not
+  derived, and may differ on another placement.
+- The lane's spread grew from 17.16 / 20.12 ps to 21.38 / 21.57 ps; its
+  cause was not traced.
+- The late-leaf step sizes the cells of one register's own path; a late
+  register that shares all its clock cells with others is left as it is,
+  as the last round's line in the final stage's log states.
+- The gate step reads slew at SS against a limit set from one gate's ratio
+  of SS to TT slew (1.57); sign-off's TT check is the measure.
+- Sign-off's clock_skew figure reads 30.5 ps; how it is measured was not
+  read (runs/release_2_2.rst).

@@ -139,3 +139,25 @@ own-7,2026-12-21,7342b1f,both,own checks,17.5,0,7.6,,,,,own checks of signoff-4:
 handoff-6,2026-12-21,b02ccd5,both,hand-off,,,,,,,,make handoff in the working tree on the layouts of signoff-4: MANIFEST of release 2.2 with 67 files; IR sum 1.826% on VSS (2.283% at 1.25 times); 13 min
 release-6,2026-12-21,8011e2c,both,signoff,24.1,0,10.9,,0,68675,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; own checks pass but power_targets (full load 28.622 mW); layouts equal signoff-4; 80 min 36 s
 ci-8,2026-12-21,8011e2c,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and a cleared environment on four pinned CPUs beside release-6: every step passed in 1036 s; exit 0
+lane-clock-0,2026-12-21,f8e6334,fdeq_lane,measurement,,,,,,,,make clock-trees on release 2.1's lane with its sign-off extraction (release-5): 303 clock buffers (253 BUFx12f); insertion 215.5 / 136.1 ps; spread 18.17 / 21.14 ps
+lane-clock-1,2026-12-21,8011e2c,fdeq_lane,measurement,,,,,,,,release 2.2's lane tree by part on own-7's full-load activity: 47 free-running BUFx12f above the gates take 350.5 uW of internal power in lane 0; 45 leaves drive 221 gate pins (4.9 each); clock group 1.774 mW with every clock net switching
+lane-clock-2,2026-12-21,8011e2c,fdeq_lane,clock,0,0,9.8,,,2669,,sink clusters formed for an SLVT BUFx4: 290 clock buffers; 53 above the gates; 10.0 gate pins a leaf; latency 211.7-226.5 ps; clock group 1.583 mW; chosen
+lane-clock-3,2026-12-21,8011e2c,fdeq_lane,clock,0,0,10.0,,,2667,,BUFx4 driver and a buffer list of BUFx4 and BUFx8: 300 buffers; 59 above the gates; 8.5 a leaf; latency 231.3-244.6 ps (14 to 18 ps later); 1.557 mW
+lane-clock-4,2026-12-21,8011e2c,fdeq_lane,clock,0,0,10.1,,,2651,,sink clusters formed for an SLVT BUFx8: 312 buffers; 82 above the gates; 5.5 a leaf; 1.693 mW
+lane-clock-5,2026-12-21,8011e2c,fdeq_lane,clock,0,0,9.7,,,2660,,slew aim 50 ps (load ratio 0.8): 317 buffers; 89 above the gates; 5.1 a leaf; leaves behind the gates still BUFx12f; 1.736 mW
+lane-clock-6,2026-12-21,8011e2c,fdeq_lane,clock,0,0,10.1,,,2686,,slew aim 50 ps with the BUFx4 driver: 310 buffers; 82 above the gates; 5.4 a leaf; 1.745 mW
+lane-clock-7,2026-12-21,8011e2c,fdeq_lane,clock,0,0,10.0,,,2666,,clusters of 12 sinks within 50 um: 289 buffers; 56 above the gates; 9.6 a leaf; trunk split with BUFx4 and BUFx8 and 15 ps later at SS; 1.590 mW; rejected for the top's insertion
+lane-clock-8,2026-12-21,8011e2c,fdeq_lane,clock,0,0,9.8,,,2670,,clusters of 20 sinks within 60 um: 296 buffers; 67 above the gates; 7.6 a leaf; 1.633 mW
+lane-clock-9,2026-12-21,8011e2c,fdeq_lane,clock,0,0,8.8,,,2676,,clusters within 40 um: 318 buffers; 74 above the gates; 5.3 a leaf; 1.759 mW
+lane-clock-1p,2026-12-21,8011e2c,both,power,,,,,,,,make own-power with release 2.2's lane and the flow's extraction: idle 1.684 / one in four 8.383 / full load 28.840 mW
+lane-clock-2p,2026-12-21,8011e2c,both,power,,,,,,,,make own-power with lane-clock-2's lane and its own activity on the flow's extraction: 1.691 / 8.217 / 28.159 mW
+lane-clock-10,2026-12-21,4d70296,fdeq_lane,signoff,25.5,0,9.4,,,2669,15189,lane-clock-2's setting on eight threads gave the same DEF; signoff --only slack; 294 clock buffers; spread 21.38 / 21.57 ps at SS / FF; insertion 213.6 / 134.0 ps
+clock-34,2026-12-21,4d70296,fdeq_slice,final,,,,,,3782,18887,top built again on the new lane views: sign-off's extraction gives FF spread 26.68 ps (fdo_valid alone 8.5 ps after the rest) and clock slew 60.8 ps at TT on clockgate$_293 (limit 60); flow read 21.9 ps at FF
+clock-35,2026-12-21,4d70296,fdeq_slice,final,20.4,0,9.9,,,3783,18887,final stage sizes the cells that clock the latest register at FF alone (two BUFx8 of fdo_valid made BUFx12f): spread 21.49 / 18.21 ps; clocks still fail on the slew
+clock-36,2026-12-21,4d70296,fdeq_slice,final,19.0,0,6.3,,,3783,18887,four clk_ctl gates made SLVT in the final stage: clocks pass (43.6 ps at TT); hold down to 6.3 ps since the gates changed after the hold repair
+clock-37,2026-12-21,0e60505,fdeq_slice,eco,20.9,0,8.9,,0,3785,18887,gate step moved into the ECO stage before the port budgets and hold repair: signoff --only slack and clocks pass; trunk 888.3 um on the rule and 1.8 um off it
+signoff-5-record,2026-12-21,0e60505,both,signoff,20.9,0,8.9,,,3785,18887,--record --only size placement slack on all four configurations: runs/signoff.csv renewed (lane 941 ps setup +88.7; top 941 ps +70.1)
+own-8,2026-12-21,0e60505,both,own checks,,,,,,,,power clock and hold on clock-37 with sign-off's extraction: idle 1.675 one in four 8.158 full load 27.973 mW; spread top 21.58 / 18.27 ps lane 21.38 / 21.57 ps; insertion 340.0 / 237.6 ps; 2461 hold buffers
+release-7,2026-12-21,b59325b,both,signoff,20.9,0,8.9,,0,68675,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; every own check passes (power 1.675 / 8.158 / 27.973 mW; spread 21.58 / 18.27 ps; 2461 hold buffers; flat +14.0 / +8.1 ps); layouts equal clock-37 and lane-clock-10; 51 min 50 s
+ci-9,2026-12-21,b59325b,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT on four pinned CPUs beside release-7: every step passed in 618 s; exit 0
+handoff-7,2026-12-21,b59325b,both,hand-off,,,,,,,,make handoff in the release clone on release-7's layouts: MANIFEST of release 2.2 with 67 files at commit b59325b; IR sum 1.810% on VSS (2.263% at 1.25 times); 1062 grade 23.84 mW full load; 12 min 30 s

@@ -10,8 +10,9 @@ partition `fdeq_lane` and 20 SRAM macros. It runs at 1.25 GHz, and its
 layout also signs off at release 1.x's 1.0625 GHz. Release 2.2 keeps
 release 2.1's pins, outline and function, drops a retrain in flight cleanly
 at a core reset of any width, puts the top's clock trunk on a rule of twice
-the spacing, and keeps the spread of the top's registers within 25 ps at
-both corners with far fewer hold buffers.
+the spacing, keeps the spread of each level's registers within 25 ps at
+both corners with far fewer hold buffers, and takes less standard-cell
+power than release 2.1 at every workload.
 
 ![fdeq_slice of release 2.2: four lanes along the north edge, the band along the south](runs/slice_final_2_2.png)
 
@@ -22,24 +23,26 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.2 is the commit that carries this README's release record in
-[runs/release_2_2.rst](runs/release_2_2.rst); until that record names it,
-the figures below come from the runs named in the table, on commit
-`4d70296` for the lane and `0e60505` for the top. A first layout of
-release 2.2, commit `8011e2c`, gave SIGNOFF PASS in all four
-configurations but missed the power targets; it stays buildable from its
-commit and is superseded by this one, which lays out the lane's clock
-tree and the top again on the same RTL, pins and outline.
+Release 2.2 is commit `b59325b`. From a clean clone of it beside the
+locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
+800 ps and gave SIGNOFF PASS with the release bars in all four
+configurations, and every own check passed at 1.25 GHz (run release-7, 52
+minutes, record [runs/release_2_2.rst](runs/release_2_2.rst)). CI passed
+from a clean clone of the release in 618 seconds (run ci-9), and
+`make handoff` packed release 2.2 at both grades in the same clone
+(handoff-7). The clone's layouts equal those of runs clock-37 and
+lane-clock-10 in the working tree.
 
-The lane's tree now forms its sink clusters for an SLVT BUFx4, which
-gathers about ten clock gates under each free-running leaf where the
-builder's own pick gathered five, and the top's final stage sizes the
-cells that clock its latest register at FF alone; the record is
-[runs/clock_power_2_2.rst](runs/clock_power_2_2.rst). On sign-off's
-extraction the top has setup +20.9 ps and hold +8.9 ps at 800 ps
-(run clock-37), the lane +25.5 / +9.4 ps (lane-clock-10), and every own
-target of power, clock and hold buffers is met (run own-8). The record of
-the reset change, the trunk rule, the branch trim and the hold step is
+A first layout of release 2.2, commit `8011e2c`, gave SIGNOFF PASS in all
+four configurations but missed the power targets; it stays buildable from
+its commit and is superseded by this one, which lays out the lane's clock
+tree and the top again on the same RTL, pins and outline. The lane's tree
+now forms its sink clusters for an SLVT BUFx4, which gathers about ten
+clock gates under each free-running leaf where the builder's own pick
+gathered five, and the top's flow sizes the cells that clock its latest
+register at FF alone and strengthens four slow clk_ctl gates; the record
+is [runs/clock_power_2_2.rst](runs/clock_power_2_2.rst). The record of the
+reset change, the trunk rule, the branch trim and the hold step is
 [runs/clock_2_2.rst](runs/clock_2_2.rst), and all runs are listed in
 [runs/runs.csv](runs/runs.csv).
 
@@ -76,18 +79,26 @@ Changes from release 2.1:
 Closed: the cause of the late writes, traced and fixed, with the sweep
 passing at every seed and position on release 2.2 and failing on release
 2.1; release 2.1's hold buffers and branch delays measured (run clock-19);
-the plan and its review (RM-1 to RM-7); the trunk on its rule; the spread
+the plan and its review (RM-1 to RM-9); the trunk on its rule; the spread
 at both corners; the hold buffers; the insertion; the standard-cell power
 at idle, one slot in four and full load, each below release 2.1's.
 
 Open:
 
 - The lane's spread is 21.38 ps at SS and 21.57 ps at FF, within 25 ps but
-  wider than release 2.1's 18.2 / 21.1 ps: its larger gate clusters carry
-  longer leaf wires.
+  wider than release 2.1's 18.2 / 21.1 ps; the cause was not traced.
 - Why the tree builder forms larger clusters for a weaker named driver is
   not stated in its documentation; the effect was measured on this
   placement only.
+- Sign-off's clock_skew figure of the top reads 30.5 ps (25.03 ps on the
+  first layout). It has no limit, and how sign-off measures it was not
+  read. The own check reads clk_core's registers at 21.58 / 18.27 ps; the
+  hand-off's clock table puts clk_ctl's 89 registers 30.2 ps apart at SS
+  (14.0 ps on the first layout), since the four SLVT clk_ctl gates clock
+  theirs up to 17 ps ahead of clk_ctl's mean. clk_ctl runs at 10 ns, its
+  port skew limit is 500 ps, and hold passes.
+- Flat timing across both levels keeps +14.0 ps of setup at SS (+17.5 ps
+  on the first layout); the own goal of +15 ps is for each level alone.
 - The top's clk_ctl to clk_core hold buffers (409) exist for shift mode
   only and were not reduced.
 - From release 2.1 and earlier: the model leaves four outcomes of
@@ -98,15 +109,11 @@ Open:
 
 ## Targets and results
 
-Until the release record of this layout lands, the table gives the first
-layout's figures (commit `7342b1f`, runs signoff-4 and own-7); this
-layout's figures so far are those of the Status section.
-
 The targets are those of the specification, section 11, at 1.25 GHz, with
 those of sections 13.5 and 13.7 below them, and the die areas are the
-outline goals of the limits. The figures come from the sign-off run
-signoff-4 of both levels at both grades and the own checks own-7 at
-1.25 GHz, both on commit `7342b1f`, and the hand-off run handoff-6. The
+outline goals of the limits. The figures come from the release run
+release-7 on commit `b59325b` (sign-off of both levels at both grades and
+the own checks at 1.25 GHz) and the hand-off run handoff-7. The
 1.0625 GHz sign-off figure stands in parentheses where the grade changes
 it. Release 2.1's figure (signoff-3, own-6) follows where release 2.2
 moved it. Figures that cross an SRAM rest on its typical-only views and
@@ -114,38 +121,38 @@ are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.6 ps (+100.3), was +28.8 | +24.1 ps (+73.2), was +23.6 | signoff-4 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.3 ps (+9.3), was +9.7 | +10.9 ps (+10.9), was +12.4 | signoff-4 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +17.5 ps at SS, hold +7.6 ps at FF, was +22.6 and +9.7 | own-7 |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | signoff-4 |
-| control ports | 4.5 ns outside | | constrained, met | signoff-4 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | signoff-4 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | signoff-4 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.502% (0.427%) | 1.587% (1.356%) | signoff-4 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.826% on VSS (2.283% at 1.25 times), was 1.813% | handoff-6 |
-| power at full load, TT | | 21.70 mW (18.53) | 95.48 mW (81.62), macros by Liberty | signoff-4 |
-| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | signoff-4 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 18,887, 79,643 with the lanes | signoff-4 |
-| SLVT share | at most 32% | 24.0% | 24.9% | own-7 |
-| idle power, standard cells | at most 15% of full load | | 5.9% (1.683 of 28.622 mW) | own-7 |
-| one slot in four busy | at most 40% of full load | | 29.1% (8.328 of 28.622 mW) | own-7 |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.3% | own-7 |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | own-7 |
-| memory BIST on the final netlist | passes | passes | passes | signoff-4 (gatesim) |
-| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | own-7 (floorplan) |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.5 ps (+88.7), was +28.8 | +20.9 ps (+70.1), was +23.6 | release-7 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.4 ps (+9.4), was +9.7 | +8.9 ps (+8.9), was +12.4 | release-7 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +14.0 ps at SS, hold +8.1 ps at FF, was +22.6 and +9.7 | release-7 (own) |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-7 |
+| control ports | 4.5 ns outside | | constrained, met | release-7 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-7 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | release-7 (bench) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.504% (0.429%) | 1.572% (1.343%) | release-7 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.810% on VSS (2.263% at 1.25 times), was 1.813% | handoff-7 |
+| power at full load, TT | | 21.47 mW (18.34) | 94.62 mW (80.89), macros by Liberty | release-7 |
+| die area (outline goal) | lane 10,150 um2, top 68,675 um2 | 10,150 um2 | 68,675 um2 | release-7 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 18,887, 79,643 with the lanes | release-7 |
+| SLVT share | at most 32% | 24.0% | 24.4% | release-7 (own) |
+| idle power, standard cells | at most 15% of full load | | 6.0% (1.675 of 27.973 mW) | release-7 (own) |
+| one slot in four busy | at most 40% of full load | | 29.2% (8.158 of 27.973 mW) | release-7 (own) |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.3% | release-7 (own) |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-7 (own) |
+| memory BIST on the final netlist | passes | passes | passes | release-7 (gatesim) |
+| top aspect ratio | near 1.6:1 | | 1.63:1 (335 x 205 um) | release-7 (floorplan) |
 | lane utilization | 54% | 54.9% placed | | reset-4 (placement) |
-| channels between lanes | at most 12 um | | 11.94 um, the floorplan of release 2.1 | own-7 (floorplan) |
-| DRC and LVS | clean | clean | clean | signoff-4 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | signoff-4 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | signoff-4 |
-| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1 | | 1.683 mW, was 1.741 | own-7 |
-| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1 | | 8.328 mW, was 8.307: **missed**, pending | own-7 |
-| slice standard cells, full load | at most 28.55 mW; not above release 2.1 | | 28.622 mW, was 28.384: **missed**, pending | own-7 |
-| mean clk_core insertion | at most 357.6 ps at SS | 217.5 ps (136.9 at FF) | 343.8 ps at SS, 238.5 at FF, was 352.9 and 238.2 | own-7 (clock) |
-| register spread of clk_core, each level | at most 25 ps at SS and FF | 17.16 / 20.12 ps, was 18.2 / 21.1 | 17.30 / 25.00 ps, was 24.7 / 27.1 (sign-off's clock_skew 25.03 ps) | own-7 (clock) |
-| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 880.1 um on, 2.0 um off | clock-33 |
-| top hold buffers | at most 2,837 | | 2,396, was 3,824 | own-7 (hold) |
-| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position, was 16 and 21 positions a seed | own-7 (compare) |
+| channels between lanes | at most 12 um | | 11.94 um, the floorplan of release 2.1 | release-7 (floorplan) |
+| DRC and LVS | clean | clean | clean | release-7 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-7 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-7 |
+| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1 | | 1.675 mW, was 1.741 | release-7 (own) |
+| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1 | | 8.158 mW, was 8.307 | release-7 (own) |
+| slice standard cells, full load | at most 28.55 mW; not above release 2.1 | | 27.973 mW, was 28.384 | release-7 (own) |
+| mean clk_core insertion | at most 357.6 ps at SS | 213.6 ps (134.0 at FF) | 340.0 ps at SS, 237.6 at FF, was 352.9 and 238.2 | release-7 (clock) |
+| register spread of clk_core, each level | at most 25 ps at SS and FF | 21.38 / 21.57 ps, was 18.2 / 21.1 | 21.58 / 18.27 ps, was 24.7 / 27.1 | release-7 (clock) |
+| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 888.3 um on, 1.8 um off | clock-37 |
+| top hold buffers | at most 2,837 | | 2,461, was 3,824 | release-7 (hold) |
+| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position, was 16 and 21 positions a seed | release-7 (compare) |
 
 ## Building
 
@@ -169,7 +176,9 @@ output and is not committed.
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. Release 2.1 is
+Earlier releases are rebuilt from their own commits. The first layout of
+release 2.2, which missed the power targets, is `8011e2c`: its
+`make signoff` rebuilds that layout. Release 2.1 is
 `f8e6334` and release 2.0 `a2c9967`: a checkout of either runs
 `make signoff`, which builds both levels at 800 ps and signs them off at
 both grades, and `make handoff` packs that release. Release 1.1 is
