@@ -1054,6 +1054,15 @@ their driver, which gathers about ten gates under a leaf where the
 builder's own pick gathered five, and leaves 53 buffers above the gates
 instead of 80; each leaf is then sized to its load (runs/clock_power_2_2.rst).
 
+At the top, the final stage sizes the buffers that clock the latest
+register at FF and nothing else, with SLVT BUFx8, BUFx12f or BUFx16f, as
+long as the larger of the two spreads falls: fdo_valid stands beside its
+port in the north-west corner and is clocked over about 250 um of wire,
+which does not speed up from SS to FF. The ECO stage, before the port
+budgets are read again and hold is repaired, makes a clock gate from
+synthesis whose registers see more than 80 ps of slew at SS its SLVT twin,
+since sign-off bounds the slew at register clock pins to 60 ps at TT.
+
 13.7 Targets of release 2.2
 ---------------------------
 
