@@ -29,7 +29,13 @@ RTL and records, which gave RM-1 to RM-4, and the written plan was read
 once more before the RTL and the clock scripts changed, which gave RM-5 and
 RM-6. The locked testbench's first run of the changed RTL gave RM-7, and the
 runs of the lane's and the top's clock after the first layout of release
-2.2 gave RM-8 and RM-9. Every finding below changed the specification or
+2.2 gave RM-8 and RM-9. Release 3.0's move into the chip's slot of 310 x
+194 um was read against the requirements and release 2.2's records before
+the plan was written, which gave AR-1 to AR-5, and the written plan
+(specification, section 14) was read once more before the floorplan
+scripts changed, with cases worked on release 2.2's layout and a scratch
+placement and global route of the first candidate, which gave AR-6 and
+AR-7. Every finding below changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
 
@@ -542,3 +548,77 @@ below.
        repair. The flow changed, not the design.
      - own check clock on sign-off's extraction and sign-off's clocks
        check (runs clock-34 to clock-37, release-7)
+   * - AR-1
+     - The die-area goal of 60,140 um2 was called locked while both top
+       limits files still read 68,675 um2, which release 2.2 meets: a
+       pending row would list nothing that fails, and a project copy at
+       60,140 would fail the lock check.
+     - major
+     - Both top limits files set the goal at most 60,140 um2, and the
+       first commit of release 3.0 copies them; die_area_um2 stands in
+       signoff/pending with release 2.2's figure until the new outline
+       lands.
+     - the lock check in CI and in the release run
+   * - AR-2
+     - Clones of releases 2.2, 2.1, 2.0, 1.1 and 1.0 carry 68,675 um2 in
+       both top limits files, so beside the new lock the lock check fails
+       in two of four configurations and --release cannot pass.
+     - major
+     - Earlier releases sign off beside a lock folder made from their own
+       commit's limits files and testbench (scripts/release_lock.sh), or
+       with no lock beside them; the README gives the procedure.
+     - one lock check of release 2.2 beside such a folder (LOCK PASS) and
+       beside the new lock (LOCK FAIL), run lock-1
+   * - AR-3
+     - At fixed current, 12 bumps a net against 14 take the top's VSS drop
+       to 1.572% x 14 / 12 = 1.834%, over the 1.8% share, and the worst
+       node of release 2.2, lane 3's supply node, keeps one VSS bump
+       column on the centred 6 x 4 array. No estimate existed before
+       sign-off.
+     - major
+     - The grid is sized for the worst lane's node on both rails with a
+       table of each lane's bumps for each origin, and an estimate is
+       named and compared with release 2.2's sign-off figures on both
+       rails before outlines are compared (section 14.5): wider M9 and M8
+       straps and the origin (45, 30) um.
+     - make ir-estimate (runs ir-1 to ir-11), sign-off's ir check of both
+       levels, the summed IR of make handoff
+   * - AR-4
+     - Two layouts of release 2.2's RTL differed by 0.65 mW at full load,
+       so a target of release 2.2's own figures can be missed by a new
+       placement with nothing wrong.
+     - moderate
+     - The power targets stay release 2.2's (2.25 / 8.84 / 28.55 mW and
+       not above release 2.1's 1.741 / 8.307 / 28.384 mW), and release
+       3.0's figures are published beside release 2.2's (section 14.6).
+     - own check power_targets on release 3.0's final netlist
+   * - AR-5
+     - The top's floorplan reads the lane's abstract, which is built from
+       the lane's final layout, so a reshaped lane cannot be judged by a
+       top floorplan alone.
+     - moderate
+     - Candidate B's lane of 67 x 151.2 um was laid out in full first, with
+       its utilization, timing at both grades and IR (section 14.6).
+     - runs outline-3 to outline-5
+   * - AR-6
+     - Candidate A's global route ended 1,540 tracks over the derated
+       capacity (release 2.2: 18), 114% in its tightest area, all on M2,
+       M4 and M6 between x = 180 and 200 um: lane 2's training macro stood
+       at x = 187.6 um under the band's most crossed cut (about 1,170
+       nets), where only 14.3 um of M2 and M4 remain above it. The east
+       trunk feeder, routed through that area, read 580 ps of slew at SS
+       on global-route wires (365 ps in release 2.2).
+     - major
+     - Each training macro stands at the least crossed cut under its own
+       lane, lane 2's 60 um east of the lane's west edge (section 14.2).
+       The global route then ends 29 tracks over, 105% at its tightest.
+     - runs outline-1 and outline-2; global route overflow of the release
+       build
+   * - AR-7
+     - The row equation of section 14.2 compared a row counted from the
+       die's west edge with the core's width, so candidate A's row of
+       307.888 um read as over the 307.84 um allowed.
+     - minor
+     - The row ends inside the core's east edge at 308.92 um.
+     - none (document)
+

@@ -534,6 +534,8 @@ macros stand in two columns on the lane's east side with their pins facing
 west into the datapath. All of its signal pins are on its south edge, facing
 the band, and its clock pin is in the middle of that edge.
 
+Release 3.0 takes the chip's slot of 310 x 194 um; section 14 derives its
+outline, and the paragraphs below give release 2.2's, whose form it keeps.
 The top is 335 x 205 um, which is 1.63:1. Four lanes stand in a row along the
 north edge, lane 0 westmost, all in R0. The row needs
 15 + 4 x 70 + 3 x 12 = 331 um, with a 15 um strip at the west edge and 12 um
@@ -624,7 +626,7 @@ idle power                                 at most 15% of full load             
 one-in-four power                          at most 40% of full load                own script
 gated flops                                90%, a gate at each lane root           own script
 SRAM enables on idle cycles                zero                                    testbench
-top aspect ratio                           near 1.6:1                              own script
+top die                                    310 x 194 um from release 3.0 (14)      own script
 lane utilization                           54%                                     own script
 channels between lanes                     at most 12 um                           own script
 =========================================  =====================================  ==================
@@ -1107,3 +1109,253 @@ difference allowed is STATUS.SINGULAR or STATUS.SATURATED in a STATUS read
 after release 2.1 leaked a write. Fault scripts in tests/cases remove one
 term from an enable or register the lanes' reset once more, and each case
 is seen to fail on one of them.
+
+14 Release 3.0: the chip's slot
+===============================
+
+The chip gives each of its 16 slices a slot of 310 x 194 um (1.60:1), 12.4%
+less area than release 2.2's 335 x 205 um, and the die-area goal of the top's
+limits is now 60,140 um2. Release 3.0 keeps release 2.2's RTL, testbench,
+pin order and edges, function and both grades (800 ps and 941 ps on one
+layout). Only the outline, the floorplan, the power grid and what follows
+from them move. At release 2.2 the top's own cells (about 3,785 um2) fill
+about 22% of the rows that the lanes and macros leave, and the three 12 um
+channels carry no signal, so the smaller slot is reached by the floorplan.
+
+14.1 Lane shape
+---------------
+
+A lane needs a core of 9,620 um2 at 54% utilization (section 8). Two shapes
+are kept as candidates, each at most 10,150 um2:
+
+- A: the released lane, 70 x 145 um (10,150 um2), laid out as in release
+  2.2. Nothing inside it changes.
+- B: a narrower, taller lane, 67 x 151.2 um (10,130 um2), the same macro
+  stack in its north-east corner and the same pins on its south edge,
+  squeezed 3 um. The top's floorplan reads the lane's abstract, so this
+  candidate is a whole lane layout with its own timing at both grades and
+  its own IR against the lane's 0.6% share.
+
+14.2 Row, strip, channels and band
+----------------------------------
+
+The row of four lanes, counted from the die's west edge, must end inside
+the core's east edge at 310 - 1.08 = 308.92 um:
+
+    strip + 4 x lane width + 3 x channel <= 308.92 um
+
+The west strip stays 15 um, snapped to 14.976 um on the common grid of the
+M3 and M5 tracks (0.144 um). With the rows' 6 um keep-out beside a macro it
+leaves 7.9 um of rows beside the lanes for the frequency-domain port
+registers, as in release 2.2, so their wire from the pin is unchanged and
+the 280 ps inside the slice keep the same share for it. The strip is not
+narrowed: the 375 west pins fall from a pitch of 0.536 um to 0.507 um on the
+shorter edge, and their registers are fenced in the strip's rows beside
+them (section 8).
+
+- A: 14.976 + 4 x 70 + 3 x 4.304 = 307.89 um, so the channels are 4.30 um
+  (a step of 74.304 um, 516 grid steps) and lane 3 ends 1.03 um inside the
+  core. The band below the lanes is 194 - 1.08 - 0.27 - 145 = 47.65 um from
+  the die edge to the lanes, 44.6 um of rows once the 2 um keep-out under
+  the lanes is taken.
+- B: 14.976 + 4 x 67 + 3 x 7.88 = 306.62 um (a step of 74.880 um), and the
+  band is 194 - 1.08 - 0.27 - 151.2 = 41.45 um, 38.4 um of rows.
+
+The channels carry no cell and, in release 2.2, no signal: the 6 um keep-out
+beside each lane leaves no rows in them at either width, and every lane pin
+is on the lane's south edge. They are at most 12 um in both candidates.
+
+The training macros (8.36 x 28 um) stay at the band's south edge in R0,
+each under its lane, with their pins facing west. A macro blocks M1 to M4,
+so over it only M6 carries wires east and west, and M2 and M4 keep the
+14.3 um (A) or 8.1 um (B) between the macro's keep-out and the lane's
+(25.2 um in release 2.2). The number of nets that cross a north-south cut
+through the band, counted from the placed pins of candidate A, peaks at
+about 1,170 between x = 175 and 215 um, where the estimate buses of lanes 2
+and 3 meet the inversion pipeline and the coefficient buses leave it, and
+falls to about 730 under lane 1's middle, 800 under lane 2's east part and
+under 500 east of x = 255 um. Release 2.2 had lane 2's macro at a cut of
+about 920 nets. Each macro therefore stands at the least crossed cut under
+its own lane: 24 um east of the lane's west edge for lanes 0, 1 and 3, and
+60 um for lane 2, whose macro stands under the lane's east part at
+x = 223.6 um, about 45 um east of the lane's trn_ pins. The read data pass
+the training store's output registers before the lane, so the longer wire
+lies in a path from the macro to a register.
+
+The top's cells stay as in release 2.2: port registers, distribution and
+merge at the band's west end; inversion pipeline and sequencer under lanes 1
+and 2; control front end and BIST controller along the south edge. The rows
+left for them, about 12,400 um2 in A and 10,600 um2 in B, hold the top's
+3,785 um2 of placed cells at about 31% and 36%.
+
+14.3 Pins
+---------
+
+The pin order and edges are those of interface section 6. On the west edge
+375 pins (fdi and fdo buses, their control bits and clk_core) stand from
+2 um to 192 um on M4 and M6, 0.507 um apart (0.536 um before). On the south
+edge 127 pins stand from 2 um to 308 um on M5, 2.41 um apart (2.61 um
+before). The hand-off publishes every pin's position again.
+
+14.4 Trunk
+----------
+
+The trunk keeps its form (section 13.3): from the clock pin on the west edge
+near the south corner, along the band 10 um below the lanes, a west node
+driving lanes 0 and 1 and an east node driving lanes 2 and 3, with the
+group gates and free registers on a branch of their own. The lanes' clock
+pins sit at the middle of their south edges, at x = 50.0, 124.3, 198.6 and
+272.9 um in A (50.0, 131.9, 213.8 and 295.8 um before), so the trunk's span
+along the band shortens by about 23 um and lane 3's branch by the most. The
+trunk's nets keep the spacing rule; their lengths are measured on the
+routed top.
+
+14.5 Bumps and grid
+-------------------
+
+Bumps stand at a 50 um pitch over the whole block, VDD and VSS alternating
+in both directions. On 310 x 194 um, 6 x 4 = 24 bumps fit (7 x 4 = 28
+before), 12 a net against 14. The bump array's origin is a floorplan
+choice: its first column may stand from x = 8 to 52 um and its first row
+from y = 8 to 36 um, with each 16 um pad inside the die.
+
+The current that crosses the top's grid is mostly the lanes': of the 94.6 mW
+that sign-off took at full load in release 2.2, 85.9 mW enter the four
+lanes at their supply pins. At fixed current, 14 / 12 bumps would take the
+top's 1.572% to about 1.83%, over its 1.8% share. Which node is worst
+depends on the lanes' places against the bumps, so each candidate is
+estimated with its own bumps before the floorplan is chosen.
+
+Estimate. The router's power-grid analysis in the open router, on the
+floorplan's DEF, with each lane drawing release 2.2's sign-off lane power
+(21.470 mW) through its supply pins, the training macros and placed cells
+at release 2.2's full-load activity at TT, sheet values of the kit's wire
+values times each layer's least width (M8 and M9 as M7, 0.401 ohm a
+square), and a 1.6 um source square at each bump feed point
+(scripts/ir_estimate.tcl, ``make ir-estimate``). On release 2.2's routed top
+it gives 1.203% on VDD and 1.561% on VSS against sign-off's 1.21% and
+1.57%, and 1.201% and 1.551% on its floorplan alone. The layout tool's own
+analysis of the same database gave 0.997% and 1.159%, 18% and 26% under
+sign-off, and is not used.
+
+Bumps over each lane, VDD / VSS, for a pad centre inside the lane's box
+(candidate A):
+
+==========================  ======  ======  ======  ======
+Bump array origin           lane 0  lane 1  lane 2  lane 3
+==========================  ======  ======  ======  ======
+centred, (30, 22) um        3 / 3   1 / 2   3 / 3   2 / 1
+(45, 30) um                 1 / 2   3 / 3   2 / 1   3 / 3
+==========================  ======  ======  ======  ======
+
+Six columns at 50 um over four lanes 74.3 um apart give two lanes two
+columns and two lanes one, whatever the origin, so no origin gives every
+lane three bumps of each net. The drop at a lane's supply node follows the
+grid's resistance from all bumps, and the estimate decides.
+
+Straps. M9 and M8 carry power only. With the pitch of 10 um and the two
+nets 5 um apart kept, the M9 straps widen from 1.6 to 3.0 um (2.0 um
+apart, twice the kit's spacing for wide metal) and the M8 straps from 1.6
+to 2.0 um, the widest that the kit allows on M8. The sheet is 0.401 ohm a
+square on both, so a 50 um run between bumps falls from 12.5 to 6.7 ohm on
+M9 and to 10.0 ohm on M8. M7 keeps its 0.544 um straps every 10 um, since
+the top routes signals on M7 over the lanes. Each bump feeds every strap of
+its net that lies wholly under its 16 um pad, at five points 3 um apart.
+Because 50 um is a multiple of the 10 um strap pitch, every pad of one net
+covers the same straps: at the chosen origin each VSS pad covers two
+straps and each VDD pad one (release 2.2 had the reverse).
+
+The estimate on candidate A's floorplan, with the lanes drawing release
+2.2's power, is given below for each grid tried.
+
+==============================================  ========  ========  ====================
+Grid and origin (candidate A)                   VDD       VSS       worst node
+==============================================  ========  ========  ====================
+M9 / M8 1.6 um, centred (30, 22)                1.368%    1.452%    lane 3, VSS
+M9 / M8 1.6 um, origin (52, 36)                 1.517%    1.200%    lane 0, VDD
+M9 3.0 um, M8 2.0 um, centred (30, 22)          1.090%    1.166%    lane 3, VSS
+M9 3.0 um, M8 2.0 um, origin (52, 36)           1.126%    1.176%    lane 3, VSS
+M9 4.0 um, M8 2.0 um, centred (30, 22)          1.194%    1.070%    lane 0, VDD
+M9 3.0 um, M8 2.0 um, origin (45, 30)           1.080%    1.087%    lane 0, VDD
+==============================================  ========  ========  ====================
+
+The last row is chosen: its two rails are nearly equal and its worst node
+is the lowest of the grids with 3.0 um straps. With release 2.2's lane drop
+of 0.504% added and 1.25 times the load, the worst lane's summed drop is
+about (1.09 + 0.50) x 1.25 = 1.99%, within 3%. The 4.0 um straps were not
+taken, because the estimate's sources stay 1.6 um squares and the gain over
+3.0 um did not hold on both rails.
+
+14.6 Candidates compared
+------------------------
+
+Both candidates were taken from the floorplan to global routing on the same
+synthesized netlist, with the chosen grid (runs/outline_3_0.rst), first with
+every training macro 24 um east of its lane's west edge (A1, B1) and then
+with lane 2's macro moved (A2, B2). Overflow counts tracks over the
+router's derated capacity, every one on an edge with free tracks. B's lane
+was laid out in full first.
+
+======================================  ============  ============  ============  ============  ============
+Figure                                  Release 2.2   A1            A2            B1            B2
+======================================  ============  ============  ============  ============  ============
+lane 2's macro east of lane's edge      24 um         24 um         60 um         24 um         58 um
+band rows, rows above a macro           56.6, 25.2    44.6, 14.3    44.6, 14.3    38.4, 8.1     38.4, 8.1
+                                        um            um            um            um            um
+top setup at placement, SS (flow)       +27.5 ps      +22.0 ps      +21.2 ps      +28.6 ps      +9.2 ps
+top setup at global route, SS (flow)    +14.6 ps      +16.6 ps      +13.8 ps      -11.4 ps      +17.3 ps
+global route overflow, tracks           18            1,540         29            4,859         1,708
+tightest area, of what routing fills    101%          114%          105%          139%          116%
+estimated IR at floorplan, VDD / VSS    1.201 /       1.080 /       1.080 /       not run       1.036 /
+                                        1.551%        1.087%        1.087%                      1.041%
+======================================  ============  ============  ============  ============  ============
+
+Candidate A2 is chosen. B's lane closes on its own (sign-off at 800 ps:
+setup +26.8 ps, hold +9.8 ps, IR 0.304%; at 941 ps setup +87.2 ps) and its
+top's grid reads 0.05 points lower, but its band is 6.2 um lower, and with
+lane 2's macro moved as in A2 the hot spot follows the macro: its global
+route stays 1,708 tracks over, 59 times A2's.
+
+14.7 Targets of release 3.0
+---------------------------
+
+The targets below hold at 1.25 GHz from the final netlists and layouts,
+with every target of sections 11, 13.5 and 13.7 that release 2.2 meets.
+
+=============================================  ==========================  ==========================
+Figure                                         Release 2.2                 Release 3.0
+=============================================  ==========================  ==========================
+top die                                        335 x 205 um, 68,675 um2    310 x 194 um exactly
+lane die, utilization                          70 x 145 um, 54.9% placed   at most 10,150 um2, 54%
+channels between lanes                         11.94 um                    at most 12 um
+setup / hold at 800 ps, each level             top +20.9 / +8.9 ps,        +15 / +5 ps; 941 ps passes
+                                               lane +25.5 / +9.4 ps        on the same layout
+flat timing at 800 ps                          +14.0 / +8.1 ps             at least 0 ps
+static IR, top share at full load              1.572%                      at most 1.8%
+IR of both levels summed, 1.25 x full load     2.263%                      at most 3%
+global route edges short of tracks            0 (18 tracks over the       0
+                                               derated capacity)
+register spread of clk_core, SS and FF         top 21.58 / 18.27 ps,       at most 25 ps, each level
+                                               lane 21.38 / 21.57 ps
+mean clk_core insertion at SS                  340.0 ps                    at most 357.6 ps, FF
+                                                                           published
+top trunk nets on the spacing rule             12 of 12                    all
+top hold buffers                               2,461                       at most 2,837
+slice standard cells, idle / one in four /     1.675 / 8.158 / 27.973 mW   at most 2.25 / 8.84 / 28.55
+full load (TT)                                                             mW and not above release
+                                                                           2.1's 1.741 / 8.307 /
+                                                                           28.384 mW
+SLVT share, each level                         24.0 / 24.4%                at most 32%
+=============================================  ==========================  ==========================
+
+The power targets are those of release 2.2 and not release 2.2's own
+figures: two layouts of the same RTL differed by 0.65 mW at full load.
+Release 3.0's figures are published beside release 2.2's.
+
+14.8 Releases before 3.0
+------------------------
+
+Releases before 3.0 carry 68,675 um2 in their own limits, so the new lock's
+comparison fails for them. Each signs off beside a lock folder made from its
+own commit's signoff/*.limits.toml and the locked testbench, or with no lock
+beside it (README, rebuilding earlier releases).
