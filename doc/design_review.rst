@@ -590,7 +590,7 @@ below.
      - moderate
      - The power targets stay release 2.2's (2.25 / 8.84 / 28.55 mW and
        not above release 2.1's 1.741 / 8.307 / 28.384 mW), and release
-       3.0's figures are published beside release 2.2's (section 14.6).
+       3.0's figures are published beside release 2.2's (section 14.7).
      - own check power_targets on release 3.0's final netlist
    * - AR-5
      - The top's floorplan reads the lane's abstract, which is built from

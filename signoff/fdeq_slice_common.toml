@@ -38,218 +38,188 @@ workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 sources.VDD = [
-  ["M9",   13.580,   21.500],
-  ["M9",   13.580,   24.500],
-  ["M9",   13.580,   27.500],
-  ["M9",   13.580,   30.500],
-  ["M9",   13.580,   33.500],
-  ["M9",   23.580,   21.500],
-  ["M9",   23.580,   24.500],
-  ["M9",   23.580,   27.500],
-  ["M9",   23.580,   30.500],
-  ["M9",   23.580,   33.500],
-  ["M9",   13.580,  121.500],
-  ["M9",   13.580,  124.500],
-  ["M9",   13.580,  127.500],
-  ["M9",   13.580,  130.500],
-  ["M9",   13.580,  133.500],
-  ["M9",   23.580,  121.500],
-  ["M9",   23.580,  124.500],
-  ["M9",   23.580,  127.500],
-  ["M9",   23.580,  130.500],
-  ["M9",   23.580,  133.500],
-  ["M9",   63.580,   71.500],
-  ["M9",   63.580,   74.500],
-  ["M9",   63.580,   77.500],
-  ["M9",   63.580,   80.500],
-  ["M9",   63.580,   83.500],
-  ["M9",   73.580,   71.500],
-  ["M9",   73.580,   74.500],
-  ["M9",   73.580,   77.500],
-  ["M9",   73.580,   80.500],
-  ["M9",   73.580,   83.500],
-  ["M9",   63.580,  171.500],
-  ["M9",   63.580,  174.500],
-  ["M9",   63.580,  177.500],
-  ["M9",   63.580,  180.500],
-  ["M9",   63.580,  183.500],
-  ["M9",   73.580,  171.500],
-  ["M9",   73.580,  174.500],
-  ["M9",   73.580,  177.500],
-  ["M9",   73.580,  180.500],
-  ["M9",   73.580,  183.500],
-  ["M9",  113.580,   21.500],
-  ["M9",  113.580,   24.500],
-  ["M9",  113.580,   27.500],
-  ["M9",  113.580,   30.500],
-  ["M9",  113.580,   33.500],
-  ["M9",  123.580,   21.500],
-  ["M9",  123.580,   24.500],
-  ["M9",  123.580,   27.500],
-  ["M9",  123.580,   30.500],
-  ["M9",  123.580,   33.500],
-  ["M9",  113.580,  121.500],
-  ["M9",  113.580,  124.500],
-  ["M9",  113.580,  127.500],
-  ["M9",  113.580,  130.500],
-  ["M9",  113.580,  133.500],
-  ["M9",  123.580,  121.500],
-  ["M9",  123.580,  124.500],
-  ["M9",  123.580,  127.500],
-  ["M9",  123.580,  130.500],
-  ["M9",  123.580,  133.500],
-  ["M9",  163.580,   71.500],
-  ["M9",  163.580,   74.500],
-  ["M9",  163.580,   77.500],
-  ["M9",  163.580,   80.500],
-  ["M9",  163.580,   83.500],
-  ["M9",  173.580,   71.500],
-  ["M9",  173.580,   74.500],
-  ["M9",  173.580,   77.500],
-  ["M9",  173.580,   80.500],
-  ["M9",  173.580,   83.500],
-  ["M9",  163.580,  171.500],
-  ["M9",  163.580,  174.500],
-  ["M9",  163.580,  177.500],
-  ["M9",  163.580,  180.500],
-  ["M9",  163.580,  183.500],
-  ["M9",  173.580,  171.500],
-  ["M9",  173.580,  174.500],
-  ["M9",  173.580,  177.500],
-  ["M9",  173.580,  180.500],
-  ["M9",  173.580,  183.500],
-  ["M9",  213.580,   21.500],
-  ["M9",  213.580,   24.500],
-  ["M9",  213.580,   27.500],
-  ["M9",  213.580,   30.500],
-  ["M9",  213.580,   33.500],
-  ["M9",  223.580,   21.500],
-  ["M9",  223.580,   24.500],
-  ["M9",  223.580,   27.500],
-  ["M9",  223.580,   30.500],
-  ["M9",  223.580,   33.500],
-  ["M9",  213.580,  121.500],
-  ["M9",  213.580,  124.500],
-  ["M9",  213.580,  127.500],
-  ["M9",  213.580,  130.500],
-  ["M9",  213.580,  133.500],
-  ["M9",  223.580,  121.500],
-  ["M9",  223.580,  124.500],
-  ["M9",  223.580,  127.500],
-  ["M9",  223.580,  130.500],
-  ["M9",  223.580,  133.500],
-  ["M9",  263.580,   71.500],
-  ["M9",  263.580,   74.500],
-  ["M9",  263.580,   77.500],
-  ["M9",  263.580,   80.500],
-  ["M9",  263.580,   83.500],
-  ["M9",  273.580,   71.500],
-  ["M9",  273.580,   74.500],
-  ["M9",  273.580,   77.500],
-  ["M9",  273.580,   80.500],
-  ["M9",  273.580,   83.500],
-  ["M9",  263.580,  171.500],
-  ["M9",  263.580,  174.500],
-  ["M9",  263.580,  177.500],
-  ["M9",  263.580,  180.500],
-  ["M9",  263.580,  183.500],
-  ["M9",  273.580,  171.500],
-  ["M9",  273.580,  174.500],
-  ["M9",  273.580,  177.500],
-  ["M9",  273.580,  180.500],
-  ["M9",  273.580,  183.500],
-  ["M9",  313.580,   21.500],
-  ["M9",  313.580,   24.500],
-  ["M9",  313.580,   27.500],
-  ["M9",  313.580,   30.500],
-  ["M9",  313.580,   33.500],
-  ["M9",  323.580,   21.500],
-  ["M9",  323.580,   24.500],
-  ["M9",  323.580,   27.500],
-  ["M9",  323.580,   30.500],
-  ["M9",  323.580,   33.500],
-  ["M9",  313.580,  121.500],
-  ["M9",  313.580,  124.500],
-  ["M9",  313.580,  127.500],
-  ["M9",  313.580,  130.500],
-  ["M9",  313.580,  133.500],
-  ["M9",  323.580,  121.500],
-  ["M9",  323.580,  124.500],
-  ["M9",  323.580,  127.500],
-  ["M9",  323.580,  130.500],
-  ["M9",  323.580,  133.500],
+  ["M9",    43.580,    24.000],
+  ["M9",    43.580,    27.000],
+  ["M9",    43.580,    30.000],
+  ["M9",    43.580,    33.000],
+  ["M9",    43.580,    36.000],
+  ["M9",    43.580,   124.000],
+  ["M9",    43.580,   127.000],
+  ["M9",    43.580,   130.000],
+  ["M9",    43.580,   133.000],
+  ["M9",    43.580,   136.000],
+  ["M9",    93.580,    74.000],
+  ["M9",    93.580,    77.000],
+  ["M9",    93.580,    80.000],
+  ["M9",    93.580,    83.000],
+  ["M9",    93.580,    86.000],
+  ["M9",    93.580,   174.000],
+  ["M9",    93.580,   177.000],
+  ["M9",    93.580,   180.000],
+  ["M9",    93.580,   183.000],
+  ["M9",    93.580,   186.000],
+  ["M9",   143.580,    24.000],
+  ["M9",   143.580,    27.000],
+  ["M9",   143.580,    30.000],
+  ["M9",   143.580,    33.000],
+  ["M9",   143.580,    36.000],
+  ["M9",   143.580,   124.000],
+  ["M9",   143.580,   127.000],
+  ["M9",   143.580,   130.000],
+  ["M9",   143.580,   133.000],
+  ["M9",   143.580,   136.000],
+  ["M9",   193.580,    74.000],
+  ["M9",   193.580,    77.000],
+  ["M9",   193.580,    80.000],
+  ["M9",   193.580,    83.000],
+  ["M9",   193.580,    86.000],
+  ["M9",   193.580,   174.000],
+  ["M9",   193.580,   177.000],
+  ["M9",   193.580,   180.000],
+  ["M9",   193.580,   183.000],
+  ["M9",   193.580,   186.000],
+  ["M9",   243.580,    24.000],
+  ["M9",   243.580,    27.000],
+  ["M9",   243.580,    30.000],
+  ["M9",   243.580,    33.000],
+  ["M9",   243.580,    36.000],
+  ["M9",   243.580,   124.000],
+  ["M9",   243.580,   127.000],
+  ["M9",   243.580,   130.000],
+  ["M9",   243.580,   133.000],
+  ["M9",   243.580,   136.000],
+  ["M9",   293.580,    74.000],
+  ["M9",   293.580,    77.000],
+  ["M9",   293.580,    80.000],
+  ["M9",   293.580,    83.000],
+  ["M9",   293.580,    86.000],
+  ["M9",   293.580,   174.000],
+  ["M9",   293.580,   177.000],
+  ["M9",   293.580,   180.000],
+  ["M9",   293.580,   183.000],
+  ["M9",   293.580,   186.000],
 ]
 sources.VSS = [
-  ["M9",   18.580,   71.500],
-  ["M9",   18.580,   74.500],
-  ["M9",   18.580,   77.500],
-  ["M9",   18.580,   80.500],
-  ["M9",   18.580,   83.500],
-  ["M9",   18.580,  171.500],
-  ["M9",   18.580,  174.500],
-  ["M9",   18.580,  177.500],
-  ["M9",   18.580,  180.500],
-  ["M9",   18.580,  183.500],
-  ["M9",   68.580,   21.500],
-  ["M9",   68.580,   24.500],
-  ["M9",   68.580,   27.500],
-  ["M9",   68.580,   30.500],
-  ["M9",   68.580,   33.500],
-  ["M9",   68.580,  121.500],
-  ["M9",   68.580,  124.500],
-  ["M9",   68.580,  127.500],
-  ["M9",   68.580,  130.500],
-  ["M9",   68.580,  133.500],
-  ["M9",  118.580,   71.500],
-  ["M9",  118.580,   74.500],
-  ["M9",  118.580,   77.500],
-  ["M9",  118.580,   80.500],
-  ["M9",  118.580,   83.500],
-  ["M9",  118.580,  171.500],
-  ["M9",  118.580,  174.500],
-  ["M9",  118.580,  177.500],
-  ["M9",  118.580,  180.500],
-  ["M9",  118.580,  183.500],
-  ["M9",  168.580,   21.500],
-  ["M9",  168.580,   24.500],
-  ["M9",  168.580,   27.500],
-  ["M9",  168.580,   30.500],
-  ["M9",  168.580,   33.500],
-  ["M9",  168.580,  121.500],
-  ["M9",  168.580,  124.500],
-  ["M9",  168.580,  127.500],
-  ["M9",  168.580,  130.500],
-  ["M9",  168.580,  133.500],
-  ["M9",  218.580,   71.500],
-  ["M9",  218.580,   74.500],
-  ["M9",  218.580,   77.500],
-  ["M9",  218.580,   80.500],
-  ["M9",  218.580,   83.500],
-  ["M9",  218.580,  171.500],
-  ["M9",  218.580,  174.500],
-  ["M9",  218.580,  177.500],
-  ["M9",  218.580,  180.500],
-  ["M9",  218.580,  183.500],
-  ["M9",  268.580,   21.500],
-  ["M9",  268.580,   24.500],
-  ["M9",  268.580,   27.500],
-  ["M9",  268.580,   30.500],
-  ["M9",  268.580,   33.500],
-  ["M9",  268.580,  121.500],
-  ["M9",  268.580,  124.500],
-  ["M9",  268.580,  127.500],
-  ["M9",  268.580,  130.500],
-  ["M9",  268.580,  133.500],
-  ["M9",  318.580,   71.500],
-  ["M9",  318.580,   74.500],
-  ["M9",  318.580,   77.500],
-  ["M9",  318.580,   80.500],
-  ["M9",  318.580,   83.500],
-  ["M9",  318.580,  171.500],
-  ["M9",  318.580,  174.500],
-  ["M9",  318.580,  177.500],
-  ["M9",  318.580,  180.500],
-  ["M9",  318.580,  183.500],
+  ["M9",    38.580,    74.000],
+  ["M9",    38.580,    77.000],
+  ["M9",    38.580,    80.000],
+  ["M9",    38.580,    83.000],
+  ["M9",    38.580,    86.000],
+  ["M9",    48.580,    74.000],
+  ["M9",    48.580,    77.000],
+  ["M9",    48.580,    80.000],
+  ["M9",    48.580,    83.000],
+  ["M9",    48.580,    86.000],
+  ["M9",    38.580,   174.000],
+  ["M9",    38.580,   177.000],
+  ["M9",    38.580,   180.000],
+  ["M9",    38.580,   183.000],
+  ["M9",    38.580,   186.000],
+  ["M9",    48.580,   174.000],
+  ["M9",    48.580,   177.000],
+  ["M9",    48.580,   180.000],
+  ["M9",    48.580,   183.000],
+  ["M9",    48.580,   186.000],
+  ["M9",    88.580,    24.000],
+  ["M9",    88.580,    27.000],
+  ["M9",    88.580,    30.000],
+  ["M9",    88.580,    33.000],
+  ["M9",    88.580,    36.000],
+  ["M9",    98.580,    24.000],
+  ["M9",    98.580,    27.000],
+  ["M9",    98.580,    30.000],
+  ["M9",    98.580,    33.000],
+  ["M9",    98.580,    36.000],
+  ["M9",    88.580,   124.000],
+  ["M9",    88.580,   127.000],
+  ["M9",    88.580,   130.000],
+  ["M9",    88.580,   133.000],
+  ["M9",    88.580,   136.000],
+  ["M9",    98.580,   124.000],
+  ["M9",    98.580,   127.000],
+  ["M9",    98.580,   130.000],
+  ["M9",    98.580,   133.000],
+  ["M9",    98.580,   136.000],
+  ["M9",   138.580,    74.000],
+  ["M9",   138.580,    77.000],
+  ["M9",   138.580,    80.000],
+  ["M9",   138.580,    83.000],
+  ["M9",   138.580,    86.000],
+  ["M9",   148.580,    74.000],
+  ["M9",   148.580,    77.000],
+  ["M9",   148.580,    80.000],
+  ["M9",   148.580,    83.000],
+  ["M9",   148.580,    86.000],
+  ["M9",   138.580,   174.000],
+  ["M9",   138.580,   177.000],
+  ["M9",   138.580,   180.000],
+  ["M9",   138.580,   183.000],
+  ["M9",   138.580,   186.000],
+  ["M9",   148.580,   174.000],
+  ["M9",   148.580,   177.000],
+  ["M9",   148.580,   180.000],
+  ["M9",   148.580,   183.000],
+  ["M9",   148.580,   186.000],
+  ["M9",   188.580,    24.000],
+  ["M9",   188.580,    27.000],
+  ["M9",   188.580,    30.000],
+  ["M9",   188.580,    33.000],
+  ["M9",   188.580,    36.000],
+  ["M9",   198.580,    24.000],
+  ["M9",   198.580,    27.000],
+  ["M9",   198.580,    30.000],
+  ["M9",   198.580,    33.000],
+  ["M9",   198.580,    36.000],
+  ["M9",   188.580,   124.000],
+  ["M9",   188.580,   127.000],
+  ["M9",   188.580,   130.000],
+  ["M9",   188.580,   133.000],
+  ["M9",   188.580,   136.000],
+  ["M9",   198.580,   124.000],
+  ["M9",   198.580,   127.000],
+  ["M9",   198.580,   130.000],
+  ["M9",   198.580,   133.000],
+  ["M9",   198.580,   136.000],
+  ["M9",   238.580,    74.000],
+  ["M9",   238.580,    77.000],
+  ["M9",   238.580,    80.000],
+  ["M9",   238.580,    83.000],
+  ["M9",   238.580,    86.000],
+  ["M9",   248.580,    74.000],
+  ["M9",   248.580,    77.000],
+  ["M9",   248.580,    80.000],
+  ["M9",   248.580,    83.000],
+  ["M9",   248.580,    86.000],
+  ["M9",   238.580,   174.000],
+  ["M9",   238.580,   177.000],
+  ["M9",   238.580,   180.000],
+  ["M9",   238.580,   183.000],
+  ["M9",   238.580,   186.000],
+  ["M9",   248.580,   174.000],
+  ["M9",   248.580,   177.000],
+  ["M9",   248.580,   180.000],
+  ["M9",   248.580,   183.000],
+  ["M9",   248.580,   186.000],
+  ["M9",   288.580,    24.000],
+  ["M9",   288.580,    27.000],
+  ["M9",   288.580,    30.000],
+  ["M9",   288.580,    33.000],
+  ["M9",   288.580,    36.000],
+  ["M9",   298.580,    24.000],
+  ["M9",   298.580,    27.000],
+  ["M9",   298.580,    30.000],
+  ["M9",   298.580,    33.000],
+  ["M9",   298.580,    36.000],
+  ["M9",   288.580,   124.000],
+  ["M9",   288.580,   127.000],
+  ["M9",   288.580,   130.000],
+  ["M9",   288.580,   133.000],
+  ["M9",   288.580,   136.000],
+  ["M9",   298.580,   124.000],
+  ["M9",   298.580,   127.000],
+  ["M9",   298.580,   130.000],
+  ["M9",   298.580,   133.000],
+  ["M9",   298.580,   136.000],
 ]
 
 # =============================================================================

@@ -64,14 +64,13 @@ foreach lane $lanes {
 # Training store
 # =============================================================================
 # Each training macro stands under its lane at the south edge of the band,
-# west of the lane's middle, where the lane's trn_ pins are. Its pins face
-# west, toward the registers that feed those pins.
-set trn_offset 24.0
-
+# with its pins facing west toward the registers that feed the lane's trn_
+# pins. Over a macro only M6 runs east and west, so each macro stands where
+# the band's cross-section under its lane carries the fewest nets.
 foreach store [macros_of fakeregfile_64x64] {
   regexp {g_macro\\?\[([0-9])} [$store getName] -> index
   set lane [[ord::get_db_block] findInst u_lane$index]
-  place_macro_at $store [expr {[lindex [macro_box $lane] 0] + $trn_offset}] [expr {$core_south + $edge_gap}]
+  place_macro_at $store [expr {[lindex [macro_box $lane] 0] + [lindex $trn_offsets $index]}] [expr {$core_south + $edge_gap}]
 }
 
 # =============================================================================

@@ -22,8 +22,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0  -offset 2.5
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.5
+foreach {layer width} [list M8 $m8_strap_width M9 $m9_strap_width] {
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {5.0 - $width}] -pitch 10.0 -offset 2.5
+}
 
 # Vias from M6 to M7 stand 78 nm apart and from M8 to M9 114 nm, since the
 # default arrays break the kit's V6 spacing and the GDS wire rules.
@@ -64,8 +65,11 @@ set pad_points {-6.0 -3.0 0.0 3.0 6.0}
 
 set columns [expr {int(($die_width  - $bump_pad) / $bump_pitch) + 1}]
 set rows    [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
-set first_x [expr {($die_width  - ($columns - 1) * $bump_pitch) / 2.0}]
-set first_y [expr {($die_height - ($rows    - 1) * $bump_pitch) / 2.0}]
+lassign $bump_origin first_x first_y
+if {$first_x < $bump_pad / 2.0 || $first_x + ($columns - 1) * $bump_pitch > $die_width - $bump_pad / 2.0 ||
+    $first_y < $bump_pad / 2.0 || $first_y + ($rows - 1) * $bump_pitch > $die_height - $bump_pad / 2.0} {
+  error "bump array from ($first_x, $first_y) leaves the die"
+}
 
 # centre lines of each net's M9 straps
 set straps {VDD {} VSS {}}
@@ -86,7 +90,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set y [expr {$first_y + $row * $bump_pitch}]
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     foreach strap [lsort -unique -real [dict get $straps $net_name]] {
-      if {abs($strap - $x) <= $bump_pad / 2.0} {
+      if {abs($strap - $x) <= ($bump_pad - $m9_strap_width) / 2.0} {
         foreach offset $pad_points {
           dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }

@@ -11,11 +11,15 @@ set block_views   [list fdeq_lane [file dirname $build]/fdeq_lane/views]
 # =============================================================================
 # Floorplan
 # =============================================================================
-set die_width      335.0
-set die_height     205.0
+set die_width      310.0
+set die_height     194.0
 set core_margin    1.08
 set lane_strip     15.0
-set lane_channel   12.0
+set lane_channel   4.4
+set trn_offsets    {24.0 24.0 60.0 24.0}
+set bump_origin    {45.0 30.0}
+set m8_strap_width 2.0
+set m9_strap_width 3.0
 set routing_layers M2-M7
 
 # =============================================================================
