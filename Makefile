@@ -23,7 +23,7 @@ SLICE_MACROS := fakeregfile_64x64
 SLICE_SDC    := constraints/fdeq_slice.sdc constraints/fdeq_slice_shift.sdc constraints/fdeq_margins.sdc constraints/fdeq_grade.sdc
 
 .PHONY: all synth floorplan place clock route eco final views signoff clock-picture
-.PHONY: ci-flow equivalence picture check-floorplan clean FORCE
+.PHONY: ci-flow equivalence picture check-floorplan ir-estimate clean FORCE
 .PHONY: lane-synth lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views
 .PHONY: slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-final
 
@@ -407,6 +407,22 @@ clock-picture: $(SLICE)/final.def
 	  $(SLICE)/clock_parts.txt $(SLICE)/final_clock_parts_large.png 2400
 	convert $(SLICE)/final_clock_parts_large.png -resize $(PICTURE_WIDTH_fdeq_slice) -colors 64 $(SLICE)/final_clock_parts.png
 	@echo "wrote $(SLICE)/final_clock_parts.png"
+
+# Static IR of the top's grid on a saved stage, before sign-off. Each lane
+# draws IR_LANE_MW (release 2.2's sign-off lane power at full load), and the
+# other cells the full-load activity of the own power check. The layout
+# tool's own grid analysis read 18 to 26% under sign-off on release 2.2's
+# top, so the open router runs it from the stage's DEF.
+IR_STAGE    ?= floorplan
+IR_LANE_MW  ?= 21.470
+IR_ACTIVITY ?= $(OWN)/power/workload.saif
+
+ir-estimate: $(SLICE)/$(IR_STAGE).def
+	FDEQ_BUILD=$(SLICE) IR_FORMAT=def IR_STAGE=$(IR_STAGE) IR_LANE_MW=$(IR_LANE_MW) \
+	  IR_ACTIVITY=$(IR_ACTIVITY) IR_SCOPE=power_tb/bench/dut IR_RESULT=$(SLICE)/ir_estimate_$(IR_STAGE).txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/ir_estimate.tcl > $(SLICE)/ir_estimate_$(IR_STAGE).log 2>&1 \
+	  || { tail -n 5 $(SLICE)/ir_estimate_$(IR_STAGE).log; exit 1; }
+	@cat $(SLICE)/ir_estimate_$(IR_STAGE).txt
 
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).def
 	FDEQ_LEVEL=$(LEVEL) FDEQ_STAGE=$(STAGE) FDEQ_BUILD=$(BUILD)/$(LEVEL) \

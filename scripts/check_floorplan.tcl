@@ -40,8 +40,8 @@ proc um {value} {
 # Targets
 # =============================================================================
 set targets {
-  fdeq_lane  {utilization 54 tolerance 3 top_layer M6 chains 4 halo_x 5.0 halo_y 2.0}
-  fdeq_slice {aspect 1.6 tolerance 0.05 channel 12.0 top_layer M7 chains 4 halo_x 6.0 halo_y 2.0}
+  fdeq_lane  {utilization 54 tolerance 3 max_area 10150 top_layer M6 chains 4 halo_x 5.0 halo_y 2.0}
+  fdeq_slice {die {310.0 194.0} channel 12.0 top_layer M7 chains 4 halo_x 6.0 halo_y 2.0}
 }
 set target [dict get $targets $level]
 
@@ -65,10 +65,15 @@ if {[dict exists $target utilization]} {
   }
 }
 
-if {[dict exists $target aspect]} {
-  set aspect [expr {$die_width / $die_height}]
-  if {abs($aspect / [dict get $target aspect] - 1.0) > [dict get $target tolerance]} {
-    fault [format "aspect %.2f:1, target %.1f:1" $aspect [dict get $target aspect]]
+if {[dict exists $target max_area] && $die_width * $die_height > [dict get $target max_area] + 0.01} {
+  fault [format "die %.2f x %.2f um, %.1f um2 over %d um2" $die_width $die_height [expr {$die_width * $die_height}] [dict get $target max_area]]
+}
+
+# The chip's slot fixes the top's die exactly.
+if {[dict exists $target die]} {
+  lassign [dict get $target die] slot_width slot_height
+  if {abs($die_width - $slot_width) > 0.001 || abs($die_height - $slot_height) > 0.001} {
+    fault [format "die %.3f x %.3f um, the slot is %.1f x %.1f um" $die_width $die_height $slot_width $slot_height]
   }
 }
 
