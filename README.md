@@ -176,7 +176,16 @@ output and is not committed.
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. The first layout of
+Earlier releases are rebuilt from their own commits. Releases before 3.0
+carry the die-area goal of their own outline (68,675 um2) in their limits
+files, so the sign-off command's lock check fails for them beside the lock
+of release 3.0. Each is signed off beside a lock folder made from its own
+commit, `scripts/release_lock.sh COMMIT FOLDER`, which takes the commit's
+`signoff/*.limits.toml` and its testbench (the testbench locked for it),
+put where `signoff lock` looks for the lock, or with no lock beside it.
+Release 2.2 passed the lock check so and failed it beside the lock of
+release 3.0 (run lock-1, [runs/outline_3_0.rst](runs/outline_3_0.rst)).
+The first layout of
 release 2.2, which missed the power targets, is `8011e2c`: its
 `make signoff` rebuilds that layout. Release 2.1 is
 `f8e6334` and release 2.0 `a2c9967`: a checkout of either runs
