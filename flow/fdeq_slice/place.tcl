@@ -71,6 +71,7 @@ proc port_registers {bterm} {
 
 set fence_pins 24
 set fences     {}
+set fenced     {}
 set pin_count  [llength $west_pins]
 for {set first 0} {$first < $pin_count} {incr first $fence_pins} {
   set last [expr {min($first + $fence_pins, $pin_count) - 1}]
@@ -87,6 +88,7 @@ for {set first 0} {$first < $pin_count} {incr first $fence_pins} {
   foreach pin [lrange $west_pins $first $last] {
     foreach inst [port_registers [lindex $pin 1]] {
       $group addInst $inst
+      dict set fenced [$inst getName] 1
     }
   }
   lappend fences $region
@@ -111,6 +113,44 @@ foreach region $fences {
   }
   odb::dbRegion_destroy $region
 }
+
+# =============================================================================
+# Gates of the port registers
+# =============================================================================
+# A synthesized gate that clocks port registers alone stands beside them.
+# Placed by its enable, such a gate stood in the band, up to 160 um from its
+# registers in the strip, and that leaf wire, which hardly speeds up from SS
+# to FF, made them the latest registers at FF by 6 ps.
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set grouped 0
+  foreach pattern $group_gate_names {
+    if {[string match $pattern [$gate getName]]} {
+      set grouped 1
+    }
+  }
+  set loads {}
+  set outside 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+      if {![dict exists $fenced [[$iterm getInst] getName]]} {
+        set outside 1
+      }
+    }
+  }
+  if {$grouped || $outside || [llength $loads] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $loads { lindex [$inst getLocation] 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $loads { lindex [$inst getLocation] 1 }]] / [llength $loads]}]
+  $gate setLocation $x $y
+  incr moved
+}
+puts "place: $moved gates beside their port registers"
 
 estimate_parasitics -placement
 write_stage global
