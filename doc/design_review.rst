@@ -35,7 +35,8 @@ the plan was written, which gave AR-1 to AR-5, and the written plan
 (specification, section 14) was read once more before the floorplan
 scripts changed, with cases worked on release 2.2's layout and a scratch
 placement and global route of the first candidate, which gave AR-6 and
-AR-7. Every finding below changed the specification or
+AR-7. The own clock check of the first layout on the slot gave AR-8. Every
+finding below changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
 
@@ -621,4 +622,19 @@ below.
      - minor
      - The row ends inside the core's east edge at 308.92 um.
      - none (document)
+   * - AR-8
+     - On the slot's first layout the own clock check read the top's
+       register spread at FF as 28.67 ps on sign-off's extraction (limit
+       25): twelve fdo_data registers at 244.9 ps against 216.3 ps for the
+       earliest, behind a gate that stood in the band below lane 0 and
+       drove 158 um of leaf wire to the west strip. The flow's extraction
+       read the same registers 6 ps earlier, so its trims saw 22.3 ps.
+     - major
+     - The placement stage puts each synthesized gate that clocks port
+       registers alone beside them (specification, section 14.4). Sizing
+       the late leaf cells, a repeater on the long wires and a margin on
+       the FF spread in the trim's objective were tried first and each
+       read wider at FF on sign-off's extraction.
+     - own check clock on sign-off's extraction (runs slice-1 to slice-4,
+       clock-38)
 

@@ -9,8 +9,8 @@ Simpsonite-FDEQ integration datasheet
 1 Design
 ========
 
-``fdeq_slice`` is one slice of the frequency-domain equalizer, 335 x 205 um
-in ASAP7. It holds four placements of the hardened partition ``fdeq_lane``
+``fdeq_slice`` is one slice of the frequency-domain equalizer, 310 x 194 um
+in ASAP7, the chip's slot for each of its 16 slices. It holds four placements of the hardened partition ``fdeq_lane``
 (70 x 145 um each) along its north edge and four training-store register
 files in the band below them. The lanes hold the other 16 SRAMs. The slice
 takes clk_core at 800 ps (1.25 GHz) and clk_ctl at 10 ns, and the same
@@ -19,7 +19,7 @@ Its ports and registers are given in doc/interface.rst and its behaviour in
 doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-2.2 below in build/handoff/, together with build/handoff/MANIFEST, which
+3.0 below in build/handoff/, together with build/handoff/MANIFEST, which
 gives each file's source, command, commit, run and checksum. The target
 fails when an input is missing, when a sign-off run of either grade judged
 another layout than the one built, or when the activity came from another
@@ -49,9 +49,10 @@ pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-``make handoff`` packs release 2.2 by default. Release 2.1 is packed by
-the same target in a checkout of its commit, ``f8e6334``, release 2.0 in a
-checkout of ``a2c9967``, and release 1.1 in a checkout of ``181af3d``.
+``make handoff`` packs release 3.0 by default. Release 2.2 is packed by
+the same target in a checkout of its commit, ``b59325b``, release 2.1 in a
+checkout of ``f8e6334``, release 2.0 in a checkout of ``a2c9967``, and
+release 1.1 in a checkout of ``181af3d``.
 
 The committed constraints read the mode from ``SIGNOFF_MODE``, and bist
 reads the functional file with bist_mode held at 1. Sign-off writes the
@@ -67,10 +68,13 @@ the macros' own layout there once it has one.
 2.1 Outline and layers
 ----------------------
 
-The lanes stand in a row in R0, lane 0 westmost, with 12 um channels
-between them. Signals route on M2 to M7 in the top and on M2 to M6 in the
-lanes. M8 and M9 carry only the supply mesh, in 1.6 um straps at 10 um
-pitch, VDD and VSS 5 um apart. The lanes' supply pins are M6 straps, which
+The lanes stand in a row in R0, lane 0 westmost, 14.976 um from the west
+edge with 4.30 um channels between them, and their north edges 1.35 um
+below the die's. The four training-store register files stand at the
+south edge, 24 um east of their lanes' west edges under lanes 0, 1 and 3
+and 60 um under lane 2. Signals route on M2 to M7 in the top and on M2 to
+M6 in the lanes. M8 and M9 carry only the supply mesh at 10 um pitch,
+VDD and VSS 5 um apart, in 2.0 um straps on M8 and 3.0 um straps on M9. The lanes' supply pins are M6 straps, which
 M7 straps of the top join every 10 um. The slice uses every layer up to M9,
 so the chip routes nothing over it.
 
@@ -537,9 +541,12 @@ lane, and the pictures of each rail are ir_LEVEL_RAIL.png.
 7.4 Supply
 ----------
 
-The bumps stand at 50 um pitch over the whole slice, 7 columns of 4
-centred on the die, with VDD and VSS alternating in both directions. Each
-16 um pad lands on the one or two M9 straps of its own net under it. There
+The bumps stand at 50 um pitch over the whole slice, 6 columns of 4 with
+the first at (45, 30) um, 24 in all, with VDD and VSS alternating in both
+directions and the bump at (45, 30) um on VDD. Each 16 um pad lands on the
+M9 straps of its own net that lie wholly under it: one for each VDD pad and
+two for each VSS pad. The chip's bump map must keep this origin, since the
+top's grid and sign-off's feed points follow it. There
 is no metal above M9 in this stack, so the slice's budget ends at the M9
 straps under the pads. Sign-off feeds each strap at five points along the
 16 um of the pad, as ideal sources at the corner's supply. Any drop in the
@@ -563,8 +570,31 @@ The following limits apply to every figure above:
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - signoff/pending lists no open item.
 
-9 Changes in release 2.2
+9 Changes in release 3.0
 ========================
+
+Release 3.0 keeps release 2.2's RTL, function, pin order and edges at both
+grades, and takes the chip's slot of 310 x 194 um. What the chip sees of
+the change is listed below.
+
+====================  ===========================================================================
+Item                  Release 3.0 against release 2.2
+====================  ===========================================================================
+outline               310 x 194 um (60,140 um2) against 335 x 205 um (68,675 um2); the lane is
+                      unchanged, 70 x 145 um, with its views and pins as in release 2.2
+pins                  same order and edges; the west edge spans 2 to 192 um and the south
+                      edge 2 to 308 um, so every top pin moved (section 2.2, pins csv)
+bumps                 24 at 50 um pitch from (45, 30) um against 28 centred (section 7.4)
+grid                  M9 straps 3.0 um and M8 straps 2.0 um wide against 1.6 um
+clock                 the same periods, budgets and trunk form; the insertion and spread
+                      moved (section 3.1 and clock.txt), and the chip re-aligns its tree
+timing views          the top's views are written again; the lane's are unchanged
+scan chains           the top's chains are stitched again by location (section 6.1)
+power and IR          power at both grades and IR of both levels again (section 7)
+====================  ===========================================================================
+
+10 Changes in release 2.2
+=========================
 
 Release 2.2 keeps release 2.1's pins, outline and function at both grades,
 apart from the STATUS bits of section 4 after a one-cycle core reset in
@@ -593,8 +623,8 @@ Test programs must use the chain lengths of section 6.1. Software sees a
 STATUS of zero where release 2.1 could show a leaked SINGULAR or
 SATURATED.
 
-10 Changes in release 2.1
-=========================
+11 Changes in release 2.1
+==========================
 
 Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
 at the ports at both grades, and lowers the standard-cell power of an idle
@@ -616,8 +646,8 @@ power and IR          lower standard-cell power in idle and with one slot in fou
 
 Software and test programs see no change.
 
-11 Changes in release 2.0
-=========================
+12 Changes in release 2.0
+==========================
 
 Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release
 1.1 at the chip. Its function is release 1.1's, cycle for cycle at the

@@ -1210,6 +1210,15 @@ along the band shortens by about 23 um and lane 3's branch by the most. The
 trunk's nets keep the spacing rule; their lengths are measured on the
 routed top.
 
+The 17 synthesized gates that clock the fdo port registers alone stand
+beside their registers in the west strip. Placed by their enables, they
+stood in the band below lane 0, and each drove up to 160 um of leaf wire
+into the strip. Wire delay hardly falls from SS to FF, so those registers
+came 6 ps later at FF than the flow's extraction showed and set the top's
+FF spread at 28.67 ps on sign-off's extraction. Beside their registers the
+long wire lies before the gates, in the merge branch, which the tree
+builder buffers like the rest of the tree (runs/release_3_0.rst).
+
 14.5 Bumps and grid
 -------------------
 
