@@ -90,45 +90,45 @@ the final layout places them, are listed below.
 
 .. generated pins by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
 
-fdeq_slice is 335 x 205 um. Positions are along the edge, y on the west edge
+fdeq_slice is 310 x 194 um. Positions are along the edge, y on the west edge
 and x on the south edge, from the die's south-west corner.
 
 =====  =================  ======  =====  ======  ========  =======  =============
 Edge   Pins               Dir     Count  Layers  First um  Last um  Mean pitch um
 =====  =================  ======  =====  ======  ========  =======  =============
-west   fdo_valid          output  1      M4      203.004   203.004  -
-west   fdo_type[0:1]      output  2      M4/M6   202.448   201.948  0.500
-west   fdo_slot[0:1]      output  2      M4/M6   201.360   200.844  0.516
-west   fdo_onu[0:5]       output  6      M4/M6   200.336   197.628  0.542
-west   fdi_data[0:39]     input   40     M4/M6   197.072   176.124  0.537
-west   fdo_data[0:47]     output  48     M4/M6   175.568   150.348  0.537
-west   fdi_data[40:79]    input   40     M4/M6   149.776   128.844  0.537
-west   fdo_data[48:95]    output  48     M4/M6   128.272   103.020  0.537
-west   fdi_data[80:119]   input   40     M4/M6   102.480   81.564   0.536
-west   fdo_data[96:143]   output  48     M4/M6   80.976    55.740   0.537
-west   fdi_data[120:159]  input   40     M4/M6   55.184    34.236   0.537
-west   fdo_data[144:191]  output  48     M4/M6   33.680    8.460    0.537
-west   clk_core           input   1      M6      7.888     7.888    -
-west   fdi_valid          input   1      M4      7.356     7.356    -
-west   fdi_type[0:1]      input   2      M4/M6   6.864     6.300    0.564
-west   fdi_slot[0:1]      input   2      M4/M6   5.776     5.244    0.532
-west   fdi_onu[0:5]       input   6      M4/M6   4.688     1.980    0.542
+west   fdo_valid          output  1      M4      192.012   192.012  -
+west   fdo_type[0:1]      output  2      M4/M6   191.504   191.004  0.500
+west   fdo_slot[0:1]      output  2      M4/M6   190.480   189.948  0.532
+west   fdo_onu[0:5]       output  6      M4/M6   189.456   186.924  0.506
+west   fdi_data[0:39]     input   40     M4/M6   186.384   166.620  0.507
+west   fdo_data[0:47]     output  48     M4/M6   166.096   142.236  0.508
+west   fdi_data[40:79]    input   40     M4/M6   141.712   121.884  0.508
+west   fdo_data[48:95]    output  48     M4/M6   121.360   97.500   0.508
+west   fdi_data[80:119]   input   40     M4/M6   96.976    77.196   0.507
+west   fdo_data[96:143]   output  48     M4/M6   76.688    52.812   0.508
+west   fdi_data[120:159]  input   40     M4/M6   52.304    32.460   0.509
+west   fdo_data[144:191]  output  48     M4/M6   31.952    8.076    0.508
+west   clk_core           input   1      M6      7.568     7.568    -
+west   fdi_valid          input   1      M4      7.068     7.068    -
+west   fdi_type[0:1]      input   2      M4/M6   6.544     6.060    0.484
+west   fdi_slot[0:1]      input   2      M4/M6   5.584     5.052    0.532
+west   fdi_onu[0:5]       input   6      M4/M6   4.560     1.980    0.516
 south  clk_ctl            input   1      M5      1.980     1.980    -
-south  rst_ctl_n          input   1      M5      4.620     4.620    -
-south  rst_core_n         input   1      M5      7.260     7.260    -
-south  ctl_req            input   1      M5      9.900     9.900    -
-south  ctl_wr             input   1      M5      12.492    12.492   -
-south  ctl_addr[0:11]     input   12     M5      15.132    44.028   2.627
-south  ctl_wdata[0:31]    input   32     M5      46.668    128.076  2.626
-south  ctl_ack            output  1      M5      130.716   130.716  -
-south  ctl_rdata[0:31]    output  32     M5      133.356   214.764  2.626
-south  test_mode          input   1      M5      217.404   217.404  -
-south  scan_en            input   1      M5      220.044   220.044  -
-south  bist_mode          input   1      M5      222.684   222.684  -
-south  bist_done          output  1      M5      225.276   225.276  -
-south  bist_fail          output  1      M5      227.916   227.916  -
-south  scan_in[0:19]      input   20     M5      230.556   280.476  2.627
-south  scan_out[0:19]     output  20     M5      283.068   332.988  2.627
+south  rst_ctl_n          input   1      M5      4.428     4.428    -
+south  rst_core_n         input   1      M5      6.876     6.876    -
+south  ctl_req            input   1      M5      9.276     9.276    -
+south  ctl_wr             input   1      M5      11.724    11.724   -
+south  ctl_addr[0:11]     input   12     M5      14.124    40.860   2.431
+south  ctl_wdata[0:31]    input   32     M5      43.308    118.572  2.428
+south  ctl_ack            output  1      M5      121.020   121.020  -
+south  ctl_rdata[0:31]    output  32     M5      123.420   198.732  2.429
+south  test_mode          input   1      M5      201.132   201.132  -
+south  scan_en            input   1      M5      203.580   203.580  -
+south  bist_mode          input   1      M5      205.980   205.980  -
+south  bist_done          output  1      M5      208.428   208.428  -
+south  bist_fail          output  1      M5      210.876   210.876  -
+south  scan_in[0:19]      input   20     M5      213.276   259.452  2.430
+south  scan_out[0:19]     output  20     M5      261.852   307.980  2.428
 =====  =================  ======  =====  ======  ========  =======  =============
 
 fdeq_lane is 70 x 145 um, with every signal pin on its south edge. Positions
@@ -184,13 +184,13 @@ DEF).
 ========  ===========  ===========  ===========
 Instance  Origin x um  Origin y um  Orientation
 ========  ===========  ===========  ===========
-u_lane0   14.976       58.580       N
-u_lane1   96.912       58.580       N
-u_lane2   178.848      58.580       N
-u_lane3   260.784      58.580       N
+u_lane0   14.976       47.510       N
+u_lane1   89.280       47.510       N
+u_lane2   163.584      47.510       N
+u_lane3   237.888      47.510       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-7, from the final DEF of both levels.
+Source: run handoff-8, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -231,16 +231,16 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       339.9    375             339.4    328.4   350.0   21.6       -11.5 / +10.1
-clk_core  FF      3436       237.5    375             240.0    229.8   246.0   16.2       -7.7 / +8.5
-clk_ctl   SS      89         158.4    79              156.8    141.3   171.5   30.2       -17.1 / +13.1
-clk_ctl   FF      89         99.2     79              97.7     87.5    110.6   23.1       -11.7 / +11.4
+clk_core  SS      3436       334.2    375             334.1    325.3   339.6   14.3       -8.9 / +5.4
+clk_core  FF      3436       228.0    375             229.8    219.0   238.7   19.7       -9.0 / +10.7
+clk_ctl   SS      89         150.4    79              149.4    133.9   159.7   25.8       -16.5 / +9.3
+clk_ctl   FF      89         95.2     79              93.9     83.9    105.1   21.1       -11.3 / +9.9
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.2.
+build/own_1062, release 3.0.
 
 .. end of generated clock
 
@@ -248,11 +248,12 @@ The clk_core pin drives one root buffer beside it, which feeds a trunk
 along the band to the four lane pins and a second buffer that feeds the
 top's gated register groups and its ungated port registers
 (doc/specification.rst, sections 13.3 and 13.6). The pin's load is that one
-buffer. Release 2.2 puts the trunk on a rule of twice the spacing and trims
-the branches at both corners, which moved clk_core's mean insertion from
-release 2.1's 352.9 ps at SS and 238.2 ps at FF to the figures of the table
-above, with the spread of the top's registers under 25 ps at both corners.
-The chip must re-align its trees to them.
+buffer. Release 3.0 keeps the trunk, its rule of twice the spacing and the
+branch trim on the shorter band, and puts the gates of the fdo port
+registers beside them in the west strip. clk_core's mean insertion moved
+from release 2.2's 340.0 ps at SS and 237.6 ps at FF to the figures of the
+table above, with the spread of the top's registers under 25 ps at both
+corners. The chip must re-align its trees to them.
 
 The chip's tree must therefore deliver clk_core to the slice's pin ahead of
 the transform partition's registers by the slice's mean insertion at each
@@ -327,11 +328,11 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 2.2
-(own checks of run release-7). Each lane lost its reset register, so its
-third chain is one flip-flop shorter, and the top's chains were stitched
-anew from the same 3,432 flip-flops with the top's new placement. Release
-2.1 had four lane chains of 675 and top chains of 1,144 each.
+that the scan shift simulation found on the final netlists of release 3.0
+(own checks of run release-8). The lanes' chains are release 2.2's. The
+top's chains were stitched anew from the same 3,432 flip-flops on the
+slot's placement, and are now of equal length; release 2.2's were 1,144,
+1,145 and 1,143.
 
 ==========  ================  ========  ====================  ======================================
 Chains      Level             Clock     Lengths               Polarity
@@ -340,7 +341,7 @@ Chains      Level             Clock     Lengths               Polarity
 4 to 7      lane 1            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
 8 to 11     lane 2            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
 12 to 15    lane 3            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-16 to 18    top               clk_core  1,144, 1,145, 1,143   true, inverting, inverting
+16 to 18    top               clk_core  1,144, 1,144, 1,144   true, true, true
 19          top               clk_ctl   89                    inverting
 ==========  ================  ========  ====================  ======================================
 
@@ -417,47 +418,47 @@ estimate. The figures in mW are listed below.
 =====  ==========  =============  ========  ========  =========
 Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 =====  ==========  =============  ========  ========  =========
-1250   u_lane0     test=workload  5.09      1.60      16.24
+1250   u_lane0     test=workload  5.10      1.60      16.24
 1250   u_lane1     test=workload  5.13      1.60      16.24
-1250   u_lane2     test=workload  5.12      1.60      16.24
-1250   u_lane3     test=workload  5.13      1.60      16.24
-1250   all lanes   test=workload  20.47     6.40      64.96
-1250   top's own   test=workload  7.51      2.40      1.05
-1250   fdeq_slice  test=workload  27.97     8.80      66.02
+1250   u_lane2     test=workload  5.13      1.60      16.24
+1250   u_lane3     test=workload  5.14      1.60      16.24
+1250   all lanes   test=workload  20.49     6.40      64.96
+1250   top's own   test=workload  7.41      2.35      1.05
+1250   fdeq_slice  test=workload  27.90     8.75      66.02
 1250   u_lane0     test=quarter   1.37      0.46      4.45
 1250   u_lane1     test=quarter   1.38      0.46      4.45
-1250   u_lane2     test=quarter   1.37      0.46      4.45
+1250   u_lane2     test=quarter   1.38      0.46      4.45
 1250   u_lane3     test=quarter   1.38      0.46      4.45
-1250   all lanes   test=quarter   5.50      1.84      17.79
-1250   top's own   test=quarter   2.66      1.09      0.65
-1250   fdeq_slice  test=quarter   8.16      2.93      18.44
+1250   all lanes   test=quarter   5.51      1.84      17.79
+1250   top's own   test=quarter   2.64      1.08      0.65
+1250   fdeq_slice  test=quarter   8.15      2.93      18.44
 1250   u_lane0     test=idle      0.15      0.08      0.52
 1250   u_lane1     test=idle      0.15      0.08      0.52
 1250   u_lane2     test=idle      0.15      0.08      0.52
 1250   u_lane3     test=idle      0.15      0.08      0.52
 1250   all lanes   test=idle      0.60      0.33      2.06
-1250   top's own   test=idle      1.07      0.65      0.52
-1250   fdeq_slice  test=idle      1.68      0.98      2.58
+1250   top's own   test=idle      1.08      0.66      0.52
+1250   fdeq_slice  test=idle      1.68      0.99      2.58
 1062   u_lane0     test=workload  4.34      1.36      13.88
 1062   u_lane1     test=workload  4.37      1.36      13.88
-1062   u_lane2     test=workload  4.36      1.36      13.88
-1062   u_lane3     test=workload  4.37      1.36      13.88
-1062   all lanes   test=workload  17.43     5.45      55.54
-1062   top's own   test=workload  6.40      2.05      0.97
-1062   fdeq_slice  test=workload  23.84     7.50      56.51
+1062   u_lane2     test=workload  4.37      1.36      13.88
+1062   u_lane3     test=workload  4.38      1.36      13.88
+1062   all lanes   test=workload  17.45     5.45      55.54
+1062   top's own   test=workload  6.32      2.00      0.97
+1062   fdeq_slice  test=workload  23.77     7.46      56.51
 1062   u_lane0     test=quarter   1.18      0.39      3.86
 1062   u_lane1     test=quarter   1.18      0.39      3.86
 1062   u_lane2     test=quarter   1.18      0.39      3.86
 1062   u_lane3     test=quarter   1.18      0.39      3.86
-1062   all lanes   test=quarter   4.71      1.58      15.43
-1062   top's own   test=quarter   2.28      0.94      0.63
-1062   fdeq_slice  test=quarter   6.99      2.52      16.06
+1062   all lanes   test=quarter   4.72      1.58      15.43
+1062   top's own   test=quarter   2.26      0.93      0.63
+1062   fdeq_slice  test=quarter   6.98      2.51      16.06
 1062   u_lane0     test=idle      0.14      0.07      0.52
 1062   u_lane1     test=idle      0.14      0.07      0.52
 1062   u_lane2     test=idle      0.14      0.07      0.52
 1062   u_lane3     test=idle      0.14      0.07      0.52
 1062   all lanes   test=idle      0.56      0.29      2.06
-1062   top's own   test=idle      0.94      0.57      0.52
+1062   top's own   test=idle      0.95      0.57      0.52
 1062   fdeq_slice  test=idle      1.51      0.86      2.58
 =====  ==========  =============  ========  ========  =========
 
@@ -467,18 +468,18 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    27.97     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.16      29.2            40
+1250   test=workload  9144.0 to 14264.0  6400    27.90     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.15      29.2            40
 1250   test=idle      4171.2 to 8971.2   6000    1.68      6.0             15
-1062   test=workload  9146.5 to 15168.9  6400    23.84     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    6.99      29.3            40
-1062   test=idle      4247.7 to 9893.7   6000    1.51      6.3             15
+1062   test=workload  9146.5 to 15168.9  6400    23.77     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    6.98      29.4            40
+1062   test=idle      4247.7 to 9893.7   6000    1.51      6.4             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.2.
+build/own_1062, release 3.0.
 
 .. end of generated power
 
@@ -501,7 +502,7 @@ larger, so the drop below is on the safe side. The specification's count is
 
 Each rail's drop is sign-off's static analysis at the full-load workload,
 at TT, with each level's Liberty macro power, at 1.25 GHz, which draws the
-more current. The 1.0625 GHz runs read 0.429% in the lane and 1.343% in the
+more current. The 1.0625 GHz runs read 0.429% in the lane and 0.950% in the
 top. The top's analysis counts each
 lane by the power of the lane's own run. The drops of the two levels add, so
 the specification's 3% per rail at 1.25 times full load (2.4% at full
@@ -515,21 +516,21 @@ Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  =================================
 fdeq_lane   VDD   3.53     0.504   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   8.50     1.215   1.8      u_lane3 (295.8, 130.2)
-fdeq_slice  VSS   11.00    1.572   1.8      u_lane3 (295.8, 129.9)
+fdeq_slice  VDD   7.78     1.112   1.8      u_lane0 (50.0, 119.2)
+fdeq_slice  VSS   7.55     1.079   1.8      u_lane3 (272.9, 118.8)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   8.50    3.53     1.719  2.4      2.149           3.0
-VSS   11.00   1.67     1.810  2.4      2.263           3.0
+VDD   7.78    3.53     1.616  2.4      2.020           3.0
+VSS   7.55    1.67     1.318  2.4      1.648           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-7, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 2.2.
+build/own_1062, release 3.0.
 
 .. end of generated ir
 

@@ -161,3 +161,32 @@ own-8,2026-12-21,0e60505,both,own checks,,,,,,,,power clock and hold on clock-37
 release-7,2026-12-21,b59325b,both,signoff,20.9,0,8.9,,0,68675,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; every own check passes (power 1.675 / 8.158 / 27.973 mW; spread 21.58 / 18.27 ps; 2461 hold buffers; flat +14.0 / +8.1 ps); layouts equal clock-37 and lane-clock-10; 51 min 50 s
 ci-9,2026-12-21,b59325b,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT on four pinned CPUs beside release-7: every step passed in 618 s; exit 0
 handoff-7,2026-12-21,b59325b,both,hand-off,,,,,,,,make handoff in the release clone on release-7's layouts: MANIFEST of release 2.2 with 67 files at commit b59325b; IR sum 1.810% on VSS (2.263% at 1.25 times); 1062 grade 23.84 mW full load; 12 min 30 s
+ir-1,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,the layout tool's grid analysis on release 2.2's final top with release-7's loads and feed points: VDD 0.997% VSS 1.159% against sign-off's 1.21 / 1.57%; not used
+ir-2,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,scripts/ir_estimate.tcl in the open router on release 2.2's final DEF: VDD 1.203% VSS 1.561% (sign-off 1.21 / 1.57%)
+ir-3,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,the estimate on release 2.2's floorplan: VDD 1.201% VSS 1.551%
+ir-4,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,the estimate on release 2.2's placement: VDD 1.203% VSS 1.559%
+ir-5,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A floorplan; M9/M8 1.6 um; bumps centred (30 22): VDD 1.368% VSS 1.452%
+ir-6,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A; 1.6 um straps; origin (52 36): VDD 1.517% VSS 1.200%
+ir-7,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A; M9 3.0 M8 2.0 um; centred: VDD 1.090% VSS 1.166%
+ir-8,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A; M9 3.0 M8 2.0 um; origin (52 36): VDD 1.126% VSS 1.176%
+ir-9,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A; M9 4.0 M8 2.0 um; centred: VDD 1.194% VSS 1.070%
+ir-10,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,candidate A; M9 3.0 M8 2.0 um; origin (45 30): VDD 1.080% VSS 1.087%; chosen
+ir-11,2026-12-21,2e8f32d,fdeq_slice,ir estimate,,,,,,,,ir-10's grid on the chosen floorplan A2: 1.080 / 1.087% at floorplan; 1.099 / 1.093% at placement
+outline-1,2026-12-21,2e8f32d,fdeq_slice,global route,16.6,0,,1540,,3648,23983,candidate A1: lane 70 x 145; channels 4.30 um; training macros 24 um east of each lane's edge; tightest area 114% at lane 2's macro; placed setup +22.0 ps
+outline-2,2026-12-21,2e8f32d,fdeq_slice,global route,13.8,0,,29,,3498,22424,candidate A2: lane 2's macro at 60 um; tightest 105%; placed setup +21.2 ps; chosen
+outline-3,2026-12-21,2e8f32d,fdeq_lane,signoff,26.8,0,9.8,,,2673,17690,candidate B lane 67 x 151.2 um laid out in full: 56.6% utilization; signoff --only slack clocks ir at 800 ps pass (IR 0.304%); 941 ps setup +87.2 ps
+outline-4,2026-12-21,2e8f32d,fdeq_slice,global route,-11.4,-59.2,,4859,,,,candidate B1 on lane B with macros at 24 um: tightest 139%; placed setup +28.6 ps; rejected
+outline-5,2026-12-21,2e8f32d,fdeq_slice,global route,17.3,0,,1708,,,,candidate B2 with lane 2's macro at 58 um: tightest 116% at the macro; placed setup +9.2 ps; estimated IR 1.036 / 1.041%; rejected
+lock-1,2026-12-21,b59325b,both,lock,,,,,,,,release 2.2 beside a lock folder from scripts/release_lock.sh: LOCK PASS; beside the lock of release 3.0: LOCK FAIL on both top limits files
+slice-1,2026-12-21,0299bbd,fdeq_slice,signoff,19.5,0,11.2,29,0,3701,24892,first layout on the slot; signoff --only slack clocks electrical pass; trunk 832.9 um on the rule 1.8 off
+own-9,2026-12-21,0299bbd,both,own checks,,,,,,,,all pass but clock: top spread 22.12 / 28.67 ps at SS / FF (twelve fdo_data registers behind 158 um of leaf wire); power 1.703 / 8.201 / 28.065 mW; flat +16.7 / +9.3 ps; 2491 hold buffers
+slice-2,2026-12-21,0299bbd,fdeq_slice,signoff,19.5,0,11.2,,,,,final stage sizes the leaf cells of every register within 3 ps of the latest at FF: spread 23.06 / 29.21 ps; taken back
+slice-3,2026-12-21,0299bbd,fdeq_slice,signoff,,,,,,,,slice-2 and a repeater on each gate wire over 100 um in the ECO stage: spread 29.70 / 29.76 ps; taken back
+clock-38,2026-12-21,86e3f54,fdeq_slice,signoff,,,,,,,,scratch tree: trims count the FF spread with a 6 ps margin: spread 24.06 / 31.57 ps; taken back
+slice-4,2026-12-21,ae4dd27,fdeq_slice,signoff,21.3,0,10.8,30,0,3743,,17 gates of port registers placed beside them: spread 21.86 / 23.04 ps; placed setup +26.4 ps; signoff --only slack clocks electrical pass; trunk 838.6 um on the rule 2.2 off
+own-10,2026-12-21,ae4dd27,both,own checks,,,,,,,,every check passes: power 1.684 / 8.146 / 27.896 mW; spread top 21.86 / 23.04 ps; insertion 334.3 / 228.0 ps; 2666 hold buffers; flat +13.8 / +9.3 ps
+signoff-6-record,2026-12-21,ae4dd27,fdeq_slice,signoff,21.3,0,10.8,,,3743,18887,--record --only size placement slack routing on both top configurations: runs/signoff.csv renewed (941 ps setup +70.3)
+ir-12,2026-12-21,ae4dd27,fdeq_slice,ir estimate,,,,,,,,make ir-estimate IR_STAGE=final with own-10's full-load activity: VDD 1.115% VSS 1.094% against release-8's sign-off 1.11 / 1.08%
+ci-10,2026-12-21,7ee46c9,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT on four pinned CPUs beside release-8: every step passed in 679 s; exit 0
+release-8,2026-12-21,7ee46c9,both,signoff,21.3,0,10.8,30,0,60140,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; every own check passes (power 1.684 / 8.146 / 27.896 mW; spread 21.86 / 23.04 ps; 2666 hold buffers; flat +13.8 / +9.3 ps); top IR 1.112% (0.950% at 941 ps); layouts equal slice-4 and release 2.2's lane; 55 min 5 s
+handoff-8,2026-12-21,7ee46c9,both,hand-off,,,,,,,,make handoff in the release clone on release-8's layouts: MANIFEST of release 3.0 with 67 files at commit 7ee46c9; IR sum 1.616% on VDD at lane 0 (2.020% at 1.25 times); 1062 grade 23.77 mW full load; 9 min 38 s
