@@ -126,6 +126,12 @@ scripts/release_lock.sh (its four limits files and its testbench) and ran
                           signoff/fdeq_slice.limits.toml, signoff/fdeq_slice_1250.limits.toml
                           LOCK FAIL
 
+The floorplan check, which now holds the top's die to the slot, was run
+on release 2.2's placed top and failed as it must::
+
+  FAIL fdeq_slice: die 335.000 x 205.000 um, the slot is 310.0 x 194.0 um
+  check_floorplan fdeq_slice: 1 faults
+
 5 Not checked
 =============
 

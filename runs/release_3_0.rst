@@ -118,7 +118,7 @@ bumps                                           28 centred, M9/M8 1.6 um    24 f
                                                                             um, M8 2.0 um
 global route, tracks over derated capacity      18 (0 edges short)          30 (0 edges short)
 top setup / hold at 800 ps                      +20.9 / +8.9 ps             +21.3 / +10.8 ps
-top setup at 941 ps                             +70.1 ps                    +70.3 ps
+top setup / hold at 941 ps                      +70.1 / +8.9 ps             +70.3 / +10.8 ps
 lane setup / hold at 800 ps, 941 ps             +25.5 / +9.4, +88.7 ps      the same
 flat timing, setup SS / hold FF                 +14.0 / +8.1 ps             +13.8 / +9.3 ps
 IR of the top, VDD / VSS                        1.215 / 1.572%              1.112 / 1.078%
