@@ -35,8 +35,11 @@ the plan was written, which gave AR-1 to AR-5, and the written plan
 (specification, section 14) was read once more before the floorplan
 scripts changed, with cases worked on release 2.2's layout and a scratch
 placement and global route of the first candidate, which gave AR-6 and
-AR-7. The own clock check of the first layout on the slot gave AR-8. Every
-finding below changed the specification or
+AR-7. The own clock check of the first layout on the slot gave AR-8. The
+spare cells of release 3.1 were read against the requirements, release
+3.0's specification, flow, own checks and the sign-off command's notes
+before the plan was written, which gave SP-1 and SP-2. Every finding below
+changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
 
@@ -637,4 +640,34 @@ below.
        read wider at FF on sign-off's extraction.
      - own check clock on sign-off's extraction (runs slice-1 to slice-4,
        clock-38)
-
+   * - SP-1
+     - A spare flip-flop with clock, data and scan pins tied and its output
+       open is an unclocked register. Sign-off's constrained check, the
+       flow's endpoint check (check_setup -no_clock) and the own gating
+       check ("flip-flops reach no clock port") each fail on it, and off
+       the chains the scan shift simulation (fewer flip-flops on chains
+       than in the netlist) and the floorplan check ("scan flip-flops on
+       no chain") fail too. On the top's free branch instead, 21 spare
+       flip-flops at 2.7 uW would use the 0.057 mW between release 3.0's
+       idle figure and release 2.1's.
+     - major
+     - Spare gates have inputs tied and outputs open. A spare flip-flop
+       has only D tied, is clocked from the leaf of a gate behind the
+       lane's root gate or a top group gate, never the free branch, and
+       stands on its level's chain (specification, section 15.3).
+     - spare check (fails on release 3.0 and on an open input), the
+       placement stage's clock check at every spare flip-flop, sign-off's
+       timing, own checks gating, scan and power
+   * - SP-2
+     - The west strip's 7.9 um of rows hold the fenced frequency-domain
+       port registers. About 285 of the 375 west pins and their registers
+       lie north of the band, up to 144 um from its top row (y = 45.65
+       um), which is about 58 ps of wire each way. Spares kept out of the
+       strip would leave about 190 registers beyond a 50 um reach, or set
+       the reach by the exclusion instead of deriving it.
+     - major
+     - Clusters stand on free sites of the strip between the port
+       registers once those are placed, with every other cell locked, so
+       no port register moves (specification, section 15.2).
+     - spare check's reach for every register of each level; sign-off's
+       port budgets of the top

@@ -1368,3 +1368,283 @@ Releases before 3.0 carry 68,675 um2 in their own limits, so the new lock's
 comparison fails for them. Each signs off beside a lock folder made from its
 own commit's signoff/*.limits.toml and the locked testbench, or with no lock
 beside it (README, rebuilding earlier releases).
+
+15 Release 3.1: spare cells
+===========================
+
+Release 3.0's layout goes into the chip's slot, and its base layers are
+frozen with the chip's. A later change of function must then be made in the
+metal layers alone, with every cell of the base layers in its place, so
+release 3.1 adds spare cells to both levels. It keeps release 3.0's RTL,
+testbench, outline, pins, grid, clock structure, function and both grades
+(800 ps and 941 ps on one layout). Spare cells are layout cells only. They
+are not in the RTL or the synthesized netlist, so the synthesized cell
+counts stay those of release 3.0, and the final netlist, DEF, GDS, LEF and
+SPEF of each level hold them under names that start with ``spare_``.
+
+15.1 Mix
+--------
+
+A cluster holds the same mix everywhere in its level. The mix follows the
+logic that a metal-only change is most likely to touch. In the top, this is
+the control port's address decode and read multiplexer, the register file,
+the status and capture flags, and the sequencer's compares and state. In
+the lane, it is the control of the accumulators (counters and their
+compares), the delay line and the coefficient reads (address decode and
+selection). Decodes and flags need NAND2, NOR2 and inverters, read
+multiplexers need AOI22 and OAI22, compares and counters need XOR2, and
+state needs flip-flops. The top therefore gets a second AOI22 and the lane
+a second XOR2. Every cell is RVT, for its leakage, because a threshold
+swap changes the implant layers and is not a metal change. Speed for a long
+reconnection comes from the x4 drives instead. The cells of one cluster
+are listed below.
+
+==========  =====================  =====  =====  ===========  ============
+Kind        Master                 Top    Lane   Inputs tied  Leakage, TT
+==========  =====================  =====  =====  ===========  ============
+inverter    INVx1_ASAP7_75t_R      2      2      high         49.0 pW
+inverter    INVx4_ASAP7_75t_R      1      1      high         196.0 pW
+buffer      BUFx2_ASAP7_75t_R      1      1      low          133.5 pW
+buffer      BUFx4f_ASAP7_75t_R     1      1      low          267.1 pW
+NAND2       NAND2x1_ASAP7_75t_R    2      2      low          54.0 pW
+NOR2        NOR2x1_ASAP7_75t_R     2      2      high         31.2 pW
+AOI22       AOI22x1_ASAP7_75t_R    2      1      high         68.5 pW
+OAI22       OAI22x1_ASAP7_75t_R    1      1      high         68.5 pW
+XOR2        XOR2xp5_ASAP7_75t_R    1      2      high         108.5 pW
+flip-flop   SDFHx1_ASAP7_75t_R     2      2      D low        287 pW
+tie         TIEHIx1, TIELOx1 (R)   1 + 1  1 + 1  none         2.5 pW
+==========  =====================  =====  =====  ===========  ============
+
+A cluster has 16 cells and two ties, 2.093 um2 in the top and 2.078 um2
+in the lane. The flip-flop is the design's own kind. Every register of the
+design is a scan flip-flop without a reset pin, and its reset enters the
+data path, so a spare flip-flop gets its reset the same way. Functions that
+the mix lacks are built from it as follows.
+
+=========================================  ==============================================
+Function                                   Spare cells
+=========================================  ==============================================
+AND2, OR2                                  NAND2 or NOR2 and an inverter
+2:1 multiplexer (Y = S ? B : A)            inverter for !S, AOI22 (A with !S, B with S),
+                                           inverter on the output; OAI22 gives the
+                                           inverted form with the same cells
+XNOR2, equality of two bits                XOR2 and an inverter, or XOR2 into a NOR2
+register with synchronous reset            NOR2 (!d, !rst_n gives d and rst_n) ahead of D
+register with enable                       2:1 multiplexer from Q back to D
+counter bit                                XOR2 of the bit and the carry, NAND2 and
+                                           inverter for the next carry
+long reconnection                          BUFx4f as a repeater
+=========================================  ==============================================
+
+15.2 Reach, count and places
+----------------------------
+
+A metal-only change reconnects a net through a spare gate, so the spare's
+distance from the registers that it serves sets what the change costs. The
+cost is bounded at the slow corner for the worst case, in which the
+original driver and the spare are both x1 cells (6.4 ps/fF at SS, from the
+kit's tables) and the spare stands d um from both the driver and the load
+on the flow's signal wire (0.0323 kohm/um and 0.173 fF/um). The added delay
+is then the two drives over their wire, the wire's own delay, the spare's
+intrinsic delay (13 to 15 ps) and its input load on the driver.
+
+    added(d) = 2 x 6.4 x 0.173 x d + 0.0323 x 0.173 x d^2 + 18 ps
+             = 2.21 d + 0.0056 d^2 + 18 ps
+
+A change is allowed one tenth of the 800 ps period, 80 ps, so that a path
+with 95 ps of slack keeps the own setup goal of +15 ps. This gives
+d = 25 um (76.8 ps), and every register of a level must lie within 25 um,
+Manhattan, of a cluster's centre. With a BUFx4f driving back, the same
+distance costs 66 ps. The places are planned at 22.5 um, which leaves 2.5
+um for the moves of later stages.
+
+The flow places the clusters at the end of the placement stage, once every
+other cell has its place, by query and without coordinates. Candidate
+points lie on a 2.5 um grid, inside a row and at least 2 um from every
+macro. In the top, the lanes, the channels between them and everything
+above the band east of the west strip are excluded. A greedy cover then
+takes the candidate that brings the most registers not yet within reach,
+until none is left, and drops a place whose registers are all held by
+others. Each cluster's cells are put at its point and legalized with every
+other cell locked, so that only spares move, and are then fixed. In the
+west strip the clusters stand on free sites between the port registers,
+and no port register moves. On release 3.0's placement, the cover gave the
+figures below, and the layout of release 3.1 gives them in section 15.7.
+
+==================================  =============  =============
+Figure                              Top            Lane
+==================================  =============  =============
+standard-cell area of release 3.0   3,743.4 um2    2,669.5 um2
+clusters                            24             13
+spare cells (with ties)             408            221
+spare flip-flops                    48             26
+spare area                          50.2 um2       27.0 um2
+share of standard-cell area         1.34%          1.01%
+utilization added                   0.09 points    0.28 points
+leakage at TT                       0.04 uW        0.02 uW a lane
+==================================  =============  =============
+
+The spares draw only their leakage while their inputs are tied and their
+gates closed, about 0.14 uW for the slice, so they add nothing that the IR
+figures show.
+
+15.3 Ties and clocks
+--------------------
+
+Every cluster has its own TIEHI and TIELO, and each spare gate has all its
+inputs on one of them, at the level whose leakage at TT is the lowest in
+the kit's tables (section 15.1). With equal levels on all inputs, every
+output is static. The outputs stay open. A spare flip-flop has only its D
+on a tie, low, since its leakage holding 0 is the lower one.
+
+Every flip-flop is the kit's scan flip-flop, and sign-off's timing, the
+flow's endpoint check and the own gating and scan checks each fail on a
+register that no clock reaches or that no chain holds (finding SP-1). A
+spare flip-flop is therefore clocked from the gated clock net of the
+nearest clock gate that drives flip-flops and stands behind a gate that is
+closed on an idle cycle. In the lane, every such gate is behind the root
+gate (u_root_gate), which closes when the lane is idle. In the top, it is
+behind one of the group gates of section 13.2, never on the free branch. A
+spare flip-flop on the free branch would draw about 2.7 uW, so 21 of them
+would take all of the 0.057 mW between release 3.0's idle figure and
+release 2.1's. The tree builder then takes the spare as one more sink of
+that leaf. Its scan enable is that of the flip-flop it precedes.
+
+A spare flip-flop joins its level's chains on clk (lane) or clk_core (top)
+just ahead of the nearest scan flip-flop of that clock. It is never put
+ahead of a synchronizer's second stage or after a first stage, so that a
+first stage still feeds its own synchronizer alone. The chains grow by the
+spares that they take, about 26 flip-flops a lane and 48 in the top. Each
+spare flip-flop's clock pin adds about 0.5 fF to a leaf, and it toggles
+only when that leaf's gate is open, which bounds the clock power at 2.7 uW
+a flip-flop on a gate that is always open, or 0.41 mW for the 152 spare
+flip-flops of the slice. The own power check measures the real figure
+(section 15.7).
+
+A later change takes a spare flip-flop into its logic by moving D from the
+tie to the new logic and adding loads to QN, in metal. It then stays on its
+chain, since QN already feeds the next scan input, and the chain lengths
+stay as published. To take it off the chain, the feed of its scan input is
+joined to the next flip-flop's scan input and its own scan input goes to
+the cluster's TIELO. A change that needs another clock moves the clock pin
+to the leaf net of another gate, and must then time the leaf anew.
+
+15.4 Checks that see the spares
+-------------------------------
+
+Every check below reads the final netlist or layout with its spares. The
+table gives how each one counts them.
+
+=============================================  ==================================================
+Check                                          Spares
+=============================================  ==================================================
+sign-off's equivalence (equiv, rtl)            compared in functional mode, with scan_en at 0;
+                                               no spare reaches an output or a register input
+                                               that is compared, so no point changes
+gate-level simulation (own power runs)         simulated from X; tied inputs give constant
+                                               outputs, and the flip-flops load D at 0
+scan shift simulation (own scan check)         every scan flip-flop of the netlist is counted,
+                                               spares included, and the chains must hold them
+floorplan check                                spare area counts in the utilization, and spare
+                                               flip-flops must be on a chain
+gated flip-flop share (own gating check)       spare flip-flops count as gated
+SLVT share                                     spares count as RVT cells
+power of the three workloads                   leakage of every spare, and the clock pins of
+                                               the spare flip-flops at their gates' activity
+flow checks of the placement stage             supplies of every cell, a clock at every spare
+                                               flip-flop, and in the lane every endpoint
+continuous integration                         the lane's global placement, its equivalence and
+                                               the early sign-off come before the spares go in,
+                                               so they do not see them
+hold classes of the top                        the spare flip-flops' chain paths join the class
+                                               of their clock branch
+size figures                                   final cells are given with and without spares
+spare check (own)                              section 15.6
+=============================================  ==================================================
+
+15.5 A metal-only change
+------------------------
+
+In ASAP7, the base layers are all that the cells are made of below the
+first routing layer (wells, fins, active, gate, the implant and threshold
+layers, local interconnect and V0) and the cells' own M1, including the
+taps, the fill cells and the M1 rails. A metal-only change keeps every cell
+in its place and may change the signal wires and vias from V1 up to the top
+routing layer (M6 in the lane, M7 in the top). The power grid stays as it
+is.
+
+A change is made on release 3.1's routed database. The new RTL is
+synthesized, the fan-in cones of the changed registers are compared with
+the old netlist, and each new gate is mapped onto a free spare of the same
+function in the nearest cluster within reach, or built from the mix as in
+section 15.1. The spares' inputs are taken off their ties and joined to
+their new nets, the wires of every touched net are removed, and those nets
+are routed again after an incremental global route. Sign-off then compares
+the changed layout with release 3.1's by its own frozen settings, in a
+configuration of the change's own, with the same locked limits.
+
+    [frozen]
+    start  = "<release 3.1's final DEF of the level>"
+    keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
+    layers = ["M1"]
+    reason = "a metal-only change on release 3.1's spare cells"
+
+15.6 Spare check
+----------------
+
+The own check ``spares`` reads each level's final DEF and holds its spares
+to this section: the mix and masters of every cluster, every register
+within 25 um of a cluster's centre, every spare gate input on its cluster's
+tie at the planned level, every spare gate output without a load, each tie
+driving its own cluster alone, and every spare flip-flop with D on its tie,
+a clock behind the lane's root gate or a top group gate, a scan enable from
+scan_en through buffers or inverter pairs, and a place on a chain that runs
+from its scan input to its scan output. It prints each level's clusters,
+kinds, reach and chain lengths. It fails on release 3.0's layout, which has
+no spares, and on a spare gate with an open input.
+
+15.7 Targets of release 3.1
+---------------------------
+
+The targets below hold at 1.25 GHz from the final netlists and layouts,
+against release 3.0 (run release-8, own checks own-10, hand-off handoff-8).
+
+=============================================  ==========================  ==========================
+Figure                                         Release 3.0                 Release 3.1
+=============================================  ==========================  ==========================
+spare cells                                    none                        as sections 15.1 to 15.3
+                                                                           derive, passing the spare
+                                                                           check
+scan chains                                    lane 675, 675, 674, 675;    republished, both levels'
+                                               top 1,144 x 3 and 89        shift simulations passing
+top die, lane die                              310 x 194 um; 70 x 145 um   the same
+lane utilization                               54.9% placed                54% within 3 points,
+                                                                           spares counted
+pins                                           order and edges             the same positions
+setup / hold at 800 ps, each level             top +21.3 / +10.8 ps,       +15 / +5 ps; 941 ps passes
+                                               lane +25.5 / +9.4 ps        on the same layout
+flat timing at 800 ps                          +13.8 / +9.3 ps             at least 0 ps
+static IR, top share at full load              1.112%                      at most 1.8%
+IR of both levels summed, 1.25 x full load     2.020%                      at most 3%
+global route edges short of tracks            0                           0
+register spread of clk_core, SS and FF         top 21.86 / 23.04 ps,       at most 25 ps, each level
+                                               lane 21.38 / 21.57 ps
+mean clk_core insertion at SS                  334.3 ps                    at most 357.6 ps, FF
+                                                                           published
+top trunk nets on the spacing rule             12 of 12                    all
+top hold buffers                               2,666                       at most 2,837
+slice standard cells, idle / one in four /     1.684 / 8.146 / 27.896 mW   at most 2.25 / 8.84 / 28.55
+full load (TT)                                                             mW and not above release
+                                                                           2.1's 1.741 / 8.307 /
+                                                                           28.384 mW
+SLVT share, each level                         24.0 / 24.8%                at most 32%
+gated flip-flops                               lane 100%, top 94.3%        at least 90%, spares
+                                                                           counted
+=============================================  ==========================  ==========================
+
+15.8 Releases before 3.1
+------------------------
+
+Release 3.1 keeps the limits of release 3.0, so release 3.0 (commit
+7ee46c9) signs off beside the same lock. Earlier releases sign off beside
+a lock folder made from their own commit (section 14.8).
