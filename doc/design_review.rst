@@ -38,7 +38,11 @@ placement and global route of the first candidate, which gave AR-6 and
 AR-7. The own clock check of the first layout on the slot gave AR-8. The
 spare cells of release 3.1 were read against the requirements, release
 3.0's specification, flow, own checks and the sign-off command's notes
-before the plan was written, which gave SP-1 and SP-2. Every finding below
+before the plan was written, which gave SP-1 and SP-2. A fresh reviewer
+worked cases through the written plan (specification, section 15) before
+the flow was committed, with release 3.0's layout and the kit's tables,
+which gave SP-3 to SP-9. The first layouts with spares gave SP-10 and
+SP-11. Every finding below
 changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
@@ -671,3 +675,99 @@ below.
        no port register moves (specification, section 15.2).
      - spare check's reach for every register of each level; sign-off's
        port budgets of the top
+   * - SP-3
+     - The reach assumed x1 spares at 6.4 ps/fF, but the XOR2xp5 of the
+       mix drives at 12.8 to 13.0 ps/fF with about 30 ps of its own. At
+       25 um its detour costs 122 ps in the plan's own model and 139 ps
+       from the kit's tables, against an allowance of 80 ps; it meets 80 ps
+       at about 10.5 um.
+     - major
+     - The mix takes the kit's XOR2x1 (14.7 um at 80 ps, 95 ps at the
+       20 um reach), and the specification gives each kind's reach and
+       what a change through an XOR2 needs (section 15.2).
+     - scripts/spare_reach.py (run reach-1); spare check on both levels
+   * - SP-4
+     - The delay formula charged the spare at the tables' 20 ps input
+       slew, while an INVx1 into 25 um of wire gives about 75 ps. From
+       the tables with the slew carried, a detour at 25 um costs 85 to
+       94 ps for the x1 gates (NOR2x1 93.7 ps), so a path with 95 ps of
+       slack would keep +1.3 ps, not +15 ps.
+     - moderate
+     - The reach is taken from the kit's tables with the driver's slew
+       carried into the spare: 20 um (NOR2x1 20.6 um), planned at 18 um.
+       The top then has 33 clusters and the lane 18.
+     - scripts/spare_reach.py (run reach-1); spare check reach on both
+       levels
+   * - SP-5
+     - The IR statement took the spares at leakage alone, but the IR
+       figures are at full load, where the spare flip-flops' gates open.
+       Bounded at 2.7 uW each, 152 spare flip-flops give 0.41 mW, and
+       with the clusters of SP-4 about 0.58 mW, against 0.488 mW between
+       release 3.0's full load and release 2.1's.
+     - moderate
+     - Spare flip-flops stand only behind leaf gates of units that are
+       open on under 5% of cycles at full load, and a cluster with no such
+       gate within 20 um has none (section 15.3). The full-load figure is
+       measured.
+     - own checks power and spares (full-load clocking printed)
+   * - SP-6
+     - The frozen setting layers = ["M1"] would hold every V1 via, whose
+       pad the DEF writes on M1 (61,493 of them in release 3.0's lane), so
+       moving a spare's input from its tie to a new net would fail the
+       comparison on the change the plan intends.
+     - moderate
+     - No layer is listed; base_layers keeps the cells, their places and
+       the fill (section 15.5).
+     - none (document); the settings have not been run on a change
+   * - SP-7
+     - The change's route, an incremental global route and a detailed
+       route of the touched nets, also moves neighbouring wires and the
+       clock trunks on a routed database, which the sign-off command's
+       notes state, while the trunk rule must hold for all 12 trunk nets
+       and the top's FF spread had 1.96 ps to spare.
+     - moderate
+     - The change is routed from the DEF with every held net made special,
+       and its configuration runs the trunk rule and the own clock check
+       (section 15.5).
+     - none (document); no change has been made
+   * - SP-8
+     - The 2.5 um planning margin does not bound later moves: from release
+       3.0's placement to its final layout the lane's root-gate enable
+       register moved 29.6 um and 15 top registers more than 2.5 um (the
+       farthest 11.2 um).
+     - minor
+     - The cover counts the enable register at the place beside the clock
+       pin where the clock stage puts it, and the reach is checked on the
+       final layout (section 15.2).
+     - spare check reach on both final layouts
+   * - SP-9
+     - The flip-flop's D is tied low for the lower leakage, but that holds
+       only averaged over the scan input: with the scan input high, D low
+       leaks 298.4 pW against 293.6 pW for D high.
+     - minor
+     - The specification gives the figure as the mean over the scan
+       input's levels (section 15.3).
+     - none (document)
+   * - SP-10
+     - On the first layout (run spare-1) each spare flip-flop was a sink of
+       its nearest gate of any unit when the tree was built. The lane got
+       34 more clock buffers (324 against 290), the top's register spread
+       read 26.30 ps at SS and 27.04 ps at FF on sign-off's extraction,
+       and the slice's standard cells at full load read 28.460 mW, over
+       release 2.1's 28.384 mW.
+     - major
+     - Spare flip-flops leave their gates' nets while the tree builder
+       runs and then join the nearest leaf of their gate, and only leaf
+       gates of quiet units clock them (section 15.3). The flow changed,
+       not the design.
+     - own checks clock, power and spares (runs spare-3 and after)
+   * - SP-11
+     - Sign-off read the hold of scan_in[1] in the lane at +3.2 ps, where
+       the flow read +10.0 ps. The lane's ECO read its constraints before
+       the routed parasitics, so its port budgets counted from a register
+       chosen on unrouted arrivals, 7.2 ps after sign-off's at FF.
+     - moderate
+     - The lane's ECO reads its constraints again once the parasitics are
+       in. Sign-off then read the lane's hold at +10.5 ps.
+     - sign-off slack of the lane (runs spare-2 and after)
+

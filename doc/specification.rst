@@ -1385,7 +1385,7 @@ SPEF of each level hold them under names that start with ``spare_``.
 15.1 Mix
 --------
 
-A cluster holds the same mix everywhere in its level. The mix follows the
+A cluster holds the same gates everywhere in its level. The mix follows the
 logic that a metal-only change is most likely to touch. In the top, this is
 the control port's address decode and read multiplexer, the register file,
 the status and capture flags, and the sequencer's compares and state. In
@@ -1396,8 +1396,10 @@ multiplexers need AOI22 and OAI22, compares and counters need XOR2, and
 state needs flip-flops. The top therefore gets a second AOI22 and the lane
 a second XOR2. Every cell is RVT, for its leakage, because a threshold
 swap changes the implant layers and is not a metal change. Speed for a long
-reconnection comes from the x4 drives instead. The cells of one cluster
-are listed below.
+reconnection comes from the x4 drives instead. The XOR2 is the kit's x1,
+since the xp5 costs 118 ps through 20 um of detour (section 15.2). The
+cells of one cluster are listed below, with the leakage at TT of the state
+that their ties hold.
 
 ==========  =====================  =====  =====  ===========  ============
 Kind        Master                 Top    Lane   Inputs tied  Leakage, TT
@@ -1410,16 +1412,18 @@ NAND2       NAND2x1_ASAP7_75t_R    2      2      low          54.0 pW
 NOR2        NOR2x1_ASAP7_75t_R     2      2      high         31.2 pW
 AOI22       AOI22x1_ASAP7_75t_R    2      1      high         68.5 pW
 OAI22       OAI22x1_ASAP7_75t_R    1      1      high         68.5 pW
-XOR2        XOR2xp5_ASAP7_75t_R    1      2      high         108.5 pW
+XOR2        XOR2x1_ASAP7_75t_R     1      2      high         201.8 pW
 flip-flop   SDFHx1_ASAP7_75t_R     2      2      D low        287 pW
 tie         TIEHIx1, TIELOx1 (R)   1 + 1  1 + 1  none         2.5 pW
 ==========  =====================  =====  =====  ===========  ============
 
-A cluster has 16 cells and two ties, 2.093 um2 in the top and 2.078 um2
-in the lane. The flip-flop is the design's own kind. Every register of the
-design is a scan flip-flop without a reset pin, and its reset enters the
-data path, so a spare flip-flop gets its reset the same way. Functions that
-the mix lacks are built from it as follows.
+A cluster has 15 cells and two ties, 2.143 um2 in the top and 2.172 um2
+in the lane. Its two flip-flops are left out where no quiet clock gate is
+near (section 15.3), which leaves 1.414 and 1.443 um2. The flip-flop is
+the design's own kind. Every register of the design is a scan flip-flop
+without a reset pin, and its reset enters the data path, so a spare
+flip-flop gets its reset the same way. Functions that the mix lacks are
+built from it as follows.
 
 =========================================  ==============================================
 Function                                   Spare cells
@@ -1441,22 +1445,62 @@ long reconnection                          BUFx4f as a repeater
 
 A metal-only change reconnects a net through a spare gate, so the spare's
 distance from the registers that it serves sets what the change costs. The
-cost is bounded at the slow corner for the worst case, in which the
-original driver and the spare are both x1 cells (6.4 ps/fF at SS, from the
-kit's tables) and the spare stands d um from both the driver and the load
-on the flow's signal wire (0.0323 kohm/um and 0.173 fF/um). The added delay
-is then the two drives over their wire, the wire's own delay, the spare's
-intrinsic delay (13 to 15 ps) and its input load on the driver.
+cost is taken at the slow corner from the kit's tables for the case in
+which an x1 inverter drove the net and the spare stands d um from both the
+driver and the load, on the flow's signal wire (0.0323 kohm/um and
+0.173 fF/um). It is the driver's added delay into d um of wire and the
+spare's pin, the spare's delay at the slew that the driver then gives, with
+d um of wire and a 0.6 fF pin as its load, and the Elmore delay of both
+wires, for the worse edge (``scripts/spare_reach.py``, run reach-1).
 
-    added(d) = 2 x 6.4 x 0.173 x d + 0.0323 x 0.173 x d^2 + 18 ps
-             = 2.21 d + 0.0056 d^2 + 18 ps
+=====================  ========  ========  ========  ========  =================
+Spare                  10 um     15 um     20 um     25 um     Reach at 80 ps
+=====================  ========  ========  ========  ========  =================
+INVx1                  39.6 ps   54.4 ps   69.3 ps   85.2 ps   23.3 um
+INVx4                  40.7 ps   50.9 ps   61.6 ps   72.4 ps   28.3 um
+BUFx2                  50.1 ps   62.8 ps   75.3 ps   88.1 ps   21.8 um
+BUFx4f                 49.2 ps   59.8 ps   70.8 ps   82.1 ps   24.0 um
+NAND2x1                45.8 ps   59.4 ps   73.0 ps   87.1 ps   22.4 um
+NOR2x1                 47.9 ps   62.6 ps   77.8 ps   93.7 ps   20.6 um
+AOI22x1                46.9 ps   59.9 ps   73.1 ps   86.7 ps   22.5 um
+OAI22x1                46.8 ps   60.6 ps   74.9 ps   89.9 ps   21.7 um
+XOR2xp5                78.2 ps   98.2 ps   118.4 ps  138.9 ps  10.4 um
+XOR2x1                 66.1 ps   80.6 ps   95.3 ps   110.0 ps  14.7 um
+XOR2x2                 76.1 ps   88.4 ps   100.7 ps  113.3 ps  11.5 um
+=====================  ========  ========  ========  ========  =================
 
 A change is allowed one tenth of the 800 ps period, 80 ps, so that a path
-with 95 ps of slack keeps the own setup goal of +15 ps. This gives
-d = 25 um (76.8 ps), and every register of a level must lie within 25 um,
-Manhattan, of a cluster's centre. With a BUFx4f driving back, the same
-distance costs 66 ps. The places are planned at 22.5 um, which leaves 2.5
-um for the moves of later stages.
+with 95 ps of slack keeps the own setup goal of +15 ps. The NOR2x1 binds at
+20.6 um, so every register of a level must lie within 20 um, Manhattan, of
+a cluster's centre. An XOR2 at that distance costs 95 ps, so a change
+through one needs 110 ps of slack or a nearer cluster. A driver with a wire
+of its own before the change pays a further 0.14 ps for each um of it.
+
+The units that a change is most likely to touch have that slack. The table
+below gives the setup slack of every flip-flop's D pin in func at SS on
+release 3.0's final netlists and sign-off extraction (``make
+endpoint-slack``, run slack-1), with the four lanes pooled.
+
+=====================  =========  ========  =========  ==============
+Unit                   Endpoints  Worst     Median     95 ps or more
+=====================  =========  ========  =========  ==============
+top u_ctl_front        87         616.6 ps  5302 ps    100%
+top u_ctl_core         103        151.1 ps  301.2 ps   100%
+top u_seq              604        101.8 ps  331.4 ps   100%
+top u_trn_store        199        88.7 ps   244.0 ps   99.0%
+top u_bist             54         150.5 ps  264.6 ps   100%
+top, all units         3,520      13.8 ps   339.9 ps   85.9%
+lane u_accumulators    3,880      56.8 ps   115.5 ps   65.8%
+lane u_delay           428        197.9 ps  261.0 ps   100%
+lane u_coefficients    808        173.7 ps  392.9 ps   100%
+lane, all units        10,796     25.5 ps   140.0 ps   68.0%
+=====================  =========  ========  =========  ==============
+
+The control, sequencer, training store, delay line and coefficient
+registers all keep +15 ps after a change at the reach, except 2 of the
+training store's. In the accumulators and the arithmetic units a third of
+the registers have less than 95 ps, so a change there must use the nearest
+cluster or a BUFx4f, or be timed on its own path.
 
 The flow places the clusters at the end of the placement stage, once every
 other cell has its place, by query and without coordinates. Candidate
@@ -1468,25 +1512,35 @@ until none is left, and drops a place whose registers are all held by
 others. Each cluster's cells are put at its point and legalized with every
 other cell locked, so that only spares move, and are then fixed. In the
 west strip the clusters stand on free sites between the port registers,
-and no port register moves. On release 3.0's placement, the cover gave the
-figures below, and the layout of release 3.1 gives them in section 15.7.
+and no port register moves.
+
+The places are planned at 18 um, 2 um inside the reach, for the small
+moves of later stages. From release 3.0's placement to its final layout
+15 top registers moved more than 2.5 um (the farthest 11.2 um), and the
+lane's root-gate enable register moved 29.6 um, because the clock stage
+puts it beside the clock pin in the first row. The cover therefore counts
+that register at its later place, and the reach is checked on the final
+layout (section 15.6). On release 3.1's placement the cover gives the
+figures below.
 
 ==================================  =============  =============
 Figure                              Top            Lane
 ==================================  =============  =============
 standard-cell area of release 3.0   3,743.4 um2    2,669.5 um2
-clusters                            24             13
-spare cells (with ties)             408            221
-spare flip-flops                    48             26
-spare area                          50.2 um2       27.0 um2
-share of standard-cell area         1.34%          1.01%
-utilization added                   0.09 points    0.28 points
-leakage at TT                       0.04 uW        0.02 uW a lane
+clusters                            33             18
+clusters with flip-flops            18             9
+spare cells (with ties)             531            288
+spare flip-flops                    36             18
+spare area                          59.8 um2       32.5 um2
+share of standard-cell area         1.60%          1.22%
+utilization added                   0.10 points    0.34 points
+leakage at TT                       0.05 uW        0.03 uW a lane
 ==================================  =============  =============
 
-The spares draw only their leakage while their inputs are tied and their
-gates closed, about 0.14 uW for the slice, so they add nothing that the IR
-figures show.
+The spares draw their leakage, about 0.17 uW for the slice, and the spare
+flip-flops' clock pins on the cycles that their gates are open. Their
+gates are open on under 5% of cycles at full load (section 15.3), so the
+full-load power on which the IR figures rest grows by about 0.01 mW.
 
 15.3 Ties and clocks
 --------------------
@@ -1495,31 +1549,51 @@ Every cluster has its own TIEHI and TIELO, and each spare gate has all its
 inputs on one of them, at the level whose leakage at TT is the lowest in
 the kit's tables (section 15.1). With equal levels on all inputs, every
 output is static. The outputs stay open. A spare flip-flop has only its D
-on a tie, low, since its leakage holding 0 is the lower one.
+on a tie, low. Its leakage holding 0 is the lower one averaged over the
+scan input's two levels (275.5 and 298.4 pW against 292.8 and 293.6 pW);
+with its scan input high, D high would leak 4.8 pW less.
 
 Every flip-flop is the kit's scan flip-flop, and sign-off's timing, the
 flow's endpoint check and the own gating and scan checks each fail on a
 register that no clock reaches or that no chain holds (finding SP-1). A
-spare flip-flop is therefore clocked from the gated clock net of the
-nearest clock gate that drives flip-flops and stands behind a gate that is
-closed on an idle cycle. In the lane, every such gate is behind the root
-gate (u_root_gate), which closes when the lane is idle. In the top, it is
-behind one of the group gates of section 13.2, never on the free branch. A
-spare flip-flop on the free branch would draw about 2.7 uW, so 21 of them
-would take all of the 0.057 mW between release 3.0's idle figure and
-release 2.1's. The tree builder then takes the spare as one more sink of
-that leaf. Its scan enable is that of the flip-flop it precedes.
+spare flip-flop is therefore clocked behind a gate that is closed on an
+idle cycle: in the lane behind the root gate (u_root_gate), which closes
+when the lane is idle, in the top behind a group gate of section 13.2,
+never on the free branch. A spare flip-flop on the free branch would draw
+about 2.7 uW, so 21 of them would take all of the 0.057 mW between release
+3.0's idle figure and release 2.1's.
+
+The gate is also chosen for full load, where release 3.0 keeps 0.488 mW
+under release 2.1's 28.384 mW. On release 3.0's full-load activity (own
+checks of run own-10), every leaf gate of the lane's accumulators and
+estimate, and 109 of the 119 leaf gates of the top's BIST, control,
+sequencer and training store groups, were open on under 5% of cycles,
+while those of the distribution, merge, inversion and retrain bus were
+open on 27 to 38% and the lane's root gate on 94%. Eight of the
+sequencer's leaf gates open on up to 94%, and a gate cannot be told apart
+by its unit, so the own check reports the activity of every spare
+flip-flop's clock at full load as well. A spare flip-flop is
+therefore clocked by the leaf gate of one of those quiet units (the lane's
+u_accumulators and u_estimate, the top's u_bist, u_ctl_core, u_seq and
+u_trn_store) whose registers' centre is nearest its cluster, within 20 um.
+A cluster with no such gate within 20 um gets no flip-flops. This leaves
+out the west strip, whose gated registers are the fdo port registers
+behind the merge group (finding AR-8).
+
+The spare flip-flops leave their gates' nets while the tree builder runs,
+so that the sink clusters and the tree come out as without spares, and
+then each joins the leaf of its gate whose driver stands nearest. As sinks
+of the tree builder, spare flip-flops on their nearest gate of any unit
+brought the lane 34 more clock buffers and the top a register spread of
+26.30 ps at SS and 27.04 ps at FF, and raised the slice's full-load power
+by 0.564 mW (run spare-1, finding SP-10). Each joined leaf gains about
+0.5 fF and a short wire.
 
 A spare flip-flop joins its level's chains on clk (lane) or clk_core (top)
 just ahead of the nearest scan flip-flop of that clock. It is never put
 ahead of a synchronizer's second stage or after a first stage, so that a
 first stage still feeds its own synchronizer alone. The chains grow by the
-spares that they take, about 26 flip-flops a lane and 48 in the top. Each
-spare flip-flop's clock pin adds about 0.5 fF to a leaf, and it toggles
-only when that leaf's gate is open, which bounds the clock power at 2.7 uW
-a flip-flop on a gate that is always open, or 0.41 mW for the 152 spare
-flip-flops of the slice. The own power check measures the real figure
-(section 15.7).
+spares that they take.
 
 A later change takes a spare flip-flop into its logic by moving D from the
 tie to the new logic and adding loads to QN, in metal. It then stays on its
@@ -1527,7 +1601,7 @@ chain, since QN already feeds the next scan input, and the chain lengths
 stay as published. To take it off the chain, the feed of its scan input is
 joined to the next flip-flop's scan input and its own scan input goes to
 the cluster's TIELO. A change that needs another clock moves the clock pin
-to the leaf net of another gate, and must then time the leaf anew.
+to the leaf of another gate, and must then time that leaf anew.
 
 15.4 Checks that see the spares
 -------------------------------
@@ -1559,7 +1633,8 @@ continuous integration                         the lane's global placement, its 
 hold classes of the top                        the spare flip-flops' chain paths join the class
                                                of their clock branch
 size figures                                   final cells are given with and without spares
-spare check (own)                              section 15.6
+spare check (own)                              section 15.6, with the spare flip-flops' clocks
+                                               in the idle run
 =============================================  ==================================================
 
 15.5 A metal-only change
@@ -1570,38 +1645,51 @@ first routing layer (wells, fins, active, gate, the implant and threshold
 layers, local interconnect and V0) and the cells' own M1, including the
 taps, the fill cells and the M1 rails. A metal-only change keeps every cell
 in its place and may change the signal wires and vias from V1 up to the top
-routing layer (M6 in the lane, M7 in the top). The power grid stays as it
-is.
+routing layer (M6 in the lane, M7 in the top). The kit's V1 via carries an
+M1 pad, so a reconnection changes M1 shapes of the routing even where no
+cell changes. The power grid stays as it is.
 
 A change is made on release 3.1's routed database. The new RTL is
 synthesized, the fan-in cones of the changed registers are compared with
 the old netlist, and each new gate is mapped onto a free spare of the same
 function in the nearest cluster within reach, or built from the mix as in
 section 15.1. The spares' inputs are taken off their ties and joined to
-their new nets, the wires of every touched net are removed, and those nets
-are routed again after an incremental global route. Sign-off then compares
-the changed layout with release 3.1's by its own frozen settings, in a
-configuration of the change's own, with the same locked limits.
+their new nets. The router also moves neighbouring wires and the clock
+trunks when it routes changed nets on a routed database, so the change is
+routed in a session from the DEF in which every net that must stay (the
+trunk, the clock nets and all untouched signal nets) is made special with
+its shapes, and only the touched nets are routed. Their wiring is then
+spliced into the changed DEF. Sign-off compares the result with release
+3.1's by its own frozen settings, in a configuration of the change's own
+with the same locked limits, which also runs the trunk rule check and the
+own clock check.
 
     [frozen]
     start  = "<release 3.1's final DEF of the level>"
     keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
-    layers = ["M1"]
     reason = "a metal-only change on release 3.1's spare cells"
+
+The base_layers item keeps the cells, their places and the fill, so no
+layer is listed. These settings have not been run on a change yet.
 
 15.6 Spare check
 ----------------
 
 The own check ``spares`` reads each level's final DEF and holds its spares
-to this section: the mix and masters of every cluster, every register
-within 25 um of a cluster's centre, every spare gate input on its cluster's
-tie at the planned level, every spare gate output without a load, each tie
-driving its own cluster alone, and every spare flip-flop with D on its tie,
-a clock behind the lane's root gate or a top group gate, a scan enable from
-scan_en through buffers or inverter pairs, and a place on a chain that runs
-from its scan input to its scan output. It prints each level's clusters,
-kinds, reach and chain lengths. It fails on release 3.0's layout, which has
-no spares, and on a spare gate with an open input.
+to this section: the mix and masters of every cluster, with its two
+flip-flops or none, every register within 20 um of a cluster's centre,
+every spare gate input on its cluster's tie at the planned level, every
+spare gate output without a load, each tie driving its own cluster alone,
+and every spare flip-flop with D on its tie, a clock behind a leaf gate of
+a quiet unit and the lane's root gate or a top group gate, a scan enable
+from scan_en through buffers or inverter pairs, and a place on a chain that
+runs from its scan input to its scan output. A cluster without flip-flops
+must have no leaf gate of a quiet unit within 20 um. In the idle run of
+the final netlists, every spare flip-flop's clock must stay still on at
+least 99% of the cycles, and the share of cycles on which each is clocked
+in the full-load run is printed. The check prints each level's clusters, kinds,
+reach and chain lengths. It fails on release 3.0's layout, which has no
+spares, and on a spare gate with an open input.
 
 15.7 Targets of release 3.1
 ---------------------------
