@@ -12,7 +12,7 @@ include tools/tools.mk
 
 RTL         := rtl/fdeq_pkg.sv $(filter-out rtl/fdeq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := $(addprefix flow/common/,platform.tcl pins.tcl macros.tcl scan.tcl checks.tcl reports.tcl)
-FLOW_LATE   := $(addprefix flow/common/,clock.tcl eco.tcl buffers.tcl modes.tcl) $(LAYOUT_SETTINGS)
+FLOW_LATE   := $(addprefix flow/common/,clock.tcl eco.tcl buffers.tcl modes.tcl spares.tcl) $(LAYOUT_SETTINGS)
 
 LANE        := $(BUILD)/fdeq_lane
 LANE_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
@@ -71,7 +71,8 @@ $(LANE)/floorplan.hash: $(LANE)/synth.v $(LANE_SDC) $(FLOW_COMMON) \
 $(LANE)/floorplan.def: $(LANE)/floorplan.hash
 	$(call layout,flow/fdeq_lane/floorplan.tcl,$(LANE),floorplan)
 
-$(LANE)/place.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
+$(LANE)/place.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/common/clock.tcl flow/common/spares.tcl \
+    flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/place.def: $(LANE)/place.hash
@@ -155,7 +156,7 @@ $(SLICE)/floorplan.def: $(SLICE)/floorplan.hash
 	  $(SLICE)/power_sources.toml signoff/fdeq_slice_common.toml
 
 $(SLICE)/place.hash: $(SLICE)/floorplan.def $(LANE)/views/fdeq_lane_ss.lib $(SLICE_SDC) $(FLOW_COMMON) \
-    flow/common/modes.tcl flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
+    flow/common/modes.tcl flow/common/clock.tcl flow/common/spares.tcl flow/fdeq_slice/setup.tcl flow/fdeq_slice/place.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE)/place.def: $(SLICE)/place.hash
@@ -278,6 +279,8 @@ handoff: final views $(HANDOFF_SLICE_BUILD)/final.gds $(HANDOFF_SLICE_BUILD)/vie
 	  --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
 	python3 scripts/handoff_pins.py --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def \
 	  --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
+	python3 scripts/handoff_spares.py --lane-def $(HANDOFF_WORK)/def/fdeq_lane.def \
+	  --slice-def $(HANDOFF_WORK)/def/fdeq_slice.def $(addprefix --lef ,$(CELL_LEFS)) --out $(HANDOFF) --doc $(HANDOFF_WORK)/doc
 	python3 scripts/handoff_package.py manifest $(handoff_folders)
 	@echo "handoff: views of release $(HANDOFF_RELEASE) in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
@@ -357,7 +360,8 @@ ci:
 # or an unconnected supply; then the equivalence of that netlist and the RTL.
 ci-flow: $(LANE)/global.def
 
-$(LANE)/global.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
+$(LANE)/global.hash: $(LANE)/floorplan.def $(LANE_SDC) $(FLOW_COMMON) flow/common/clock.tcl flow/common/spares.tcl \
+    flow/fdeq_lane/setup.tcl flow/fdeq_lane/place.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/global.def: $(LANE)/global.hash
@@ -438,3 +442,4 @@ include scripts/compare.mk
 include scripts/hold_classes.mk
 include scripts/clock_trees.mk
 include scripts/power_breakdown.mk
+include scripts/endpoint_slack.mk

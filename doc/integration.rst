@@ -398,6 +398,31 @@ before the next burst. Each ONU's estimate and coefficients are rebuilt by
 its next header. Control writes to TRAIN during BIST are dropped and reads
 return zero.
 
+6.4 Spare cells
+---------------
+
+Both levels carry spare cells for a later change in the metal layers alone
+(specification, section 15). A cluster holds inverters and buffers of two
+drives, NAND2, NOR2, AOI22, OAI22, XOR2 and two scan flip-flops, all RVT,
+with its own TIEHI and TIELO. Every spare gate has its inputs on a tie and
+its output open. Every spare flip-flop has D tied low, is clocked from a
+leaf behind the lane's root gate or a top group gate, and stands on its
+level's chain, so the chain lengths of section 6.1 count it. Every
+register of a level lies within 25 um of a cluster. Every spare is named
+spare_cNN_KIND_K (ties spare_cNN_tiehi and spare_cNN_tielo), and
+build/handoff/spares_fdeq_lane.csv and spares_fdeq_slice.csv list each
+one with its master, place and orientation. The four lanes share one
+layout and so one spare list. The spares of each level are listed below.
+
+.. generated spares by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
+.. end of generated spares
+
+A change in metal keeps every cell in its place and may change the signal
+wires and vias from V1 up to M6 in the lane and M7 in the top. It takes
+its spares' inputs off their ties, joins them to the new nets and routes
+the touched nets again. A spare flip-flop taken into logic keeps its place
+on the chain.
+
 7 Power and IR drop
 ===================
 

@@ -334,14 +334,14 @@ def doc(args):
     source = (f"Source: {named}sign-off runs {args.lane_run} and {args.slice_run} (1.25 GHz) and "
               f"{args.lane_run_1062} and {args.slice_run_1062} (1.0625 GHz), activity {args.own} and "
               f"{args.own_1062}, release {args.release}.")
-    for name in ("pins", "clock", "power", "ir"):
+    for name in ("pins", "clock", "power", "ir", "spares"):
         snippet = args.work / "doc" / f"{name}.rst"
         if not snippet.exists():
             fail(f"no {snippet}: run make handoff first")
         pattern = re.compile(rf"(\.\. generated {name}\b[^\n]*\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
         if not pattern.search(text):
             fail(f"{target} has no markers for {name}")
-        line = source if name != "pins" else f"Source: {named}the final DEF of both levels."
+        line = source if name not in ("pins", "spares") else f"Source: {named}the final DEF of both levels."
         body = "\n" + snippet.read_text().rstrip() + "\n\n" + textwrap.fill(line, 76) + "\n"
         text = pattern.sub(lambda match: match.group(1) + body + match.group(3), text)
     target.write_text(text)
@@ -369,6 +369,7 @@ def manifest(args):
                             f"signoff run {configuration(runs[level])} (ir)", "copied"))
             derived.append((f"ir_{level}_{rail}.png", "scripts/handoff_ir.py", "make handoff", "picture of the CSV above"))
         derived.append((f"pins_{level}.csv", "scripts/handoff_pins.py", "make handoff", str(folders(args)[level] / "final.def")))
+        derived.append((f"spares_{level}.csv", "scripts/handoff_spares.py", "make handoff", str(folders(args)[level] / "final.def")))
 
     lines = ["Simpsonite-FDEQ hand-off views", "",
              f"release     {args.release}",

@@ -39,7 +39,7 @@ OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v tests/own/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
-OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock hold compare
+OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock hold compare spares
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -243,3 +243,25 @@ own-hold:
 # =============================================================================
 own-compare:
 	@$(MAKE) --no-print-directory -j 3 compare COMPARE_OUT=$(OWN)/compare
+
+# =============================================================================
+# 11 Spare cells
+# =============================================================================
+# Each level's final layout against the spare plan, and the spare
+# flip-flops' clocks in the idle run of the final netlists, which must stay
+# closed on at least 99% of its cycles, with their clocking at full load.
+OWN_SPARES_fdeq_lane  ?= $(BUILD)/fdeq_lane:final
+OWN_SPARES_fdeq_slice ?= $(BUILD)/fdeq_slice:final
+own_spare_scopes_fdeq_slice := power_tb/bench/dut
+own_spare_scopes_fdeq_lane  := $(foreach lane,0 1 2 3,power_tb/bench/dut/u_lane$(lane))
+
+own-spares: $(addprefix own-spares-layout-,$(OWN_LEVELS)) $(addprefix own-spares-idle-,$(OWN_LEVELS))
+
+own-spares-layout-%:
+	@layout=$(OWN_SPARES_$*); export FDEQ_LEVEL=$* FDEQ_STAGE=$${layout#*:} FDEQ_BUILD=$${layout%%:*}; \
+	$(call own_run,$(own_pinned) openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/spare_check.tcl,$(OWN)/spares/$*.log,spare)
+
+own-spares-idle-%: $(OWN)/power/idle.saif $(OWN)/power/workload.saif
+	@$(call own_run,python3 scripts/spare_idle.py --level $* --netlist $(own_netlist_$*) --saif $< --workload $(OWN)/power/workload.saif \
+	  $(addprefix --scope ,$(own_spare_scopes_$*)) --period-ns $(OWN_PERIOD_NS),$(OWN)/spares/$*_idle.log,spare_idle.*\(pass\|FAIL\|full load\))
+

@@ -10,6 +10,7 @@ source flow/common/clock.tcl
 source flow/common/scan.tcl
 source flow/common/buffers.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 
 read_db $build/place.odb
 apply_tool_settings
@@ -53,6 +54,7 @@ detailed_placement
 # Tree
 # =============================================================================
 set macro_clocks [unhook_macro_clocks [macro_clock_nets]]
+set spare_clocks [detach_spare_clocks]
 
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
@@ -65,6 +67,7 @@ clock_tree_synthesis \
 # register arrival, which their buffers and the wires to them take up, so
 # that they are clocked with the registers around them.
 hang_clock_pins $macro_clocks clk_core $macro_tap_ahead $macro_clock_buffer
+attach_spare_clocks $spare_clocks
 estimate_parasitics -placement
 report_clock_arrivals clk_core $build/reports/clock_arrivals_tree.txt
 

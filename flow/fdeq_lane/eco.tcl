@@ -28,6 +28,13 @@ if {[info exists ::env(FDEQ_ECO_PARASITICS)] && $::env(FDEQ_ECO_PARASITICS) ne "
   extract_routed $build/route.spef
 }
 
+# The port budgets count from the register whose clock is nearest the mean,
+# which the constraints find when they are read. Read before the routed
+# parasitics, they chose one 7.2 ps after sign-off's at FF on the first lane
+# with spares, and the flow read the hold of scan_in[1] at +10.0 ps where
+# sign-off read +3.2 ps.
+read_modes
+
 lassign [timing_misses] setup_before hold_before limits_before
 report_stage route
 

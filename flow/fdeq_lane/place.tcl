@@ -6,6 +6,10 @@ source flow/fdeq_lane/setup.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
+source flow/common/checks.tcl
+source flow/common/macros.tcl
+source flow/common/clock.tcl
 
 read_db $build/floorplan.odb
 read_sdc $sdc_file
@@ -46,6 +50,20 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# The spares are placed once every other cell has its place, on free sites
+# only, and no other cell moves (flow/common/spares.tcl).
+# The clock stage moves the root gate's enable register beside the clock
+# pin in the first row, so that place is covered too.
+set clock_box   [[[ord::get_db_block] findBTerm clk] getBBox]
+set enable_spot [list [list [ord::dbu_to_microns [$clock_box xMin]] [ord::dbu_to_microns [[ord::get_db_core] yMin]]]]
+insert_spares $spare_mix $spare_plan_reach $spare_grid_step $spare_macro_margin $spare_keepouts $enable_spot \
+  $spare_clock_gates $spare_clock_units $spare_clock_reach $scan_root
+check_placement
+check_spares_in_flow 1
 
 # =============================================================================
 # Reports

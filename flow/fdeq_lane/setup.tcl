@@ -24,6 +24,33 @@ set place_density 0.62
 set scan_root     clk
 set scan_chains   {0 1 2 3}
 
+# Spare cells (specification section 15): one cluster of this mix within
+# spare_plan_reach um of every register, with spare_reach um the limit on
+# the final layout. Gates' inputs are tied at their least leaking state at
+# TT. The flip-flops hold 0 and stand behind the leaf gates of the
+# accumulators and the estimate, which are open on under 5% of cycles at
+# full load.
+set spare_reach        20.0
+set spare_plan_reach   18.0
+set spare_grid_step    2.5
+set spare_macro_margin 2.0
+set spare_keepouts     {}
+set spare_clock_gates  {u_root_gate.u_icg}
+set spare_clock_units  {u_accumulators u_estimate}
+set spare_clock_reach  20.0
+set spare_mix {
+  inv1   INVx1_ASAP7_75t_R    2 hi
+  inv4   INVx4_ASAP7_75t_R    1 hi
+  buf2   BUFx2_ASAP7_75t_R    1 lo
+  buf4   BUFx4f_ASAP7_75t_R   1 lo
+  nand2  NAND2x1_ASAP7_75t_R  2 lo
+  nor2   NOR2x1_ASAP7_75t_R   2 hi
+  aoi22  AOI22x1_ASAP7_75t_R  1 hi
+  oai22  OAI22x1_ASAP7_75t_R  1 hi
+  xor2   XOR2x1_ASAP7_75t_R   2 hi
+  dff    SDFHx1_ASAP7_75t_R   2 lo
+}
+
 # =============================================================================
 # Clock tree and later stages
 # =============================================================================

@@ -12,6 +12,7 @@ source flow/common/buffers.tcl
 source flow/common/reports.tcl
 source flow/common/macros.tcl
 source flow/fdeq_slice/trunk.tcl
+source flow/common/spares.tcl
 
 read_db $build/place.odb
 apply_tool_settings
@@ -36,6 +37,7 @@ detailed_placement
 # registers by their own delay and the buffer's.
 set macro_clocks [unhook_macro_clocks [macro_clock_nets]]
 set gate_clocks  [unhook_macro_gates $macro_clocks]
+set spare_clocks [detach_spare_clocks]
 
 # =============================================================================
 # Sinks of the clock port
@@ -193,6 +195,7 @@ foreach depth [lsort -integer -decreasing [dict keys $levels]] {
     -apply_ndr root_only \
     -clk_nets  [dict get $levels $depth]
 }
+attach_spare_clocks $spare_clocks
 write_db $build/clock_leaves.odb
 
 # =============================================================================

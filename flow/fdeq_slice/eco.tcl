@@ -39,8 +39,11 @@ report_stage route
 # Hold on the frequency-domain inputs
 # =============================================================================
 # These paths are bound by hold at FF, which RVT buffers pay about twice
-# over at SS. Their hold buffers are taken out and hold is repaired again
-# with SLVT buffers alone, which are 1.7 times slower at SS than at FF.
+# over at SS. Their hold buffers, on the chain from the port and behind the
+# gates up to the port register, are taken out and hold is repaired again
+# with SLVT buffers alone, which are 1.7 times slower at SS than at FF. With
+# the chain alone, two RVT buffers behind the AND2 of fdi_valid took 72 ps
+# at SS for 20 ps of hold at FF, and sign-off read its setup at +10.4 ps.
 # Returns the names of the nets from each port to its first gate or
 # register.
 proc net_loads {net} {
@@ -67,6 +70,34 @@ proc input_chain {port} {
   return $nets
 }
 
+# Hold buffers on the paths from a port to the registers that it reaches
+# through at most four cells.
+proc input_cone_holds {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[string match hold* [$inst getName]]} {
+          lappend found [$inst getName]
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 proc rebuild_input_hold {pattern margin} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -77,12 +108,13 @@ proc rebuild_input_hold {pattern margin} {
 
   set names {}
   foreach port $ports {
-    foreach net [input_chain $port] {
-      set inst [[lindex [net_loads $net] 0] getInst]
-      if {[string match hold* [$inst getName]]} {
-        lappend names [$inst getName]
-      }
-    }
+    lappend names {*}[input_cone_holds $port]
+  }
+  set names [lsort -unique $names]
+  set joined {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
   }
   if {[llength $names] > 0} {
     remove_buffers {*}$names
@@ -90,7 +122,7 @@ proc rebuild_input_hold {pattern margin} {
 
   repair_hold_with $::input_hold_buffers $margin
 
-  set nets {}
+  set nets $joined
   foreach port $ports {
     foreach net [input_chain $port] {
       lappend nets [$net getName]

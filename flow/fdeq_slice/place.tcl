@@ -6,6 +6,8 @@ source flow/fdeq_slice/setup.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
+source flow/common/checks.tcl
 source flow/common/modes.tcl
 source flow/common/macros.tcl
 source flow/common/clock.tcl
@@ -166,6 +168,20 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# The spares are placed once every other cell has its place, on free sites
+# only, and no other cell moves (flow/common/spares.tcl).
+# The lanes and the channels between them take no spares.
+set lanes [macros_of fdeq_lane]
+set spare_keepouts [list [list [expr {[lindex [macro_box [lindex $lanes 0]] 0] - $spare_macro_margin}] \
+  [expr {$lane_south - $spare_macro_margin}] [ord::dbu_to_microns [$core_box xMax]] [ord::dbu_to_microns [$core_box yMax]]]]
+insert_spares $spare_mix $spare_plan_reach $spare_grid_step $spare_macro_margin $spare_keepouts {} \
+  $spare_clock_gates $spare_clock_units $spare_clock_reach clk_core
+check_placement
+check_spares_in_flow 0
 
 # =============================================================================
 # Reports

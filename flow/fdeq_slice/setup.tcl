@@ -34,6 +34,32 @@ set mode_constraints {
 set place_density 0.60
 set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
 
+# Spare cells (specification section 15): one cluster of this mix within
+# spare_plan_reach um of every register, with spare_reach um the limit on
+# the final layout, in the band and the west strip, never over the lanes or
+# in the channels between them. The flip-flops stand behind the leaf gates
+# of the BIST, control, sequencer and training store groups, which are open
+# on under 5% of cycles at full load, never on the free branch.
+set spare_reach        20.0
+set spare_plan_reach   18.0
+set spare_grid_step    2.5
+set spare_macro_margin 2.0
+set spare_clock_gates  {*u_group_gate.u_icg *u_context_gate.u_icg}
+set spare_clock_units  {u_bist u_ctl_core u_seq u_trn_store}
+set spare_clock_reach  20.0
+set spare_mix {
+  inv1   INVx1_ASAP7_75t_R    2 hi
+  inv4   INVx4_ASAP7_75t_R    1 hi
+  buf2   BUFx2_ASAP7_75t_R    1 lo
+  buf4   BUFx4f_ASAP7_75t_R   1 lo
+  nand2  NAND2x1_ASAP7_75t_R  2 lo
+  nor2   NOR2x1_ASAP7_75t_R   2 hi
+  aoi22  AOI22x1_ASAP7_75t_R  2 hi
+  oai22  OAI22x1_ASAP7_75t_R  1 hi
+  xor2   XOR2x1_ASAP7_75t_R   1 hi
+  dff    SDFHx1_ASAP7_75t_R   2 lo
+}
+
 # =============================================================================
 # Clock tree
 # =============================================================================
