@@ -38,7 +38,7 @@ layout = FDEQ_BUILD=$(2) FDEQ_TOOL_SETTINGS=$(LAYOUT_SETTINGS) \
 # =============================================================================
 # Equivalence
 # =============================================================================
-# $(call prove,DESIGN,FOLDER,NETLIST,MACROS)
+# $(call prove,DESIGN,FOLDER,NETLIST,MACROS,BLACK_BOXES)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below. The reference and the
 # netlist both lose the scan outputs, which the RTL ties low.
@@ -51,7 +51,7 @@ prove_libs    = $(CELL_LIBS) $(foreach macro,$(4),$(ASAP7_LIBS)/$(macro).lib)
 prove_liberty = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(prove_libs),'$(lib)')))
 
 prove = rm -rf $(prove_folder) && mkdir -p $(prove_folder)/in && \
-  gatesyn ref --top $(1) $(foreach lib,$(prove_libs),--lib $(lib)) \
+  gatesyn ref --top $(1) $(foreach lib,$(prove_libs),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
     --remove-port scan_out --findings $(prove_folder)/in/findings.txt -o $(prove_folder)/in/ref.v $(RTL) \
     > $(prove_folder)/ref.out 2>&1 && \
   tclsh tools/eqcheck/drop_output.tcl scan_out $(3) $(prove_folder)/in/net.v && \
@@ -59,3 +59,7 @@ prove = rm -rf $(prove_folder) && mkdir -p $(prove_folder)/in && \
   sed -e "s|@LIBERTY@|$(prove_liberty)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/$(1).yaml \
     > $(prove_folder)/job.yaml && \
   cd $(prove_folder) && eqcheck --config job.yaml > run.out 2>&1 || $(call show_log,$(prove_folder)/run.out)
+
+# $(call prove_verdict,DESIGN) fails unless the last check proved equality.
+prove_verdict = grep -h "Verdict" $(call prove_folder,$(1))/run.out | tail -n 1 | grep -q "EQUIVALENT (exit 0)"
+
