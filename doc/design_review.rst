@@ -42,7 +42,7 @@ before the plan was written, which gave SP-1 and SP-2. A fresh reviewer
 worked cases through the written plan (specification, section 15) before
 the flow was committed, with release 3.0's layout and the kit's tables,
 which gave SP-3 to SP-9. The first layouts with spares gave SP-10 and
-SP-11. Every finding below
+SP-11, and the release run SP-12. Every finding below
 changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
@@ -770,4 +770,20 @@ below.
      - The lane's ECO reads its constraints again once the parasitics are
        in. Sign-off then read the lane's hold at +10.5 ps.
      - sign-off slack of the lane (runs spare-2 and after)
+   * - SP-12
+     - The release run's equivalence check (equiv) reported the next states
+       of 8 of the lane's 18 and 13 of the top's 36 spare flip-flops as
+       undecided, while it proved every output, clock, reset and macro
+       input. It pairs registers one to one with the synthesized netlist,
+       which has no spares, and no setting names registers that were added
+       after synthesis; a spare flip-flop with its clock tied would be a
+       constant but an unclocked register, which its constrained check and
+       the own checks fail (SP-1).
+     - major
+     - The item is open in signoff/pending as the command's limit. The own
+       check equivalence proves each level's final netlist equal to the
+       RTL with registers free and scan_en and test_mode held low
+       (specification, section 15.4); it fails on a netlist with one gate
+       changed.
+     - own check equivalence (runs release-9, eq-fault-1)
 

@@ -1614,7 +1614,14 @@ Check                                          Spares
 =============================================  ==================================================
 sign-off's equivalence (equiv, rtl)            compared in functional mode, with scan_en at 0;
                                                no spare reaches an output or a register input
-                                               that is compared, so no point changes
+                                               that is compared; equiv pairs registers one to
+                                               one and leaves spare flip-flops without a
+                                               partner undecided, so it stays open
+                                               (signoff/pending) and the own equivalence
+                                               check stands in; rtl passes them on its
+                                               random runs
+own equivalence check                          each final netlist against the RTL with
+                                               registers free, scan_en and test_mode low
 gate-level simulation (own power runs)         simulated from X; tied inputs give constant
                                                outputs, and the flip-flops load D at 0
 scan shift simulation (own scan check)         every scan flip-flop of the netlist is counted,

@@ -39,7 +39,7 @@ OWN_MODELS := $(sort $(wildcard $(OWN_TB)/models/*.v tests/own/models/*.v))
 OWN_CELLS  := $(OWN)/cells/asap7_cells.v
 OWN_RUNS   := workload idle quarter
 OWN_LEVELS := fdeq_lane fdeq_slice
-OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock hold compare spares
+OWN_CHECKS := scan slvt gating power sram-idle flat-timing floorplan xprop clock hold compare spares equivalence
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -264,4 +264,24 @@ own-spares-layout-%:
 own-spares-idle-%: $(OWN)/power/idle.saif $(OWN)/power/workload.saif
 	@$(call own_run,python3 scripts/spare_idle.py --level $* --netlist $(own_netlist_$*) --saif $< --workload $(OWN)/power/workload.saif \
 	  $(addprefix --scope ,$(own_spare_scopes_$*)) --period-ns $(OWN_PERIOD_NS),$(OWN)/spares/$*_idle.log,spare_idle.*\(pass\|FAIL\|full load\))
+
+# =============================================================================
+# 12 Equivalence of the final netlists
+# =============================================================================
+# Each level's final netlist against the RTL, with scan_en and test_mode held
+# low and registers free, so that the spare flip-flops, which the RTL lacks,
+# need no partner. It stands in for sign-off's equivalence check, which
+# pairs registers one to one (signoff/pending).
+own_macros_fdeq_lane  := $(LANE_MACROS)
+own_macros_fdeq_slice := $(SLICE_MACROS)
+own_boxes_fdeq_slice  := fdeq_lane
+
+own-equivalence: $(addprefix own-equivalence-,$(OWN_LEVELS))
+
+own-equivalence-%:
+	@mkdir -p $(OWN)/equivalence; \
+	if { $(call prove,$*,$(BUILD)/$*,$(own_netlist_$*),$(own_macros_$*),$(own_boxes_$*)); } > $(OWN)/equivalence/$*.log 2>&1 \
+	  && $(call prove_verdict,$*); then \
+	  echo "equivalence $*: PASS, $(own_netlist_$*) equal to the RTL with scan_en and test_mode held low"; \
+	else echo "equivalence $*: FAIL, see $(OWN)/equivalence/$*.log"; exit 1; fi
 
