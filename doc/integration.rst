@@ -19,7 +19,7 @@ Its ports and registers are given in doc/interface.rst and its behaviour in
 doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-3.0 below in build/handoff/, together with build/handoff/MANIFEST, which
+3.1 below in build/handoff/, together with build/handoff/MANIFEST, which
 gives each file's source, command, commit, run and checksum. The target
 fails when an input is missing, when a sign-off run of either grade judged
 another layout than the one built, or when the activity came from another
@@ -45,12 +45,14 @@ clock.txt                           clock arrival at the registers and port regi
 ir_summary.txt                      static drop of each level and rail, and their sum
 ir_LEVEL_RAIL.csv, .png             voltage at every supply pin, and its picture
 pins_fdeq_{slice,lane}.csv          every signal pin with its layer and position
+spares_fdeq_{slice,lane}.csv        every spare cell with its cluster, master and place
 ==================================  ===========================================================
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-``make handoff`` packs release 3.0 by default. Release 2.2 is packed by
-the same target in a checkout of its commit, ``b59325b``, release 2.1 in a
+``make handoff`` packs release 3.1 by default. Release 3.0 is packed by
+the same target in a checkout of its commit, ``7ee46c9``, release 2.2 in a
+checkout of ``b59325b``, release 2.1 in a
 checkout of ``f8e6334``, release 2.0 in a checkout of ``a2c9967``, and
 release 1.1 in a checkout of ``181af3d``.
 
@@ -190,7 +192,7 @@ u_lane2   163.584      47.510       N
 u_lane3   237.888      47.510       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-8, from the final DEF of both levels.
+Source: run handoff-9, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -231,16 +233,16 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3436       334.2    375             334.1    325.3   339.6   14.3       -8.9 / +5.4
-clk_core  FF      3436       228.0    375             229.8    219.0   238.7   19.7       -9.0 / +10.7
-clk_ctl   SS      89         150.4    79              149.4    133.9   159.7   25.8       -16.5 / +9.3
-clk_ctl   FF      89         95.2     79              93.9     83.9    105.1   21.1       -11.3 / +9.9
+clk_core  SS      3472       341.5    375             340.3    332.6   345.2   12.6       -8.9 / +3.7
+clk_core  FF      3472       235.0    375             238.8    226.7   249.9   23.3       -8.3 / +14.9
+clk_ctl   SS      89         124.2    79              123.2    108.4   133.6   25.3       -15.8 / +9.4
+clk_ctl   FF      89         73.0     79              71.8     62.9    82.2    19.3       -10.1 / +9.2
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.0.
+build/own_1062, release 3.1.
 
 .. end of generated clock
 
@@ -328,22 +330,21 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 3.0
-(own checks of run release-8). The lanes' chains are release 2.2's. The
-top's chains were stitched anew from the same 3,432 flip-flops on the
-slot's placement, and are now of equal length; release 2.2's were 1,144,
-1,145 and 1,143.
+that the scan shift simulation found on the final netlists of release 3.1
+(own checks of run release-9). Each spare flip-flop stands on a chain
+(section 6.4): the lanes' chains hold 18 of them (675, 675, 674 and 675
+before) and the top's 36 (1,144 each before).
 
-==========  ================  ========  ====================  ======================================
-Chains      Level             Clock     Lengths               Polarity
-==========  ================  ========  ====================  ======================================
-0 to 3      lane 0            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-4 to 7      lane 1            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-8 to 11     lane 2            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-12 to 15    lane 3            clk_core  675, 675, 674, 675    inverting, inverting, true, inverting
-16 to 18    top               clk_core  1,144, 1,144, 1,144   true, true, true
-19          top               clk_ctl   89                    inverting
-==========  ================  ========  ====================  ======================================
+==========  ================  ========  ======================  ======================================
+Chains      Level             Clock     Lengths                 Polarity
+==========  ================  ========  ======================  ======================================
+0 to 3      lane 0            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
+4 to 7      lane 1            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
+8 to 11     lane 2            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
+12 to 15    lane 3            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
+16 to 18    top               clk_core  1,158, 1,156, 1,154     true, true, true
+19          top               clk_ctl   89                      inverting
+==========  ================  ========  ======================  ======================================
 
 Chain k of lane p enters at scan_in[4p + k] and leaves at scan_out[4p + k]
 through the top without a flip-flop of the top. No chain ends on the first
@@ -403,18 +404,128 @@ return zero.
 
 Both levels carry spare cells for a later change in the metal layers alone
 (specification, section 15). A cluster holds inverters and buffers of two
-drives, NAND2, NOR2, AOI22, OAI22, XOR2 and two scan flip-flops, all RVT,
-with its own TIEHI and TIELO. Every spare gate has its inputs on a tie and
-its output open. Every spare flip-flop has D tied low, is clocked from a
-leaf behind the lane's root gate or a top group gate, and stands on its
-level's chain, so the chain lengths of section 6.1 count it. Every
-register of a level lies within 25 um of a cluster. Every spare is named
+drives, NAND2, NOR2, AOI22, OAI22 and XOR2, all RVT, with its own TIEHI and
+TIELO, and two scan flip-flops where a quiet clock gate stands within
+20 um. Every spare gate has its inputs on a tie and its output open. Every
+spare flip-flop has D tied low, is clocked from a leaf of the lane's
+accumulators or estimate (behind the root gate), or of the top's BIST,
+control, sequencer or training store (behind their group gates), and
+stands on its level's chain, so the chain lengths of section 6.1 count it.
+Every register of a level lies within 20 um of a cluster. Every spare is named
 spare_cNN_KIND_K (ties spare_cNN_tiehi and spare_cNN_tielo), and
 build/handoff/spares_fdeq_lane.csv and spares_fdeq_slice.csv list each
 one with its master, place and orientation. The four lanes share one
 layout and so one spare list. The spares of each level are listed below.
 
 .. generated spares by make handoff-doc (scripts/handoff_package.py): edit the generator, not the text
+
+Lane (fdeq_lane), 18 clusters, by kind:
+
+=====  ===================  =====  ==========
+Kind   Master               Cells  Area (um2)
+=====  ===================  =====  ==========
+aoi22  AOI22x1_ASAP7_75t_R  18     2.62
+buf2   BUFx2_ASAP7_75t_R    18     1.31
+buf4   BUFx4f_ASAP7_75t_R   18     2.10
+dff    SDFHx1_ASAP7_75t_R   18     6.56
+inv1   INVx1_ASAP7_75t_R    36     1.57
+inv4   INVx4_ASAP7_75t_R    18     1.57
+nand2  NAND2x1_ASAP7_75t_R  36     3.15
+nor2   NOR2x1_ASAP7_75t_R   36     3.15
+oai22  OAI22x1_ASAP7_75t_R  18     2.62
+tiehi  TIEHIx1_ASAP7_75t_R  18     0.79
+tielo  TIELOx1_ASAP7_75t_R  18     0.79
+xor2   XOR2x1_ASAP7_75t_R   36     6.30
+total                       288    32.54
+=====  ===================  =====  ==========
+
+Clusters of fdeq_lane and their centres:
+
+=======  =====  ======  ======
+Cluster  Cells  x (um)  y (um)
+=======  =====  ======  ======
+c00      17     9.8     97.2
+c01      17     14.6    67.3
+c02      15     19.7    14.8
+c03      17     22.0    117.3
+c04      17     22.1    47.3
+c05      15     59.7    12.3
+c06      15     32.2    12.5
+c07      17     7.3     112.4
+c08      17     29.7    87.5
+c09      15     2.1     32.5
+c10      17     31.5    55.0
+c11      17     1.8     69.8
+c12      15     59.9    37.3
+c13      17     27.7    119.9
+c14      15     34.6    2.5
+c15      15     2.2     2.4
+c16      15     4.8     40.0
+c17      15     27.2    12.4
+=======  =====  ======  ======
+
+Top (fdeq_slice), 33 clusters, by kind:
+
+=====  ===================  =====  ==========
+Kind   Master               Cells  Area (um2)
+=====  ===================  =====  ==========
+aoi22  AOI22x1_ASAP7_75t_R  66     9.62
+buf2   BUFx2_ASAP7_75t_R    33     2.41
+buf4   BUFx4f_ASAP7_75t_R   33     3.85
+dff    SDFHx1_ASAP7_75t_R   36     13.12
+inv1   INVx1_ASAP7_75t_R    66     2.89
+inv4   INVx4_ASAP7_75t_R    33     2.89
+nand2  NAND2x1_ASAP7_75t_R  66     5.77
+nor2   NOR2x1_ASAP7_75t_R   66     5.77
+oai22  OAI22x1_ASAP7_75t_R  33     4.81
+tiehi  TIEHIx1_ASAP7_75t_R  33     1.44
+tielo  TIELOx1_ASAP7_75t_R  33     1.44
+xor2   XOR2x1_ASAP7_75t_R   33     5.77
+total                       531    59.79
+=====  ===================  =====  ==========
+
+Clusters of fdeq_slice and their centres:
+
+=======  =====  ======  ======
+Cluster  Cells  x (um)  y (um)
+=======  =====  ======  ======
+c00      17     75.2    16.3
+c01      15     211.9   32.4
+c02      17     62.4    36.8
+c03      17     92.0    34.8
+c04      17     179.5   25.0
+c05      17     97.0    7.4
+c06      15     154.7   37.0
+c07      15     240.0   37.2
+c08      15     7.3     42.5
+c09      15     194.4   27.9
+c10      15     122.2   40.0
+c11      15     7.2     102.4
+c12      15     7.0     164.5
+c13      17     17.1    15.0
+c14      17     210.6   7.5
+c15      17     261.0   35.5
+c16      17     64.5    2.4
+c17      17     129.7   2.5
+c18      15     7.1     67.5
+c19      15     4.6     132.2
+c20      17     170.3   7.9
+c21      15     246.4   12.2
+c22      15     172.4   29.6
+c23      17     89.7    42.2
+c24      15     214.6   40.0
+c25      15     7.1     174.8
+c26      17     54.8    24.8
+c27      17     277.4   15.0
+c28      17     14.8    19.8
+c29      17     147.2   12.3
+c30      17     22.3    2.5
+c31      17     167.3   2.4
+c32      15     2.3     134.9
+=======  =====  ======  ======
+
+Source: run handoff-9, from the final DEF of both levels.
+
 .. end of generated spares
 
 A change in metal keeps every cell in its place and may change the signal
@@ -447,44 +558,44 @@ Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 1250   u_lane1     test=workload  5.13      1.60      16.24
 1250   u_lane2     test=workload  5.13      1.60      16.24
 1250   u_lane3     test=workload  5.14      1.60      16.24
-1250   all lanes   test=workload  20.49     6.40      64.96
-1250   top's own   test=workload  7.41      2.35      1.05
-1250   fdeq_slice  test=workload  27.90     8.75      66.02
+1250   all lanes   test=workload  20.50     6.42      64.96
+1250   top's own   test=workload  7.54      2.48      1.05
+1250   fdeq_slice  test=workload  28.04     8.89      66.02
 1250   u_lane0     test=quarter   1.37      0.46      4.45
 1250   u_lane1     test=quarter   1.38      0.46      4.45
-1250   u_lane2     test=quarter   1.38      0.46      4.45
+1250   u_lane2     test=quarter   1.37      0.46      4.45
 1250   u_lane3     test=quarter   1.38      0.46      4.45
-1250   all lanes   test=quarter   5.51      1.84      17.79
-1250   top's own   test=quarter   2.64      1.08      0.65
-1250   fdeq_slice  test=quarter   8.15      2.93      18.44
-1250   u_lane0     test=idle      0.15      0.08      0.52
-1250   u_lane1     test=idle      0.15      0.08      0.52
-1250   u_lane2     test=idle      0.15      0.08      0.52
-1250   u_lane3     test=idle      0.15      0.08      0.52
-1250   all lanes   test=idle      0.60      0.33      2.06
-1250   top's own   test=idle      1.08      0.66      0.52
-1250   fdeq_slice  test=idle      1.68      0.99      2.58
-1062   u_lane0     test=workload  4.34      1.36      13.88
-1062   u_lane1     test=workload  4.37      1.36      13.88
-1062   u_lane2     test=workload  4.37      1.36      13.88
-1062   u_lane3     test=workload  4.38      1.36      13.88
-1062   all lanes   test=workload  17.45     5.45      55.54
-1062   top's own   test=workload  6.32      2.00      0.97
-1062   fdeq_slice  test=workload  23.77     7.46      56.51
-1062   u_lane0     test=quarter   1.18      0.39      3.86
+1250   all lanes   test=quarter   5.49      1.82      17.79
+1250   top's own   test=quarter   2.73      1.18      0.65
+1250   fdeq_slice  test=quarter   8.22      3.00      18.44
+1250   u_lane0     test=idle      0.14      0.07      0.52
+1250   u_lane1     test=idle      0.14      0.07      0.52
+1250   u_lane2     test=idle      0.14      0.07      0.52
+1250   u_lane3     test=idle      0.14      0.07      0.52
+1250   all lanes   test=idle      0.57      0.29      2.06
+1250   top's own   test=idle      1.17      0.74      0.52
+1250   fdeq_slice  test=idle      1.74      1.03      2.58
+1062   u_lane0     test=workload  4.34      1.37      13.88
+1062   u_lane1     test=workload  4.37      1.37      13.88
+1062   u_lane2     test=workload  4.37      1.37      13.88
+1062   u_lane3     test=workload  4.38      1.37      13.88
+1062   all lanes   test=workload  17.47     5.46      55.54
+1062   top's own   test=workload  6.43      2.11      0.97
+1062   fdeq_slice  test=workload  23.89     7.58      56.51
+1062   u_lane0     test=quarter   1.17      0.39      3.86
 1062   u_lane1     test=quarter   1.18      0.39      3.86
 1062   u_lane2     test=quarter   1.18      0.39      3.86
 1062   u_lane3     test=quarter   1.18      0.39      3.86
-1062   all lanes   test=quarter   4.72      1.58      15.43
-1062   top's own   test=quarter   2.26      0.93      0.63
-1062   fdeq_slice  test=quarter   6.98      2.51      16.06
-1062   u_lane0     test=idle      0.14      0.07      0.52
-1062   u_lane1     test=idle      0.14      0.07      0.52
-1062   u_lane2     test=idle      0.14      0.07      0.52
-1062   u_lane3     test=idle      0.14      0.07      0.52
-1062   all lanes   test=idle      0.56      0.29      2.06
-1062   top's own   test=idle      0.95      0.57      0.52
-1062   fdeq_slice  test=idle      1.51      0.86      2.58
+1062   all lanes   test=quarter   4.71      1.56      15.43
+1062   top's own   test=quarter   2.34      1.01      0.63
+1062   fdeq_slice  test=quarter   7.05      2.57      16.06
+1062   u_lane0     test=idle      0.14      0.06      0.52
+1062   u_lane1     test=idle      0.14      0.06      0.52
+1062   u_lane2     test=idle      0.14      0.06      0.52
+1062   u_lane3     test=idle      0.14      0.06      0.52
+1062   all lanes   test=idle      0.54      0.26      2.06
+1062   top's own   test=idle      1.02      0.64      0.52
+1062   fdeq_slice  test=idle      1.56      0.90      2.58
 =====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -493,18 +604,18 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    27.90     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.15      29.2            40
-1250   test=idle      4171.2 to 8971.2   6000    1.68      6.0             15
-1062   test=workload  9146.5 to 15168.9  6400    23.77     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    6.98      29.4            40
-1062   test=idle      4247.7 to 9893.7   6000    1.51      6.4             15
+1250   test=workload  9144.0 to 14264.0  6400    28.04     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.22      29.3            40
+1250   test=idle      4171.2 to 8971.2   6000    1.74      6.2             15
+1062   test=workload  9146.5 to 15168.9  6400    23.89     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    7.05      29.5            40
+1062   test=idle      4247.7 to 9893.7   6000    1.56      6.5             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.0.
+build/own_1062, release 3.1.
 
 .. end of generated power
 
@@ -539,23 +650,23 @@ each level and their sum are listed below.
 ==========  ====  =======  ======  =======  =================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  =================================
-fdeq_lane   VDD   3.53     0.504   0.6      FILLER_520_572 (32.0, 141.8)
+fdeq_lane   VDD   3.52     0.503   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   7.78     1.112   1.8      u_lane0 (50.0, 119.2)
-fdeq_slice  VSS   7.55     1.079   1.8      u_lane3 (272.9, 118.8)
+fdeq_slice  VDD   7.79     1.114   1.8      u_lane0 (50.0, 119.2)
+fdeq_slice  VSS   7.56     1.080   1.8      u_lane3 (272.9, 118.8)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   7.78    3.53     1.616  2.4      2.020           3.0
-VSS   7.55    1.67     1.318  2.4      1.648           3.0
+VDD   7.79    3.52     1.616  2.4      2.021           3.0
+VSS   7.56    1.67     1.319  2.4      1.649           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-8, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.0.
+build/own_1062, release 3.1.
 
 .. end of generated ir
 
@@ -594,10 +705,35 @@ The following limits apply to every figure above:
 - Glitch power is left out, because the activity comes from simulations
   without cell delays.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
-- signoff/pending lists no open item.
+- The top's register spread at FF is 29.55 ps on sign-off's extraction,
+  over the 25 ps of the specification, and signoff/pending lists it. The
+  merge branch (the egress registers and their first stages) arrives
+  latest at FF, and the chip's tree must allow for it.
 
-9 Changes in release 3.0
+9 Changes in release 3.1
 ========================
+
+Release 3.1 keeps release 3.0's RTL, function, outline, pins, grid and
+clock structure at both grades, and adds spare cells to both levels for a
+later change in metal only (section 6.4). What the chip sees of the change
+is listed below.
+
+====================  ===========================================================================
+Item                  Release 3.1 against release 3.0
+====================  ===========================================================================
+spare cells           18 clusters a lane and 33 in the top, listed in spares_*.csv; every
+                      register within 20 um of one; inputs tied, outputs open
+outline and pins      unchanged: die, core, pin order, edges and positions of both levels
+grid and bumps        unchanged
+scan chains           longer by the spare flip-flops (section 6.1)
+clock                 the same periods, budgets and trunk form; the insertion and spread
+                      moved (section 3.1 and clock.txt), and the chip re-aligns its tree
+timing views          both levels' views are written again from the new layouts
+power and IR          power at both grades and IR of both levels again (section 7)
+====================  ===========================================================================
+
+10 Changes in release 3.0
+=========================
 
 Release 3.0 keeps release 2.2's RTL, function, pin order and edges at both
 grades, and takes the chip's slot of 310 x 194 um. What the chip sees of
@@ -619,7 +755,7 @@ scan chains           the top's chains are stitched again by location (section 6
 power and IR          power at both grades and IR of both levels again (section 7)
 ====================  ===========================================================================
 
-10 Changes in release 2.2
+11 Changes in release 2.2
 =========================
 
 Release 2.2 keeps release 2.1's pins, outline and function at both grades,
@@ -649,7 +785,7 @@ Test programs must use the chain lengths of section 6.1. Software sees a
 STATUS of zero where release 2.1 could show a leaked SINGULAR or
 SATURATED.
 
-11 Changes in release 2.1
+12 Changes in release 2.1
 ==========================
 
 Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
@@ -672,7 +808,7 @@ power and IR          lower standard-cell power in idle and with one slot in fou
 
 Software and test programs see no change.
 
-12 Changes in release 2.0
+13 Changes in release 2.0
 ==========================
 
 Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release

@@ -1178,7 +1178,7 @@ under 500 east of x = 255 um. Release 2.2 had lane 2's macro at a cut of
 about 920 nets. Each macro therefore stands at the least crossed cut under
 its own lane: 24 um east of the lane's west edge for lanes 0, 1 and 3, and
 60 um for lane 2, whose macro stands under the lane's east part at
-x = 223.6 um, about 45 um east of the lane's trn_ pins. The read data pass
+x = 223.6 um, about 45 um east of the lane's trn_* pins. The read data pass
 the training store's output registers before the lane, so the longer wire
 lies in a path from the macro to a register.
 
@@ -1342,7 +1342,7 @@ setup / hold at 800 ps, each level             top +20.9 / +8.9 ps,        +15 /
 flat timing at 800 ps                          +14.0 / +8.1 ps             at least 0 ps
 static IR, top share at full load              1.572%                      at most 1.8%
 IR of both levels summed, 1.25 x full load     2.263%                      at most 3%
-global route edges short of tracks            0 (18 tracks over the       0
+global route edges short of tracks             0 (18 tracks over the       0
                                                derated capacity)
 register spread of clk_core, SS and FF         top 21.58 / 18.27 ps,       at most 25 ps, each level
                                                lane 21.38 / 21.57 ps
@@ -1366,7 +1366,7 @@ Release 3.0's figures are published beside release 2.2's.
 
 Releases before 3.0 carry 68,675 um2 in their own limits, so the new lock's
 comparison fails for them. Each signs off beside a lock folder made from its
-own commit's signoff/*.limits.toml and the locked testbench, or with no lock
+own commit's limits files and the locked testbench, or with no lock
 beside it (README, rebuilding earlier releases).
 
 15 Release 3.1: spare cells
@@ -1721,7 +1721,7 @@ setup / hold at 800 ps, each level             top +21.3 / +10.8 ps,       +15 /
 flat timing at 800 ps                          +13.8 / +9.3 ps             at least 0 ps
 static IR, top share at full load              1.112%                      at most 1.8%
 IR of both levels summed, 1.25 x full load     2.020%                      at most 3%
-global route edges short of tracks            0                           0
+global route edges short of tracks             0                           0
 register spread of clk_core, SS and FF         top 21.86 / 23.04 ps,       at most 25 ps, each level
                                                lane 21.38 / 21.57 ps
 mean clk_core insertion at SS                  334.3 ps                    at most 357.6 ps, FF

@@ -190,3 +190,25 @@ ir-12,2026-12-21,ae4dd27,fdeq_slice,ir estimate,,,,,,,,make ir-estimate IR_STAGE
 ci-10,2026-12-21,7ee46c9,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT on four pinned CPUs beside release-8: every step passed in 679 s; exit 0
 release-8,2026-12-21,7ee46c9,both,signoff,21.3,0,10.8,30,0,60140,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: all four configurations SIGNOFF PASS with the release bars; every own check passes (power 1.684 / 8.146 / 27.896 mW; spread 21.86 / 23.04 ps; 2666 hold buffers; flat +13.8 / +9.3 ps); top IR 1.112% (0.950% at 941 ps); layouts equal slice-4 and release 2.2's lane; 55 min 5 s
 handoff-8,2026-12-21,7ee46c9,both,hand-off,,,,,,,,make handoff in the release clone on release-8's layouts: MANIFEST of release 3.0 with 67 files at commit 7ee46c9; IR sum 1.616% on VDD at lane 0 (2.020% at 1.25 times); 1062 grade 23.77 mW full load; 9 min 38 s
+slack-1,2026-12-21,2a25270,both,endpoint slack,13.8,0,,,,,,make endpoint-slack on release 3.0's final netlists and release-8's SS extraction: 14316 D pins in func at SS; control sequencer training store delay line and coefficients 99 to 100% at 95 ps or more; accumulators 65.8%; one pin held constant by the mode not counted; fails on a missing SPEF
+reach-1,2026-12-21,2a25270,both,spare reach,,,,,,,,scripts/spare_reach.py at SS: added delay of a spare detour with an x1 driver and the driver's slew carried; reach at 80 ps NOR2x1 20.6 um (binds) INVx1 23.3 XOR2xp5 10.4 XOR2x1 14.7 um
+spare-1,2026-12-21,2a25270,fdeq_lane,signoff,29.8,0,3.2,,,2702,17890,first layout with spares (25 um reach; 13 clusters; spare flip-flops as tree sinks of their nearest gate): signoff --only slack clocks electrical; hold +3.2 ps on scan_in[1] (flow +10.0); 324 clock buffers against 290
+spare-1,2026-12-21,2a25270,fdeq_slice,signoff,16.4,0,10.6,,,3799,25985,first layout with spares (25 clusters); setup +16.4 ps on fdi_valid to port_training
+spare-2,2026-12-21,2a25270,fdeq_lane,signoff,29.7,0,10.5,,,2698,17953,the lane's ECO reads its constraints again after the routed parasitics
+spare-2,2026-12-21,2a25270,fdeq_slice,signoff,21.4,0,9.6,,,3813,26414,own checks: spread 26.30 / 27.04 ps (fail); standard cells 28.460 / 8.253 / 1.635 mW (full load over release 2.1's 28.384); 2750 hold buffers
+spare-3,2026-12-21,2a25270,fdeq_lane,signoff,25.9,0,9.5,,,2712,18135,20 um reach (18 clusters; 18 spare flip-flops behind accumulator and estimate leaf gates; off the tree builder's sinks); XOR2x1; 291 clock buffers
+spare-3,2026-12-21,2a25270,fdeq_slice,signoff,10.4,0,9.3,,,3808,26081,33 clusters; 36 spare flip-flops behind quiet leaf gates; setup +10.4 ps on fdi_valid to port_valid through two RVT hold buffers; own power 28.034 / 8.221 / 1.736 mW
+spare-4,2026-12-21,2a25270,fdeq_slice,signoff,20.9,0,9.3,15,,3811,26096,the ECO rebuilds every hold buffer between an fdi port and its register with SLVT buffers (615); 941 ps +71.5 ps (lane +87.8); the layout that landed
+own-11,2026-12-21,2a25270,both,own checks,,,,,,,,own checks on spare-4 with sign-off's extraction: every check passes but clock (top spread 17.94 / 29.55 ps at SS / FF; lane 15.92 / 14.56); power 1.737 / 8.222 / 28.040 mW; 2613 hold buffers; flat +18.4 / +7.7 ps; spares pass; spare clocks 0% of idle cycles and at most 5.00% at full load
+spare-5,2026-12-21,2a25270,fdeq_slice,signoff,12.0,0,-2.0,,,3814,26151,scratch: the top's ECO and final stages read an OpenROAD extraction equal to sign-off's (checked: own clock 17.94 / 29.55 ps on it as on sign-off's); hold -2.0 ps on fdi_valid; taken back
+spare-6,2026-12-22,2a25270,fdeq_slice,signoff,20.8,0,-3.0,,,3814,26139,scratch: only the trims read that extraction; own clock 23.08 / 25.26 ps; hold -3.0 ps on five merge chain paths; taken back
+spare-7,2026-12-22,2a25270,fdeq_slice,signoff,11.9,0,-5.2,,,3819,26202,scratch: spare-6 with a hold repair after the last trim; own clock 23.13 / 25.94 ps; hold -5.2 ps on 31 endpoints; taken back
+spare-fault-1,2026-12-22,d5536f1,both,spare check,,,,,,,,scripts/spare_check.tcl on release 3.0's final DEFs (release-8 layouts): FAIL no spare cells at both levels
+spare-fault-2,2026-12-22,d5536f1,both,spare check,,,,,,,,FDEQ_EDIT=tests/cases/spare_open_input.tcl on spare-4's final DEFs: FAIL spare_c00_nand2_1/A is open at both levels
+spare-fault-3,2026-12-22,d5536f1,fdeq_slice,spare idle,,,,,,,,scripts/spare_idle.py on release 3.0's netlist: FAIL no spare flip-flops; on spare-4's netlist with the full-load activity given as idle: FAIL 4.00% of cycles
+eq-fault-1,2026-12-22,915a099,fdeq_lane,own equivalence,,,,,,,,make own-equivalence-fdeq_lane on spare-4's lane netlist with one NAND2x1 made an AND2x2 (_18345_): FAIL (the checker: not equivalent); on the unchanged netlists both levels pass in 12 s each
+release-9,2026-12-22,d5536f1,both,signoff,20.9,0,9.3,15,0,60140,18887,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock: every check of all four configurations passes the release bars but equiv (spare flip-flops' next states undecided: 8 in the lane and 13 in the top) and the top's levels with it; own checks pass but clock (top FF spread 29.55 ps); layouts equal spare-4 (MD5); IR top 1.114 / 1.080% lane 0.503%; 58 min 21 s
+ci-11,2026-12-22,d5536f1,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT on four pinned CPUs beside release-9: every step passed in 558 s; exit 0
+ci-12,2026-12-22,915a099,both,ci,,,,,,,,.ci/run as ci-11 on the release commit beside release-9 and release-10: every step passed in 1006 s; exit 0
+release-10,2026-12-22,915a099,both,signoff,20.9,0,9.3,15,0,60140,18887,make signoff from a clean clone beside the lock (without the release bars which admit no open item): SIGNOFF OPEN in all four configurations with 28 checks passed and equiv open (the top's levels with it); own checks pass but clock (top FF spread 29.55 ps) with the own equivalence check passing on both final netlists; layouts equal spare-4 and release-9 (MD5); 52 min 54 s
+handoff-9,2026-12-22,915a099,both,hand-off,,,,,,,,make handoff HANDOFF_RELEASE=3.1 in the release-10 clone: MANIFEST of release 3.1 with 69 files (spare lists added); IR sum 1.616% on VDD at lane 0 (2.021% at 1.25 times); 1062 grade 23.89 mW full load; 8 min 46 s; a first run named the package 3.0 (the Makefile's default then)

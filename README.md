@@ -7,11 +7,12 @@ Jones channel from the burst's training header, inverts it, and returns 4
 equalized bins a cycle after a constant 113 cycles. It is built in ASAP7 as
 a top level, `fdeq_slice`, that holds four placements of the hardened
 partition `fdeq_lane` and 20 SRAM macros. It runs at 1.25 GHz, and its
-layout also signs off at release 1.x's 1.0625 GHz. Release 3.0 puts release
-2.2's RTL, lane, pin order and function into the chip's slot of
-310 x 194 um, 12.4% less area than release 2.2's 335 x 205 um.
+layout also signs off at release 1.x's 1.0625 GHz. Release 3.1 adds spare
+cells to both levels of release 3.0, the layout for the chip's slot of
+310 x 194 um, so that a later change of function can be made in the metal
+layers alone.
 
-![fdeq_slice of release 3.0: four lanes along the north edge, the band along the south](runs/slice_final_3_0.png)
+![fdeq_slice of release 3.1: four lanes along the north edge, the band along the south](runs/slice_final_3_1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -20,115 +21,155 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 3.0 is commit `7ee46c9`. From a clean clone of it beside the
-locked files, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels at
-800 ps and gave SIGNOFF PASS with the release bars in all four
-configurations, and every own check passed at 1.25 GHz (run release-8,
-55 minutes, record [runs/release_3_0.rst](runs/release_3_0.rst)). CI
-passed from a clean clone of the release in 679 seconds (run ci-10), and
-`make handoff` packed release 3.0 at both grades in the same clone
-(handoff-8). signoff/pending
-is empty. `git diff b59325b -- rtl tb` is empty.
+Release 3.1 is commit `915a099`. It adds spare cells to both levels of
+release 3.0 for a later change in metal only, on release 3.0's RTL,
+testbench, outline, pins, grid and clock structure. It is not signed off:
+two items are open, and both are listed in signoff/pending.
 
-The outline was planned before the layout scripts changed (specification,
-section 14): two lane shapes and two places of lane 2's training macro were
-compared at global route, and the grid was sized on a static IR estimate
-compared with release 2.2's sign-off on both rails
-([runs/outline_3_0.rst](runs/outline_3_0.rst)). All runs are listed in
-[runs/runs.csv](runs/runs.csv).
+- Sign-off's equivalence check (equiv) leaves the next states of some
+  spare flip-flops undecided (8 of 18 in the lane, 13 of 36 in the top),
+  because it pairs registers one to one with the synthesized netlist, which
+  has no spares, and has no setting for registers added after synthesis.
+  It proves every output, clock, reset and macro input. This is the
+  command's limit; the own check `equivalence`, which proves both final
+  netlists equal to the RTL with registers free, stands in.
+- The top's clk_core register spread at FF is 29.55 ps against 25 ps.
 
-Changes from release 2.2:
+From a clean clone of `d5536f1`, the same layouts without the pending
+equiv row, `make signoff SIGNOFF_FLAGS=--release` passed every check of
+all four configurations with the release bars but equiv (and the top's
+levels check, which follows the lane's verdict), and every own check at
+1.25 GHz but the clock check (run release-9, 58 minutes). From a clean
+clone of `915a099`, `make signoff` gave SIGNOFF OPEN in all four
+configurations with equiv the one open check, and the same own-check
+results with the own equivalence check passing (run release-10,
+53 minutes); the release bars admit no open item, so that run went
+without them. The make target ends non-zero on the clock check. Both runs
+rebuilt the working tree's layouts exactly (MD5), and
+[runs/release_3_1.rst](runs/release_3_1.rst) records them. CI passed from
+clean clones of both commits in 558 and 1,006 seconds (runs ci-11 and
+ci-12), and `make handoff` packed release 3.1 at both grades in the clone
+of release-10 (handoff-9). `git diff b59325b -- rtl tb` is empty.
 
-- The top is 310 x 194 um (60,140 um2, the chip's slot). The lane is
-  release 2.2's, 70 x 145 um, unchanged; the channels between lanes are
-  4.30 um and the band under the lanes 46.6 um tall.
-- Lane 2's training macro stands 60 um east of the lane's west edge, at
-  the band's least crossed cut under the lane; at 24 um, where the other
-  three stand, the global route ended 1,540 tracks over the derated
-  capacity, and now ends 30 over, with no edge short of tracks.
-- 24 bumps at 50 um pitch from (45, 30) um (28 before). M9 straps are
-  3.0 um and M8 straps 2.0 um wide (1.6 um before), which keeps the top's
-  drop under its 1.8% share with 12 bumps a net.
-- The synthesized gates that clock the fdo port registers alone stand
-  beside them in the west strip, which keeps the top's register spread at
-  FF within 25 ps (section 14.4).
-- `make ir-estimate` gives the top grid's static IR on a saved stage, the
-  floorplan check holds the top's die to the slot, and
-  `scripts/release_lock.sh` makes the lock folder that an earlier release
-  signs off beside.
+The spare plan was derived in the specification before the flow changed
+(section 15) and read by a fresh reviewer, whose seven faults changed it
+(review rows SP-1 to SP-12). The runs of the spare insertion and what it
+cost each level are in [runs/spares_3_1.rst](runs/spares_3_1.rst), and all
+runs are listed in [runs/runs.csv](runs/runs.csv).
 
-Closed: the outline derived and two candidates compared at global route
-(outline-1 to outline-5); the IR estimate compared with release 2.2's
-sign-off and the grid and bump origin chosen on it (ir-1 to ir-11); the
-plan's review rows AR-1 to AR-8; the lock check of release 2.2 beside its
-own lock folder (lock-1); the estimate on the final layout (ir-12: 1.115%
-on VDD, 1.094% on VSS) within 0.02 points of sign-off's 1.11% and 1.08%
-on the wider straps; every target of the specification's section 14.7 met
-at both grades.
+![fdeq_slice of release 3.1 with its spare clusters (red) and their 20 um reach (orange)](runs/spares_3_1_slice.png)
+
+Changes from release 3.0:
+
+- Spare cells in both levels: 18 clusters a lane and 33 in the top, each of
+  inverters and buffers of two drives, NAND2, NOR2, AOI22, OAI22, XOR2 and
+  two scan flip-flops, all RVT, with its own TIEHI and TIELO. Every
+  register lies within 20 um of a cluster, the reach at which a detour
+  through an x1 spare costs 80 ps at SS. Gates have their inputs tied at
+  their least leaking state and their outputs open. The 18 and 36 spare
+  flip-flops stand on the chains and behind leaf gates of units that are
+  open on under 5% of cycles at full load, and a cluster with no such gate
+  within 20 um has none, which leaves out the west strip. They are placed
+  at the end of placement on free sites with every other cell locked, and
+  are off the tree builder's sinks while the tree is built.
+- The lane's ECO reads its constraints again once the routed parasitics
+  are in, so its port budgets count from the register that sign-off picks
+  (sign-off's lane hold +3.2 ps before, +9.5 ps after).
+- The top's ECO rebuilds every hold buffer between an fdi port and its
+  register with SLVT buffers (sign-off's top setup +10.4 ps before,
+  +20.9 ps after).
+- The own check `spares` holds both final layouts to the plan, and the
+  idle run to closed spare clocks; the own check `equivalence` proves both
+  final netlists equal to the RTL; `make endpoint-slack` gives setup slack
+  by unit, `scripts/spare_reach.py` the reach table, and `make handoff`
+  adds each level's spare list.
+
+Closed: the spare plan derived and reviewed (SP-1 to SP-11), the spare
+check seen to fail on release 3.0's layouts and on an open spare input,
+and the idle-clock check on release 3.0's netlist and on full-load
+activity (spare-fault-1 to spare-fault-3), the own equivalence check seen
+to fail on a changed gate (eq-fault-1), and every target of the
+specification's section 15.7 met at both grades but the FF spread below.
 
 Open:
 
-- The top needs 2,666 hold buffers (2,461 in release 2.2, limit 2,837).
-  Those between trunk branches (646 against 500) and within one branch
-  (369 against 264) grew most; the cause was not traced.
-- The reshaped lane (67 x 151.2 um) was laid out alone and checked for
-  slack, clocks and IR only, and its top was not taken past global route.
-- From release 2.2 and earlier: the lane's spread is wider than release
-  2.1's (cause not traced); sign-off's clock_skew figure, which has no
-  limit, is not read against the own check; the clk_ctl to clk_core hold
-  buffers exist for shift mode only; the model leaves four outcomes of
-  HDR_ERR_INFO unknown; 79,643 cells against the 131,000 of the plan, with
-  no logic added to reach a size; surviving mutants that the bars allow;
-  typical-only SRAM views, so every figure that crosses a macro is an
-  estimate; no antenna rules in ASAP7 and LVS without device extraction.
+- Sign-off's equivalence check cannot pair the spare flip-flops (above,
+  finding SP-12); the own equivalence check stands in for it.
+- The top's clk_core register spread at FF is 29.55 ps on sign-off's
+  extraction (limit 25 ps; 17.94 ps at SS). The merge branch arrives 8.9 ps
+  after the mean at FF on sign-off's parasitics, which carry 9% less wire
+  capacitance than the layout tool's, on which the trims balanced the top
+  at 23.9 ps. Three attempts to trim on an extraction equal to sign-off's
+  reached 25.26 ps but broke hold at sign-off, and were taken back
+  (spare-5 to spare-7, signoff/pending).
+- The idle power rose by 0.053 mW, on the free branch to the port
+  registers, and stands 0.004 mW under release 2.1's.
+- The lane's mean insertion rose by 8.4 ps (222.0 ps at SS) while its
+  spread narrowed to 15.92 ps; the cause was not traced.
+- The frozen settings for a metal-only change (specification, section
+  15.5) have not been run on a change.
+- From release 3.0 and earlier: the reshaped lane (67 x 151.2 um) was not
+  taken past global route at the top; sign-off's clock_skew figure, which
+  has no limit, is not read against the own check; the clk_ctl to clk_core
+  hold buffers exist for shift mode only; the model leaves four outcomes
+  of HDR_ERR_INFO unknown; 79,643 cells against the 131,000 of the plan,
+  with no logic added to reach a size; surviving mutants that the bars
+  allow; typical-only SRAM views, so every figure that crosses a macro is
+  an estimate; no antenna rules in ASAP7 and LVS without device
+  extraction.
 
 ## Targets and results
 
 The targets are those of the specification, section 11, at 1.25 GHz, with
-those of sections 13.5, 13.7 and 14.7 below them, and the die areas are the
-outline goals of the limits. The figures come from the release run
-release-8 on commit `7ee46c9` (sign-off of both levels at both grades and
-the own checks at 1.25 GHz) and the hand-off run handoff-8. The
-1.0625 GHz sign-off figure stands in parentheses where the grade changes
-it. Release 2.2's figure (release-7, handoff-7) follows where release 3.0
-moved it; the lane's layout is release 2.2's. Figures that cross an SRAM
-rest on its typical-only views and are estimates.
+those of sections 13.5, 13.7, 14.7 and 15.7 below them, and the die areas
+are the outline goals of the limits. The figures come from the release
+runs release-9 and release-10 on the same layouts (sign-off of both levels
+at both grades and the own checks at 1.25 GHz) and the hand-off run
+handoff-9. The 1.0625 GHz sign-off figure stands in parentheses where the
+grade changes it. Release 3.0's figure (release-8, handoff-8) follows
+where release 3.1 moved it. Figures that cross an SRAM rest on its
+typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.5 ps (+88.7) | +21.3 ps (+70.3), was +20.9 | release-8 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.4 ps (+9.4) | +10.8 ps (+10.8), was +8.9 | release-8 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +13.8 ps at SS, hold +9.3 ps at FF, was +14.0 and +8.1 | release-8 (own) |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-8 |
-| control ports | 4.5 ns outside | | constrained, met | release-8 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-8 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | release-8 (bench) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.504% (0.429%) | 1.112% (0.950%), was 1.572% | release-8 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.020% at 1.25 times), was 1.810% on VSS (2.263%) | handoff-8 |
-| power at full load, TT | | 21.47 mW (18.34) | 94.48 mW (80.76), macros by Liberty | release-8 |
-| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2, was 68,675 | release-8 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 18,887, 79,643 with the lanes | release-8 |
-| SLVT share | at most 32% | 24.0% | 24.8%, was 24.4% | release-8 (own) |
-| idle power, standard cells | at most 15% of full load | | 6.0% (1.684 of 27.896 mW) | release-8 (own) |
-| one slot in four busy | at most 40% of full load | | 29.2% (8.146 of 27.896 mW) | release-8 (own) |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.3% | release-8 (own) |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-8 (own) |
-| memory BIST on the final netlist | passes | passes | passes | release-8 (gatesim) |
-| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-8 (floorplan) |
-| lane utilization | 54% | 54.9% placed | | reset-4 (placement) |
-| channels between lanes | at most 12 um | | 4.30 um, was 11.94 | release-8 (floorplan) |
-| global route before detailed route | no edge short of tracks | 0 | 0, 30 tracks over the derated capacity (was 18) | release-8 (route log) |
-| DRC and LVS | clean | clean | clean | release-8 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-8 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-8 |
-| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.684 mW, was 1.675 | release-8 (own) |
-| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.146 mW, was 8.158 | release-8 (own) |
-| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 27.896 mW, was 27.973 | release-8 (own) |
-| mean clk_core insertion | at most 357.6 ps at SS | 213.6 ps (134.0 at FF) | 334.3 ps at SS, 228.0 at FF, was 340.0 and 237.6 | release-8 (clock) |
-| register spread of clk_core, each level | at most 25 ps at SS and FF | 21.38 / 21.57 ps | 21.86 / 23.04 ps, was 21.58 / 18.27 | release-8 (clock) |
-| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 838.6 um on, 2.2 um off | release-8 (route) |
-| top hold buffers | at most 2,837 | | 2,666, was 2,461 | release-8 (hold) |
-| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-8 (compare) |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.9 ps (+87.8), was +25.5 | +20.9 ps (+71.5), was +21.3 | release-9 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.5 ps (+9.5), was +9.4 | +9.3 ps (+9.3), was +10.8 | release-9 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +18.4 ps at SS, hold +7.7 ps at SS and +9.3 at FF, was +13.8 and +9.3 | release-9 (own) |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-9 |
+| control ports | 4.5 ns outside | | constrained, met | release-9 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-9 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | release-9 (bench) |
+| equivalence of the final netlist | proved | sign-off: open (spare flip-flops undecided); own: proved | sign-off: open; own: proved | release-9, release-10 (own) |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.114% (0.951%), was 1.112% | release-9 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.021% at 1.25 times), was 1.616% (2.020%) | handoff-9 |
+| power at full load, TT | | 21.48 mW (18.35) | 94.67 mW (80.93), macros by Liberty | release-9 |
+| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-9 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 18,887, 79,643 with the lanes | release-9 |
+| final cells, with and without spares | | 18,135 and 17,847 | 26,096 and 25,565 | release-9 (layout) |
+| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 33 clusters, 531 cells, 59.8 um2, 36 flip-flops | release-9 (own) |
+| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.6 um at most | release-9 (own) |
+| SLVT share | at most 32% | 24.0% | 25.2%, was 24.8% | release-9 (own) |
+| idle power, standard cells | at most 15% of full load | | 6.2% (1.737 of 28.040 mW) | release-9 (own) |
+| one slot in four busy | at most 40% of full load | | 29.3% (8.222 of 28.040 mW) | release-9 (own) |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-9 (own) |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-9 (own) |
+| memory BIST on the final netlist | passes | passes | passes | release-9 (gatesim) |
+| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-9 (floorplan) |
+| lane utilization | 54% within 3 points | 55.3% placed, spares counted (54.9% in 3.0) | | spare-4 (placement) |
+| channels between lanes | at most 12 um | | 4.30 um | release-9 (floorplan) |
+| global route before detailed route | no edge short of tracks | 0 | 0, 15 tracks over the derated capacity (was 30) | release-9 (route log) |
+| DRC and LVS | clean | clean | clean | release-9 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-9 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-9 |
+| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.737 mW, was 1.684 | release-9 (own) |
+| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.222 mW, was 8.146 | release-9 (own) |
+| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 28.040 mW, was 27.896 | release-9 (own) |
+| mean clk_core insertion | at most 357.6 ps at SS | 222.0 ps (139.4 at FF), was 213.6 | 341.6 ps at SS, 235.1 at FF, was 334.3 and 228.0 | release-9 (clock) |
+| register spread of clk_core, each level | at most 25 ps at SS and FF | 15.92 / 14.56 ps, was 21.38 / 21.57 | 17.94 / 29.55 ps, was 21.86 / 23.04: missed at FF, open | release-9 (clock) |
+| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 815.2 um on, 2.3 um off | release-9 (route) |
+| top hold buffers | at most 2,837 | | 2,613, was 2,666 | release-9 (hold) |
+| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,158, 1,156, 1,154 and 89 | release-9 (own) |
+| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-9 (compare) |
 
 ## Building
 
@@ -143,17 +184,21 @@ output and is not committed.
 | `make ci` | the test command: the lock, design, testbench and mutants at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
 | `make final views` | both levels from RTL to GDS at 800 ps, with the lane's views |
 | `make signoff` | both levels to GDS, then `signoff run` with the four configurations, each lane before its top, then the own checks at 1.25 GHz; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.0 in `build/handoff/`, with SDC and power at both grades |
+| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.1 in `build/handoff/`, with SDC, power at both grades and each level's spare list |
 | `make ir-estimate IR_STAGE=floorplan` | the top grid's static IR on a saved stage, each lane at release 2.2's sign-off power, before sign-off |
 | `make compare` | release 2.1's RTL beside `rtl/`, every output compared on every edge in ten cases at seeds 1 to 16, with the reset sweep (also one of the own checks) |
 | `make power-breakdown`, `make clock-trees`, `make hold-classes` | standard-cell power by level, unit and kind for the three workloads, each level's clock tree as built, and the top's hold buffers by path class |
-| `make own-checks OWN_STAGE=final` | the project's checks of targets that the sign-off command does not measure |
+| `make own-checks OWN_STAGE=final` | the project's checks of targets that the sign-off command does not measure, the spare check and the equivalence of both final netlists among them |
+| `make endpoint-slack` | setup slack of every flip-flop by unit, flat, in func at SS, on the own checks' netlists and sign-off's extraction |
 | `make picture LEVEL=fdeq_slice STAGE=final` | a picture of a level; `PICTURE_CLOCK=1` draws its clock nets alone |
 | `make clock-picture` | the top's clock wires by part: trunk, branches and chains, leaves, group gates (with `PYTHON_EXE` set) |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. Release 2.2 is
+Earlier releases are rebuilt from their own commits. Release 3.0 is
+`7ee46c9`: a checkout of it beside the same lock runs `make signoff`,
+which builds both levels without spares and signs them off at both
+grades, and `make handoff` packs it. Release 2.2 is
 `b59325b`: a checkout of it runs `make signoff`, which builds both levels
 on the 335 x 205 um outline and signs them off at both grades, and
 `make handoff` packs it. Releases before 3.0
