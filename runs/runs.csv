@@ -212,3 +212,4 @@ ci-11,2026-12-22,d5536f1,both,ci,,,,,,,,.ci/run from a clean clone with an empty
 ci-12,2026-12-22,915a099,both,ci,,,,,,,,.ci/run as ci-11 on the release commit beside release-9 and release-10: every step passed in 1006 s; exit 0
 release-10,2026-12-22,915a099,both,signoff,20.9,0,9.3,15,0,60140,18887,make signoff from a clean clone beside the lock (without the release bars which admit no open item): SIGNOFF OPEN in all four configurations with 28 checks passed and equiv open (the top's levels with it); own checks pass but clock (top FF spread 29.55 ps) with the own equivalence check passing on both final netlists; layouts equal spare-4 and release-9 (MD5); 52 min 54 s
 handoff-9,2026-12-22,915a099,both,hand-off,,,,,,,,make handoff HANDOFF_RELEASE=3.1 in the release-10 clone: MANIFEST of release 3.1 with 69 files (spare lists added); IR sum 1.616% on VDD at lane 0 (2.021% at 1.25 times); 1062 grade 23.89 mW full load; 8 min 46 s; a first run named the package 3.0 (the Makefile's default then)
+spare-8,2026-12-22,c60a9f7,fdeq_slice,signoff,13.5,0,-2.8,,,3819,26192,scratch after the release: the top's ECO and final stages on an extraction equal to sign-off's for trims and repairs with TT in their sessions and the final stage's constraints read again after its parasitics; own clock 23.00 / 25.78 ps; hold -2.8 ps on fdi_valid to port_valid; not taken

@@ -90,6 +90,12 @@ attempt broke hold at sign-off (-2.0, -3.0 and -5.2 ps on merge and fdi
 paths), because the branches then moved against the hold repair that the
 flow's own extraction had set. They were taken back, and the spread at FF
 is listed in signoff/pending. The lane's spread fell to 15.92 / 14.56 ps.
+A fourth attempt after the release (spare-8) read that extraction in the
+top's ECO and final stages for trims and repairs alike, with TT in their
+sessions and the final stage's constraints read again after its
+parasitics, so that the port budgets count from sign-off's register. Its
+trims reached 26.0 ps at FF, and sign-off read 23.00 / 25.78 ps with hold
+at -2.8 ps on fdi_valid, so it was not taken either.
 
 A via resistance for the flow's own extraction was also tried (the
 technology LEF gives the cut layers none); the layout tool's extraction
