@@ -104,12 +104,12 @@ module fdeq_seq
   logic       block_open;
   logic       request_active;
   logic [6:0] retrain_age;
-  logic [6:0] hold_count;
+  logic       burst_open;
   logic       group_enable;
   logic       group_clock;
 
   assign group_enable = port_valid || block_open || request_active || retrain_age != '0 || retrain_start ||
-                        hold_count != '0 || gate_en[0] || header_error || trained_clear || !rst_n || bist_active;
+                        burst_open || gate_en[0] || header_error || trained_clear || !rst_n || bist_active;
 
   fdeq_clock_gate u_group_gate (
     .clk     (clk),
@@ -117,6 +117,31 @@ module fdeq_seq
     .test_en (test_mode),
     .gclk    (group_clock)
   );
+
+  // ---------------------------------------------------------------------------
+  // Burst guard
+  // ---------------------------------------------------------------------------
+  // A burst ends in the GUARD-th cycle in a row without a valid cycle at the
+  // port register, and the block and header state of the burst ends with it.
+  localparam int GUARD = 128;
+
+  logic [6:0] quiet_count;
+  logic       burst_end;
+
+  assign burst_end = burst_open && !port_valid && quiet_count == 7'(GUARD - 1);
+
+  always_ff @(posedge group_clock) begin
+    if (!rst_n) begin
+      burst_open  <= 1'b0;
+      quiet_count <= '0;
+    end else if (port_valid) begin
+      burst_open  <= 1'b1;
+      quiet_count <= '0;
+    end else if (burst_open) begin
+      burst_open  <= !burst_end;
+      quiet_count <= quiet_count + 7'd1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Block tracking
@@ -237,7 +262,7 @@ module fdeq_seq
   assign trigger_now  = slot_start && trigger;
 
   always_ff @(posedge group_clock) begin
-    if (!rst_n || bist_active) begin
+    if (!rst_n || bist_active || burst_end) begin
       header_active    <= 1'b0;
       header_ok        <= 1'b0;
       header_open_pair <= 1'b0;
@@ -258,7 +283,7 @@ module fdeq_seq
   end
 
   always_ff @(posedge group_clock) begin
-    if (!rst_n || bist_active) begin
+    if (!rst_n || bist_active || burst_end) begin
       block_open      <= 1'b0;
       block_full      <= 1'b0;
       block_ok        <= 1'b0;
@@ -447,21 +472,19 @@ module fdeq_seq
   // ---------------------------------------------------------------------------
   // Lane clock enables
   // ---------------------------------------------------------------------------
-  always_ff @(posedge group_clock) begin
-    if (!rst_n)
-      hold_count <= '0;
-    else if (port_valid)
-      hold_count <= 7'(LANE_HOLD - 1);
-    else if (hold_count != '0)
-      hold_count <= hold_count - 7'd1;
-  end
+  // The lanes' root gates stay open for LANE_HOLD cycles after the last valid
+  // cycle and while a header is open, so that they pass the edge of a
+  // trigger's first request however long the gap before its payload.
+  logic lanes_busy;
+
+  assign lanes_busy = port_valid || header_active || (burst_open && quiet_count < 7'(LANE_HOLD - 1));
 
   // one register per lane, so that each can be placed beside its lane
   always_ff @(posedge group_clock) begin
     if (!rst_n)
       gate_en <= '0;
     else
-      gate_en <= {LANES{port_valid || hold_count != '0}};
+      gate_en <= {LANES{lanes_busy}};
   end
 
   // ---------------------------------------------------------------------------
@@ -471,11 +494,12 @@ module fdeq_seq
     if (!rst_n)
       header_error <= 1'b0;
     else
-      header_error <= slot_start && error;
+      header_error <= (slot_start && error) || (burst_end && header_active);
   end
 
-  // An open header is the one that failed. Otherwise the error is a training
-  // block during a retrain, which names its own ONU.
+  // An open header is the one that failed, also at the end of its burst.
+  // Otherwise the error is a training block during a retrain, which names its
+  // own ONU.
   always_ff @(posedge clk) begin
     header_error_onu <= header_active ? header_onu : port_onu;
   end

@@ -386,6 +386,14 @@ module fdeq_slice
   // itself, so a closed gate passes the second cycle and no later one.
   assign lane_gate_en = gate_en | {LANES{!core_rst_n}};
 
+  // A lane's root gate passes the edge that ends a cycle when its enable was
+  // high in the cycle before, so nothing may reach a lane earlier than that.
+  for (genvar p = 0; p < LANES; p++) begin : g_lane_open
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1 || test_mode !== 1'b0)
+      (lane_valid[p] || req[p] || coef_we[p]) |-> $past(lane_gate_en[p] || bist_active))
+      else $error("lane %0d takes an input at an edge its root gate holds back", p);
+  end
+
   // Lanes 1 to 3 carry the same egress tags as lane 0, so theirs are left open.
   fdeq_lane u_lane0 (
     .clk               (clk_core),
