@@ -393,7 +393,7 @@ Bits      Name         Content
 ========  ===========  ==========================================================
 
 A pulse of bist_mode shorter than the run aborts it and leaves the macros'
-contents undefined. Leaving BIST clears every trained flag, and March C-
+contents undefined. BIST clears every trained flag as it starts. March C-
 ends by writing zeros, so software must reload the training spectra (TRAIN)
 before the next burst. Each ONU's estimate and coefficients are rebuilt by
 its next header. Control writes to TRAIN during BIST are dropped and reads

@@ -151,8 +151,8 @@ after t_p, from t_p + 1 to t_p + 100, which covers the last write
 ----------------
 
 Each ONU has a trained flag. The flag is set in the cycle a retrain of that
-ONU is triggered. It is cleared for every ONU by a core reset and on leaving
-memory BIST, and per ONU by a control write (doc/interface.rst).
+ONU is triggered. It is cleared for every ONU by a core reset and by memory
+BIST from its start, and per ONU by a control write (doc/interface.rst).
 
 A PAYLOAD cycle leaves equalized when its ONU's trained flag is set at its
 ingress, counting a retrain triggered by that cycle's own block. Otherwise it
@@ -477,9 +477,9 @@ results stay in the BIST register until the next run or a core reset.
 bist_mode is held high until bist_done rises. A shorter pulse aborts the run,
 leaves the macros' contents undefined, and counts as leaving BIST.
 
-Leaving BIST clears every trained flag. March C- ends by writing zeros, so
-the training store reads zero afterwards and must be reloaded before the next
-burst. Control accesses to the training store during BIST are
+BIST clears every trained flag as it starts. March C- ends by writing zeros,
+so the training store reads zero afterwards and must be reloaded before the
+next burst. Control accesses to the training store during BIST are
 acknowledged, writes are dropped, and reads return zero.
 
 7.5 Clock gating
