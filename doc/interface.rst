@@ -140,15 +140,17 @@ the events that set STATUS.HDR_ERR.
 ==================================================  ==========================================
 Block decision at a slot 0 cycle                    ONU captured
 ==================================================  ==========================================
-an open header is closed without a retrain, by a    the header's ONU
-block of any ONU and type that neither continues
-it nor triggers its retrain (incomplete pair, pair
-count other than 1, 2, 4 or 8, broken block,
-another ONU, or a valid header that a new TRAIN_X
-of its own ONU replaces)
+an open header is closed without a retrain: a       the header's ONU
+header that is not valid by a PAYLOAD or OTHER
+block of its ONU, and any header by a training
+block of its ONU after an OTHER block (a new
+TRAIN_X then starts a header) or by a block of
+another ONU
 a TRAIN_X or TRAIN_Y block arrives while a          that block's ONU
 retrain is in progress
 ==================================================  ==========================================
+
+A broken pair, a broken block or a ninth pair does not close a header.
 
 A retrain counts as in progress for the DELAY_L = 100 cycles that follow its
 trigger cycle t_p, so a slot 0 at the ingress port register in cycles t_p + 1

@@ -87,18 +87,22 @@ the same ONU. Its pairs are summed in the lane accumulators, which the
 header's first pair overwrites. A header is valid when it holds 1, 2, 4 or 8
 complete pairs, every block obeys section 2.1, and all of its blocks carry one
 ONU. The first PAYLOAD block of the same ONU after a valid header triggers a
-retrain (section 2.5). A block of another ONU discards the header.
+retrain (section 2.5).
 
-OTHER blocks of the same ONU between a header and its first PAYLOAD block
-keep the header. A TRAIN_Y block outside a header is ignored and sets no
-status bit.
+OTHER blocks of the same ONU keep a valid header until its first PAYLOAD
+block, and close a header that is not valid. A TRAIN_Y block outside a header
+is ignored and sets no status bit.
 
-A header that is not valid gives no retrain and sets STATUS.HDR_ERR when the
-next block of its ONU, or of another ONU, arrives. This covers an incomplete
-pair (TRAIN_X not followed by TRAIN_Y), a pair count of 3, 5, 6, 7 or more than
-8, a broken block, and a header interrupted by another ONU. Training blocks
-that arrive while a retrain is in progress start no header and set
-STATUS.HDR_ERR.
+A header that is not valid gives no retrain and sets STATUS.HDR_ERR at the
+block that closes it: a PAYLOAD or OTHER block of its ONU, a training block of
+its ONU after an OTHER block, or a block of another ONU. A training block of
+its ONU that follows a block of the header, with no other block between,
+continues it in any order, so a broken pair (TRAIN_X after TRAIN_X, TRAIN_Y
+after TRAIN_Y), a broken block or a ninth pair makes it invalid without
+closing it. A training block of its ONU after an OTHER block, or a block of
+another ONU, also closes a valid header, which then gives no retrain and sets
+STATUS.HDR_ERR. Training blocks that arrive while a retrain is in
+progress start no header and set STATUS.HDR_ERR.
 
 2.4 Upstream timing
 -------------------
