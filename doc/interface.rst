@@ -134,32 +134,37 @@ Bits   Name        Content
 =====  ==========  ===================================================================
 
 The other bits read zero, and the whole register reads zero while VALID is
-low. A header error is counted at each block decision listed below, which are
-the events that set STATUS.HDR_ERR.
+low. A header error is counted at each decision listed below, which are the
+events that set STATUS.HDR_ERR. The capture, the count and STATUS.HDR_ERR
+change together at the edge given in the last column.
 
-==================================================  ==========================================
-Block decision at a slot 0 cycle                    ONU captured
-==================================================  ==========================================
-an open header is closed without a retrain: a       the header's ONU
-header that is not valid by a PAYLOAD or OTHER
-block of its ONU, and any header by a training
-block of its ONU after an OTHER block (a new
-TRAIN_X then starts a header) or by a block of
-another ONU
-a TRAIN_X or TRAIN_Y block arrives while a          that block's ONU
-retrain is in progress
-==================================================  ==========================================
+=================================================  ================  =====
+Decision                                           ONU captured      Edge
+=================================================  ================  =====
+at the slot 0 of a block sampled at edge k, an     the header's ONU  k + 2
+open header is closed without a retrain: a header
+that is not valid by a PAYLOAD or OTHER block of
+its ONU, and any header by a training block of
+its ONU after an OTHER block (a new TRAIN_X then
+starts a header) or by a block of another ONU
+at the slot 0 of a TRAIN_X or TRAIN_Y block        that block's ONU  k + 2
+sampled at edge k, a retrain is in progress
+at the end of a burst, edge g, the 128th clk_core  the header's ONU  g + 2
+edge in a row that samples fdi_valid low, a
+header is still open (training blocks seen, or a
+valid header that waits for its first PAYLOAD
+block)
+=================================================  ================  =====
 
 A broken pair, a broken block or a ninth pair does not close a header.
 
 A retrain counts as in progress for the DELAY_L = 100 cycles that follow its
 trigger cycle t_p, so a slot 0 at the ingress port register in cycles t_p + 1
-to t_p + 100 falls in it. A header can't be open during a retrain, and the
-sequencer decides once per slot 0 cycle, so at most one header error is
-counted in a core cycle. For a slot 0 block sampled at edge k, the capture,
-the count and STATUS.HDR_ERR change together at edge k + 2. A read returns
-the whole register as it stood in one core cycle of the access, never a mix of
-two cycles.
+to t_p + 100 falls in it. A header can't be open during a retrain, the
+sequencer decides once per slot 0 cycle, and a burst ends at an edge that
+samples fdi_valid low, so at most one header error is counted in a core cycle.
+A read returns the whole register as it stood in one core cycle of the access,
+never a mix of two cycles.
 
 The register is cleared with STATUS.HDR_ERR and at no other time: by a write
 of 1 to STATUS bit 0 and by a core reset. Memory BIST clears neither of them,

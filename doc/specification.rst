@@ -83,11 +83,11 @@ N is 1, 2, 4 or 8. Each TRAIN_X block gives the first column of the channel
 matrix H for every bin, and each TRAIN_Y block gives the second column.
 
 A header starts with a TRAIN_X block that does not follow a training block of
-the same ONU. Its pairs are summed in the lane accumulators, which the
-header's first pair overwrites. A header is valid when it holds 1, 2, 4 or 8
-complete pairs, every block obeys section 2.1, and all of its blocks carry one
-ONU. The first PAYLOAD block of the same ONU after a valid header triggers a
-retrain (section 2.5).
+the same ONU in the same burst. Its pairs are summed in the lane accumulators,
+which the header's first pair overwrites. A header is valid when it holds 1,
+2, 4 or 8 complete pairs, every block obeys section 2.1, and all of its blocks
+carry one ONU. The first PAYLOAD block of the same ONU after a valid header
+triggers a retrain (section 2.5).
 
 OTHER blocks of the same ONU keep a valid header until its first PAYLOAD
 block, and close a header that is not valid. A TRAIN_Y block outside a header
@@ -95,14 +95,17 @@ is ignored and sets no status bit.
 
 A header that is not valid gives no retrain and sets STATUS.HDR_ERR at the
 block that closes it: a PAYLOAD or OTHER block of its ONU, a training block of
-its ONU after an OTHER block, or a block of another ONU. A training block of
-its ONU that follows a block of the header, with no other block between,
-continues it in any order, so a broken pair (TRAIN_X after TRAIN_X, TRAIN_Y
-after TRAIN_Y), a broken block or a ninth pair makes it invalid without
-closing it. A training block of its ONU after an OTHER block, or a block of
-another ONU, also closes a valid header, which then gives no retrain and sets
-STATUS.HDR_ERR. Training blocks that arrive while a retrain is in
-progress start no header and set STATUS.HDR_ERR.
+its ONU after an OTHER block, a block of another ONU, or the end of its burst.
+A training block of its ONU that follows a block of the header, with no other
+block between, continues it in any order, so a broken pair (TRAIN_X after
+TRAIN_X, TRAIN_Y after TRAIN_Y), a broken block or a ninth pair makes it
+invalid without closing it. A training block of its ONU after an OTHER block,
+or a block of another ONU, also closes a valid header, which then gives no
+retrain and sets STATUS.HDR_ERR. Training blocks that arrive while a retrain
+is in progress start no header and set STATUS.HDR_ERR.
+
+A burst ends after 128 cycles without a valid cycle. A header still open then
+gives no retrain and sets STATUS.HDR_ERR.
 
 2.4 Upstream timing
 -------------------
@@ -113,8 +116,9 @@ The design relies on the upstream timing given below.
 Rule                                Value
 ==================================  ============================================
 Shortest burst                      one pair and 16 payload blocks, 72 cycles
-Guard between bursts                at least 128 cycles from the last valid
-                                    cycle of one burst to the first of the next
+Guard between bursts                at least 128 cycles without a valid cycle
+                                    between one burst and the next
+Gaps inside a burst                 fewer than 128 cycles
 Valid cycles inside a burst         may be valid on every cycle
 Header position                     only at the start of a burst
 ==================================  ============================================
