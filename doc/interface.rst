@@ -348,6 +348,9 @@ The lane's timing rules beyond the table are listed below.
 =============================  ===============================================================
 Rule                           Value
 =============================  ===============================================================
+inputs and the root gate       in_valid, seq_req or coef_we high in a cycle needs seq_gate_en
+                               or bist_mode high in the cycle before, so that the root gate
+                               passes the edge that loads it
 estimate requests              at least 5 cycles apart
 coefficient write              a write at pin cycle w reaches the bank in cycle w + 1 and
                                can be read from cycle w + 2

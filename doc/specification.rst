@@ -449,13 +449,12 @@ reset. Such a leaked write can also set STATUS.SINGULAR or STATUS.SATURATED
 about 15 cycles after the reset, which a STATUS read shows. Release 2.2
 differs from release 2.1 at the ports only there.
 
-A one-cycle reset that finds a lane's root gate closed cannot harm the lane
-in either release. The sequencer holds the gate open for LANE_HOLD = L + 16
-cycles after the last valid ingress cycle, which covers the lane's last
-output, its last bank write and its estimate pipeline, so a closed lane has
-drained. Release 2.1's lane missed such a reset, and only the delay line's
-write pointer kept its value. Reads and writes of the delay line both
-address relative to that pointer, so its value is of no consequence.
+A one-cycle reset that finds a lane's root gate closed cannot harm the lane in
+either release. The gate closes only once the lane's last output, its last
+bank write and its estimate pipeline are done (section 7.5), so a closed lane
+has drained. Release 2.1's lane missed such a reset, and only the delay line's
+write pointer kept its value. Reads and writes of the delay line both address
+relative to that pointer, so its value is of no consequence.
 
 7.3 Modes
 ---------
@@ -501,11 +500,16 @@ synchronized core reset is low.
 
 The sequencer sets busy from the ingress port register's fdi_valid in one
 cycle, so the gate opens for the edge that loads the lane input register
-(cycle 3). It holds busy for LANE_HOLD = L + 16 cycles after the last valid
-ingress cycle, which covers the retrain and the lane's last output at
-T + 11 + L for a last ingress cycle T. Pipeline registers sit behind gates
-enabled by valid, so that at least 90% of flops are gated. Every gate is open
-in shift mode.
+(cycle 3). It holds busy for LANE_HOLD = L + 16 = 116 cycles after the last
+valid ingress cycle, which covers the retrain and the lane's last output at
+T + 11 + L for a last ingress cycle T. Busy is also high while a header is
+open, from its first block until it triggers its retrain or is closed, at the
+latest at the end of its burst. This keeps the gate passing the edge at which the
+retrain's first request reaches lane 0, however long the gap between header
+and payload. No ingress bin, estimate request or coefficient write reaches a
+lane at an edge that its root gate holds back. Pipeline registers sit behind
+gates enabled by valid, so that at least 90% of flops are gated. Every gate is
+open in shift mode.
 
 The training store runs on the top's clk_core through its own gates. The
 write gate is opened by a control write, and the read gate by a training cycle
@@ -795,7 +799,7 @@ retrain bus     estimate and coefficient registers,         est_valid, inv_valid
                                                             retrain_start
 sequencer       block and header tracking, flags, trained   port_valid, block_open, request_active,     end of cycle 0
                 flags, retrain window, requests, lane       retrain_age not 0, retrain_start,
-                enables, header_error                       hold_count not 0, gate_en, header_error,
+                enables, header_error                       burst_open, gate_en, header_error,
                                                             trained_clear
 context table   ONU contexts, context read register         ctx_write, ctx_read                         access cycle
 BIST            state, strobes, address, result, done,      bist_active, state not IDLE, bist_wr,       edge after bist_active
