@@ -284,7 +284,8 @@ rst_core_n and rst_ctl_n are asynchronous, active low, one for each clock
 domain, and either may be asserted alone. Each passes a two-flop
 synchronizer for both edges, so its clock must run for it to act. A reset
 takes effect two cycles of its own clock after the pin falls and stays in
-force for two cycles after the pin rises. The ports behave as listed below.
+force for two cycles after the pin rises. rst_ctl_n must be low across at
+least two rising edges of clk_ctl. The ports behave as listed below.
 
 ==============  ===================================================  ===================================================
 Reset           During the reset                                     After the reset
@@ -294,9 +295,10 @@ rst_core_n      fdo_valid is low and the other egress ports are      Ingress is 
                 4 cycles after the pin is sampled. Ingress is        zero. SRAM contents and the training store are
                 ignored. A control access is held and not            kept. A held access is performed and acknowledged.
                 acknowledged.
-rst_ctl_n       ctl_ack is low, ctl_rdata is zero and ctl_req is     A request raised in the first clk_ctl cycle is
-                not seen. The core keeps all its state.              performed once the front end has seen the core's
-                                                                     acknowledge low.
+rst_ctl_n       ctl_ack may still rise for the access in progress    A request raised in the first clk_ctl cycle is
+                in the two cycles before the reset acts. Then        performed once the front end has seen the core's
+                ctl_ack is low, ctl_rdata is zero and ctl_req is     acknowledge low.
+                not seen. The core keeps all its state.
 ==============  ===================================================  ===================================================
 
 A core reset of any width ends a retrain in flight: its requests,

@@ -221,7 +221,9 @@ any access during BIST                                performed as usual, but TR
                                                       reads return zero
 any access while rst_core_n is low                    not performed and not acknowledged until the core is out
                                                       of reset (section 4)
-any access while rst_ctl_n is low                     ctl_ack stays low and ctl_req is not seen
+any access while rst_ctl_n is low                     ctl_ack may still rise for the access in progress in the two
+                                                      cycles before the reset acts, and then stays low. ctl_req is
+                                                      not seen.
 ====================================================  ==============================================================
 
 4 Resets at the ports
@@ -229,7 +231,7 @@ any access while rst_ctl_n is low                     ctl_ack stays low and ctl_
 
 A reset of each clock domain alone has the effect listed below. Both resets
 act two cycles after the pin falls, and stay in force for two cycles after it
-rises.
+rises. rst_ctl_n must be low across at least two rising edges of clk_ctl.
 
 ==============  ==================================================================================
 Reset           Effect
@@ -238,8 +240,9 @@ rst_core_n      fdo_valid low, ingress ignored, STATUS, HDR_ERR_INFO, BIST, TRAI
                 contents kept. An access in progress is held and performed once the core has
                 left reset and answered the front end. It may have been performed before the
                 reset too.
-rst_ctl_n       ctl_ack low and ctl_req ignored. The host lowers ctl_req while rst_ctl_n is low.
-                An access in progress may have been performed. The core side keeps all state.
+rst_ctl_n       ctl_ack low once the reset acts, and ctl_req ignored. The host lowers ctl_req
+                while rst_ctl_n is low. An access in progress may have been performed. The
+                core side keeps all state.
 ==============  ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. An access
