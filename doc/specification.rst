@@ -233,7 +233,7 @@ Step      Operation                                                        Resul
 
 Here adj(E) = [[e22, -e12], [-e21, e11]], and -e needs 17 bits when e is
 -32768. Step 5 is the normalizer and step 6 the 256-entry table, so 1/m is
-rt * 2^-(15+n) within 0.2%. With E = 2^13 I the result is W = 2^9 I, so unity
+rt * 2^-(15+n) within 0.4%. With E = 2^13 I the result is W = 2^9 I, so unity
 gain in W is 512. If any part of W is clamped in step 9, STATUS.SATURATED is
 set. A singular W = 0 still counts as a retrain, and the ONU is trained.
 
