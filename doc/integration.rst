@@ -291,10 +291,11 @@ least two rising edges of clk_ctl. The ports behave as listed below.
 Reset           During the reset                                     After the reset
 ==============  ===================================================  ===================================================
 rst_core_n      fdo_valid is low and the other egress ports are      Ingress is taken from the first valid cycle with
-                zero, once the frames in flight have left, up to     fdi_slot = 0. TRAINED, STATUS, BIST and CTX read
-                4 cycles after the pin is sampled. Ingress is        zero. SRAM contents and the training store are
-                ignored. A control access is held and not            kept. A held access is performed and acknowledged.
-                acknowledged.
+                zero, once the frames in flight have left, up to     fdi_slot = 0 sampled at the second clk_core edge
+                4 cycles after the pin is sampled. Ingress is        after the first edge that samples rst_core_n
+                ignored. A control access is held and not            high, or later. TRAINED, STATUS, BIST and CTX read
+                acknowledged.                                        zero. SRAM contents and the training store are
+                                                                     kept. A held access is performed and acknowledged.
 rst_ctl_n       ctl_ack may still rise for the access in progress    A request raised in the first clk_ctl cycle is
                 in the two cycles before the reset acts. Then        performed once the front end has seen the core's
                 ctl_ack is low, ctl_rdata is zero and ctl_req is     acknowledge low.
@@ -382,7 +383,8 @@ depth, with all-zero and all-one words. The procedure is:
 #. Lower bist_mode. bist_done and bist_fail then fall.
 
 The BIST register at 0x002 holds the result of the last run until the next
-run or a core reset. Its bits are listed below.
+run or a core reset. It reads zero from the start of a run until the run ends,
+and after an aborted run. Its bits are listed below.
 
 ========  ===========  ==========================================================
 Bits      Name         Content

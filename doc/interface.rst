@@ -65,9 +65,11 @@ slice never stalls, and fdo_valid is high in exactly the cycles that carry
 egress. Egress data follows section 3 of the specification. While fdo_valid is
 low, fdo_slot, fdo_type, fdo_onu and fdo_data are zero.
 
-Ingress is ignored, and gives no egress, while the core is in reset, while
-bist_mode is high, and after either until the first valid cycle with
-fdi_slot = 0.
+Ingress is ignored, and gives no egress, while the core is in reset and
+while bist_mode is high. Ingress is taken from the first valid cycle with
+fdi_slot = 0 sampled at the second clk_core edge after the first edge that
+samples rst_core_n high (bist_mode low), or later. The same holds after
+bist_mode falls, counted from the first edge that samples it low.
 
 3 Control port
 ==============
@@ -80,8 +82,8 @@ ctl_req with ctl_wr, ctl_addr and ctl_wdata stable. The slice performs the
 access and raises ctl_ack with ctl_rdata valid. The host lowers ctl_req, and
 the slice then lowers ctl_ack. The host holds ctl_wr, ctl_addr and ctl_wdata
 until ctl_ack is high, and raises the next request only after ctl_ack is low.
-An access takes about 10 clk_ctl cycles, of which the core side takes two
-clk_core cycles.
+ctl_ack rises within 12 clk_ctl cycles of ctl_req, plus the time the core
+spends in reset and the training cycles that a TRAIN read waits for.
 
 ctl_rdata is zero while ctl_ack is low and for writes.
 
@@ -110,15 +112,18 @@ The STATUS bits are listed below. Writing 1 to a bit clears it.
 Bit    Name        Set when
 =====  ==========  ============================================================
 0      HDR_ERR     a header gave no retrain (specification section 2.3)
-1      SINGULAR    the inversion floored \|det\|^2 and wrote W = 0
-2      SATURATED   a part of W was clamped to 12 bits
+1      SINGULAR    the inversion floored \|det\|^2 and wrote W = 0, set between
+                   t_p + 1 and t_p + 100 of its retrain
+2      SATURATED   a part of W was clamped to 12 bits, set between t_p + 1 and
+                   t_p + 100 of its retrain
 =====  ==========  ============================================================
 
 The BIST register holds the result of the last run. Bit 0 is done and bit 1
 is fail. Bits 2 to 21 are the fail flags of macros 0 to 19. Macro 4p is lane
 p's estimate, 4p+1 its coefficient bank low, 4p+2 its coefficient bank high
 and 4p+3 its delay line, and macros 16 to 19 are the training store of lanes
-0 to 3.
+0 to 3. It reads zero from the start of a run until the run ends, and after an
+aborted run.
 
 HDR_ERR_INFO tells the host which ONU's header gave no retrain, so that the
 ONU can be granted a burst with a longer header. It was added in release 1.1,
@@ -247,9 +252,8 @@ rst_ctl_n       ctl_ack low once the reset acts, and ctl_req ignored. The host l
 
 No port accepts a transfer while the logic behind it is in reset. An access
 raised in the first clk_ctl cycle after rst_ctl_n rises is performed once the
-front end has seen the core's acknowledge low. Ingress in the first cycle
-after rst_core_n rises is accepted from the first valid cycle with
-fdi_slot = 0 once the core has left reset.
+front end has seen the core's acknowledge low. Ingress after rst_core_n rises
+is taken as section 2.2 gives.
 
 5 Test ports
 ============
@@ -356,7 +360,8 @@ inputs and the root gate       in_valid, seq_req or coef_we high in a cycle need
                                passes the edge that loads it
 estimate requests              at least 5 cycles apart
 coefficient write              a write at pin cycle w reaches the bank in cycle w + 1 and
-                               can be read from cycle w + 2
+                               can be read from cycle w + 2, and must not reach the bank in
+                               a cycle in which a PAYLOAD bin reads it
 ingress after reset            ``in_`` is accepted from the first cycle after rst_n rises
 reset                          every lane register that a reset clears does so on rst_n
                                directly, and no memory write enable is asserted from the
@@ -364,7 +369,8 @@ reset                          every lane register that a reset clears does so o
 BIST commands                  one cycle each, the first one cycle after bist_mode rises
                                at the earliest
 BIST compare                   a read's result reaches bist_fail within 4 cycles
-BIST or reset entry            a bin whose ``out_`` would come two or more cycles after the
-                               entry reaches the pin is dropped
+BIST or reset entry            a bin due in the cycle after the entry still leaves, and one
+                               whose ``out_`` would come two or more cycles after the entry
+                               reaches the pin is dropped
 ``out_`` when not valid            tags and data are zero
 =============================  ===============================================================

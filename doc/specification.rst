@@ -90,8 +90,8 @@ carry one ONU. The first PAYLOAD block of the same ONU after a valid header
 triggers a retrain (section 2.5).
 
 OTHER blocks of the same ONU keep a valid header until its first PAYLOAD
-block, and close a header that is not valid. A TRAIN_Y block outside a header
-is ignored and sets no status bit.
+block, and close a header that is not valid. A broken OTHER block keeps the
+header. A TRAIN_Y block outside a header is ignored and sets no status bit.
 
 A header that is not valid gives no retrain and sets STATUS.HDR_ERR at the
 block that closes it: a PAYLOAD or OTHER block of its ONU, a training block of
@@ -397,8 +397,9 @@ in flight when a core reset or BIST takes effect are dropped, and egress may
 still appear for up to 4 cycles after the pin is sampled. SRAM
 contents survive either reset. A core reset clears every trained flag, the
 status register, the contexts and the header tracker. After a core reset, and
-after memory BIST, ingress is ignored until a valid cycle with fdi_slot = 0,
-so that a block cut by the reset is not taken as part of a header.
+after memory BIST, ingress is ignored until a valid cycle with fdi_slot = 0
+(doc/interface.rst, section 2.2), so that a block cut by the reset is not
+taken as part of a header.
 
 The control handshake survives a reset of either side alone, with the rules
 below.
