@@ -505,12 +505,12 @@ cycle, so the gate opens for the edge that loads the lane input register
 valid ingress cycle, which covers the retrain and the lane's last output at
 T + 11 + L for a last ingress cycle T. Busy is also high while a header is
 open, from its first block until it triggers its retrain or is closed, at the
-latest at the end of its burst. This keeps the gate passing the edge at which the
-retrain's first request reaches lane 0, however long the gap between header
-and payload. No ingress bin, estimate request or coefficient write reaches a
-lane at an edge that its root gate holds back. Pipeline registers sit behind
-gates enabled by valid, so that at least 90% of flops are gated. Every gate is
-open in shift mode.
+latest at the end of its burst. This keeps the gate passing the edge at
+which the retrain's first request reaches lane 0, however long the gap between
+header and payload. No ingress bin, estimate request or coefficient write
+reaches a lane at an edge that its root gate holds back. Pipeline registers
+sit behind gates enabled by valid, so that at least 90% of flops are gated.
+Every gate is open in shift mode.
 
 The training store runs on the top's clk_core through its own gates. The
 write gate is opened by a control write, and the read gate by a training cycle
