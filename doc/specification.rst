@@ -90,8 +90,9 @@ carry one ONU. The first PAYLOAD block of the same ONU after a valid header
 triggers a retrain (section 2.5).
 
 OTHER blocks of the same ONU keep a valid header until its first PAYLOAD
-block, and close a header that is not valid. A broken OTHER block keeps the
-header. A TRAIN_Y block outside a header is ignored and sets no status bit.
+block, and close a header that is not valid. A broken OTHER block keeps a
+valid header. A TRAIN_Y block outside a header is ignored and sets no status
+bit.
 
 A header that is not valid gives no retrain and sets STATUS.HDR_ERR at the
 block that closes it: a PAYLOAD or OTHER block of its ONU, a training block of
