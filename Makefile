@@ -339,16 +339,16 @@ signoff: final views
 # Continuous integration
 # =============================================================================
 # Every landing, at 1.25 GHz: the lock, the design description, the
-# testbench and its mutants at both levels, the lane through global
-# placement with the flow checks, the equivalence of that netlist and the
-# RTL, the floorplan check, and the early sign-off of the lane's placement
-# and of the top's netlist.
+# testbench, its mutants and its coverage at both levels, the lane through
+# global placement with the flow checks, the equivalence of that netlist and
+# the RTL, the floorplan check, and the early sign-off of the lane's
+# placement and of the top's netlist.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: ci
 ci:
-	signoff run signoff/fdeq_slice_1250.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
-	signoff run signoff/fdeq_lane_1250.toml  --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/fdeq_slice_1250.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/fdeq_lane_1250.toml  --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
 	$(MAKE) ci-flow equivalence
 	$(MAKE) check-floorplan LEVEL=fdeq_lane STAGE=global
 	signoff run signoff/fdeq_lane_1250.toml --early $(LANE)/global.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early_lane
