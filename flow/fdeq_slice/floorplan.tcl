@@ -76,9 +76,10 @@ foreach store [macros_of fakeregfile_64x64] {
 # =============================================================================
 # Keep-outs
 # =============================================================================
-# Rows stop 6 um beside every macro and 2 um above and below it, so that the
-# 12 um channels between lanes carry wires only and the west strip keeps
-# 8 um of rows for the port registers.
+# Rows stop 6 um beside every macro and 2 um above and below it. The 4.3 um
+# channels between lanes are narrower than the two halos, so they hold no
+# rows and carry wires only, and the west strip keeps 8 um of rows for the
+# port registers.
 tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \

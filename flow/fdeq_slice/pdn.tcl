@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 # Mesh and band
 # =============================================================================
-# M9 and M8 carry the bumps' current over the whole die in 1.6 um straps,
-# the two nets 5 um apart, so that every 16 um bump pad covers a strap of its
-# own net. M7 straps every 10 um reach down to the lanes' M6 pins and to the
+# M8 and M9 carry the bumps' current over the whole die in straps of 2.0 and
+# 3.0 um, the two nets 5 um apart, so that every 16 um bump pad covers a
+# strap of its own net. M7 straps every 10 um reach down to the lanes' M6 pins and to the
 # band's M6 and M5 straps, which feed the rails as in the lanes.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 
