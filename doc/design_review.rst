@@ -42,7 +42,10 @@ before the plan was written, which gave SP-1 and SP-2. A fresh reviewer
 worked cases through the written plan (specification, section 15) before
 the flow was committed, with release 3.0's layout and the kit's tables,
 which gave SP-3 to SP-9. The first layouts with spares gave SP-10 and
-SP-11, and the release run SP-12. Every finding below
+SP-11, and the release run SP-12. Cases worked against release 3.1's RTL
+and the specification gave HB-1 and HB-2, and a reading of CI, the
+documents and the layout comments against the requirements and the scripts
+gave HB-3 to HB-5. Every finding below
 changed the specification or
 the interface, except where the fix column says otherwise. Bench runs are
 named by their plusargs (for example test=gate).
@@ -786,4 +789,59 @@ below.
        (specification, section 15.4); it fails on a netlist with one gate
        changed.
      - own check equivalence (runs release-9, eq-fault-1)
-
+   * - HB-1
+     - A retrain whose payload followed its header after 116 to 127 idle
+       cycles (or an OTHER block that ended 116 or more cycles before the
+       payload) wrote wrong coefficients. The lanes' root gates had closed
+       LANE_HOLD cycles after the last valid cycle, and the gate enable and
+       lane 0's first request rose together at the trigger, so lane 0's
+       gate passed its first edge one cycle after the request. The retrain
+       bus numbers estimates as they arrive, so every bin got its
+       neighbour's W.
+     - major
+     - The sequencer holds the lanes' gate enable while a header is open
+       (specification, section 7.5), and the top asserts that no ingress
+       bin, request or coefficient write reaches a lane at an edge its gate
+       holds back.
+     - test=gate (gaps of 116 and 127 cycles and an OTHER block in the gap,
+       trained and untrained)
+   * - HB-2
+     - The header tracker kept the last block's type and ONU and an open
+       header with no bound in time, so a TRAIN_Y that ended one burst
+       kept the next burst's TRAIN_X from starting a header, a header cut
+       at a burst's end counted its pairs into the next burst's, and a
+       broken header swallowed the next burst's training blocks.
+     - major
+     - A burst ends at the 128th cycle in a row without a valid cycle, which
+       drops the block and header state and counts a header still open as
+       a header error with its ONU (specification, section 2.3; interface,
+       section 3.2).
+     - test=headers (a lone TRAIN_Y, a cut header before 8 pairs and before
+       one pair, a broken pair, and a header whose payload comes after
+       exactly 128 idle cycles)
+   * - HB-3
+     - CI ran the lock, design, testbench and mutants at both levels but
+       not the coverage check, which the requirements ask for from RTL
+       freeze on.
+     - moderate
+     - The ci target runs coverage at both levels. The design did not
+       change.
+     - make ci (run ci-13)
+   * - HB-4
+     - The documents said that BIST clears the trained flags on leaving,
+       that a header error is counted when the next block arrives, gave no
+       reset width for rst_ctl_n, gave the reciprocal within 0.2% where the
+       normalizer allows 0.39%, and left seven outcomes open that a
+       testbench must not guess.
+     - minor
+     - The documents state the design's behaviour, which meets the
+       requirements. The design did not change.
+     - none (document)
+   * - HB-5
+     - Two comments of the top's layout scripts gave 12 um channels between
+       lanes (4.3 um as built) and 1.6 um straps on M8 and M9 (2.0 and
+       3.0 um as set).
+     - minor
+     - The comments state the scripts' values. The layout did not change
+       for them.
+     - none (comment)
