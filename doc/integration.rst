@@ -19,7 +19,7 @@ Its ports and registers are given in doc/interface.rst and its behaviour in
 doc/specification.rst.
 
 ``make handoff``, run after ``make signoff``, collects the views of release
-3.1 below in build/handoff/, together with build/handoff/MANIFEST, which
+3.2 below in build/handoff/, together with build/handoff/MANIFEST, which
 gives each file's source, command, commit, run and checksum. The target
 fails when an input is missing, when a sign-off run of either grade judged
 another layout than the one built, or when the activity came from another
@@ -50,8 +50,9 @@ spares_fdeq_{slice,lane}.csv        every spare cell with its cluster, master an
 
 The tables marked by a source line under them are written from the
 package by ``make handoff-doc``, with ``HANDOFF_NAME`` naming the run.
-``make handoff`` packs release 3.1 by default. Release 3.0 is packed by
-the same target in a checkout of its commit, ``7ee46c9``, release 2.2 in a
+``make handoff`` packs release 3.2 by default. Release 3.1 is packed by
+the same target in a checkout of its commit, ``915a099``, release 3.0 in a
+checkout of ``7ee46c9``, release 2.2 in a
 checkout of ``b59325b``, release 2.1 in a
 checkout of ``f8e6334``, release 2.0 in a checkout of ``a2c9967``, and
 release 1.1 in a checkout of ``181af3d``.
@@ -709,13 +710,38 @@ The following limits apply to every figure above:
 - Glitch power is left out, because the activity comes from simulations
   without cell delays.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
-- The top's register spread at FF is 29.55 ps on sign-off's extraction,
-  over the 25 ps of the specification, and signoff/pending lists it. The
-  merge branch (the egress registers and their first stages) arrives
-  latest at FF, and the chip's tree must allow for it.
 
-9 Changes in release 3.1
+9 Changes in release 3.2
 ========================
+
+Release 3.2 mends the sequencer, which lies in the top, and keeps release
+3.1's lane, outline, pins, grid, bumps, spare plan, clock structure and
+both grades. The top is laid out again from its new netlist. What the chip
+sees of the change is listed below.
+
+====================  ===========================================================================
+Item                  Release 3.2 against release 3.1
+====================  ===========================================================================
+function              a burst ends after 128 cycles without a valid cycle, and a header still
+                      open then counts a header error with its ONU (interface, section 3.2);
+                      a retrain whose payload follows its header after a gap inside the burst
+                      writes this header's coefficients
+lane root gates       held open while a header is open as well as for 116 cycles after the
+                      last valid cycle
+host rules            rst_ctl_n low across at least two rising edges of clk_ctl (section 4),
+                      ctl_ack within 12 clk_ctl cycles (interface, section 3.1)
+lane                  unchanged: layout, views and pins of release 3.1
+outline, pins, grid   unchanged
+scan chains           the top's chains are stitched again on its new placement (section 6.1)
+spare cells           the top's clusters are placed again by the same plan (section 6.4)
+clock                 the same periods, budgets and trunk form; the top's insertion and spread
+                      moved (section 3.1 and clock.txt)
+timing views          the top's views are written again from its new layout
+power and IR          power at both grades and IR of both levels again (section 7)
+====================  ===========================================================================
+
+10 Changes in release 3.1
+=========================
 
 Release 3.1 keeps release 3.0's RTL, function, outline, pins, grid and
 clock structure at both grades, and adds spare cells to both levels for a
@@ -736,7 +762,7 @@ timing views          both levels' views are written again from the new layouts
 power and IR          power at both grades and IR of both levels again (section 7)
 ====================  ===========================================================================
 
-10 Changes in release 3.0
+11 Changes in release 3.0
 =========================
 
 Release 3.0 keeps release 2.2's RTL, function, pin order and edges at both
@@ -759,7 +785,7 @@ scan chains           the top's chains are stitched again by location (section 6
 power and IR          power at both grades and IR of both levels again (section 7)
 ====================  ===========================================================================
 
-11 Changes in release 2.2
+12 Changes in release 2.2
 =========================
 
 Release 2.2 keeps release 2.1's pins, outline and function at both grades,
@@ -789,7 +815,7 @@ Test programs must use the chain lengths of section 6.1. Software sees a
 STATUS of zero where release 2.1 could show a leaked SINGULAR or
 SATURATED.
 
-12 Changes in release 2.1
+13 Changes in release 2.1
 ==========================
 
 Release 2.1 keeps release 2.0's pins, outline and function, cycle for cycle
@@ -812,7 +838,7 @@ power and IR          lower standard-cell power in idle and with one slot in fou
 
 Software and test programs see no change.
 
-13 Changes in release 2.0
+14 Changes in release 2.0
 ==========================
 
 Release 2.0 is the 1.25 GHz grade of the slice and a drop-in for release

@@ -1670,7 +1670,7 @@ routing layer (M6 in the lane, M7 in the top). The kit's V1 via carries an
 M1 pad, so a reconnection changes M1 shapes of the routing even where no
 cell changes. The power grid stays as it is.
 
-A change is made on release 3.1's routed database. The new RTL is
+A change is made on the release's routed database. The new RTL is
 synthesized, the fan-in cones of the changed registers are compared with
 the old netlist, and each new gate is mapped onto a free spare of the same
 function in the nearest cluster within reach, or built from the mix as in
@@ -1680,15 +1680,15 @@ trunks when it routes changed nets on a routed database, so the change is
 routed in a session from the DEF in which every net that must stay (the
 trunk, the clock nets and all untouched signal nets) is made special with
 its shapes, and only the touched nets are routed. Their wiring is then
-spliced into the changed DEF. Sign-off compares the result with release
-3.1's by its own frozen settings, in a configuration of the change's own
+spliced into the changed DEF. Sign-off compares the result with the
+release's by its own frozen settings, in a configuration of the change's own
 with the same locked limits, which also runs the trunk rule check and the
 own clock check.
 
     [frozen]
-    start  = "<release 3.1's final DEF of the level>"
+    start  = "<the release's final DEF of the level>"
     keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
-    reason = "a metal-only change on release 3.1's spare cells"
+    reason = "a metal-only change on the release's spare cells"
 
 The base_layers item keeps the cells, their places and the fill, so no
 layer is listed. These settings have not been run on a change yet.
@@ -1754,6 +1754,6 @@ gated flip-flops                               lane 100%, top 94.3%        at le
 15.8 Releases before 3.1
 ------------------------
 
-Release 3.1 keeps the limits of release 3.0, so release 3.0 (commit
-7ee46c9) signs off beside the same lock. Earlier releases sign off beside
+Releases 3.1 and 3.2 keep the limits of release 3.0, so releases 3.0
+(commit 7ee46c9) and 3.1 (commit 915a099) sign off beside the same lock. Earlier releases sign off beside
 a lock folder made from their own commit (section 14.8).

@@ -181,10 +181,10 @@ output and is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench and mutants at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
+| `make ci` | the test command: the lock, design, testbench, mutants and coverage at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
 | `make final views` | both levels from RTL to GDS at 800 ps, with the lane's views |
 | `make signoff` | both levels to GDS, then `signoff run` with the four configurations, each lane before its top, then the own checks at 1.25 GHz; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.1 in `build/handoff/`, with SDC, power at both grades and each level's spare list |
+| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.2 in `build/handoff/`, with SDC, power at both grades and each level's spare list |
 | `make ir-estimate IR_STAGE=floorplan` | the top grid's static IR on a saved stage, each lane at release 2.2's sign-off power, before sign-off |
 | `make compare` | release 2.1's RTL beside `rtl/`, every output compared on every edge in ten cases at seeds 1 to 16, with the reset sweep (also one of the own checks) |
 | `make power-breakdown`, `make clock-trees`, `make hold-classes` | standard-cell power by level, unit and kind for the three workloads, each level's clock tree as built, and the top's hold buffers by path class |
@@ -226,7 +226,7 @@ functional ECO.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with `fdeq_pkg.sv` for the shared sizes |
-| `tb/` | the self-checking testbench, its bit-exact reference model, macro models (locked) |
+| `tb/` | the self-checking testbench, its bit-exact reference model, and the package and macro models (locked) |
 | `constraints/` | SDC by level and mode, and the grade setting |
 | `flow/` | the layout scripts by level and stage |
 | `tools/` | tool calls, the synthesis script and tool notes |
