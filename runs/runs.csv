@@ -213,3 +213,12 @@ ci-12,2026-12-22,915a099,both,ci,,,,,,,,.ci/run as ci-11 on the release commit b
 release-10,2026-12-22,915a099,both,signoff,20.9,0,9.3,15,0,60140,18887,make signoff from a clean clone beside the lock (without the release bars which admit no open item): SIGNOFF OPEN in all four configurations with 28 checks passed and equiv open (the top's levels with it); own checks pass but clock (top FF spread 29.55 ps) with the own equivalence check passing on both final netlists; layouts equal spare-4 and release-9 (MD5); 52 min 54 s
 handoff-9,2026-12-22,915a099,both,hand-off,,,,,,,,make handoff HANDOFF_RELEASE=3.1 in the release-10 clone: MANIFEST of release 3.1 with 69 files (spare lists added); IR sum 1.616% on VDD at lane 0 (2.021% at 1.25 times); 1062 grade 23.89 mW full load; 8 min 46 s; a first run named the package 3.0 (the Makefile's default then)
 spare-8,2026-12-22,c60a9f7,fdeq_slice,signoff,13.5,0,-2.8,,,3819,26192,scratch after the release: the top's ECO and final stages on an extraction equal to sign-off's for trims and repairs with TT in their sessions and the final stage's constraints read again after its parasitics; own clock 23.00 / 25.78 ps; hold -2.8 ps on fdi_valid to port_valid; not taken
+rtl-32-1,2026-12-22,bba5da0,fdeq_slice,bench,,,,,,,,signoff --only bench coverage on the mended sequencer with release 3.1's testbench: 16 of 16 bench items and coverage 100% / 100% in 65 s; --only mutants: 100% / 95% (survivor 114 in the lane as before) in 427 s; make compare against release 2.1: 0 of 160 runs failed
+slice-32-1,2026-12-22,68ce1ec,fdeq_slice,final,0,0,,12,0,3839,26566,top laid out again from synthesis on release 3.1's flow and lane in the working tree at eight threads in 7 min 10 s: flow setup +18.5 ps and hold +9.8 ps; global route 12 tracks over the derated capacity with 0 edges short; trunk 12 of 12 on the rule (844.1 um on and 2.1 um off); lane MD5 equal to a build of 0743e62
+so-32-1,2026-12-22,68ce1ec,fdeq_slice,signoff,27.4,0,8.9,,,3839,26566,signoff --only slack clocks electrical on slice-32-1 at 1.25 GHz: 54 + 24 + 19 items pass; own clock on its extraction with the lane's (par_lane): top spread 24.90 ps at SS and 21.07 ps at FF and insertion 352.1 / 238.6 ps; lane 15.92 / 14.56 ps
+equiv-retry-1,2026-12-22,68ce1ec,both,signoff,,,,,,,,signoff --only equiv again on both levels (the tool: row tried again with signoff 1.6d): lane 8 of 2709 registers undecided and top 11 of 3542 (spare flip-flops only) with every output proved; the row stays
+tb-32-1,2026-12-22,eabaa22,fdeq_slice,bench,,,,,,,,the new cases in test=gate and test=headers: on release 3.1's fdeq_seq.sv and fdeq_slice.sv both runs fail on payload data (gate: edge 4912 onu 48 slot 0; headers: edge 47481 onu 44 slot 0 zero payload); on the mended RTL both pass; signoff --only lock design bench mutants coverage on eabaa22: all pass (bench 16 of 16 and mutants 100% / 95%) in 375 s
+assert-fault-1,2026-12-22,eabaa22,fdeq_slice,bench,,,,,,,,the top's lane-input assertion with release 3.1's fdeq_seq.sv in test=gate: fires (lane 0 takes an input at an edge its root gate holds back; exit 1); silent on the mended sequencer in all twelve runs
+ci-13,2026-12-22,9d9453b,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT beside release-11: every step passed with coverage at both levels in 697 s; exit 0
+release-11,2026-12-22,9d9453b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff from a clean clone beside the lock in 50 min 17 s: lane configurations SIGNOFF OPEN with equiv open; top configurations SIGNOFF FAIL on record (cell area 3838.8 against the recorded 3743.4) besides equiv and levels open; every own check passes (clock 24.90 / 21.07 ps); final DEFs and netlists of both levels equal slice-32-1's (MD5)
+signoff-7-record,2026-12-22,99ec36b,fdeq_slice,signoff,27.4,0,8.9,,,3839,,signoff --record --only size placement slack for fdeq_slice_1250 and fdeq_slice on release-11's layout in the working tree: runs/signoff.csv renewed (cell area 3838.75 um2; synthesized cells 19140; setup 0.027381 / 0.076381 ns; hold 0.008877 ns)
