@@ -193,7 +193,7 @@ u_lane2   163.584      47.510       N
 u_lane3   237.888      47.510       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-9, from the final DEF of both levels.
+Source: run handoff-10, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -234,16 +234,16 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3472       341.5    375             340.3    332.6   345.2   12.6       -8.9 / +3.7
-clk_core  FF      3472       235.0    375             238.8    226.7   249.9   23.3       -8.3 / +14.9
-clk_ctl   SS      89         124.2    79              123.2    108.4   133.6   25.3       -15.8 / +9.4
-clk_ctl   FF      89         73.0     79              71.8     62.9    82.2    19.3       -10.1 / +9.2
+clk_core  SS      3475       351.9    375             349.5    343.4   358.2   14.8       -8.5 / +6.3
+clk_core  FF      3475       238.5    375             242.5    234.1   251.2   17.1       -4.4 / +12.7
+clk_ctl   SS      89         123.6    79              122.6    111.4   132.0   20.6       -12.2 / +8.4
+clk_ctl   FF      89         78.7     79              77.6     70.8    87.7    16.9       -7.9 / +9.0
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.1.
+build/own_1062, release 3.2.
 
 .. end of generated clock
 
@@ -334,10 +334,9 @@ resets. Every ONU is untrained until its first valid header.
 The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
-that the scan shift simulation found on the final netlists of release 3.1
-(own checks of run release-9). Each spare flip-flop stands on a chain
-(section 6.4): the lanes' chains hold 18 of them (675, 675, 674 and 675
-before) and the top's 36 (1,144 each before).
+that the scan shift simulation found on the final netlists of release 3.2
+(own checks of run release-12). Each spare flip-flop stands on a chain
+(section 6.4): the lanes' chains hold 18 of them and the top's 38.
 
 ==========  ================  ========  ======================  ======================================
 Chains      Level             Clock     Lengths                 Polarity
@@ -346,7 +345,7 @@ Chains      Level             Clock     Lengths                 Polarity
 4 to 7      lane 1            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
 8 to 11     lane 2            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
 12 to 15    lane 3            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
-16 to 18    top               clk_core  1,158, 1,156, 1,154     true, true, true
+16 to 18    top               clk_core  1,158, 1,158, 1,155     true, true, inverting
 19          top               clk_ctl   89                      inverting
 ==========  ================  ========  ======================  ======================================
 
@@ -416,6 +415,9 @@ spare flip-flop has D tied low, is clocked from a leaf of the lane's
 accumulators or estimate (behind the root gate), or of the top's BIST,
 control, sequencer or training store (behind their group gates), and
 stands on its level's chain, so the chain lengths of section 6.1 count it.
+Four of the top's (clusters c02 and c19) sit behind the sequencer's group
+gate and the gate of its burst guard, which are open on almost every cycle
+at full load, and the other spare flip-flops on at most 5% of them.
 Every register of a level lies within 20 um of a cluster. Every spare is named
 spare_cNN_KIND_K (ties spare_cNN_tiehi and spare_cNN_tielo), and
 build/handoff/spares_fdeq_lane.csv and spares_fdeq_slice.csv list each
@@ -469,24 +471,24 @@ c16      15     4.8     40.0
 c17      15     27.2    12.4
 =======  =====  ======  ======
 
-Top (fdeq_slice), 33 clusters, by kind:
+Top (fdeq_slice), 36 clusters, by kind:
 
 =====  ===================  =====  ==========
 Kind   Master               Cells  Area (um2)
 =====  ===================  =====  ==========
-aoi22  AOI22x1_ASAP7_75t_R  66     9.62
-buf2   BUFx2_ASAP7_75t_R    33     2.41
-buf4   BUFx4f_ASAP7_75t_R   33     3.85
-dff    SDFHx1_ASAP7_75t_R   36     13.12
-inv1   INVx1_ASAP7_75t_R    66     2.89
-inv4   INVx4_ASAP7_75t_R    33     2.89
-nand2  NAND2x1_ASAP7_75t_R  66     5.77
-nor2   NOR2x1_ASAP7_75t_R   66     5.77
-oai22  OAI22x1_ASAP7_75t_R  33     4.81
-tiehi  TIEHIx1_ASAP7_75t_R  33     1.44
-tielo  TIELOx1_ASAP7_75t_R  33     1.44
-xor2   XOR2x1_ASAP7_75t_R   33     5.77
-total                       531    59.79
+aoi22  AOI22x1_ASAP7_75t_R  72     10.50
+buf2   BUFx2_ASAP7_75t_R    36     2.62
+buf4   BUFx4f_ASAP7_75t_R   36     4.20
+dff    SDFHx1_ASAP7_75t_R   38     13.85
+inv1   INVx1_ASAP7_75t_R    72     3.15
+inv4   INVx4_ASAP7_75t_R    36     3.15
+nand2  NAND2x1_ASAP7_75t_R  72     6.30
+nor2   NOR2x1_ASAP7_75t_R   72     6.30
+oai22  OAI22x1_ASAP7_75t_R  36     5.25
+tiehi  TIEHIx1_ASAP7_75t_R  36     1.57
+tielo  TIELOx1_ASAP7_75t_R  36     1.57
+xor2   XOR2x1_ASAP7_75t_R   36     6.30
+total                       578    64.76
 =====  ===================  =====  ==========
 
 Clusters of fdeq_slice and their centres:
@@ -494,42 +496,45 @@ Clusters of fdeq_slice and their centres:
 =======  =====  ======  ======
 Cluster  Cells  x (um)  y (um)
 =======  =====  ======  ======
-c00      17     75.2    16.3
-c01      15     211.9   32.4
-c02      17     62.4    36.8
-c03      17     92.0    34.8
-c04      17     179.5   25.0
-c05      17     97.0    7.4
-c06      15     154.7   37.0
-c07      15     240.0   37.2
+c00      17     76.7    19.6
+c01      15     147.0   32.3
+c02      17     82.1    40.4
+c03      15     186.5   34.7
+c04      17     91.8    12.3
+c05      15     54.8    39.8
+c06      15     222.1   34.5
+c07      15     117.3   39.4
 c08      15     7.3     42.5
-c09      15     194.4   27.9
-c10      15     122.2   40.0
-c11      15     7.2     102.4
-c12      15     7.0     164.5
-c13      17     17.1    15.0
-c14      17     210.6   7.5
-c15      17     261.0   35.5
-c16      17     64.5    2.4
-c17      17     129.7   2.5
-c18      15     7.1     67.5
-c19      15     4.6     132.2
-c20      17     170.3   7.9
-c21      15     246.4   12.2
-c22      15     172.4   29.6
-c23      17     89.7    42.2
-c24      15     214.6   40.0
-c25      15     7.1     174.8
-c26      17     54.8    24.8
-c27      17     277.4   15.0
-c28      17     14.8    19.8
-c29      17     147.2   12.3
-c30      17     22.3    2.5
-c31      17     167.3   2.4
-c32      15     2.3     134.9
+c09      17     169.6   17.4
+c10      17     205.0   17.0
+c11      15     6.9     77.1
+c12      15     7.1     162.2
+c13      15     7.1     125.0
+c14      17     243.7   19.6
+c15      17     17.1    14.9
+c16      17     67.2    2.4
+c17      15     259.0   40.2
+c18      15     149.7   39.8
+c19      17     99.5    29.7
+c20      15     7.2     89.8
+c21      15     7.1     174.7
+c22      15     201.9   32.4
+c23      15     239.5   24.7
+c24      17     247.1   2.5
+c25      17     14.8    19.8
+c26      15     166.5   22.8
+c27      17     69.5    17.0
+c28      17     132.1   22.6
+c29      15     6.5     127.4
+c30      17     89.9    2.3
+c31      17     152.1   2.6
+c32      17     31.4    29.7
+c33      17     22.3    2.5
+c34      17     129.8   2.5
+c35      17     184.1   2.0
 =======  =====  ======  ======
 
-Source: run handoff-9, from the final DEF of both levels.
+Source: run handoff-10, from the final DEF of both levels.
 
 .. end of generated spares
 
@@ -562,45 +567,45 @@ Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 1250   u_lane0     test=workload  5.10      1.60      16.24
 1250   u_lane1     test=workload  5.13      1.60      16.24
 1250   u_lane2     test=workload  5.13      1.60      16.24
-1250   u_lane3     test=workload  5.14      1.60      16.24
-1250   all lanes   test=workload  20.50     6.42      64.96
-1250   top's own   test=workload  7.54      2.48      1.05
-1250   fdeq_slice  test=workload  28.04     8.89      66.02
+1250   u_lane3     test=workload  5.15      1.60      16.24
+1250   all lanes   test=workload  20.51     6.42      64.96
+1250   top's own   test=workload  7.37      2.24      1.05
+1250   fdeq_slice  test=workload  27.87     8.65      66.02
 1250   u_lane0     test=quarter   1.37      0.46      4.45
-1250   u_lane1     test=quarter   1.38      0.46      4.45
+1250   u_lane1     test=quarter   1.37      0.46      4.45
 1250   u_lane2     test=quarter   1.37      0.46      4.45
 1250   u_lane3     test=quarter   1.38      0.46      4.45
 1250   all lanes   test=quarter   5.49      1.82      17.79
-1250   top's own   test=quarter   2.73      1.18      0.65
-1250   fdeq_slice  test=quarter   8.22      3.00      18.44
+1250   top's own   test=quarter   2.64      1.07      0.65
+1250   fdeq_slice  test=quarter   8.13      2.89      18.44
 1250   u_lane0     test=idle      0.14      0.07      0.52
 1250   u_lane1     test=idle      0.14      0.07      0.52
 1250   u_lane2     test=idle      0.14      0.07      0.52
 1250   u_lane3     test=idle      0.14      0.07      0.52
 1250   all lanes   test=idle      0.57      0.29      2.06
-1250   top's own   test=idle      1.17      0.74      0.52
-1250   fdeq_slice  test=idle      1.74      1.03      2.58
+1250   top's own   test=idle      1.10      0.68      0.52
+1250   fdeq_slice  test=idle      1.67      0.97      2.58
 1062   u_lane0     test=workload  4.34      1.37      13.88
 1062   u_lane1     test=workload  4.37      1.37      13.88
 1062   u_lane2     test=workload  4.37      1.37      13.88
-1062   u_lane3     test=workload  4.38      1.37      13.88
+1062   u_lane3     test=workload  4.39      1.37      13.88
 1062   all lanes   test=workload  17.47     5.46      55.54
-1062   top's own   test=workload  6.43      2.11      0.97
-1062   fdeq_slice  test=workload  23.89     7.58      56.51
+1062   top's own   test=workload  6.28      1.91      0.97
+1062   fdeq_slice  test=workload  23.75     7.37      56.51
 1062   u_lane0     test=quarter   1.17      0.39      3.86
 1062   u_lane1     test=quarter   1.18      0.39      3.86
 1062   u_lane2     test=quarter   1.18      0.39      3.86
 1062   u_lane3     test=quarter   1.18      0.39      3.86
 1062   all lanes   test=quarter   4.71      1.56      15.43
-1062   top's own   test=quarter   2.34      1.01      0.63
-1062   fdeq_slice  test=quarter   7.05      2.57      16.06
+1062   top's own   test=quarter   2.27      0.92      0.63
+1062   fdeq_slice  test=quarter   6.97      2.48      16.06
 1062   u_lane0     test=idle      0.14      0.06      0.52
 1062   u_lane1     test=idle      0.14      0.06      0.52
 1062   u_lane2     test=idle      0.14      0.06      0.52
 1062   u_lane3     test=idle      0.14      0.06      0.52
 1062   all lanes   test=idle      0.54      0.26      2.06
-1062   top's own   test=idle      1.02      0.64      0.52
-1062   fdeq_slice  test=idle      1.56      0.90      2.58
+1062   top's own   test=idle      0.96      0.59      0.52
+1062   fdeq_slice  test=idle      1.50      0.84      2.58
 =====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -609,18 +614,18 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    28.04     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.22      29.3            40
-1250   test=idle      4171.2 to 8971.2   6000    1.74      6.2             15
-1062   test=workload  9146.5 to 15168.9  6400    23.89     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    7.05      29.5            40
-1062   test=idle      4247.7 to 9893.7   6000    1.56      6.5             15
+1250   test=workload  9144.0 to 14264.0  6400    27.87     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.13      29.2            40
+1250   test=idle      4171.2 to 8971.2   6000    1.67      6.0             15
+1062   test=workload  9146.5 to 15168.9  6400    23.75     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    6.97      29.4            40
+1062   test=idle      4247.7 to 9893.7   6000    1.50      6.3             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.1.
+build/own_1062, release 3.2.
 
 .. end of generated power
 
@@ -657,21 +662,21 @@ Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  =================================
 fdeq_lane   VDD   3.52     0.503   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   7.79     1.114   1.8      u_lane0 (50.0, 119.2)
-fdeq_slice  VSS   7.56     1.080   1.8      u_lane3 (272.9, 118.8)
+fdeq_slice  VDD   7.79     1.113   1.8      u_lane0 (50.0, 119.2)
+fdeq_slice  VSS   7.54     1.077   1.8      u_lane3 (272.9, 118.8)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   7.79    3.52     1.616  2.4      2.021           3.0
-VSS   7.56    1.67     1.319  2.4      1.649           3.0
+VDD   7.79    3.52     1.616  2.4      2.020           3.0
+VSS   7.54    1.67     1.316  2.4      1.645           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-9, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
-build/own_1062, release 3.1.
+build/own_1062, release 3.2.
 
 .. end of generated ir
 

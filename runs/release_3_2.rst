@@ -103,6 +103,13 @@ over the derated capacity with no edge short (15 in release 3.1), and all
 .. image:: slice_final_3_2.png
    :alt: fdeq_slice of release 3.2: four lanes along the north edge, the band along the south
 
+.. image:: slice_clock_3_2.png
+   :alt: the top's clock wires of release 3.2: trunk red, branches and chains orange, leaves blue, group gates green
+
+The clock keeps release 3.1's form: the trunk along the band to the four
+lane pins, the branches and group gates in the band, and the leaves of
+the port registers up the west strip.
+
 Sign-off's figures at 800 ps (941 ps in parentheses) and the own checks at
 1.25 GHz, against release 3.1 (release-9):
 
@@ -154,3 +161,69 @@ top's gave SIGNOFF FAIL on the record check alone besides equiv::
 The record of both top configurations was renewed on the same layout
 (``--record --only size,placement,slack``, run signoff-7-record) in
 ``99ec36b``, which changes no layout input.
+
+A clean clone of ``99ec36b`` then ran ``make signoff`` (run release-12,
+76 min 38 s beside release-13 and CI). Its layouts have the same MD5 sums
+again, and the sign-off command gave SIGNOFF OPEN in all four
+configurations, with 28 checks passed in each and equiv open (the top's
+levels check open with it)::
+
+  SIGNOFF OPEN fdeq_lane_1250 (not signed off): 28 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN fdeq_slice_1250 (not signed off): 28 passed; open: equiv, levels; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN fdeq_lane (not signed off): 28 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN fdeq_slice (not signed off): 28 passed; open: equiv, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed at 1.25 GHz, so the make target ended with exit 0::
+
+  clock_targets: PASS fdeq_slice mean insertion 352.1 ps at SS and 238.6 ps at FF, skew 24.90 ps at SS and 21.07 ps at FF (limit 25.0), insertion limit 357.6 ps
+  flat_timing bist SS: PASS setup +22.0 ps (TNS 0.0 ps), hold +23.7 ps, extracted parasitics, propagated clocks, build/own/netlists/fdeq_slice.v
+  hold_classes fdeq_slice: PASS, 2768 hold buffers, limit 2837 (a 1012, b 108, c 733, d 122, e 310, f 483), spread 24.9 ps at SS and 21.1 ps at FF
+  power_targets: PASS workload 27.872 mW in standard cells (limit 28.55 mW), extracted parasitics
+  equivalence fdeq_slice: PASS, build/own/netlists/fdeq_slice.v equal to the RTL with scan_en and test_mode held low
+
+The clone of release-11, brought to ``99ec36b``, ran
+``make signoff SIGNOFF_FLAGS=--release`` on its layouts, which it did not
+build again (run release-13, 60 min). Every check of all four
+configurations passed the release bars but equiv, which the bars turn
+into a failure since they admit no open item, and the top's levels
+check, which follows the lane's verdict. The own checks passed as in
+release-12::
+
+  ERROR equiv        5 of 6 items passed, 104 s
+          error registers: 11 of 3542 registers' next states are undecided: spare_c09_dff_2, spare_c10_dff_2, spare_c14_dff_2, spare_c24_dff_2, spare_c25_dff_2 and 6 more
+  SIGNOFF FAIL fdeq_slice_1250 (not signed off): 28 passed; failed: equiv, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The pending row's reason at ``99ec36b`` names 36 spare flip-flops in the
+top, release 3.1's count, and was corrected to 38 in the records after it.
+
+The equivalence check was tried again on both levels before the release
+runs (run equiv-retry-1) and reads as in release 3.1, so the row stays in
+signoff/pending with its reason starting 'tool:' and the own check
+equivalence standing in.
+
+``make handoff`` packed release 3.2 at both grades in the clone of
+release-12 (run handoff-10, 13 min 17 s, 69 files), and ``make handoff-doc
+HANDOFF_NAME=handoff-10`` wrote the datasheet's tables from it. The static
+drop of both levels summed is 1.616% on VDD at lane 0, 2.020% at 1.25 times
+the load (limit 3%), and the standard cells at 1.0625 GHz draw 23.75 mW at
+full load (23.89 mW in release 3.1).
+
+6 Continuous integration
+========================
+
+``.ci/run`` from clean clones with an empty home and an environment
+cleared but for PATH, FLOW_HOME and PDK_ROOT passed with the coverage
+check at both levels: on ``9d9453b`` in 697 s beside release-11 (run
+ci-13) and on ``99ec36b`` in 1,267 s beside release-12 and release-13
+(ci-14), which is over the 20 minutes on a machine that ran two release
+runs.
+
+7 Not done
+==========
+
+No metal-only change was made: release 3.2's top was laid out again, so
+the frozen settings of specification section 15.5 are still not run on a
+change. The testbench does not check the edge g + 2 of the guard's header
+error, and the model keeps its header state across BIST entry. The spare
+plan's choice of quiet gates by unit lets four top spare flip-flops sit
+behind busy gates (section 4).

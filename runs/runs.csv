@@ -222,3 +222,7 @@ assert-fault-1,2026-12-22,eabaa22,fdeq_slice,bench,,,,,,,,the top's lane-input a
 ci-13,2026-12-22,9d9453b,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME and PDK_ROOT beside release-11: every step passed with coverage at both levels in 697 s; exit 0
 release-11,2026-12-22,9d9453b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff from a clean clone beside the lock in 50 min 17 s: lane configurations SIGNOFF OPEN with equiv open; top configurations SIGNOFF FAIL on record (cell area 3838.8 against the recorded 3743.4) besides equiv and levels open; every own check passes (clock 24.90 / 21.07 ps); final DEFs and netlists of both levels equal slice-32-1's (MD5)
 signoff-7-record,2026-12-22,99ec36b,fdeq_slice,signoff,27.4,0,8.9,,,3839,,signoff --record --only size placement slack for fdeq_slice_1250 and fdeq_slice on release-11's layout in the working tree: runs/signoff.csv renewed (cell area 3838.75 um2; synthesized cells 19140; setup 0.027381 / 0.076381 ns; hold 0.008877 ns)
+ci-14,2026-12-22,99ec36b,both,ci,,,,,,,,.ci/run as ci-13 on the release commit beside release-12 and release-13: every step passed with coverage at both levels in 1267 s (over the 20 minutes on a machine running two release runs); exit 0
+release-12,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff from a clean clone beside the lock in 76 min 38 s beside release-13 and ci-14: SIGNOFF OPEN in all four configurations with 28 checks passed in each and equiv open (the top's levels with it); every own check passes (clock 24.90 / 21.07 ps; flat +22.0 / +23.7 / +9.5 ps; 2768 hold buffers; 27.872 mW full load); exit 0; final DEFs and netlists equal release-11's (MD5)
+release-13,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff SIGNOFF_FLAGS=--release in the release-11 clone brought to 99ec36b without building again in 60 min: every check of all four configurations passes the release bars but equiv (undecided spare flip-flops: 8 of 2709 and 11 of 3542 registers) and the top's levels which follows the lane; own checks all pass
+handoff-10,2026-12-22,99ec36b,both,hand-off,,,,,,,,make handoff in the release-12 clone in 13 min 17 s: MANIFEST of release 3.2 with 69 files; IR sum 1.616% on VDD at lane 0 (2.020% at 1.25 times); 1062 grade 23.75 mW full load; make handoff-doc HANDOFF_NAME=handoff-10 wrote the datasheet's tables

@@ -6,13 +6,13 @@ takes 4 bins a cycle from the transform partition, estimates each ONU's 2x2
 Jones channel from the burst's training header, inverts it, and returns 4
 equalized bins a cycle after a constant 113 cycles. It is built in ASAP7 as
 a top level, `fdeq_slice`, that holds four placements of the hardened
-partition `fdeq_lane` and 20 SRAM macros. It runs at 1.25 GHz, and its
-layout also signs off at release 1.x's 1.0625 GHz. Release 3.1 adds spare
-cells to both levels of release 3.0, the layout for the chip's slot of
-310 x 194 um, so that a later change of function can be made in the metal
-layers alone.
+partition `fdeq_lane` and 20 SRAM macros, in the chip's slot of
+310 x 194 um, with spare cells in both levels for a later change in the
+metal layers alone. It runs at 1.25 GHz, and its layout also signs off at
+release 1.x's 1.0625 GHz. Release 3.2 mends the burst sequencer, which
+lost or corrupted the payload of two kinds of legal burst in release 3.1.
 
-![fdeq_slice of release 3.1: four lanes along the north edge, the band along the south](runs/slice_final_3_1.png)
+![fdeq_slice of release 3.2: four lanes along the north edge, the band along the south](runs/slice_final_3_2.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -21,155 +21,153 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 3.1 is commit `915a099`. It adds spare cells to both levels of
-release 3.0 for a later change in metal only, on release 3.0's RTL,
-testbench, outline, pins, grid and clock structure. It is not signed off:
-two items are open, and both are listed in signoff/pending.
+Release 3.2 is commit `99ec36b`. It changes the top's RTL, testbench and
+documents of release 3.1 and lays the top out again, on release 3.1's
+flow, lane, outline, pins, grid, spare plan and clock structure. It is not
+signed off: one item is open in signoff/pending, the sign-off command's
+equivalence check, which leaves the next states of some spare flip-flops
+undecided (8 of the lane's 18 and 11 of the top's 38). It pairs registers
+one to one with the synthesized netlist, which has no spares, and has no
+setting for registers added after synthesis; it proves every output,
+clock, reset and macro input. The own check `equivalence`, which proves
+both final netlists equal to the RTL with registers free, stands in.
 
-- Sign-off's equivalence check (equiv) leaves the next states of some
-  spare flip-flops undecided (8 of 18 in the lane, 13 of 36 in the top),
-  because it pairs registers one to one with the synthesized netlist, which
-  has no spares, and has no setting for registers added after synthesis.
-  It proves every output, clock, reset and macro input. This is the
-  command's limit; the own check `equivalence`, which proves both final
-  netlists equal to the RTL with registers free, stands in.
-- The top's clk_core register spread at FF is 29.55 ps against 25 ps.
+From a clean clone of `99ec36b`, `make signoff` gave SIGNOFF OPEN in all
+four configurations (fdeq_lane_1250, fdeq_slice_1250, fdeq_lane and
+fdeq_slice), with 28 checks passed in each and equiv the one open check
+(the top's levels check open with it), and every own check passed at
+1.25 GHz, the clock check included, so the make target ended with exit 0
+(run release-12, 77 minutes beside release-13 and CI). The same layouts
+with `SIGNOFF_FLAGS=--release` passed every check of all four
+configurations with the release bars but equiv, since the bars admit no
+open item, and the top's levels check, which follows the lane's verdict
+(release-13). An earlier clean run of `9d9453b` built the same layouts
+(MD5 of both levels' final DEFs and netlists) and failed only the top's
+record check, on the new cell area, which `99ec36b` renewed (release-11).
+[runs/release_3_2.rst](runs/release_3_2.rst) records the runs. CI passed with
+coverage at both levels from clean clones of `9d9453b` and `99ec36b` in
+697 and 1,267 seconds (runs ci-13 and ci-14), the second over its 20
+minutes beside both release runs.
+`make handoff` packed release 3.2 at both grades in the clone of
+release-12 (handoff-10). `git diff 915a099 -- rtl` changes
+`fdeq_seq.sv` and `fdeq_slice.sv` alone.
 
-From a clean clone of `d5536f1`, the same layouts without the pending
-equiv row, `make signoff SIGNOFF_FLAGS=--release` passed every check of
-all four configurations with the release bars but equiv (and the top's
-levels check, which follows the lane's verdict), and every own check at
-1.25 GHz but the clock check (run release-9, 58 minutes). From a clean
-clone of `915a099`, `make signoff` gave SIGNOFF OPEN in all four
-configurations with equiv the one open check, and the same own-check
-results with the own equivalence check passing (run release-10,
-53 minutes); the release bars admit no open item, so that run went
-without them. The make target ends non-zero on the clock check. Both runs
-rebuilt the working tree's layouts exactly (MD5), and
-[runs/release_3_1.rst](runs/release_3_1.rst) records them. CI passed from
-clean clones of both commits in 558 and 1,006 seconds (runs ci-11 and
-ci-12), and `make handoff` packed release 3.1 at both grades in the clone
-of release-10 (handoff-9). `git diff b59325b -- rtl tb` is empty.
+Changes from release 3.1:
 
-The spare plan was derived in the specification before the flow changed
-(section 15) and read by a fresh reviewer, whose seven faults changed it
-(review rows SP-1 to SP-12). The runs of the spare insertion and what it
-cost each level are in [runs/spares_3_1.rst](runs/spares_3_1.rst), and all
-runs are listed in [runs/runs.csv](runs/runs.csv).
+- A burst ends at the 128th cycle in a row without a valid cycle. Its
+  block and header state ends with it, so a header left open by one burst
+  no longer joins or blocks the next, and a header still open then counts
+  a header error with its ONU (specification, section 2.3; interface,
+  section 3.2). Release 3.1 kept that state with no bound in time, so a
+  lone TRAIN_Y, a cut header or a broken pair in one burst kept the next
+  burst of the same ONU from retraining.
+- The lanes' root gates stay open while a header is open as well as for
+  116 cycles after the last valid cycle, so a retrain whose payload
+  follows its header after a gap of 116 to 127 cycles reaches lane 0.
+  Release 3.1 wrote every bin's neighbour's coefficients there. The top
+  asserts that nothing reaches a lane at an edge its gate holds back.
+- The top's testbench has the cases of both (runs test=gate and
+  test=headers), which fail on release 3.1's RTL, and its model ends a
+  burst at the guard.
+- CI runs the coverage check at both levels.
+- The documents state the design's behaviour where they differed or were
+  silent: trained flags cleared as BIST starts, the block that counts a
+  header error, the width of a control reset, the reciprocal within 0.4%,
+  and seven outcomes that were open (review rows HB-1 to HB-5).
+- The top's layout is new: setup +27.4 ps at SS (+20.9 in release 3.1),
+  hold +8.9 ps at FF (+9.3), the FF register spread 21.07 ps on sign-off's
+  extraction (29.55 ps, open in release 3.1), 2,768 hold buffers (2,613).
+  The run record is [runs/release_3_2.rst](runs/release_3_2.rst), and all
+  runs are listed in [runs/runs.csv](runs/runs.csv).
 
-![fdeq_slice of release 3.1 with its spare clusters (red) and their 20 um reach (orange)](runs/spares_3_1_slice.png)
-
-Changes from release 3.0:
-
-- Spare cells in both levels: 18 clusters a lane and 33 in the top, each of
-  inverters and buffers of two drives, NAND2, NOR2, AOI22, OAI22, XOR2 and
-  two scan flip-flops, all RVT, with its own TIEHI and TIELO. Every
-  register lies within 20 um of a cluster, the reach at which a detour
-  through an x1 spare costs 80 ps at SS. Gates have their inputs tied at
-  their least leaking state and their outputs open. The 18 and 36 spare
-  flip-flops stand on the chains and behind leaf gates of units that are
-  open on under 5% of cycles at full load, and a cluster with no such gate
-  within 20 um has none, which leaves out the west strip. They are placed
-  at the end of placement on free sites with every other cell locked, and
-  are off the tree builder's sinks while the tree is built.
-- The lane's ECO reads its constraints again once the routed parasitics
-  are in, so its port budgets count from the register that sign-off picks
-  (sign-off's lane hold +3.2 ps before, +9.5 ps after).
-- The top's ECO rebuilds every hold buffer between an fdi port and its
-  register with SLVT buffers (sign-off's top setup +10.4 ps before,
-  +20.9 ps after).
-- The own check `spares` holds both final layouts to the plan, and the
-  idle run to closed spare clocks; the own check `equivalence` proves both
-  final netlists equal to the RTL; `make endpoint-slack` gives setup slack
-  by unit, `scripts/spare_reach.py` the reach table, and `make handoff`
-  adds each level's spare list.
-
-Closed: the spare plan derived and reviewed (SP-1 to SP-11), the spare
-check seen to fail on release 3.0's layouts and on an open spare input,
-and the idle-clock check on release 3.0's netlist and on full-load
-activity (spare-fault-1 to spare-fault-3), the own equivalence check seen
-to fail on a changed gate (eq-fault-1), and every target of the
-specification's section 15.7 met at both grades but the FF spread below.
+Closed: both sequencer defects mended at their cause, each case tested in
+the top's testbench and seen to fail on release 3.1 (run tb-32-1), the
+lane-input assertion seen to fire on release 3.1's sequencer
+(assert-fault-1), coverage in CI (ci-13, ci-14), the two layout comments,
+the documents, and the top's FF register spread.
 
 Open:
 
 - Sign-off's equivalence check cannot pair the spare flip-flops (above,
   finding SP-12); the own equivalence check stands in for it.
-- The top's clk_core register spread at FF is 29.55 ps on sign-off's
-  extraction (limit 25 ps; 17.94 ps at SS). The merge branch arrives 8.9 ps
-  after the mean at FF on sign-off's parasitics, which carry 9% less wire
-  capacitance than the layout tool's, on which the trims balanced the top
-  at 23.9 ps. Three attempts to trim on an extraction equal to sign-off's
-  reached 25.26 ps but broke hold at sign-off, and were taken back
-  (spare-5 to spare-7, signoff/pending).
-- The idle power rose by 0.053 mW, on the free branch to the port
-  registers, and stands 0.004 mW under release 2.1's.
-- The lane's mean insertion rose by 8.4 ps (222.0 ps at SS) while its
-  spread narrowed to 15.92 ps; the cause was not traced.
+- The top's SS register spread is 24.90 ps against 25 ps. The margin is
+  what the new layout gave, not a fix: the flow's extraction still reads
+  about 9% more wire capacitance than sign-off's, which was the cause of
+  release 3.1's FF spread, and the trims still balance on the flow's.
+- Four of the top's 38 spare flip-flops (clusters c02 and c19) are clocked
+  on 99.96% of full-load cycles, behind the sequencer's group gate and the
+  guard counter's gate. The spare plan admits gates by unit and counts the
+  sequencer as quiet by its context gate. Idle they stay still, and the
+  slice's full-load power fell; the plan was not changed.
+- The edge at which the guard's header error reaches STATUS (g + 2) is not
+  checked by the testbench, which reads the registers after the traffic.
+  The model still takes the status of a complete header that another ONU
+  discards, and of a lone TRAIN_Y, as unknown, and keeps its header state
+  across BIST entry (no test enters BIST with a header open).
 - The frozen settings for a metal-only change (specification, section
-  15.5) have not been run on a change.
-- From release 3.0 and earlier: the reshaped lane (67 x 151.2 um) was not
-  taken past global route at the top; sign-off's clock_skew figure, which
-  has no limit, is not read against the own check; the clk_ctl to clk_core
-  hold buffers exist for shift mode only; the model leaves four outcomes
-  of HDR_ERR_INFO unknown; 79,643 cells against the 131,000 of the plan,
-  with no logic added to reach a size; surviving mutants that the bars
-  allow; typical-only SRAM views, so every figure that crosses a macro is
-  an estimate; no antenna rules in ASAP7 and LVS without device
-  extraction.
+  15.5) have not been run on a change; release 3.2 was laid out again.
+- From release 3.1 and earlier: the lane's mean insertion rose by 8.4 ps
+  in release 3.1 (222.0 ps at SS), cause not traced; the reshaped lane
+  (67 x 151.2 um) was not taken past global route at the top; sign-off's
+  clock_skew figure, which has no limit, is not read against the own
+  check; the clk_ctl to clk_core hold buffers exist for shift mode only;
+  79,867 cells against the 131,000 of the plan, with no logic added to
+  reach a size; surviving mutants that the bars allow; typical-only SRAM
+  views, so every figure that crosses a macro is an estimate; no antenna
+  rules in ASAP7 and LVS without device extraction.
 
 ## Targets and results
 
 The targets are those of the specification, section 11, at 1.25 GHz, with
 those of sections 13.5, 13.7, 14.7 and 15.7 below them, and the die areas
-are the outline goals of the limits. The figures come from the release
-runs release-9 and release-10 on the same layouts (sign-off of both levels
+are the outline goals of the limits. The figures come from the release run release-12 (sign-off of both levels
 at both grades and the own checks at 1.25 GHz) and the hand-off run
-handoff-9. The 1.0625 GHz sign-off figure stands in parentheses where the
-grade changes it. Release 3.0's figure (release-8, handoff-8) follows
-where release 3.1 moved it. Figures that cross an SRAM rest on its
-typical-only views and are estimates.
+handoff-10, both in a clean clone of `99ec36b`.
+The 1.0625 GHz sign-off figure stands in parentheses where the grade
+changes it. Release 3.1's figure (release-9, handoff-9) follows where
+release 3.2 moved it. The lane is release 3.1's. Figures that cross an
+SRAM rest on its typical-only views and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.9 ps (+87.8), was +25.5 | +20.9 ps (+71.5), was +21.3 | release-9 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.5 ps (+9.5), was +9.4 | +9.3 ps (+9.3), was +10.8 | release-9 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +18.4 ps at SS, hold +7.7 ps at SS and +9.3 at FF, was +13.8 and +9.3 | release-9 (own) |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-9 |
-| control ports | 4.5 ns outside | | constrained, met | release-9 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-9 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | release-9 (bench) |
-| equivalence of the final netlist | proved | sign-off: open (spare flip-flops undecided); own: proved | sign-off: open; own: proved | release-9, release-10 (own) |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.114% (0.951%), was 1.112% | release-9 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.021% at 1.25 times), was 1.616% (2.020%) | handoff-9 |
-| power at full load, TT | | 21.48 mW (18.35) | 94.67 mW (80.93), macros by Liberty | release-9 |
-| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-9 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 18,887, 79,643 with the lanes | release-9 |
-| final cells, with and without spares | | 18,135 and 17,847 | 26,096 and 25,565 | release-9 (layout) |
-| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 33 clusters, 531 cells, 59.8 um2, 36 flip-flops | release-9 (own) |
-| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.6 um at most | release-9 (own) |
-| SLVT share | at most 32% | 24.0% | 25.2%, was 24.8% | release-9 (own) |
-| idle power, standard cells | at most 15% of full load | | 6.2% (1.737 of 28.040 mW) | release-9 (own) |
-| one slot in four busy | at most 40% of full load | | 29.3% (8.222 of 28.040 mW) | release-9 (own) |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-9 (own) |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-9 (own) |
-| memory BIST on the final netlist | passes | passes | passes | release-9 (gatesim) |
-| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-9 (floorplan) |
-| lane utilization | 54% within 3 points | 55.3% placed, spares counted (54.9% in 3.0) | | spare-4 (placement) |
-| channels between lanes | at most 12 um | | 4.30 um | release-9 (floorplan) |
-| global route before detailed route | no edge short of tracks | 0 | 0, 15 tracks over the derated capacity (was 30) | release-9 (route log) |
-| DRC and LVS | clean | clean | clean | release-9 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-9 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-9 |
-| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.737 mW, was 1.684 | release-9 (own) |
-| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.222 mW, was 8.146 | release-9 (own) |
-| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 28.040 mW, was 27.896 | release-9 (own) |
-| mean clk_core insertion | at most 357.6 ps at SS | 222.0 ps (139.4 at FF), was 213.6 | 341.6 ps at SS, 235.1 at FF, was 334.3 and 228.0 | release-9 (clock) |
-| register spread of clk_core, each level | at most 25 ps at SS and FF | 15.92 / 14.56 ps, was 21.38 / 21.57 | 17.94 / 29.55 ps, was 21.86 / 23.04: missed at FF, open | release-9 (clock) |
-| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 815.2 um on, 2.3 um off | release-9 (route) |
-| top hold buffers | at most 2,837 | | 2,613, was 2,666 | release-9 (hold) |
-| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,158, 1,156, 1,154 and 89 | release-9 (own) |
-| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-9 (compare) |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.9 ps (+87.8) | +27.4 ps (+76.4), was +20.9 | release-12 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.5 ps (+9.5) | +8.9 ps (+8.9), was +9.3 | release-12 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +22.0 ps at SS, hold +23.7 ps at SS and +9.5 at FF, was +18.4, +7.7 and +9.3 | release-12 (own) |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-12 |
+| control ports | 4.5 ns outside | | constrained, met | release-12 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-12 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | release-12 (bench) |
+| equivalence of the final netlist | proved | sign-off: open (8 spare flip-flops undecided); own: proved | sign-off: open (11 undecided); own: proved | release-12 |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.113% (0.951%), was 1.114% | release-12 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.020% at 1.25 times), was 1.616% (2.021%) | handoff-10 |
+| power at full load, TT | | 21.48 mW (18.35) | 94.51 mW (80.79), macros by Liberty, was 94.67 | release-12 |
+| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-12 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 19,140, 79,867 with the lanes, was 18,887 | release-12 |
+| final cells, with and without spares | | 18,135 and 17,847 | 26,566 and 25,988, was 26,096 and 25,565 | release-12 (layout) |
+| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 36 clusters, 578 cells, 64.8 um2, 38 flip-flops, was 33, 531, 59.8 and 36 | release-12 (own) |
+| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.8 um at most | release-12 (own) |
+| SLVT share | at most 32% | 24.0% | 25.0%, was 25.2% | release-12 (own) |
+| idle power, standard cells | at most 15% of full load | | 6.0% (1.674 of 27.872 mW) | release-12 (own) |
+| one slot in four busy | at most 40% of full load | | 29.2% (8.134 of 27.872 mW) | release-12 (own) |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-12 (own) |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-12 (own) |
+| memory BIST on the final netlist | passes | passes | passes | release-12 (gatesim) |
+| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-12 (floorplan) |
+| lane utilization | 54% within 3 points | 55.3% placed, spares counted | | spare-4 (placement) |
+| channels between lanes | at most 12 um | | 4.30 um | release-12 (floorplan) |
+| global route before detailed route | no edge short of tracks | 0 | 0, 12 tracks over the derated capacity (was 15) | release-12 (route log) |
+| DRC and LVS | clean | clean | clean | release-12 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-12 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-12 |
+| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.674 mW, was 1.737 | release-12 (own) |
+| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.134 mW, was 8.222 | release-12 (own) |
+| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 27.872 mW, was 28.040 | release-12 (own) |
+| mean clk_core insertion | at most 357.6 ps at SS | 222.0 ps (139.4 at FF) | 352.1 ps at SS, 238.6 at FF, was 341.6 and 235.1 | release-12 (clock) |
+| register spread of clk_core, each level | at most 25 ps at SS and FF | 15.92 / 14.56 ps | 24.90 / 21.07 ps, was 17.94 / 29.55 | release-12 (clock) |
+| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 844.1 um on, 2.1 um off | release-12 (route) |
+| top hold buffers | at most 2,837 | | 2,768, was 2,613 | release-12 (hold) |
+| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,158, 1,158, 1,155 and 89 | release-12 (own) |
+| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-12 (compare) |
 
 ## Building
 
@@ -195,7 +193,12 @@ output and is not committed.
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. Release 3.0 is
+Earlier releases are rebuilt from their own commits. Release 3.1 is
+`915a099`: a checkout of it beside the same lock (its lock check passes)
+runs `make signoff`, which builds both levels with spares and release
+3.1's sequencer and signs them off at both grades, and
+`make handoff HANDOFF_RELEASE=3.1` packs it (the default at that commit
+names release 3.0). Release 3.0 is
 `7ee46c9`: a checkout of it beside the same lock runs `make signoff`,
 which builds both levels without spares and signs them off at both
 grades, and `make handoff` packs it. Release 2.2 is
