@@ -216,7 +216,8 @@ cleared but for PATH, FLOW_HOME and PDK_ROOT passed with the coverage
 check at both levels: on ``9d9453b`` in 697 s beside release-11 (run
 ci-13) and on ``99ec36b`` in 1,267 s beside release-12 and release-13
 (ci-14), which is over the 20 minutes on a machine that ran two release
-runs.
+runs. On the records commit ``2392e8c``, with nothing else running, it
+passed in 718 s (ci-15).
 
 7 Not done
 ==========

@@ -226,3 +226,4 @@ ci-14,2026-12-22,99ec36b,both,ci,,,,,,,,.ci/run as ci-13 on the release commit b
 release-12,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff from a clean clone beside the lock in 76 min 38 s beside release-13 and ci-14: SIGNOFF OPEN in all four configurations with 28 checks passed in each and equiv open (the top's levels with it); every own check passes (clock 24.90 / 21.07 ps; flat +22.0 / +23.7 / +9.5 ps; 2768 hold buffers; 27.872 mW full load); exit 0; final DEFs and netlists equal release-11's (MD5)
 release-13,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff SIGNOFF_FLAGS=--release in the release-11 clone brought to 99ec36b without building again in 60 min: every check of all four configurations passes the release bars but equiv (undecided spare flip-flops: 8 of 2709 and 11 of 3542 registers) and the top's levels which follows the lane; own checks all pass
 handoff-10,2026-12-22,99ec36b,both,hand-off,,,,,,,,make handoff in the release-12 clone in 13 min 17 s: MANIFEST of release 3.2 with 69 files; IR sum 1.616% on VDD at lane 0 (2.020% at 1.25 times); 1062 grade 23.75 mW full load; make handoff-doc HANDOFF_NAME=handoff-10 wrote the datasheet's tables
+ci-15,2026-12-22,2392e8c,both,ci,,,,,,,,.ci/run as ci-13 on the records commit with nothing else running: every step passed with coverage at both levels in 718 s; exit 0

@@ -47,7 +47,8 @@ record check, on the new cell area, which `99ec36b` renewed (release-11).
 [runs/release_3_2.rst](runs/release_3_2.rst) records the runs. CI passed with
 coverage at both levels from clean clones of `9d9453b` and `99ec36b` in
 697 and 1,267 seconds (runs ci-13 and ci-14), the second over its 20
-minutes beside both release runs.
+minutes beside both release runs, and from a clean clone of the records
+commit `2392e8c` on a quiet machine in 718 seconds (ci-15).
 `make handoff` packed release 3.2 at both grades in the clone of
 release-12 (handoff-10). `git diff 915a099 -- rtl` changes
 `fdeq_seq.sv` and `fdeq_slice.sv` alone.
@@ -83,7 +84,7 @@ Changes from release 3.1:
 Closed: both sequencer defects mended at their cause, each case tested in
 the top's testbench and seen to fail on release 3.1 (run tb-32-1), the
 lane-input assertion seen to fire on release 3.1's sequencer
-(assert-fault-1), coverage in CI (ci-13, ci-14), the two layout comments,
+(assert-fault-1), coverage in CI (ci-13 to ci-15), the two layout comments,
 the documents, and the top's FF register spread.
 
 Open:
