@@ -39,10 +39,10 @@ proc um {value} {
 # =============================================================================
 # Plan
 # =============================================================================
-# Each cluster's mix (kind, master, count, tie level), the reach from every
-# register to a cluster in um, the gates that a spare flip-flop's clock must
-# pass, the units whose leaf gates may clock one, and how near such a gate's
-# registers must be for a cluster to hold flip-flops.
+# Each cluster's mix (kind, master, count, tie level or levels in turn), the
+# reach from every register to a cluster in um, the gates that a spare
+# flip-flop's clock must pass, the units whose leaf gates may clock one, and
+# how near such a gate's registers must be for a cluster to hold flip-flops.
 set plans {
   fdeq_lane {
     reach 20.0
@@ -59,7 +59,7 @@ set plans {
       aoi22 AOI22x1_ASAP7_75t_R 1 hi
       oai22 OAI22x1_ASAP7_75t_R 1 hi
       xor2  XOR2x1_ASAP7_75t_R  2 hi
-      dff   SDFHx1_ASAP7_75t_R  2 lo
+      dff   SDFHx1_ASAP7_75t_R  2 {lo hi}
     }
   }
   fdeq_slice {
@@ -77,7 +77,7 @@ set plans {
       aoi22 AOI22x1_ASAP7_75t_R 2 hi
       oai22 OAI22x1_ASAP7_75t_R 1 hi
       xor2  XOR2x1_ASAP7_75t_R  1 hi
-      dff   SDFHx1_ASAP7_75t_R  2 lo
+      dff   SDFHx1_ASAP7_75t_R  2 {lo hi}
     }
   }
 }
@@ -150,7 +150,7 @@ dict for {cluster members} $clusters {
       fault "spare_${cluster}_$part has no kind and number"
       continue
     }
-    dict lappend found $kind [list $inst $master]
+    dict lappend found $kind [list $inst $master $index]
   }
   dict set centers $cluster [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   foreach tie_level {hi lo} {
@@ -173,19 +173,21 @@ dict for {cluster members} $clusters {
       continue
     }
     foreach entry [dict get $found $kind] {
-      lassign $entry inst name
+      lassign $entry inst name index
       if {$name ne $master} {
         fault "[$inst getName] is $name, not $master"
       }
-      set tie_net [dict get $ties $tie]
       if {[is_flop $inst]} {
-        set d_net [[$inst findITerm D] getNet]
+        set flop_tie [lindex $tie [expr {($index - 1) % [llength $tie]}]]
+        set tie_net [dict get $ties $flop_tie]
+        set d_net   [[$inst findITerm D] getNet]
         if {$d_net eq "NULL" || $d_net ne $tie_net} {
-          fault "[$inst getName] D is not on the cluster's tie$tie"
+          fault "[$inst getName] D is not on the cluster's tie$flop_tie"
         }
         lappend spare_flops $inst
         continue
       }
+      set tie_net [dict get $ties $tie]
       foreach iterm [signal_iterms $inst in] {
         set net [$iterm getNet]
         if {$net eq "NULL"} {

@@ -280,9 +280,10 @@ proc chain_feeder {inst} {
 # =============================================================================
 # Insertion
 # =============================================================================
-# mix: kind master count tie, where tie is lo or hi for a gate's inputs and
-# for a flip-flop's data input. clock_patterns name the gates that a spare
-# flip-flop must stand behind; root names the chains' clock.
+# mix: kind master count tie, where tie is lo or hi for a gate's inputs, and
+# a level or a list of levels taken in turn for flip-flops' data inputs.
+# clock_patterns name the gates that a spare flip-flop must stand behind;
+# root names the chains' clock.
 proc insert_spares {mix reach step margin keepouts extra clock_patterns clock_units clock_reach root} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -342,7 +343,7 @@ proc insert_spares {mix reach step margin keepouts extra clock_patterns clock_un
         set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$k]
         incr placed_here
         if {[string match SDFH* $name]} {
-          [$inst findITerm D] connect [dict get $ties $tie]
+          [$inst findITerm D] connect [dict get $ties [lindex $tie [expr {($k - 1) % [llength $tie]}]]]
           lappend flops [list $inst $x $y $clock_net]
         } else {
           foreach iterm [input_iterms $inst] {

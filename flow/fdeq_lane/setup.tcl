@@ -27,7 +27,8 @@ set scan_chains   {0 1 2 3}
 # Spare cells (specification section 15): one cluster of this mix within
 # spare_plan_reach um of every register, with spare_reach um the limit on
 # the final layout. Gates' inputs are tied at their least leaking state at
-# TT. The flip-flops hold 0 and stand behind the leaf gates of the
+# TT. The first flip-flop holds 0 and the second, whose scan input is the
+# first one's QN, holds 1. Both stand behind the leaf gates of the
 # accumulators and the estimate, which are open on under 5% of cycles at
 # full load.
 set spare_reach        20.0
@@ -48,7 +49,7 @@ set spare_mix {
   aoi22  AOI22x1_ASAP7_75t_R  1 hi
   oai22  OAI22x1_ASAP7_75t_R  1 hi
   xor2   XOR2x1_ASAP7_75t_R   2 hi
-  dff    SDFHx1_ASAP7_75t_R   2 lo
+  dff    SDFHx1_ASAP7_75t_R   2 {lo hi}
 }
 
 # =============================================================================

@@ -37,9 +37,10 @@ set scan_roots    {clk_core {16 17 18} clk_ctl {19}}
 # Spare cells (specification section 15): one cluster of this mix within
 # spare_plan_reach um of every register, with spare_reach um the limit on
 # the final layout, in the band and the west strip, never over the lanes or
-# in the channels between them. The flip-flops stand behind the leaf gates
-# of the BIST, control, sequencer and training store groups, which are open
-# on under 5% of cycles at full load, never on the free branch.
+# in the channels between them. The first flip-flop holds 0 and the second
+# 1, as in the lane. They stand behind the leaf gates of the BIST, control,
+# sequencer and training store groups, which are open on under 5% of
+# cycles at full load, never on the free branch.
 set spare_reach        20.0
 set spare_plan_reach   18.0
 set spare_grid_step    2.5
@@ -57,7 +58,7 @@ set spare_mix {
   aoi22  AOI22x1_ASAP7_75t_R  2 hi
   oai22  OAI22x1_ASAP7_75t_R  1 hi
   xor2   XOR2x1_ASAP7_75t_R   1 hi
-  dff    SDFHx1_ASAP7_75t_R   2 lo
+  dff    SDFHx1_ASAP7_75t_R   2 {lo hi}
 }
 
 # =============================================================================
