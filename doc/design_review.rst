@@ -783,12 +783,14 @@ below.
        constant but an unclocked register, which its constrained check and
        the own checks fail (SP-1).
      - major
-     - The item is open in signoff/pending as the command's limit. The own
-       check equivalence proves each level's final netlist equal to the
-       RTL with registers free and scan_en and test_mode held low
-       (specification, section 15.4); it fails on a netlist with one gate
-       changed.
-     - own check equivalence (runs release-9, eq-fault-1)
+     - Every undecided flip-flop was the second of its cluster, whose D was
+       on the same TIELO as the first one's, so the two had one next state.
+       The second flip-flop now holds 1 (specification, section 15.3),
+       which also leaks less with its scan input high, and equiv proves
+       every spare. The own check equivalence, which stood in while the
+       item was open, still runs.
+     - sign-off equiv at both levels (runs equiv-tie-1, layout-tie-1);
+       spare check, which fails on the first layout of release 3.2
    * - HB-1
      - A retrain whose payload followed its header after 116 to 127 idle
        cycles (or an OTHER block that ended 116 or more cycles before the

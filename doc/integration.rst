@@ -411,7 +411,8 @@ Both levels carry spare cells for a later change in the metal layers alone
 drives, NAND2, NOR2, AOI22, OAI22 and XOR2, all RVT, with its own TIEHI and
 TIELO, and two scan flip-flops where a quiet clock gate stands within
 20 um. Every spare gate has its inputs on a tie and its output open. Every
-spare flip-flop has D tied low, is clocked from a leaf of the lane's
+spare flip-flop has D tied, the first of a cluster low and the second
+high, is clocked from a leaf of the lane's
 accumulators or estimate (behind the root gate), or of the top's BIST,
 control, sequencer or training store (behind their group gates), and
 stands on its level's chain, so the chain lengths of section 6.1 count it.

@@ -1563,9 +1563,13 @@ Every cluster has its own TIEHI and TIELO, and each spare gate has all its
 inputs on one of them, at the level whose leakage at TT is the lowest in
 the kit's tables (section 15.1). With equal levels on all inputs, every
 output is static. The outputs stay open. A spare flip-flop has only its D
-on a tie, low. Its leakage holding 0 is the lower one averaged over the
-scan input's two levels (275.5 and 298.4 pW against 292.8 and 293.6 pW);
-with its scan input high, D high would leak 4.8 pW less.
+on a tie. The first of a cluster's two holds 0, whose leakage is the lower
+one averaged over the scan input's two levels (275.5 and 298.4 pW against
+292.8 and 293.6 pW). The second one's scan input is the first one's QN,
+which is high once the first has loaded its 0, and with the scan input
+high D high leaks 4.8 pW less, so the second holds 1. The two then also
+differ in their next state, which sign-off's equivalence check needs to
+tell them apart (finding SP-12).
 
 Every flip-flop is the kit's scan flip-flop, and sign-off's timing, the
 flow's endpoint check and the own gating and scan checks each fail on a
@@ -1626,18 +1630,16 @@ table gives how each one counts them.
 =============================================  ==================================================
 Check                                          Spares
 =============================================  ==================================================
-sign-off's equivalence (equiv, rtl)            compared in functional mode, with scan_en at 0;
-                                               no spare reaches an output or a register input
-                                               that is compared; equiv pairs registers one to
-                                               one and leaves spare flip-flops without a
-                                               partner undecided, so it stays open
-                                               (signoff/pending) and the own equivalence
-                                               check stands in; rtl passes them on its
-                                               random runs
+sign-off's equivalence (equiv, rtl)            compared in functional mode, with scan_en at 0.
+                                               No spare reaches an output or a register input
+                                               that is compared. equiv proves each spare
+                                               flip-flop's next state, its tie, which differs
+                                               between the two of a cluster (section 15.3),
+                                               and rtl passes them on its random runs
 own equivalence check                          each final netlist against the RTL with
                                                registers free, scan_en and test_mode low
 gate-level simulation (own power runs)         simulated from X; tied inputs give constant
-                                               outputs, and the flip-flops load D at 0
+                                               outputs, and the flip-flops load their ties
 scan shift simulation (own scan check)         every scan flip-flop of the netlist is counted,
                                                spares included, and the chains must hold them
 floorplan check                                spare area counts in the utilization, and spare
@@ -1701,16 +1703,18 @@ to this section: the mix and masters of every cluster, with its two
 flip-flops or none, every register within 20 um of a cluster's centre,
 every spare gate input on its cluster's tie at the planned level, every
 spare gate output without a load, each tie driving its own cluster alone,
-and every spare flip-flop with D on its tie, a clock behind a leaf gate of
-a quiet unit and the lane's root gate or a top group gate, a scan enable
-from scan_en through buffers or inverter pairs, and a place on a chain that
-runs from its scan input to its scan output. A cluster without flip-flops
-must have no leaf gate of a quiet unit within 20 um. In the idle run of
-the final netlists, every spare flip-flop's clock must stay still on at
-least 99% of the cycles, and the share of cycles on which each is clocked
-in the full-load run is printed. The check prints each level's clusters, kinds,
-reach and chain lengths. It fails on release 3.0's layout, which has no
-spares, and on a spare gate with an open input.
+and every spare flip-flop with D on its tie at the planned level, a clock
+behind a leaf gate of a quiet unit and the lane's root gate or a top group
+gate, a scan enable from scan_en through buffers or inverter pairs, and a
+place on a chain that runs from its scan input to its scan output. A
+cluster without flip-flops must have no leaf gate of a quiet unit within
+20 um. In the idle run of the final netlists, every spare flip-flop's
+clock must stay still on at least 99% of the cycles, and the share of
+cycles on which each is clocked in the full-load run is printed. The check
+prints each level's clusters, kinds, reach and chain lengths. It fails on
+release 3.0's layout, which has no spares, on a spare gate with an open
+input, and on the first layout of release 3.2, whose second flip-flops
+hold 0.
 
 15.7 Targets of release 3.1
 ---------------------------
