@@ -335,8 +335,8 @@ The slice has 20 chains, stitched by position after the first placement.
 The kit's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its data. The chains are listed below, with the lengths
 that the scan shift simulation found on the final netlists of release 3.2
-(own checks of run release-12). Each spare flip-flop stands on a chain
-(section 6.4): the lanes' chains hold 18 of them and the top's 38.
+(own checks of run release-14). Each spare flip-flop stands on a chain
+(section 6.4): the lanes' chains hold 18 of them and the top's 32.
 
 ==========  ================  ========  ======================  ======================================
 Chains      Level             Clock     Lengths                 Polarity
@@ -345,7 +345,7 @@ Chains      Level             Clock     Lengths                 Polarity
 4 to 7      lane 1            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
 8 to 11     lane 2            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
 12 to 15    lane 3            clk_core  681, 677, 680, 679      inverting, inverting, true, inverting
-16 to 18    top               clk_core  1,158, 1,158, 1,155     true, true, inverting
+16 to 18    top               clk_core  1,156, 1,156, 1,153     true, true, inverting
 19          top               clk_ctl   89                      inverting
 ==========  ================  ========  ======================  ======================================
 
@@ -412,13 +412,11 @@ drives, NAND2, NOR2, AOI22, OAI22 and XOR2, all RVT, with its own TIEHI and
 TIELO, and two scan flip-flops where a quiet clock gate stands within
 20 um. Every spare gate has its inputs on a tie and its output open. Every
 spare flip-flop has D tied, the first of a cluster low and the second
-high, is clocked from a leaf of the lane's
-accumulators or estimate (behind the root gate), or of the top's BIST,
-control, sequencer or training store (behind their group gates), and
-stands on its level's chain, so the chain lengths of section 6.1 count it.
-Four of the top's (clusters c02 and c19) sit behind the sequencer's group
-gate and the gate of its burst guard, which are open on almost every cycle
-at full load, and the other spare flip-flops on at most 5% of them.
+high, is clocked from a leaf of the lane's accumulators or estimate
+(behind the root gate), or of the top's BIST, control, sequencer or
+training store (behind their group gates), and stands on its level's
+chain, so the chain lengths of section 6.1 count it. Each is clocked on at
+most 4% of cycles at full load.
 Every register of a level lies within 20 um of a cluster. Every spare is named
 spare_cNN_KIND_K (ties spare_cNN_tiehi and spare_cNN_tielo), and
 build/handoff/spares_fdeq_lane.csv and spares_fdeq_slice.csv list each
@@ -720,10 +718,11 @@ The following limits apply to every figure above:
 9 Changes in release 3.2
 ========================
 
-Release 3.2 mends the sequencer, which lies in the top, and keeps release
-3.1's lane, outline, pins, grid, bumps, spare plan, clock structure and
-both grades. The top is laid out again from its new netlist. What the chip
-sees of the change is listed below.
+Release 3.2 mends the sequencer, which lies in the top, gives the second
+spare flip-flop of each cluster the other tie level, and keeps release
+3.1's outline, pins, grid, bumps, clock structure and both grades. Both
+levels are laid out again. What the chip sees of the change is listed
+below.
 
 ====================  ===========================================================================
 Item                  Release 3.2 against release 3.1
@@ -736,13 +735,16 @@ lane root gates       held open while a header is open as well as for 116 cycles
                       last valid cycle
 host rules            rst_ctl_n low across at least two rising edges of clk_ctl (section 4),
                       ctl_ack within 12 clk_ctl cycles (interface, section 3.1)
-lane                  unchanged: layout, views and pins of release 3.1
+lane                  laid out again on release 3.1's RTL and pins, so its views and GDS are
+                      new
 outline, pins, grid   unchanged
-scan chains           the top's chains are stitched again on its new placement (section 6.1)
-spare cells           the top's clusters are placed again by the same plan (section 6.4)
-clock                 the same periods, budgets and trunk form; the top's insertion and spread
-                      moved (section 3.1 and clock.txt)
-timing views          the top's views are written again from its new layout
+scan chains           the chains of both levels are stitched again on their new placements
+                      (section 6.1)
+spare cells           placed again by the same plan, the second flip-flop of a cluster with
+                      D high (section 6.4)
+clock                 the same periods, budgets and trunk form; insertion and spread of both
+                      levels moved (section 3.1 and clock.txt)
+timing views          both levels' views are written again from their new layouts
 power and IR          power at both grades and IR of both levels again (section 7)
 ====================  ===========================================================================
 

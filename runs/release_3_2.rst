@@ -100,11 +100,11 @@ are release 3.1's. Global route ended 12 tracks
 over the derated capacity with no edge short (15 in release 3.1), and all
 12 trunk nets are on the spacing rule (844.1 um on, 2.1 um off).
 
-.. image:: slice_final_3_2.png
-   :alt: fdeq_slice of release 3.2: four lanes along the north edge, the band along the south
+.. image:: slice_final_3_2_first.png
+   :alt: fdeq_slice of release 3.2's first layout: four lanes along the north edge, the band along the south
 
-.. image:: slice_clock_3_2.png
-   :alt: the top's clock wires of release 3.2: trunk red, branches and chains orange, leaves blue, group gates green
+.. image:: slice_clock_3_2_first.png
+   :alt: the top's clock wires of release 3.2's first layout: trunk red, branches and chains orange, leaves blue, group gates green
 
 The clock keeps release 3.1's form: the trunk along the band to the four
 lane pins, the branches and group gates in the band, and the leaves of

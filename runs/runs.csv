@@ -227,3 +227,10 @@ release-12,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make sign
 release-13,2026-12-22,99ec36b,both,signoff,27.4,0,8.9,12,0,60140,19140,make signoff SIGNOFF_FLAGS=--release in the release-11 clone brought to 99ec36b without building again in 60 min: every check of all four configurations passes the release bars but equiv (undecided spare flip-flops: 8 of 2709 and 11 of 3542 registers) and the top's levels which follows the lane; own checks all pass
 handoff-10,2026-12-22,99ec36b,both,hand-off,,,,,,,,make handoff in the release-12 clone in 13 min 17 s: MANIFEST of release 3.2 with 69 files; IR sum 1.616% on VDD at lane 0 (2.020% at 1.25 times); 1062 grade 23.75 mW full load; make handoff-doc HANDOFF_NAME=handoff-10 wrote the datasheet's tables
 ci-15,2026-12-22,2392e8c,both,ci,,,,,,,,.ci/run as ci-13 on the records commit with nothing else running: every step passed with coverage at both levels in 718 s; exit 0
+equiv-retry-2,2026-12-23,18fe92e,lane,signoff,,,,,,,,signoff --only equiv on the first layout of release 3.2 (the tool: row tried again): 8 of 2709 registers undecided (spare_c00_dff_2 and the other second flip-flops of their clusters); unchanged
+equiv-tie-1,2026-12-23,18fe92e,both,signoff,,,,,,,,signoff --only equiv on scratch copies of the first layout's final DEFs with each cluster's second spare flip-flop's D moved from TIELO to TIEHI by text edit (not a layout): PASS at both levels in 20 and 27 s
+layout-tie-1,2026-12-23,6f7caa9,both,final,22.5,0,10.9,35,0,60140,19140,both levels laid out again with the second spare flip-flop on TIEHI (lane 1 min 43 s and top 7 min 34 s at 8 threads): sign-off --only equiv slack clocks electrical PASS at both levels (lane +32.1 / +9.3 ps); own clock lane 14.80 / 14.59 ps and top 23.15 / 23.21 ps; 2723 hold buffers; spare check passes
+spare-fault-4,2026-12-23,6f7caa9,both,own,,,,,,,,the spare check with tie levels in turn on the first layout of release 3.2: FAIL with 9 faults in the lane and 19 in the top (each second flip-flop's D not on the cluster's TIEHI)
+signoff-8-record,2026-12-23,ca562ee,both,signoff,,,,,,,,signoff --record --only size placement slack on the layouts of layout-tie-1 for all four configurations: lane cell area 2734.3 um2 (was 2669.5) and setup +32.1 / +102.4 ps; top 3822.8 um2 and +22.5 / +76.0 ps
+release-14,2026-12-23,26304f9,both,signoff,22.5,0,10.9,35,0,60140,19140,make signoff from a clean clone beside the lock in 63 min: layouts equal layout-tie-1's (MD5); every check of all four configurations passes but the lanes' record (cell area before signoff-8-record) and the tops' levels that follows it; equiv proved at every level; every own check passes (clock 23.15 / 23.21 ps; flat +18.7 / +23.4 / +9.2 ps; 2723 hold buffers; 28.180 mW full load; spare flip-flops at most 4.00% of full-load cycles)
+tb-32-2,2026-12-23,dbf3e99,slice,bench,,,,,,,,signoff --only lock design bench at both grades on the testbench with the guard edge check and the model's predicted header outcomes: 16 of 16 bench items pass at 1.25 and 1.0625 GHz; the new checks fail on scratch RTL copies with the guard error an edge late or early and with a lone TRAIN_Y or an ignored closing that set or missed HDR_ERR

@@ -21,37 +21,25 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 3.2 is commit `99ec36b`. It changes the top's RTL, testbench and
-documents of release 3.1 and lays the top out again, on release 3.1's
-flow, lane, outline, pins, grid, spare plan and clock structure. It is not
-signed off: one item is open in signoff/pending, the sign-off command's
-equivalence check, which leaves the next states of some spare flip-flops
-undecided (8 of the lane's 18 and 11 of the top's 38). It pairs registers
-one to one with the synthesized netlist, which has no spares, and has no
-setting for registers added after synthesis; it proves every output,
-clock, reset and macro input. The own check `equivalence`, which proves
-both final netlists equal to the RTL with registers free, stands in.
+This commit is release 3.2. It changes the top's RTL,
+testbench and documents of release 3.1, gives each cluster's second spare
+flip-flop the other tie level, and lays out both levels again on release
+3.1's flow, outline, pins, grid, spare plan and clock structure. It
+supersedes the first layout of release 3.2, `99ec36b`, which did not sign
+off, because sign-off's equivalence check could not tell the two spare
+flip-flops of a cluster apart, and which stays buildable from its commit.
 
-From a clean clone of `99ec36b`, `make signoff` gave SIGNOFF OPEN in all
-four configurations (fdeq_lane_1250, fdeq_slice_1250, fdeq_lane and
-fdeq_slice), with 28 checks passed in each and equiv the one open check
-(the top's levels check open with it), and every own check passed at
-1.25 GHz, the clock check included, so the make target ended with exit 0
-(run release-12, 77 minutes beside release-13 and CI). The same layouts
-with `SIGNOFF_FLAGS=--release` passed every check of all four
-configurations with the release bars but equiv, since the bars admit no
-open item, and the top's levels check, which follows the lane's verdict
-(release-13). An earlier clean run of `9d9453b` built the same layouts
-(MD5 of both levels' final DEFs and netlists) and failed only the top's
-record check, on the new cell area, which `99ec36b` renewed (release-11).
-[runs/release_3_2.rst](runs/release_3_2.rst) records the runs. CI passed with
-coverage at both levels from clean clones of `9d9453b` and `99ec36b` in
-697 and 1,267 seconds (runs ci-13 and ci-14), the second over its 20
-minutes beside both release runs, and from a clean clone of the records
-commit `2392e8c` on a quiet machine in 718 seconds (ci-15).
-`make handoff` packed release 3.2 at both grades in the clone of
-release-12 (handoff-10). `git diff 915a099 -- rtl` changes
-`fdeq_seq.sv` and `fdeq_slice.sv` alone.
+From a clean clone of `26304f9`, whose layouts are those of this release
+(MD5 of both levels' final DEFs and netlists), `make signoff` passed every
+sign-off check of all four configurations (fdeq_lane_1250,
+fdeq_slice_1250, fdeq_lane and fdeq_slice) but the lanes' record, which
+still held the first layout's cell area, and the tops' levels check, which
+follows the lane's verdict, and every own check passed at 1.25 GHz (run
+release-14, 63 minutes). The records of both levels were renewed on these
+layouts before the release commit. [runs/spare_ties_3_2.rst](runs/spare_ties_3_2.rst)
+records the cause, the change and the runs of the second layout, and
+[runs/release_3_2.rst](runs/release_3_2.rst) the sequencer mend and the first
+layout.
 
 Changes from release 3.1:
 
@@ -68,107 +56,107 @@ Changes from release 3.1:
   Release 3.1 wrote every bin's neighbour's coefficients there. The top
   asserts that nothing reaches a lane at an edge its gate holds back.
 - The top's testbench has the cases of both (runs test=gate and
-  test=headers), which fail on release 3.1's RTL, and its model ends a
-  burst at the guard.
+  test=headers), which fail on release 3.1's RTL. Its model ends a burst
+  at the guard, and predicts a complete header closed by another ONU or
+  by its own training block after an OTHER block, and a lone TRAIN_Y,
+  which it took as unknown before. The guard's header error is read over
+  the control port at edges g + 1 and g + 2.
+- The second spare flip-flop of each cluster holds 1 (specification,
+  section 15.3), so that sign-off's equivalence check proves every spare.
 - CI runs the coverage check at both levels.
 - The documents state the design's behaviour where they differed or were
   silent: trained flags cleared as BIST starts, the block that counts a
   header error, the width of a control reset, the reciprocal within 0.4%,
   and seven outcomes that were open (review rows HB-1 to HB-5).
-- The top's layout is new: setup +27.4 ps at SS (+20.9 in release 3.1),
-  hold +8.9 ps at FF (+9.3), the FF register spread 21.07 ps on sign-off's
-  extraction (29.55 ps, open in release 3.1), 2,768 hold buffers (2,613).
-  The run record is [runs/release_3_2.rst](runs/release_3_2.rst), and all
-  runs are listed in [runs/runs.csv](runs/runs.csv).
 
 Closed: both sequencer defects mended at their cause, each case tested in
-the top's testbench and seen to fail on release 3.1 (run tb-32-1), the
-lane-input assertion seen to fire on release 3.1's sequencer
-(assert-fault-1), coverage in CI (ci-13 to ci-15), the two layout comments,
-the documents, and the top's FF register spread.
+the top's testbench and seen to fail on release 3.1, the lane-input
+assertion seen to fire on release 3.1's sequencer, coverage in CI, the two
+layout comments, the documents, the top's FF register spread, the spare
+flip-flops in sign-off's equivalence check (finding SP-12), and the edge of
+the guard's header error in the testbench.
 
 Open:
 
-- Sign-off's equivalence check cannot pair the spare flip-flops (above,
-  finding SP-12); the own equivalence check stands in for it.
-- The top's SS register spread is 24.90 ps against 25 ps. The margin is
-  what the new layout gave, not a fix: the flow's extraction still reads
-  about 9% more wire capacitance than sign-off's, which was the cause of
-  release 3.1's FF spread, and the trims still balance on the flow's.
-- Four of the top's 38 spare flip-flops (clusters c02 and c19) are clocked
-  on 99.96% of full-load cycles, behind the sequencer's group gate and the
-  guard counter's gate. The spare plan admits gates by unit and counts the
-  sequencer as quiet by its context gate. Idle they stay still, and the
-  slice's full-load power fell; the plan was not changed.
-- The edge at which the guard's header error reaches STATUS (g + 2) is not
-  checked by the testbench, which reads the registers after the traffic.
-  The model still takes the status of a complete header that another ONU
-  discards, and of a lone TRAIN_Y, as unknown, and keeps its header state
-  across BIST entry (no test enters BIST with a header open).
+- The flow's extraction still reads about 9% more wire capacitance than
+  sign-off's, which was the cause of release 3.1's FF spread. The top's
+  spread is 23.15 ps at SS and 23.21 ps at FF on sign-off's extraction,
+  a margin of this layout against 25 ps, not a fix.
+- The spare plan admits a flip-flop's clock gate by its unit. In this
+  layout every spare flip-flop is clocked on at most 4% of full-load
+  cycles, but the first layout put four behind busy sequencer gates, and
+  the plan does not prevent that.
+- The testbench times the guard's header error against errors of a block's
+  slot 0, so a delay common to both would not show. The model keeps its
+  header state across BIST entry, and leaves open the status of a TRAIN_X
+  that follows its ONU's own training block and starts no header.
 - The frozen settings for a metal-only change (specification, section
-  15.5) have not been run on a change; release 3.2 was laid out again.
-- From release 3.1 and earlier: the lane's mean insertion rose by 8.4 ps
-  in release 3.1 (222.0 ps at SS), cause not traced; the reshaped lane
-  (67 x 151.2 um) was not taken past global route at the top; sign-off's
-  clock_skew figure, which has no limit, is not read against the own
-  check; the clk_ctl to clk_core hold buffers exist for shift mode only;
-  79,867 cells against the 131,000 of the plan, with no logic added to
-  reach a size; surviving mutants that the bars allow; typical-only SRAM
-  views, so every figure that crosses a macro is an estimate; no antenna
-  rules in ASAP7 and LVS without device extraction.
+  15.5) have not been run on a change; both levels were laid out again.
+- From release 3.1 and earlier: the reshaped lane (67 x 151.2 um) was not
+  taken past global route at the top; sign-off's clock_skew figure, which
+  has no limit, is not read against the own check; the clk_ctl to clk_core
+  hold buffers exist for shift mode only; the lane's mean insertion,
+  222.0 ps at SS in release 3.1 and 221.0 ps now, 8 ps over release 3.0's,
+  is not traced; 79,867 cells against the
+  131,000 of the plan, with no logic added to reach a size; surviving
+  mutants that the bars allow; typical-only SRAM views, so every figure
+  that crosses a macro is an estimate; no antenna rules in ASAP7 and LVS
+  without device extraction.
 
 ## Targets and results
 
 The targets are those of the specification, section 11, at 1.25 GHz, with
 those of sections 13.5, 13.7, 14.7 and 15.7 below them, and the die areas
-are the outline goals of the limits. The figures come from the release run release-12 (sign-off of both levels
-at both grades and the own checks at 1.25 GHz) and the hand-off run
-handoff-10, both in a clean clone of `99ec36b`.
+are the outline goals of the limits. The figures come from the run
+release-14 (sign-off of both levels at both grades and the own checks at
+1.25 GHz, in a clean clone of `26304f9`, whose layouts are this release's)
+and from the hand-off run handoff-10 where they rest on the first layout.
 The 1.0625 GHz sign-off figure stands in parentheses where the grade
-changes it. Release 3.1's figure (release-9, handoff-9) follows where
-release 3.2 moved it. The lane is release 3.1's. Figures that cross an
-SRAM rest on its typical-only views and are estimates.
+changes it. The first layout's figure (release-12) follows where the
+second moved it. Figures that cross an SRAM rest on its typical-only views
+and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +25.9 ps (+87.8) | +27.4 ps (+76.4), was +20.9 | release-12 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.5 ps (+9.5) | +8.9 ps (+8.9), was +9.3 | release-12 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +22.0 ps at SS, hold +23.7 ps at SS and +9.5 at FF, was +18.4, +7.7 and +9.3 | release-12 (own) |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-12 |
-| control ports | 4.5 ns outside | | constrained, met | release-12 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-12 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | release-12 (bench) |
-| equivalence of the final netlist | proved | sign-off: open (8 spare flip-flops undecided); own: proved | sign-off: open (11 undecided); own: proved | release-12 |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.503% (0.428%) | 1.113% (0.951%), was 1.114% | release-12 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.020% at 1.25 times), was 1.616% (2.021%) | handoff-10 |
-| power at full load, TT | | 21.48 mW (18.35) | 94.51 mW (80.79), macros by Liberty, was 94.67 | release-12 |
-| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-12 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 19,140, 79,867 with the lanes, was 18,887 | release-12 |
-| final cells, with and without spares | | 18,135 and 17,847 | 26,566 and 25,988, was 26,096 and 25,565 | release-12 (layout) |
-| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 36 clusters, 578 cells, 64.8 um2, 38 flip-flops, was 33, 531, 59.8 and 36 | release-12 (own) |
-| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.8 um at most | release-12 (own) |
-| SLVT share | at most 32% | 24.0% | 25.0%, was 25.2% | release-12 (own) |
-| idle power, standard cells | at most 15% of full load | | 6.0% (1.674 of 27.872 mW) | release-12 (own) |
-| one slot in four busy | at most 40% of full load | | 29.2% (8.134 of 27.872 mW) | release-12 (own) |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-12 (own) |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-12 (own) |
-| memory BIST on the final netlist | passes | passes | passes | release-12 (gatesim) |
-| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-12 (floorplan) |
-| lane utilization | 54% within 3 points | 55.3% placed, spares counted | | spare-4 (placement) |
-| channels between lanes | at most 12 um | | 4.30 um | release-12 (floorplan) |
-| global route before detailed route | no edge short of tracks | 0 | 0, 12 tracks over the derated capacity (was 15) | release-12 (route log) |
-| DRC and LVS | clean | clean | clean | release-12 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-12 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-12 |
-| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.674 mW, was 1.737 | release-12 (own) |
-| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.134 mW, was 8.222 | release-12 (own) |
-| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 27.872 mW, was 28.040 | release-12 (own) |
-| mean clk_core insertion | at most 357.6 ps at SS | 222.0 ps (139.4 at FF) | 352.1 ps at SS, 238.6 at FF, was 341.6 and 235.1 | release-12 (clock) |
-| register spread of clk_core, each level | at most 25 ps at SS and FF | 15.92 / 14.56 ps | 24.90 / 21.07 ps, was 17.94 / 29.55 | release-12 (clock) |
-| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 844.1 um on, 2.1 um off | release-12 (route) |
-| top hold buffers | at most 2,837 | | 2,768, was 2,613 | release-12 (hold) |
-| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,158, 1,158, 1,155 and 89 | release-12 (own) |
-| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-12 (compare) |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +32.1 ps (+102.4), was +25.9 | +22.5 ps (+76.0), was +27.4 | release-14 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.3 ps (+9.3), was +9.5 | +10.9 ps (+10.9), was +8.9 | release-14 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +18.7 ps at SS, hold +23.4 ps at SS and +9.2 at FF, was +22.0, +23.7 and +9.5 | release-14 (own) |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-14 |
+| control ports | 4.5 ns outside | | constrained, met | release-14 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-14 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | release-14 (bench) |
+| equivalence of the final netlist | proved | proved (own check also) | proved (own check also), was open | release-14 |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.501% (0.426%) | 1.116% (0.953%), was 1.113% | release-14 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.020% at 1.25 times) on the first layout | handoff-10 |
+| power at full load, TT | | 21.53 mW (18.39) | 94.80 mW (81.04), macros by Liberty, was 94.51 | release-14 |
+| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-14 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 19,140, 79,867 with the lanes | release-14 |
+| final cells, with and without spares | | 18,204 and 17,916, was 18,135 | 26,427 and 25,900, was 26,566 | release-14 (own) |
+| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 33 clusters, 527 cells, 58.3 um2, 32 flip-flops, was 36, 578, 64.8 and 38 | release-14 (own) |
+| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.6 um at most | release-14 (own) |
+| spare flip-flops clocked at full load | at most 5% of cycles each (plan) | 4.00% at most | 4.00% at most, was 99.96% for four | release-14 (own) |
+| SLVT share | at most 32% | 24.0% | 25.1%, was 25.0% | release-14 (own) |
+| idle power, standard cells | at most 15% of full load | | 5.9% (1.673 of 28.180 mW) | release-14 (own) |
+| one slot in four busy | at most 40% of full load | | 29.1% (8.205 of 28.180 mW) | release-14 (own) |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-14 (own) |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-14 (own) |
+| memory BIST on the final netlist | passes | passes | passes | release-14 (gatesim) |
+| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-14 (floorplan) |
+| lane utilization | 54% within 3 points | 55.3% placed, spares counted | | release-14 (placement log) |
+| channels between lanes | at most 12 um | | 4.30 um | release-14 (floorplan) |
+| global route before detailed route | no edge short of tracks | 0, 6 tracks over | 0, 35 tracks over the derated capacity (was 12) | release-14 (route log) |
+| DRC and LVS | clean | clean | clean | release-14 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-14 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-14 |
+| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.673 mW, was 1.674 | release-14 (own) |
+| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.205 mW, was 8.134 | release-14 (own) |
+| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 28.180 mW, was 27.872 | release-14 (own) |
+| mean clk_core insertion | at most 357.6 ps at SS | 221.0 ps (138.4 at FF) | 345.5 ps at SS, 236.1 at FF, was 352.1 and 238.6 | release-14 (clock) |
+| register spread of clk_core, each level | at most 25 ps at SS and FF | 14.80 / 14.59 ps, was 15.92 / 14.56 | 23.15 / 23.21 ps, was 24.90 / 21.07 | release-14 (clock) |
+| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 840.3 um on, 2.0 um off | release-14 (route) |
+| top hold buffers | at most 2,837 | | 2,723, was 2,768 | release-14 (hold) |
+| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,156, 1,156, 1,153 and 89 | release-14 (own) |
+| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-14 (compare) |
 
 ## Building
 
