@@ -193,7 +193,7 @@ u_lane2   163.584      47.510       N
 u_lane3   237.888      47.510       N
 ========  ===========  ===========  ===========
 
-Source: run handoff-10, from the final DEF of both levels.
+Source: run handoff-11, from the final DEF of both levels.
 
 .. end of generated pins
 
@@ -234,13 +234,13 @@ tree is the same at both grades.
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 Clock     Corner  Registers  Mean ps  Port registers  Mean ps  Min ps  Max ps  Spread ps  Against mean ps
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
-clk_core  SS      3475       351.9    375             349.5    343.4   358.2   14.8       -8.5 / +6.3
-clk_core  FF      3475       238.5    375             242.5    234.1   251.2   17.1       -4.4 / +12.7
-clk_ctl   SS      89         123.6    79              122.6    111.4   132.0   20.6       -12.2 / +8.4
-clk_ctl   FF      89         78.7     79              77.6     70.8    87.7    16.9       -7.9 / +9.0
+clk_core  SS      3469       345.3    375             344.7    341.3   350.2   8.9        -4.0 / +4.9
+clk_core  FF      3469       236.1    375             237.9    234.7   248.7   14.0       -1.4 / +12.6
+clk_ctl   SS      89         130.4    79              129.8    114.9   138.1   23.2       -15.5 / +7.7
+clk_ctl   FF      89         76.7     79              75.8     69.0    84.1    15.1       -7.7 / +7.4
 ========  ======  =========  =======  ==============  =======  ======  ======  =========  ===============
 
-Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-11, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 3.2.
@@ -470,24 +470,24 @@ c16      15     4.8     40.0
 c17      15     27.2    12.4
 =======  =====  ======  ======
 
-Top (fdeq_slice), 36 clusters, by kind:
+Top (fdeq_slice), 33 clusters, by kind:
 
 =====  ===================  =====  ==========
 Kind   Master               Cells  Area (um2)
 =====  ===================  =====  ==========
-aoi22  AOI22x1_ASAP7_75t_R  72     10.50
-buf2   BUFx2_ASAP7_75t_R    36     2.62
-buf4   BUFx4f_ASAP7_75t_R   36     4.20
-dff    SDFHx1_ASAP7_75t_R   38     13.85
-inv1   INVx1_ASAP7_75t_R    72     3.15
-inv4   INVx4_ASAP7_75t_R    36     3.15
-nand2  NAND2x1_ASAP7_75t_R  72     6.30
-nor2   NOR2x1_ASAP7_75t_R   72     6.30
-oai22  OAI22x1_ASAP7_75t_R  36     5.25
-tiehi  TIEHIx1_ASAP7_75t_R  36     1.57
-tielo  TIELOx1_ASAP7_75t_R  36     1.57
-xor2   XOR2x1_ASAP7_75t_R   36     6.30
-total                       578    64.76
+aoi22  AOI22x1_ASAP7_75t_R  66     9.62
+buf2   BUFx2_ASAP7_75t_R    33     2.41
+buf4   BUFx4f_ASAP7_75t_R   33     3.85
+dff    SDFHx1_ASAP7_75t_R   32     11.66
+inv1   INVx1_ASAP7_75t_R    66     2.89
+inv4   INVx4_ASAP7_75t_R    33     2.89
+nand2  NAND2x1_ASAP7_75t_R  66     5.77
+nor2   NOR2x1_ASAP7_75t_R   66     5.77
+oai22  OAI22x1_ASAP7_75t_R  33     4.81
+tiehi  TIEHIx1_ASAP7_75t_R  33     1.44
+tielo  TIELOx1_ASAP7_75t_R  33     1.44
+xor2   XOR2x1_ASAP7_75t_R   33     5.77
+total                       527    58.33
 =====  ===================  =====  ==========
 
 Clusters of fdeq_slice and their centres:
@@ -495,45 +495,42 @@ Clusters of fdeq_slice and their centres:
 =======  =====  ======  ======
 Cluster  Cells  x (um)  y (um)
 =======  =====  ======  ======
-c00      17     76.7    19.6
-c01      15     147.0   32.3
-c02      17     82.1    40.4
-c03      15     186.5   34.7
-c04      17     91.8    12.3
-c05      15     54.8    39.8
-c06      15     222.1   34.5
-c07      15     117.3   39.4
-c08      15     7.3     42.5
-c09      17     169.6   17.4
-c10      17     205.0   17.0
-c11      15     6.9     77.1
-c12      15     7.1     162.2
-c13      15     7.1     125.0
-c14      17     243.7   19.6
-c15      17     17.1    14.9
-c16      17     67.2    2.4
-c17      15     259.0   40.2
-c18      15     149.7   39.8
-c19      17     99.5    29.7
-c20      15     7.2     89.8
-c21      15     7.1     174.7
-c22      15     201.9   32.4
-c23      15     239.5   24.7
-c24      17     247.1   2.5
-c25      17     14.8    19.8
-c26      15     166.5   22.8
-c27      17     69.5    17.0
-c28      17     132.1   22.6
-c29      15     6.5     127.4
-c30      17     89.9    2.3
-c31      17     152.1   2.6
-c32      17     31.4    29.7
-c33      17     22.3    2.5
-c34      17     129.8   2.5
-c35      17     184.1   2.0
+c00      17     79.5    17.0
+c01      15     144.6   32.2
+c02      15     190.5   32.7
+c03      17     82.0    37.1
+c04      15     54.6    39.9
+c05      17     94.9    12.1
+c06      15     7.1     42.5
+c07      15     219.6   34.9
+c08      17     171.9   16.2
+c09      15     111.9   42.7
+c10      17     247.1   22.7
+c11      15     7.3     114.8
+c12      15     7.2     77.2
+c13      15     6.8     152.3
+c14      17     17.1    15.0
+c15      17     204.4   14.9
+c16      17     139.6   12.3
+c17      15     154.7   32.3
+c18      15     262.0   39.0
+c19      15     7.2     172.0
+c20      17     71.9    2.1
+c21      15     131.9   30.1
+c22      15     189.7   40.2
+c23      15     239.5   22.2
+c24      17     27.3    32.3
+c25      17     130.0   2.5
+c26      17     174.9   2.6
+c27      15     4.6     9.6
+c28      17     94.4    15.0
+c29      17     244.8   2.6
+c30      15     167.1   22.4
+c31      17     69.6    29.8
+c32      17     22.3    2.5
 =======  =====  ======  ======
 
-Source: run handoff-10, from the final DEF of both levels.
+Source: run handoff-11, from the final DEF of both levels.
 
 .. end of generated spares
 
@@ -563,48 +560,48 @@ estimate. The figures in mW are listed below.
 =====  ==========  =============  ========  ========  =========
 Grade  Part        Workload       Cells mW  Clock mW  Macros mW
 =====  ==========  =============  ========  ========  =========
-1250   u_lane0     test=workload  5.10      1.60      16.24
-1250   u_lane1     test=workload  5.13      1.60      16.24
-1250   u_lane2     test=workload  5.13      1.60      16.24
-1250   u_lane3     test=workload  5.15      1.60      16.24
-1250   all lanes   test=workload  20.51     6.42      64.96
-1250   top's own   test=workload  7.37      2.24      1.05
-1250   fdeq_slice  test=workload  27.87     8.65      66.02
-1250   u_lane0     test=quarter   1.37      0.46      4.45
-1250   u_lane1     test=quarter   1.37      0.46      4.45
-1250   u_lane2     test=quarter   1.37      0.46      4.45
-1250   u_lane3     test=quarter   1.38      0.46      4.45
-1250   all lanes   test=quarter   5.49      1.82      17.79
-1250   top's own   test=quarter   2.64      1.07      0.65
-1250   fdeq_slice  test=quarter   8.13      2.89      18.44
-1250   u_lane0     test=idle      0.14      0.07      0.52
-1250   u_lane1     test=idle      0.14      0.07      0.52
-1250   u_lane2     test=idle      0.14      0.07      0.52
-1250   u_lane3     test=idle      0.14      0.07      0.52
-1250   all lanes   test=idle      0.57      0.29      2.06
-1250   top's own   test=idle      1.10      0.68      0.52
-1250   fdeq_slice  test=idle      1.67      0.97      2.58
-1062   u_lane0     test=workload  4.34      1.37      13.88
-1062   u_lane1     test=workload  4.37      1.37      13.88
-1062   u_lane2     test=workload  4.37      1.37      13.88
-1062   u_lane3     test=workload  4.39      1.37      13.88
-1062   all lanes   test=workload  17.47     5.46      55.54
-1062   top's own   test=workload  6.28      1.91      0.97
-1062   fdeq_slice  test=workload  23.75     7.37      56.51
-1062   u_lane0     test=quarter   1.17      0.39      3.86
-1062   u_lane1     test=quarter   1.18      0.39      3.86
-1062   u_lane2     test=quarter   1.18      0.39      3.86
-1062   u_lane3     test=quarter   1.18      0.39      3.86
-1062   all lanes   test=quarter   4.71      1.56      15.43
-1062   top's own   test=quarter   2.27      0.92      0.63
-1062   fdeq_slice  test=quarter   6.97      2.48      16.06
+1250   u_lane0     test=workload  5.15      1.60      16.24
+1250   u_lane1     test=workload  5.18      1.60      16.24
+1250   u_lane2     test=workload  5.18      1.60      16.24
+1250   u_lane3     test=workload  5.19      1.60      16.24
+1250   all lanes   test=workload  20.70     6.42      64.96
+1250   top's own   test=workload  7.48      2.38      1.05
+1250   fdeq_slice  test=workload  28.18     8.80      66.02
+1250   u_lane0     test=quarter   1.38      0.46      4.45
+1250   u_lane1     test=quarter   1.39      0.46      4.45
+1250   u_lane2     test=quarter   1.39      0.46      4.45
+1250   u_lane3     test=quarter   1.39      0.46      4.45
+1250   all lanes   test=quarter   5.54      1.82      17.79
+1250   top's own   test=quarter   2.66      1.10      0.65
+1250   fdeq_slice  test=quarter   8.21      2.92      18.44
+1250   u_lane0     test=idle      0.15      0.07      0.52
+1250   u_lane1     test=idle      0.15      0.07      0.52
+1250   u_lane2     test=idle      0.15      0.07      0.52
+1250   u_lane3     test=idle      0.15      0.07      0.52
+1250   all lanes   test=idle      0.59      0.29      2.06
+1250   top's own   test=idle      1.09      0.67      0.52
+1250   fdeq_slice  test=idle      1.67      0.96      2.58
+1062   u_lane0     test=workload  4.38      1.37      13.88
+1062   u_lane1     test=workload  4.41      1.37      13.88
+1062   u_lane2     test=workload  4.41      1.37      13.88
+1062   u_lane3     test=workload  4.42      1.37      13.88
+1062   all lanes   test=workload  17.63     5.47      55.54
+1062   top's own   test=workload  6.38      2.03      0.97
+1062   fdeq_slice  test=workload  24.01     7.50      56.51
+1062   u_lane0     test=quarter   1.18      0.39      3.86
+1062   u_lane1     test=quarter   1.19      0.39      3.86
+1062   u_lane2     test=quarter   1.19      0.39      3.86
+1062   u_lane3     test=quarter   1.19      0.39      3.86
+1062   all lanes   test=quarter   4.75      1.56      15.43
+1062   top's own   test=quarter   2.28      0.94      0.63
+1062   fdeq_slice  test=quarter   7.04      2.50      16.06
 1062   u_lane0     test=idle      0.14      0.06      0.52
 1062   u_lane1     test=idle      0.14      0.06      0.52
 1062   u_lane2     test=idle      0.14      0.06      0.52
 1062   u_lane3     test=idle      0.14      0.06      0.52
-1062   all lanes   test=idle      0.54      0.26      2.06
-1062   top's own   test=idle      0.96      0.59      0.52
-1062   fdeq_slice  test=idle      1.50      0.84      2.58
+1062   all lanes   test=idle      0.56      0.26      2.06
+1062   top's own   test=idle      0.95      0.58      0.52
+1062   fdeq_slice  test=idle      1.51      0.83      2.58
 =====  ==========  =============  ========  ========  =========
 
 The runs' windows and the slice's standard cells against full load are
@@ -613,15 +610,15 @@ listed below.
 =====  =============  =================  ======  ========  ==============  =======
 Grade  Workload       Window ns          Cycles  Cells mW  Of full load %  Limit %
 =====  =============  =================  ======  ========  ==============  =======
-1250   test=workload  9144.0 to 14264.0  6400    27.87     100.0           -
-1250   test=quarter   6264.0 to 12664.0  8000    8.13      29.2            40
-1250   test=idle      4171.2 to 8971.2   6000    1.67      6.0             15
-1062   test=workload  9146.5 to 15168.9  6400    23.75     100.0           -
-1062   test=quarter   6266.1 to 13794.1  8000    6.97      29.4            40
-1062   test=idle      4247.7 to 9893.7   6000    1.50      6.3             15
+1250   test=workload  9144.0 to 14264.0  6400    28.18     100.0           -
+1250   test=quarter   6264.0 to 12664.0  8000    8.21      29.1            40
+1250   test=idle      4171.2 to 8971.2   6000    1.67      5.9             15
+1062   test=workload  9146.5 to 15168.9  6400    24.01     100.0           -
+1062   test=quarter   6266.1 to 13794.1  8000    7.04      29.3            40
+1062   test=idle      4247.7 to 9893.7   6000    1.51      6.3             15
 =====  =============  =================  ======  ========  ==============  =======
 
-Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-11, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 3.2.
@@ -659,20 +656,20 @@ each level and their sum are listed below.
 ==========  ====  =======  ======  =======  =================================
 Level       Rail  Drop mV  Drop %  Limit %  Worst point (um)
 ==========  ====  =======  ======  =======  =================================
-fdeq_lane   VDD   3.52     0.503   0.6      FILLER_520_572 (32.0, 141.8)
+fdeq_lane   VDD   3.51     0.501   0.6      FILLER_520_572 (32.0, 141.8)
 fdeq_lane   VSS   1.67     0.239   0.6      u_delay_ram.u_macro (41.7, 126.6)
-fdeq_slice  VDD   7.79     1.113   1.8      u_lane0 (50.0, 119.2)
-fdeq_slice  VSS   7.54     1.077   1.8      u_lane3 (272.9, 118.8)
+fdeq_slice  VDD   7.81     1.116   1.8      u_lane0 (50.0, 119.2)
+fdeq_slice  VSS   7.56     1.080   1.8      u_lane3 (272.9, 118.8)
 ==========  ====  =======  ======  =======  =================================
 
 ====  ======  =======  =====  =======  ==============  ================
 Rail  Top mV  Lane mV  Sum %  Limit %  Sum at 1.25x %  Limit at 1.25x %
 ====  ======  =======  =====  =======  ==============  ================
-VDD   7.79    3.52     1.616  2.4      2.020           3.0
-VSS   7.54    1.67     1.316  2.4      1.645           3.0
+VDD   7.81    3.51     1.617  2.4      2.022           3.0
+VSS   7.56    1.67     1.319  2.4      1.648           3.0
 ====  ======  =======  =====  =======  ==============  ================
 
-Source: run handoff-10, from sign-off runs build/signoff/fdeq_lane_1250 and
+Source: run handoff-11, from sign-off runs build/signoff/fdeq_lane_1250 and
 build/signoff/fdeq_slice_1250 (1.25 GHz) and build/signoff/fdeq_lane and
 build/signoff/fdeq_slice (1.0625 GHz), activity build/own and
 build/own_1062, release 3.2.

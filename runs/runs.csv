@@ -234,3 +234,6 @@ spare-fault-4,2026-12-23,6f7caa9,both,own,,,,,,,,the spare check with tie levels
 signoff-8-record,2026-12-23,ca562ee,both,signoff,,,,,,,,signoff --record --only size placement slack on the layouts of layout-tie-1 for all four configurations: lane cell area 2734.3 um2 (was 2669.5) and setup +32.1 / +102.4 ps; top 3822.8 um2 and +22.5 / +76.0 ps
 release-14,2026-12-23,26304f9,both,signoff,22.5,0,10.9,35,0,60140,19140,make signoff from a clean clone beside the lock in 63 min: layouts equal layout-tie-1's (MD5); every check of all four configurations passes but the lanes' record (cell area before signoff-8-record) and the tops' levels that follows it; equiv proved at every level; every own check passes (clock 23.15 / 23.21 ps; flat +18.7 / +23.4 / +9.2 ps; 2723 hold buffers; 28.180 mW full load; spare flip-flops at most 4.00% of full-load cycles)
 tb-32-2,2026-12-23,dbf3e99,slice,bench,,,,,,,,signoff --only lock design bench at both grades on the testbench with the guard edge check and the model's predicted header outcomes: 16 of 16 bench items pass at 1.25 and 1.0625 GHz; the new checks fail on scratch RTL copies with the guard error an edge late or early and with a lone TRAIN_Y or an ignored closing that set or missed HDR_ERR
+release-15,2026-12-23,46e1e71,both,signoff,22.5,0,10.9,35,0,60140,19140,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock in 64 min 33 s: SIGNOFF PASS with the release bars in all four configurations (29 / 30 checks passed); every own check passes; final DEFs and netlists equal release-14's (MD5); signoff/pending empty
+ci-16,2026-12-23,46e1e71,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME PDK_ROOT beside release-15: every step passed with coverage at both levels in 863 s; exit 0
+handoff-11,2026-12-23,46e1e71,both,hand-off,,,,,,,,make handoff in the release-15 clone in 13 min 58 s: MANIFEST of release 3.2 with 69 files; IR sum 1.617% on VDD at lane 0 (2.022% at 1.25 times); 1062 grade 24.01 mW full load; make handoff-doc HANDOFF_NAME=handoff-11 wrote the datasheet's tables

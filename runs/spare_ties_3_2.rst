@@ -125,12 +125,38 @@ g + 2, and the outcomes that the model now predicts) came after
 ``26304f9``. On the release commit's bench the top passes all 16 items at
 both grades (run tb-32-2).
 
+From a clean clone of the release commit ``46e1e71`` beside the lock,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the same layouts (MD5 of
+both levels' final DEFs and netlists) and gave SIGNOFF PASS with the
+release bars in all four configurations, and every own check passed
+(run release-15, 64 min 33 s)::
+
+  SIGNOFF PASS fdeq_lane_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fdeq_slice_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fdeq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fdeq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Mutants read 93.3% / 90% in the lane and 100% / 95% in the top, and
+coverage 100% of lines and branches at both levels, on the new testbench.
+
+``.ci/run`` from a clean clone of ``46e1e71`` with an empty home and an
+environment cleared but for PATH, FLOW_HOME and PDK_ROOT passed every step
+in 863 s beside release-15 (run ci-16).
+
+``make handoff`` packed release 3.2 at both grades in the clone of
+release-15 (run handoff-11, 13 min 58 s, 69 files), and ``make
+handoff-doc HANDOFF_NAME=handoff-11`` wrote the datasheet's tables from it.
+The static drop of both levels summed is 1.617% on VDD at lane 0, 2.022%
+at 1.25 times the load (limit 3%), and the standard cells at 1.0625 GHz
+draw 24.01 mW at full load (23.75 mW on the first layout).
+
 5 Not done
 ==========
 
-- The IR sum of both levels and the 1.0625 GHz power of the hand-off were
-  not measured on the second layout before the release commit; the
-  figures of the first layout stand until the hand-off is run on it.
 - The spare plan still admits clock gates by unit (section 3).
 - The frozen settings of a metal-only change were not run, since both
   levels were laid out again.
+- The testbench's guard-edge check is relative to the header errors of a
+  block's slot 0, so a delay common to both would not show.
+- The manual fault cases in tests/cases (bench_*.sed) were not applied
+  again to the new testbench.

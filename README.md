@@ -21,22 +21,26 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-This commit is release 3.2. It changes the top's RTL,
-testbench and documents of release 3.1, gives each cluster's second spare
-flip-flop the other tie level, and lays out both levels again on release
-3.1's flow, outline, pins, grid, spare plan and clock structure. It
-supersedes the first layout of release 3.2, `99ec36b`, which did not sign
-off, because sign-off's equivalence check could not tell the two spare
-flip-flops of a cluster apart, and which stays buildable from its commit.
+Release 3.2 is commit `46e1e71`. It changes the top's RTL, testbench and
+documents of release 3.1, gives each cluster's second spare flip-flop the
+other tie level, and lays out both levels again on release 3.1's flow,
+outline, pins, grid, spare plan and clock structure. It supersedes the
+first layout of release 3.2, `99ec36b`, which did not sign off, because
+sign-off's equivalence check could not tell the two spare flip-flops of a
+cluster apart, and which stays buildable from its commit.
 
-From a clean clone of `26304f9`, whose layouts are those of this release
-(MD5 of both levels' final DEFs and netlists), `make signoff` passed every
-sign-off check of all four configurations (fdeq_lane_1250,
-fdeq_slice_1250, fdeq_lane and fdeq_slice) but the lanes' record, which
-still held the first layout's cell area, and the tops' levels check, which
-follows the lane's verdict, and every own check passed at 1.25 GHz (run
-release-14, 63 minutes). The records of both levels were renewed on these
-layouts before the release commit. [runs/spare_ties_3_2.rst](runs/spare_ties_3_2.rst)
+Release 3.2 is signed off. From a clean clone of `46e1e71` beside the
+lock, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the
+release bars in all four configurations (fdeq_lane_1250, fdeq_slice_1250,
+fdeq_lane and fdeq_slice), and every own check passed at 1.25 GHz (run
+release-15, 65 minutes). signoff/pending is empty. Its layouts equal those
+of the earlier clean run of `26304f9` (MD5 of both levels' final DEFs and
+netlists), which failed only the lanes' record, on the first layout's cell
+area, and the tops' levels check with it (release-14); the records were
+renewed before the release commit. CI passed from a clean clone of
+`46e1e71` with an empty home in 863 seconds beside release-15 (ci-16).
+`make handoff` packed release 3.2 at both grades in the clone of
+release-15 (handoff-11). [runs/spare_ties_3_2.rst](runs/spare_ties_3_2.rst)
 records the cause, the change and the runs of the second layout, and
 [runs/release_3_2.rst](runs/release_3_2.rst) the sequencer mend and the first
 layout.
@@ -89,7 +93,10 @@ Open:
 - The testbench times the guard's header error against errors of a block's
   slot 0, so a delay common to both would not show. The model keeps its
   header state across BIST entry, and leaves open the status of a TRAIN_X
-  that follows its ONU's own training block and starts no header.
+  that follows its ONU's own training block and starts no header. Where
+  such training blocks go on after a retrain's window, the model predicts
+  no header error, which the specification does not state (the RTL
+  agrees).
 - The frozen settings for a metal-only change (specification, section
   15.5) have not been run on a change; both levels were laid out again.
 - From release 3.1 and earlier: the reshaped lane (67 x 151.2 um) was not
@@ -97,20 +104,19 @@ Open:
   has no limit, is not read against the own check; the clk_ctl to clk_core
   hold buffers exist for shift mode only; the lane's mean insertion,
   222.0 ps at SS in release 3.1 and 221.0 ps now, 8 ps over release 3.0's,
-  is not traced; 79,867 cells against the
-  131,000 of the plan, with no logic added to reach a size; surviving
-  mutants that the bars allow; typical-only SRAM views, so every figure
-  that crosses a macro is an estimate; no antenna rules in ASAP7 and LVS
-  without device extraction.
+  is not traced; 79,867 cells against the 131,000 of the plan, with no
+  logic added to reach a size; surviving mutants that the bars allow;
+  typical-only SRAM views, so every figure that crosses a macro is an
+  estimate; no antenna rules in ASAP7 and LVS without device extraction.
 
 ## Targets and results
 
 The targets are those of the specification, section 11, at 1.25 GHz, with
 those of sections 13.5, 13.7, 14.7 and 15.7 below them, and the die areas
-are the outline goals of the limits. The figures come from the run
-release-14 (sign-off of both levels at both grades and the own checks at
-1.25 GHz, in a clean clone of `26304f9`, whose layouts are this release's)
-and from the hand-off run handoff-10 where they rest on the first layout.
+are the outline goals of the limits. The figures come from the release run release-15 (sign-off of both
+levels at both grades with the release bars, and the own checks at
+1.25 GHz) and the hand-off run handoff-11, both in a clean clone of
+`46e1e71`.
 The 1.0625 GHz sign-off figure stands in parentheses where the grade
 changes it. The first layout's figure (release-12) follows where the
 second moved it. Figures that cross an SRAM rest on its typical-only views
@@ -118,45 +124,45 @@ and are estimates.
 
 | Target | Limit | fdeq_lane | fdeq_slice | Run |
 |---|---|---|---|---|
-| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +32.1 ps (+102.4), was +25.9 | +22.5 ps (+76.0), was +27.4 | release-14 |
-| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.3 ps (+9.3), was +9.5 | +10.9 ps (+10.9), was +8.9 | release-14 |
-| flat timing across both levels at 800 ps | 0 ps or more | | setup +18.7 ps at SS, hold +23.4 ps at SS and +9.2 at FF, was +22.0, +23.7 and +9.5 | release-14 (own) |
-| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-14 |
-| control ports | 4.5 ns outside | | constrained, met | release-14 |
-| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-14 (bench) |
-| payload latency | at most 120 cycles | 113 | 113 | release-14 (bench) |
-| equivalence of the final netlist | proved | proved (own check also) | proved (own check also), was open | release-14 |
-| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.501% (0.426%) | 1.116% (0.953%), was 1.113% | release-14 |
-| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.616% on VDD at lane 0 (2.020% at 1.25 times) on the first layout | handoff-10 |
-| power at full load, TT | | 21.53 mW (18.39) | 94.80 mW (81.04), macros by Liberty, was 94.51 | release-14 |
-| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-14 |
-| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 19,140, 79,867 with the lanes | release-14 |
-| final cells, with and without spares | | 18,204 and 17,916, was 18,135 | 26,427 and 25,900, was 26,566 | release-14 (own) |
-| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 33 clusters, 527 cells, 58.3 um2, 32 flip-flops, was 36, 578, 64.8 and 38 | release-14 (own) |
-| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.6 um at most | release-14 (own) |
-| spare flip-flops clocked at full load | at most 5% of cycles each (plan) | 4.00% at most | 4.00% at most, was 99.96% for four | release-14 (own) |
-| SLVT share | at most 32% | 24.0% | 25.1%, was 25.0% | release-14 (own) |
-| idle power, standard cells | at most 15% of full load | | 5.9% (1.673 of 28.180 mW) | release-14 (own) |
-| one slot in four busy | at most 40% of full load | | 29.1% (8.205 of 28.180 mW) | release-14 (own) |
-| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-14 (own) |
-| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-14 (own) |
-| memory BIST on the final netlist | passes | passes | passes | release-14 (gatesim) |
-| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-14 (floorplan) |
-| lane utilization | 54% within 3 points | 55.3% placed, spares counted | | release-14 (placement log) |
-| channels between lanes | at most 12 um | | 4.30 um | release-14 (floorplan) |
-| global route before detailed route | no edge short of tracks | 0, 6 tracks over | 0, 35 tracks over the derated capacity (was 12) | release-14 (route log) |
-| DRC and LVS | clean | clean | clean | release-14 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-14 |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-14 |
-| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.673 mW, was 1.674 | release-14 (own) |
-| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.205 mW, was 8.134 | release-14 (own) |
-| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 28.180 mW, was 27.872 | release-14 (own) |
-| mean clk_core insertion | at most 357.6 ps at SS | 221.0 ps (138.4 at FF) | 345.5 ps at SS, 236.1 at FF, was 352.1 and 238.6 | release-14 (clock) |
-| register spread of clk_core, each level | at most 25 ps at SS and FF | 14.80 / 14.59 ps, was 15.92 / 14.56 | 23.15 / 23.21 ps, was 24.90 / 21.07 | release-14 (clock) |
-| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 840.3 um on, 2.0 um off | release-14 (route) |
-| top hold buffers | at most 2,837 | | 2,723, was 2,768 | release-14 (hold) |
-| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,156, 1,156, 1,153 and 89 | release-14 (own) |
-| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-14 (compare) |
+| setup slack at SS, func and bist | 0 ps or more (own goal +15 ps at 800 ps) | +32.1 ps (+102.4), was +25.9 | +22.5 ps (+76.0), was +27.4 | release-15 |
+| hold slack at FF, every mode | 0 ps or more (own goal +5 ps at 800 ps) | +9.3 ps (+9.3), was +9.5 | +10.9 ps (+10.9), was +8.9 | release-15 |
+| flat timing across both levels at 800 ps | 0 ps or more | | setup +18.7 ps at SS, hold +23.4 ps at SS and +9.2 at FF, was +22.0, +23.7 and +9.5 | release-15 (own) |
+| frequency-domain ports | 520 ps outside (612 ps) | | constrained, met | release-15 |
+| control ports | 4.5 ns outside | | constrained, met | release-15 |
+| egress bins per cycle | at least 4.0 | 4.0 | 4.0 | release-15 (bench) |
+| payload latency | at most 120 cycles | 113 | 113 | release-15 (bench) |
+| equivalence of the final netlist | proved | proved (own check also) | proved (own check also), was open | release-15 |
+| IR drop at full load, worst rail | lane 0.6%, top 1.8% | 0.501% (0.426%) | 1.116% (0.953%), was 1.113% | release-15 |
+| IR drop of both levels summed, worst lane and rail | 2.4% (3% at 1.25 times) | | 1.617% on VDD at lane 0 (2.022% at 1.25 times), was 1.616% (2.020%) | handoff-11 |
+| power at full load, TT | | 21.53 mW (18.39) | 94.80 mW (81.04), macros by Liberty, was 94.51 | release-15 |
+| die area (outline goal) | lane 10,150 um2, top 60,140 um2 | 10,150 um2 | 60,140 um2 | release-15 |
+| cells after synthesis | lane 56,000, top 38,000 | 15,189 | 19,140, 79,867 with the lanes | release-15 |
+| final cells, with and without spares | | 18,204 and 17,916, was 18,135 | 26,427 and 25,900, was 26,566 | release-15 (own) |
+| spare cells | as specification section 15 derives | 18 clusters, 288 cells, 32.5 um2, 18 flip-flops | 33 clusters, 527 cells, 58.3 um2, 32 flip-flops, was 36, 578, 64.8 and 38 | release-15 (own) |
+| every register within the spare reach | 20 um of a cluster | 18.6 um at most | 18.6 um at most | release-15 (own) |
+| spare flip-flops clocked at full load | at most 5% of cycles each (plan) | 4.00% at most | 4.00% at most, was 99.96% for four | release-15 (own) |
+| SLVT share | at most 32% | 24.0% | 25.1%, was 25.0% | release-15 (own) |
+| idle power, standard cells | at most 15% of full load | | 5.9% (1.673 of 28.180 mW) | release-15 (own) |
+| one slot in four busy | at most 40% of full load | | 29.1% (8.205 of 28.180 mW) | release-15 (own) |
+| flops behind clock gates | at least 90%, a gate at each lane root | 100.0%, root gate present | 94.4% | release-15 (own) |
+| SRAM enables on idle cycles | none | | 0 on 27,871 idle cycles | release-15 (own) |
+| memory BIST on the final netlist | passes | passes | passes | release-15 (gatesim) |
+| top die | 310 x 194 um exactly | | 310 x 194 um, 1.60:1 | release-15 (floorplan) |
+| lane utilization | 54% within 3 points | 55.3% placed, spares counted | | release-15 (placement log) |
+| channels between lanes | at most 12 um | | 4.30 um | release-15 (floorplan) |
+| global route before detailed route | no edge short of tracks | 0, 6 tracks over | 0, 35 tracks over the derated capacity (was 12) | release-15 (route log) |
+| DRC and LVS | clean | clean | clean | release-15 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 95% | release-15 |
+| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | release-15 |
+| slice standard cells, idle, TT | at most 2.25 mW; not above release 2.1's 1.741 | | 1.673 mW, was 1.674 | release-15 (own) |
+| slice standard cells, one slot in four | at most 8.84 mW; not above release 2.1's 8.307 | | 8.205 mW, was 8.134 | release-15 (own) |
+| slice standard cells, full load | at most 28.55 mW; not above release 2.1's 28.384 | | 28.180 mW, was 27.872 | release-15 (own) |
+| mean clk_core insertion | at most 357.6 ps at SS | 221.0 ps (138.4 at FF) | 345.5 ps at SS, 236.1 at FF, was 352.1 and 238.6 | release-15 (clock) |
+| register spread of clk_core, each level | at most 25 ps at SS and FF | 14.80 / 14.59 ps, was 15.92 / 14.56 | 23.15 / 23.21 ps, was 24.90 / 21.07 | release-15 (clock) |
+| top trunk nets on the spacing rule | all, length off it stated | | 12 of 12, 840.3 um on, 2.0 um off | release-15 (route) |
+| top hold buffers | at most 2,837 | | 2,723, was 2,768 | release-15 (hold) |
+| scan chains, shift simulation | every flip-flop on a chain | 681, 677, 680, 679 | 1,156, 1,156, 1,153 and 89 | release-15 (own) |
+| lane memory writes after a one-cycle core reset in mid-retrain | none | | none at seeds 1 to 16 and every position | release-15 (compare) |
 
 ## Building
 
@@ -182,7 +188,10 @@ output and is not committed.
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. Release 3.1 is
+Earlier releases are rebuilt from their own commits. The first layout of
+release 3.2 is `99ec36b`: a checkout of it beside the same lock runs
+`make signoff`, which rebuilds that layout and ends SIGNOFF OPEN on the
+equivalence row of its signoff/pending. Release 3.1 is
 `915a099`: a checkout of it beside the same lock (its lock check passes)
 runs `make signoff`, which builds both levels with spares and release
 3.1's sequencer and signs them off at both grades, and
