@@ -237,3 +237,4 @@ tb-32-2,2026-12-23,dbf3e99,slice,bench,,,,,,,,signoff --only lock design bench a
 release-15,2026-12-23,46e1e71,both,signoff,22.5,0,10.9,35,0,60140,19140,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock in 64 min 33 s: SIGNOFF PASS with the release bars in all four configurations (29 / 30 checks passed); every own check passes; final DEFs and netlists equal release-14's (MD5); signoff/pending empty
 ci-16,2026-12-23,46e1e71,both,ci,,,,,,,,.ci/run from a clean clone with an empty home and an environment cleared but for PATH FLOW_HOME PDK_ROOT beside release-15: every step passed with coverage at both levels in 863 s; exit 0
 handoff-11,2026-12-23,46e1e71,both,hand-off,,,,,,,,make handoff in the release-15 clone in 13 min 58 s: MANIFEST of release 3.2 with 69 files; IR sum 1.617% on VDD at lane 0 (2.022% at 1.25 times); 1062 grade 24.01 mW full load; make handoff-doc HANDOFF_NAME=handoff-11 wrote the datasheet's tables
+ci-17,2026-12-23,b43caf4,both,ci,,,,,,,,.ci/run as ci-16 on the records commit with nothing else running: every step passed with coverage at both levels in 801 s; exit 0

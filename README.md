@@ -38,7 +38,9 @@ of the earlier clean run of `26304f9` (MD5 of both levels' final DEFs and
 netlists), which failed only the lanes' record, on the first layout's cell
 area, and the tops' levels check with it (release-14); the records were
 renewed before the release commit. CI passed from a clean clone of
-`46e1e71` with an empty home in 863 seconds beside release-15 (ci-16).
+`46e1e71` with an empty home in 863 seconds beside release-15 (ci-16),
+and from a clean clone of the records commit `b43caf4` in 801 seconds on a
+quiet machine (ci-17).
 `make handoff` packed release 3.2 at both grades in the clone of
 release-15 (handoff-11). [runs/spare_ties_3_2.rst](runs/spare_ties_3_2.rst)
 records the cause, the change and the runs of the second layout, and
