@@ -96,8 +96,8 @@ below.
        trained against erased estimates after BIST.
      - serious
      - In BIST, ingress is ignored, egress is low and the delay-line
-       tracking is cleared. Leaving BIST clears every trained flag, and the
-       store is reloaded.
+       tracking is cleared. BIST clears every trained flag as it starts, and
+       the store is reloaded.
      - test=bist_mid, test=bist
    * - DR-5
      - Payload with no header, a header broken by another ONU, or a

@@ -369,8 +369,9 @@ reset                          every lane register that a reset clears does so o
 BIST commands                  one cycle each, the first one cycle after bist_mode rises
                                at the earliest
 BIST compare                   a read's result reaches bist_fail within 4 cycles
-BIST or reset entry            a bin due in the cycle after the entry still leaves, and one
-                               whose ``out_`` would come two or more cycles after the entry
-                               reaches the pin is dropped
+BIST entry                     a bin due in the cycle after bist_mode rises at the pin still
+                               leaves, and one due two or more cycles after it is dropped
+reset entry                    a bin whose ``out_`` would come in the cycle after rst_n falls
+                               at the pin, or later, is dropped
 ``out_`` when not valid            tags and data are zero
 =============================  ===============================================================
