@@ -242,7 +242,7 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 # grades, which make signoff leaves in these folders, and from the own
 # checks' activity on the final netlists. The 1.0625 GHz activity is
 # simulated here from the same netlists. Each may name another run.
-HANDOFF_RELEASE     ?= 3.2
+HANDOFF_RELEASE     ?= 3.2.1
 HANDOFF_SLICE_BUILD ?= $(SLICE)
 HANDOFF_LANE_RUN    ?= $(BUILD)/signoff/fdeq_lane_1250
 HANDOFF_SLICE_RUN   ?= $(BUILD)/signoff/fdeq_slice_1250

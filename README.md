@@ -11,6 +11,8 @@ partition `fdeq_lane` and 20 SRAM macros, in the chip's slot of
 metal layers alone. It runs at 1.25 GHz, and its layout also signs off at
 release 1.x's 1.0625 GHz. Release 3.2 mends the burst sequencer, which
 lost or corrupted the payload of two kinds of legal burst in release 3.1.
+Release 3.2.1 is release 3.2 with two statements of its documents
+corrected to the design's behaviour.
 
 ![fdeq_slice of release 3.2: four lanes along the north edge, the band along the south](runs/slice_final_3_2.png)
 
@@ -20,6 +22,25 @@ review findings in [doc/design_review.rst](doc/design_review.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+This commit is release 3.2.1. It changes only documents and records of
+release 3.2:
+
+- The lane's timing rules (interface, section 7) give BIST entry and
+  reset entry a row each. A bin due in the cycle after bist_mode rises
+  still leaves, and one due two or more cycles after it is dropped; a bin
+  due in the cycle after rst_n falls, or later, is dropped. The single
+  row before gave the BIST edge for both.
+- Review row DR-4: BIST clears every trained flag as it starts.
+
+No RTL, testbench, constraint, flow, script, sign-off configuration or
+limit changed (`git diff 46e1e71` touches doc/, runs/, README.md and the
+hand-off target's default release name alone), and sign-off reads no
+document, so release 3.2's sign-off below (release-15) and its hand-off
+package (handoff-11) stand for release 3.2.1. Neither was run again, and
+no layout was run. [runs/documents_3_2_1.rst](runs/documents_3_2_1.rst)
+records the behaviour behind both corrections and the scratch runs that
+showed it (probe-40-1, probe-40-2).
 
 Release 3.2 is commit `46e1e71`. It changes the top's RTL, testbench and
 documents of release 3.1, gives each cluster's second spare flip-flop the
@@ -75,8 +96,12 @@ Changes from release 3.1:
   header error, the width of a control reset, the reciprocal within 0.4%,
   and seven outcomes that were open (review rows HB-1 to HB-5).
 
-Closed: both sequencer defects mended at their cause, each case tested in
-the top's testbench and seen to fail on release 3.1, the lane-input
+Closed in release 3.2.1: the lane's rules for a bin in flight at BIST and
+reset entry, and review row DR-4's fix, now say what the design does.
+
+Closed in release 3.2: both sequencer defects mended at their cause,
+each case tested in the top's testbench and seen to fail on release 3.1,
+the lane-input
 assertion seen to fire on release 3.1's sequencer, coverage in CI, the two
 layout comments, the documents, the top's FF register spread, the spare
 flip-flops in sign-off's equivalence check (finding SP-12), and the edge of
@@ -101,6 +126,11 @@ Open:
   agrees).
 - The frozen settings for a metal-only change (specification, section
   15.5) have not been run on a change; both levels were laid out again.
+- The unit benches in tests/unit, which no target runs, are stale (run
+  probe-40-2): the lane's fails 9 checks in its opening reset, where it
+  expects the root gate to pass edges with rst_n low, and the top's does
+  not compile against the inverse's ports; only the inverse's passes. The
+  locked testbench in tb/ is the one sign-off runs.
 - From release 3.1 and earlier: the reshaped lane (67 x 151.2 um) was not
   taken past global route at the top; sign-off's clock_skew figure, which
   has no limit, is not read against the own check; the clk_ctl to clk_core
@@ -118,7 +148,8 @@ those of sections 13.5, 13.7, 14.7 and 15.7 below them, and the die areas
 are the outline goals of the limits. The figures come from the release run release-15 (sign-off of both
 levels at both grades with the release bars, and the own checks at
 1.25 GHz) and the hand-off run handoff-11, both in a clean clone of
-`46e1e71`.
+`46e1e71` (release 3.2), and stand for release 3.2.1, whose design, flow
+and sign-off files are release 3.2's.
 The 1.0625 GHz sign-off figure stands in parentheses where the grade
 changes it. The first layout's figure (release-12) follows where the
 second moved it. Figures that cross an SRAM rest on its typical-only views
@@ -179,7 +210,7 @@ output and is not committed.
 | `make ci` | the test command: the lock, design, testbench, mutants and coverage at both levels at 1.25 GHz, the lane through global placement with its flow checks, equivalence of that netlist, the floorplan check, early sign-off of both levels at 1.25 GHz |
 | `make final views` | both levels from RTL to GDS at 800 ps, with the lane's views |
 | `make signoff` | both levels to GDS, then `signoff run` with the four configurations, each lane before its top, then the own checks at 1.25 GHz; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.2 in `build/handoff/`, with SDC, power at both grades and each level's spare list |
+| `make handoff` | after `make signoff` (with `PYTHON_EXE` set): the hand-off package of release 3.2.1 in `build/handoff/`, with SDC, power at both grades and each level's spare list; its views are release 3.2's |
 | `make ir-estimate IR_STAGE=floorplan` | the top grid's static IR on a saved stage, each lane at release 2.2's sign-off power, before sign-off |
 | `make compare` | release 2.1's RTL beside `rtl/`, every output compared on every edge in ten cases at seeds 1 to 16, with the reset sweep (also one of the own checks) |
 | `make power-breakdown`, `make clock-trees`, `make hold-classes` | standard-cell power by level, unit and kind for the three workloads, each level's clock tree as built, and the top's hold buffers by path class |
@@ -190,7 +221,10 @@ output and is not committed.
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
-Earlier releases are rebuilt from their own commits. The first layout of
+Earlier releases are rebuilt from their own commits. Release 3.2 is
+`46e1e71`: a checkout of it beside the same lock runs `make signoff`,
+which rebuilds the layouts of release 3.2.1, and `make handoff` packs it
+as release 3.2. The first layout of
 release 3.2 is `99ec36b`: a checkout of it beside the same lock runs
 `make signoff`, which rebuilds that layout and ends SIGNOFF OPEN on the
 equivalence row of its signoff/pending. Release 3.1 is
