@@ -80,3 +80,7 @@ so release 3.2's sign-off (run release-15: SIGNOFF PASS with the release
 bars in all four configurations) and its hand-off package (run handoff-11)
 stand for release 3.2.1. Neither was run again. The hand-off target's
 default release name is 3.2.1.
+
+``.ci/run`` from a clean clone of ``1826bd4`` (release 3.2.1) with an empty
+home and an environment cleared but for PATH, FLOW_HOME and PDK_ROOT
+passed every step, coverage at both levels with it, in 884 s (run ci-18).

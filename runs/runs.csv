@@ -240,3 +240,4 @@ handoff-11,2026-12-23,46e1e71,both,hand-off,,,,,,,,make handoff in the release-1
 ci-17,2026-12-23,b43caf4,both,ci,,,,,,,,.ci/run as ci-16 on the records commit with nothing else running: every step passed with coverage at both levels in 801 s; exit 0
 probe-40-1,2026-12-23,46e1e71,fdeq_lane,unit bench,,,,,,,,scratch copy of tests/unit/fdeq_lane_tb.sv with exact drop edges after BIST and reset entry in place of four don't-care cycles: egress matched with BIST dropping bins due from the second cycle after bist_mode rises and reset from the cycle after rst_n falls; the old reset edge failed at cycle 2571 (bin expected and missing) and a BIST edge one cycle earlier failed at 2266 (bin came)
 probe-40-2,2026-12-23,46e1e71,both,unit bench,,,,,,,,the unit benches of tests/unit as committed: fdeq_inv_tb passes (22235 bins); fdeq_lane_tb fails 9 gate-edge checks in cycles 3 to 11 of its opening reset (expects the root gate open while rst_n is low); fdeq_top_unit_tb does not compile (its inverse stand-in lacks test_mode and bist_active); no target runs them
+ci-18,2026-12-23,1826bd4,both,ci,,,,,,,,.ci/run from a clean clone of release 3.2.1 with an empty home and an environment cleared but for PATH FLOW_HOME PDK_ROOT: every step passed with coverage at both levels in 884 s; exit 0

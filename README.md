@@ -23,7 +23,7 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-This commit is release 3.2.1. It changes only documents and records of
+Release 3.2.1 is commit `1826bd4`. It changes only documents and records of
 release 3.2:
 
 - The lane's timing rules (interface, section 7) give BIST entry and
@@ -40,7 +40,8 @@ document, so release 3.2's sign-off below (release-15) and its hand-off
 package (handoff-11) stand for release 3.2.1. Neither was run again, and
 no layout was run. [runs/documents_3_2_1.rst](runs/documents_3_2_1.rst)
 records the behaviour behind both corrections and the scratch runs that
-showed it (probe-40-1, probe-40-2).
+showed it (probe-40-1, probe-40-2). CI passed from a clean clone of
+`1826bd4` (release 3.2.1) with an empty home in 884 seconds (ci-18).
 
 Release 3.2 is commit `46e1e71`. It changes the top's RTL, testbench and
 documents of release 3.1, gives each cluster's second spare flip-flop the
